@@ -1,0 +1,417 @@
+Jiujiang-PIC plan
+=================
+
+Jiujiang-PIC is a two-antenna WCDMA uplink rake receiver with one stage of
+parallel interference cancellation, for four users and a pool of
+``NUM_FINGERS`` fingers (12 to 20, 16 as planned). It takes the 30.72 Msps
+wideband stream of both antennas, despreads every finger twice, first on the
+raw chips and then on the residual chips from which all users' regenerated
+signals have been subtracted, and delivers stage-two soft symbols. It runs on
+IHP SG13G2 at 138.24 MHz, 36 cycles per chip at 3.84 Mcps, as one flat level
+with nine SRAM macros.
+
+This plan is the specification. Ports and registers are in
+``doc/interface.rst``. The arithmetic below is bit-exact: the reference model
+in ``model/`` follows it and the testbench compares every symbol and every
+searcher word with the model.
+
+Units
+-----
+
+==========  =====================================================================
+instance    function
+==========  =====================================================================
+u_carrier   NCO, complex mixer and decimating FIR per antenna, chip word packing,
+            two-word input buffer
+u_chipbuf   raw and residual windows (eight 256x32 macros), scrambling window
+            (one 256x16 macro), long-code generators of four users, the window
+            access schedule
+u_desp      four despreader lanes: stage one and stage two of each antenna
+u_comb      channel estimates, maximal-ratio combining, hard decisions and
+            decision queues, stage-two add-back, symbol FIFO and output register
+u_regen     respread-chip histories, pulse shaping, channel weighting, per-user
+            sums, read-modify-write of the residual window
+u_regport   register port across ``clk_reg`` and ``clk``, user parameter sets
+u_seq       chip period counters and the reference frame counters
+u_srch      searcher port pins and the finger table
+==========  =====================================================================
+
+The chip period
+---------------
+
+Every unit follows one 36-cycle chip sequencer, so there is no arbitration in
+the datapath. Period 0 starts 16 cycles after wideband sample 7 is accepted.
+In period ``P`` each unit works on one chip index, at a fixed age behind ``P``:
+
+==========================================  ============  ==================
+work in period P                            chip index    name
+==========================================  ============  ==================
+write chip k to raw and residual windows    k <= P - 1    (write slots)
+long-code generator                         P - 8         ``n_g``
+stage one despreads transmitted chip        P - 66        ``n1``
+regenerator takes chip into its history     P - 348       ``n_h``
+regenerator read-modify-write of chip       P - 352       ``x``
+stage two despreads transmitted chip        P - 450       ``n2``
+searcher stream reads residual chip         P - 452       ``n_s``
+==========================================  ============  ==================
+
+Chip indices are counted from 0 at the first chip after reset, and each unit
+also keeps the reference frame count ``r(n) = n mod 38400`` of its own chip
+(negative indices count from 38400 down). A finger at delay ``d`` (half chips)
+reads, for transmitted chip ``n``, the sample at half-chip index ``2n + d``,
+that is chip ``n + d div 2``, sample ``d mod 2``. Stage one therefore reads ages
+66 down to 3 and stage two ages 450 down to 387.
+
+Arithmetic
+----------
+
+Two helpers are used throughout. ``rsh(v, s)`` is ``v`` for ``s = 0`` and
+``floor((v + 2^(s-1)) / 2^s)`` otherwise, a right shift rounded half up.
+``sat_b(v)`` clamps ``v`` to ``[-2^(b-1), 2^(b-1) - 1]``. Complex values are
+pairs of integers, ``conj(a + jb) = a - jb``, and a binary value maps 0 to +1
+and 1 to -1.
+
+Carrier extractor
+~~~~~~~~~~~~~~~~~
+
+Sample ``t`` of antenna ``a`` is ``w(t) = wi + j wq``. One NCO serves both
+antennas: ``phi(0) = 0`` and ``phi(t+1) = phi(t) + NCO_FREQ mod 2^32``. With
+``k = phi(t) >> 26``, ``co = floor(127 cos(2 pi k / 64) + 0.5)`` and
+``si = floor(127 sin(2 pi k / 64) + 0.5)``::
+
+    mi(t) = sat16(rsh(wi*co + wq*si, 7))
+    mq(t) = sat16(rsh(wq*co - wi*si, 7))
+
+The decimating FIR has 16 taps ``h = [0, -4, -14, -18, 9, 85, 189, 265, 265,
+189, 85, 9, -18, -14, -4, 0]`` (sum 1024, linear phase, -1 dB at 2.34 MHz and
+-13 dB at 5.34 MHz). For ``t`` with ``t mod 4 = 3``::
+
+    y(t) = sum over i = 0..15 of h[i] * m(t - i)      (m of a negative index is 0)
+    o(t) = sat8(rsh(y(t), EXT_CTRL))                  (I and Q alike)
+
+Chip ``k`` is sample 0 = ``o(8k + 3)`` and sample 1 = ``o(8k + 7)``, packed as in
+the interface's word layout. Both windows receive the same word.
+
+Scrambling codes
+~~~~~~~~~~~~~~~~
+
+Each user has the uplink long scrambling code of its code number, as 3GPP TS
+25.213 defines it (section on uplink long scrambling sequences). Two 25-bit
+sequences are used::
+
+    x(0..23) = code number bits 0..23, x(24) = 1
+    x(i+25)  = x(i+3) xor x(i)
+    y(0..24) = 1
+    y(i+25)  = y(i+3) xor y(i+2) xor y(i+1) xor y(i)
+    c1(i)    = x(i) xor y(i)
+    c2(i)    = x(i+4) xor x(i+7) xor x(i+18) xor y(i+4) xor y(i+6) xor y(i+17)
+
+``c2`` is ``c1`` shifted by 16777232 chips, taken through the masks above. For
+user chip ``m`` (the chip index within the user's frame, below) the complex
+code is ``S(m) = sr + j si`` with ``sr`` the value of ``c1(m)`` and ``si`` the value
+of ``c1(m) xor c2(2 (m div 2)) xor (m mod 2)``. The sequences restart at every
+frame. The generator of a user runs at chip ``n_g``, loads ``x`` and ``y`` at
+user chip 0 and steps once per chip. Its word for chips ``2w`` and ``2w + 1``
+(block chip index) is written at scrambling-window address ``w mod 256`` once
+chip ``2w + 1`` is made, with bit ``8p + 2u`` holding the ``sr`` bit and bit
+``8p + 2u + 1`` the ``si`` bit of user ``u`` for chip parity ``p``. The code of a
+user whose set is disabled is not used.
+
+User timing
+~~~~~~~~~~~
+
+For a user whose set that applies to chip ``n`` has frame offset ``tau`` (units
+of 256 chips), the user chip is ``m(n) = (r(n) - 256 tau) mod 38400``. Slot
+``m div 2560`` (0 to 14), slot boundary where ``m mod 2560 = 0``, DPCCH symbol
+``(m mod 2560) div 256`` (0 to 9 in the slot) and the DPDCH symbol of ``SF``
+chips follow from it. DPDCH uses the OVSF code ``C(SF, SF/4)``, whose chip
+``m`` is +1 when bit 1 of ``m`` is 0 and -1 otherwise, for every SF from 4 to
+256. DPCCH uses ``C(256, 0)``, all +1. A user's chips count only while its
+set that applies to the chip is enabled.
+
+Despreading
+~~~~~~~~~~~
+
+For finger ``f`` with user ``u`` and delay ``d`` in the version that applies to
+chip ``n``, lane antenna ``a``, the sample ``v = vi + j vq`` is read from the
+raw window (stage one) or the residual window (stage two) at half-chip
+``2n + d``. With ``S = sr + j si`` of user ``u`` at chip ``n``::
+
+    yv = (vi*sr + vq*si) + j (vq*sr - vi*si)            (9 bits)
+    A_d: at m mod SF = 0 start, A_d = yv * cd(m); else A_d += yv * cd(m)
+    A_c: at m mod 256 = 0 start, A_c = yv;        else A_c += yv
+
+``A_d`` and ``A_c`` are 18-bit complex accumulators. A DPDCH symbol ends at the
+chip with ``m mod SF = SF - 1`` and gives ``D = sat10(rsh(A_d, sf_log + 1))``
+per component. A DPCCH symbol is completed one chip late, at the chip with
+``m mod 256 = 0`` that starts the next one, and gives
+``C = sat10(rsh(A_c, 7))``. The late symbol belongs to chip ``n - 1``: it is
+combined with the finger version and the user set of chip ``n - 1``, and it
+counts only if that set is enabled. This keeps one complex product per finger
+and chip in the combiner.
+
+Accumulators run for every finger, enabled or not. Only the combiner's
+inputs are gated.
+
+Channel estimates
+~~~~~~~~~~~~~~~~~
+
+Stage one estimates every finger and antenna from the DPCCH pilot field of
+slot format 0: symbols 0 to 5 of each slot carry the six pilot bits of the
+slot, with the pilot pattern of 3GPP TS 25.211 for six pilot bits (bit 0 first,
+``pilot(s, k)`` for slot ``s`` and bit ``k``). For DPCCH symbol ``k`` of slot
+``s`` with value ``C`` and ``p`` the value of ``pilot(s, k)``::
+
+    k = 0:      Pacc  = p * (Cq - j Ci)
+    k = 1..5:   Pacc += p * (Cq - j Ci)
+    k = 5:      E_next = sat8(rsh(Pacc, 3)) per component, valid
+
+The estimate is valid only if all six pilot symbols were counted for the
+enabled set of the finger's user and under the finger's present version.
+A valid ``E_next`` enters the finger at its next version (below). ``E`` is an
+8-bit complex value per finger and antenna.
+
+Combining and decisions
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A version is *active* when it is enabled and holds a valid estimate. For each
+user and stage, the products of active fingers whose version names the user
+are summed over fingers and both antennas::
+
+    Zd = sum of conj(E) * D        (DPDCH symbols ending at this chip)
+    Zc = sum of conj(E) * C'       (DPCCH symbols completed at this chip)
+
+``D'`` and ``C'`` are ``D`` and ``C`` in stage one, and include the add-back in
+stage two. The sums are exact (26 bits). A user whose set is enabled gives a
+symbol at every symbol end, whether or not any finger is active.
+
+* Stage one makes hard decisions ``d = +1`` if ``Re Zd >= 0`` else -1, and
+  ``c = +1`` if ``Im Zc >= 0`` else -1, and writes them to the user's decision
+  queues.
+* Stage two gives soft symbols. DPDCH: ``sym_i = sat8(rsh(Re Zd, shift_d))``,
+  ``sym_q = sat8(rsh(Im Zd, shift_d))``. DPCCH: ``sym_i = sat8(rsh(Im Zc,
+  shift_c))``, ``sym_q = sat8(rsh(-Re Zc, shift_c))``. The shifts are those of
+  the set of the symbol's last chip.
+
+Decision queues
+~~~~~~~~~~~~~~~
+
+Each user has a DPDCH queue of 128 decisions and a DPCCH queue of 4, indexed
+by symbol counters. Every unit that follows a user's symbols (stage one, the
+regenerator's history input and stage two) keeps its own pair of counters,
+all 0 after reset. After handling chip ``n`` of an enabled set, a unit adds 1
+to the DPDCH counter when ``m mod SF = SF - 1`` and to the DPCCH counter when
+``m mod 256 = 255``. All three see the same chips in the same order, so their
+counters name the same symbol. Stage one writes each decision at its symbol's
+index (the DPCCH one at the counter minus 1, since it is completed late).
+Stage two trails stage one by 384 chips, which is 96 SF-4 symbols, so the
+queue of 128 is never overrun.
+
+Regeneration
+~~~~~~~~~~~~
+
+The regenerator keeps for each user a history of the 72 transmitted chips
+``x - 67`` to ``x + 4``. When chip ``n`` enters (at ``n_h = x + 4``) its entry is,
+for an enabled set of chip ``n``, the DPDCH decision ``d`` of its symbol times
+``cd(m)``, called ``a``, the DPCCH decision ``c`` of its symbol, called ``b``, the
+code ``S(m)``, and a bit that marks the set it belongs to. A disabled chip is
+marked invalid. The respread chip value uses the weights of the chip's own
+set::
+
+    chip(n) = (w_d*a*sr - w_c*b*si) + j (w_d*a*si + w_c*b*sr)      (10 bits)
+
+and is 0 for an invalid chip. The pulse is the transmitter's root-raised
+cosine (roll-off 0.22) at two samples per chip over four chips each side,
+normalized to 64 at its centre::
+
+    g[0..8] = 64, 38, -3, -11, 3, 5, -2, -2, 2     (g[j] = g[-j])
+
+For finger ``f`` and residual sample ``H = 2x + s`` (``s`` = 0, 1) the version is
+chosen by the chip at the pulse centre under each version's own delay.
+With the present version ``cur`` (started at chip ``N``) and the previous
+version ``prev``:
+
+* ``cur`` claims ``H`` when ``H - d_cur >= 2N``, and ``prev`` claims it when
+  ``H - d_prev < 2N``.
+* The sample uses ``cur`` if ``cur`` claims it and is active, else ``prev`` if
+  ``prev`` claims it and is active, else nothing.
+
+A delay change always starts an inactive version, so at most one active
+version claims a sample and each sample costs one product per antenna. With
+the chosen version's delay ``d``, user ``u`` and estimate ``E`` of antenna ``a``::
+
+    U   = sum over j in -8..8 with (H - d - j) even of g[|j|] * chip((H - d - j) / 2)
+    U'  = rsh(U, 4) per component                      (14 bits)
+    R   = E * U'                                       (complex product)
+    Q(u, a, s) = sat10(rsh(sum of R over the fingers of user u, 8))
+
+The residual word of chip ``x`` in antenna ``a`` is read once, and for
+``u = 0, 1, 2, 3`` in turn every sample component becomes
+``sat8(v - Q(u, a, s))``. The word is written back at most five cycles after
+its read, so the four users' subtractions form one read-modify-write and no
+read ever sees a stale word.
+
+The tails of a pulse that straddles an estimate change are weighted with the
+estimate of the centre's version. That differs from a per-chip choice only in
+the four tail taps on each side (|g| <= 11 of 64) and by the change of
+estimate, and it keeps the multipliers at one product per finger sample.
+
+Add-back
+~~~~~~~~
+
+In stage two each active finger adds back its own regenerated path before
+combining, with the version, decisions and weights of the symbol::
+
+    DPDCH:  D' = sat10(D + d * (rsh(Ei*w_d, 4) + j rsh(Eq*w_d, 4)))
+    DPCCH:  C' = sat10(C + c * (-rsh(Eq*w_c, 4) + j rsh(Ei*w_c, 4)))
+
+This is the on-time tap of the regenerated chips despread over the symbol
+(``g[0] = 64``, a factor 2 from ``|S|^2``, ``SF / 2`` from the output shift),
+the term that stage two would have seen without cancellation. An inactive
+finger adds nothing, as it subtracted nothing.
+
+Finger versions
+---------------
+
+The finger table holds for every finger a pending assignment, the present
+version ``cur`` with its start chip ``N``, the previous version ``prev``, and
+the staged estimates ``E_next``. A version holds user, delay, enable, active and
+``E`` of both antennas. Every use picks the version of the transmitted chip
+that it handles: ``cur`` for ``n >= N``, else ``prev``. Versions start only at
+slot boundaries, which are symbol boundaries at every SF, so a symbol never
+spans two versions.
+
+New versions are made by stage one, at chip ``n1``, when ``n1`` is a slot
+boundary of the relevant user and the present version has settled:
+
+1. A pending assignment of an enabled finger waits for the slot boundary of
+   the finger's present user, and one of a disabled finger for that of the new
+   user. The new version takes the assignment's user, delay and enable, with
+   ``E = 0`` and not active, and staged estimates are dropped.
+2. Otherwise an enabled finger with a valid ``E_next`` gets a new version with
+   the same user and delay, ``E = E_next`` and active.
+3. Otherwise nothing changes.
+
+After reset both versions of every finger are disabled and settled, with no
+estimate staged. An assignment or a commit that arrives during period ``P`` is
+considered from period ``P + 1`` on, at the stage-one chip and the generator
+chip of that period. Set switches are decided at phase 0 of a period, before
+any register access of that period is made.
+
+A version settles 512 chips after it began (counted at ``n1``). At that point
+``prev`` is overwritten with ``cur``, because stage two (384 chips behind) and the
+regenerator's pulse tails (at most 354 chips behind) no longer reach the older
+version. No version starts before the present one has settled, so two versions
+are always enough, and a chip index older than 512 chips is never compared.
+A newly assigned finger joins combining, regeneration and add-back together,
+at the first slot boundary after a whole pilot field under its assignment,
+so none of them ever uses a stale or partial estimate.
+
+User sets follow the same rule. Each user has a staged set, the present set
+with its switch chip, and the previous set, which is overwritten with the
+present one 1024 chips after the switch at ``n_g``. Every unit picks the set
+of the chip it handles. After reset all three sets are zero (disabled, frame
+offset 0) and settled.
+
+Latency
+-------
+
+Stage two trails stage one by 384 chips. The requirement that a symbol's
+regenerated chips be subtracted within 64 chips of its last chip is read as
+the deadline that it derives from: no residual word is read by stage two
+before its last subtraction. No regenerator on these ports can do better,
+because the pulse tail of a symbol's last chip needs the next symbol's
+decision.
+
+=============================================  ==========================  =======
+event (chip ``n``, delay ``d``)                  period                      age
+=============================================  ==========================  =======
+stage one reads the sample                     n + 66                      66 - d/2
+DPCCH decision of the symbol holding ``n``      at most n + 255 + 67        
+regenerator takes ``n`` into its history        n + 348                     348
+last subtraction into residual chip ``x``       x + 352                     352
+first stage-two read of residual chip ``x``     x + 387 (d = 127)           387
+searcher reads residual chip ``x``              x + 452                     452
+window overwrites chip ``x``                    x + 513 at the earliest     512
+=============================================  ==========================  =======
+
+Every residual word is final 35 chips before stage two can read it. An SF-256
+symbol's first regenerated chip is subtracted 286 chips after stage one read
+it, which is 30 chips after its decision. The RTL asserts, at every stage-two
+read, that the word's chip index is not newer than the last chip written back
+by the regenerator.
+
+Window schedule
+---------------
+
+Each bank pair (even and odd chips of one window and antenna) takes one access
+per cycle. Phases are cycles within the period, and ``F`` is ``NUM_FINGERS``.
+
+=====================  =======================================  ==============
+window, per antenna    access                                   phase
+=====================  =======================================  ==============
+raw                    stage-one read of finger f               f (0..F-1)
+raw                    chip writes from the input buffer        24 and 33
+residual               stage-two read of finger f               f (0..F-1)
+residual               searcher read                            22
+residual               regenerator read, then write-back        26, then 30
+residual               chip writes from the input buffer        24 and 33
+scrambling             generator write (odd ``n_g``)            20
+scrambling             regenerator history read                 31
+scrambling             stage-two read                           32
+scrambling             stage-one read                           34
+=====================  =======================================  ==============
+
+A request made in phase ``c`` returns registered data in phase ``c + 2``. The
+raw pair uses 22 of 36 slots at 20 fingers and the residual pair 26, so the
+chip rate holds for every ``NUM_FINGERS`` from 12 to 20.
+
+Budgets
+-------
+
+==============================  ===============================================  ============
+resource                        per chip at NUM_FINGERS = 20                     cycles
+==============================  ===============================================  ============
+despreader lane                 one finger slot per cycle                        20 of 36
+combiner MRC, per lane          one 8x10 complex product per finger slot         20 of 36
+regenerator weighting           four 8x14 complex products per finger            20 of 36
+residual read-modify-write      read at phase 26, write at 30                    4 of 5
+==============================  ===============================================  ============
+
+The stage-one lane never meets a DPDCH end and a late DPCCH symbol in one
+chip, because the first falls on ``m mod 4 = 3`` and the second on
+``m mod 256 = 0``.
+
+Clocks, resets, scan and clock gating
+-------------------------------------
+
+``clk`` runs everything but the register port's pin and handshake flops
+(about 80) on ``clk_reg``. The domains meet only in the register port: the
+request flag and the acknowledge flag each cross through a two-flop
+synchronizer, and the held address, data and read data are stable whenever
+the other side samples them. Each domain has its own reset synchronizer,
+bypassed by ``test_mode``.
+
+Clock gates (``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with
+``scan_en`` on the test enable) gate each finger's register group in each
+lane, the decimator history and the regenerator's histories. Scan is full
+scan with eight chains on ``clk`` and one on ``clk_reg``, so no chain mixes
+clocks and none ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The die is a 3:2 landscape rectangle sized for 52% starting utilization. The
+macros sit in two rows along the north and south edges with their pin edges
+facing the core, and the logic lies in the band between them. The residual
+banks are in the north row (antenna 0 west, antenna 1 east, with the searcher
+pins and the assignment fanout in the gap between), the raw banks in the south
+row, and the scrambling window on the west edge of the band. Stage-one lanes
+lie along the south row, stage-two lanes and the regenerator along the north
+row, the carrier extractor and long-code generators in the west, and the
+combiner, symbol FIFO and register port in the east. Each pin edge has a
+keep-out in front of it for the output flops and the hold delay cells that the
+SRAM inputs need (about 0.5 ns on each of about 390 inputs at the slow
+corner). Signals use Metal1 to Metal5. The grid is Metal1 rails, Metal5
+straps across both supply bands of every SRAM, and TopMetal1 straps that carry
+the block's supply pins. TopMetal2 is left to the chip.
