@@ -1,0 +1,180 @@
+Design review
+=============
+
+The plan was reviewed before design work, by reading it against the
+requirements and working concrete cases through it. A second reading of the
+plan added five more cases (S1 to S5). Every fault below was fixed in the plan
+unless the row says otherwise. The last column names the bench run
+(``+test=...`` in ``design.json``), assertion or layout run that shows the fix.
+A row whose covering run does not exist yet, or does not pass yet, says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - high
+     - With one fixed lag between stage one and the regenerator, an SF-4
+       chip at delay 0 was respread with a decision made 278 chips earlier
+       than the lag allowed, and a reassigned finger at delay 100 had 54 chips
+       of its old path regenerated with the new delay, which stage two then
+       added back without having subtracted it.
+     - Decision queues per user, read by each unit through its own symbol
+       counters. Every finger keeps a present and a previous version with the
+       chip at which the present one began, and every use picks the version of
+       the chip it handles.
+     - ``workload``, ``sf256_delays`` (SF 4 and 256, delays 0 and 127,
+       reassignment and channel change), ``reassign``, all compared with the
+       bit-exact model; assertion in the lanes and the regenerator that no
+       chip older than the previous version is handled.
+   * - R2
+     - high
+     - A ``sym_ready`` registered at its pin is seen a cycle late, so the
+       output register either sends a symbol twice or loses one.
+     - ``sym_ready`` drives the output register's load enable through a few
+       gates, within the 4.12 ns budget.
+     - ``ready`` (random ``sym_ready`` with single-cycle pulses, then FIFO
+       overflow and ``DROP_COUNT``).
+   * - R3
+     - high
+     - With one write slot per chip, a chip completing one cycle after its
+       slot waits a whole period, the next one arrives four cycles apart and
+       one chip is lost.
+     - A two-word input buffer per antenna, two write slots per chip, a
+       phase bound of 8 cycles in the input contract, and the sequencer's
+       phase taken from the first chip after reset.
+     - ``jitter`` (worst phase within the contract: nothing lost, status
+       clear; then beyond the contract: ``STATUS.wb_overflow`` set).
+   * - R4
+     - high
+     - 6.5 ns of logic and wire per stage leaves about -0.6 ns at the slow
+       corner once clock-to-output, setup, 5% derate and uncertainty are in.
+     - At most 5.5 ns of logic and wire per stage; the SRAM read path leaves
+       about 1.2 ns, so every DOUT goes straight into a flop.
+     - Placed timing at the slow corner with scan flops, clock gates, OCV and
+       uncertainty (``runs/``).
+   * - R5
+     - medium
+     - A code number written in frame n reached the long-code generator only
+       at frame n + 2, and a set of several words could take effect half
+       written.
+     - A commit per user; the generator takes the committed set at a frame
+       boundary under the new timing and every other unit follows by chip.
+     - ``commit`` (code, SF and frame offset changed, commits at several
+       phases).
+   * - R6
+     - medium
+     - ``rst_reg_n`` alone, just after the ``clk`` domain sees the request,
+       cleared the held address and data, so a wrong register was written.
+     - The hold registers have no reset and load only while idle, so a reset
+       of one domain changes only request and acknowledge.
+     - ``reset_reg`` (each phase of a read and a write, then an access in the
+       first cycle after the reset).
+   * - R7
+     - medium
+     - A finger enabled at chip 300 of a slot was unmuted a slot later with
+       no estimate from a whole pilot field.
+     - An assignment starts an inactive version with no estimate; the finger
+       joins combining, regeneration and add-back together at the first slot
+       boundary after a whole pilot field under its assignment.
+     - ``enable_late`` (assignments arriving at chips 300 and 1500 of a
+       slot).
+   * - R8
+     - medium
+     - The south row with the scrambling window needed 1983 um of a core of
+       about 1980 um, and turning the macro ran its Metal4 supply stripes
+       parallel to the Metal5 straps.
+     - The scrambling window sits unturned on the west edge of the band; the
+       south row holds only the raw banks.
+     - Floorplan run with ``signoff run --early`` and the project's floorplan
+       check (``flow/``).
+   * - R9
+     - medium
+     - A 0.2 ns reserve is smaller than the kit update's own cost (about
+       0.28 ns, plus 0.1 to 0.2 ns where a mux4 becomes two mux2).
+     - Keep about 0.3 ns of setup slack at the slow corner where it can be
+       had. Synthesizing with the banned cells already removed was not taken,
+       since the frozen design must use the kit as it stands.
+     - Not built yet: the ECO level's sign-off and its count of changed
+       instances.
+   * - R10
+     - note
+     - Read literally, "subtracted within 64 chips of the symbol's last chip"
+       cannot be met on these memory ports, because a symbol's last chip
+       needs the next symbol's decision for its pulse tail.
+     - The plan holds the deadline the limit derives from: no residual word
+       is read by stage two before its last subtraction (35 chips of margin).
+       The latency table in the plan states this reading.
+     - Assertion in ``u_chipbuf`` at every stage-two read, exercised by every
+       bench run.
+   * - R11
+     - note
+     - Forwarding "the newest in-flight write" cannot act when the read is
+       issued, only at the subtract stage.
+     - Superseded: the residual word of a chip is read once per antenna and
+       the four users' sums are subtracted in a chain before the single
+       write-back, so no read can see a stale word.
+     - Every bench run (all users subtract from one word each chip; the
+       searcher stream compares every residual word with the model).
+   * - R12
+     - note
+     - The SRAM's address and data hold (0.75 to 0.91 ns at the slow corner)
+       exceeds a flop's clock-to-output, so about 390 SRAM inputs need about
+       0.5 ns of delay.
+     - Keep-outs in front of each pin edge leave room for the delay cells.
+     - Not built yet: routed hold at both corners.
+   * - S1
+     - high
+     - A finger's versions did not hold its user, so a finger moved from
+       user 0 to user 1 had user 1's chips regenerated on user 0's old path
+       and stage two descrambled old chips with user 1's code.
+     - Every version holds its user. A reassignment of an enabled finger
+       takes effect at the slot boundary of its present user.
+     - ``reassign`` (finger moved from user 0 to user 1).
+   * - S2
+     - high
+     - A finger disabled at a slot boundary and assigned again 20 chips later
+       (at once, because it was disabled) lost the version that the
+       regenerator and stage two still needed for the previous 384 chips.
+     - No version starts before the present one has settled (512 chips).
+       An assignment to a disabled finger waits for the new user's next slot
+       boundary at or after that.
+     - ``reassign`` (disable, then assign 20 chips later); assertion that no
+       chip older than the previous version is handled.
+   * - S3
+     - high
+     - Two buffers per user cannot hold the old set (still used by stage two
+       up to 444 chips later), the new set and a third set that software
+       stages right after the switch; and a write between commit and switch
+       changed the committed set.
+     - A staged, a present and a previous set per user; a set is taken only
+       when the previous switch has settled (1024 chips); writes to a pending
+       set are ignored and flagged in ``STATUS.stage_busy``.
+     - ``commit`` (staged write while a commit is pending).
+   * - S4
+     - medium
+     - With every tap choosing its own version, a pulse that straddles an
+       estimate change needs two products per finger sample, 160 per chip at
+       20 fingers, against 144 that four multipliers can give.
+     - Fixed differently: versions start only at slot boundaries, and each
+       regenerated sample takes the version of the chip at its pulse centre
+       (under that version's own delay), so one product per finger sample
+       suffices. The tails of up to four chips next to an estimate change are
+       weighted with the centre's estimate, an error bounded by the change
+       of estimate times the tail taps.
+     - ``sf256_delays`` (channel change mid-traffic) and ``workload``,
+       compared with the model that states the same rule.
+   * - S5
+     - medium
+     - ``rst_reg_n`` alone while a write was in flight cleared the request,
+       after which the reset-less hold registers could load from the port
+       and the ``clk`` domain wrote wrong data to a wrong address.
+     - Hold-register loading is enabled by an idle flag that the reset
+       clears; it is set only after the reset has ended and the ``clk``
+       domain's acknowledge has fallen.
+     - ``reset_reg``.
