@@ -1,0 +1,57 @@
+// Picks the user set that applies to a chip and the user chip within its frame.
+module user_timing (
+  input  logic [15:0] chip,
+  input  logic [15:0] ref_count,
+  input  logic [63:0] set_cur,
+  input  logic [63:0] set_prev,
+  input  logic [15:0] switch_chip,
+  output logic        use_cur,
+  output logic [63:0] set_now,
+  output logic [15:0] user_chip,
+  output logic        use_cur_last,
+  output logic [63:0] set_last,
+  output logic [15:0] user_chip_last
+);
+
+  localparam logic [9:0] BLOCKS_PER_FRAME = 10'd150;
+
+  logic [15:0] chip_last;
+  logic [15:0] ref_last;
+
+  // Only the sign of the chip age is used
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] age_now;
+  logic [15:0] age_last;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // SET SELECTION
+  assign chip_last = chip - 16'd1;
+  assign age_now   = chip - switch_chip;
+  assign age_last  = chip_last - switch_chip;
+
+  assign use_cur      = ~age_now[15];
+  assign use_cur_last = ~age_last[15];
+  assign set_now      = use_cur ? set_cur : set_prev;
+  assign set_last     = use_cur_last ? set_cur : set_prev;
+
+  // USER CHIP
+  // The frame is 150 blocks of 256 chips, so the offset only moves the block
+  // number and the low byte of the reference count passes through.
+  assign ref_last = (ref_count == 16'd0) ? 16'd38399 : ref_count - 16'd1;
+
+  function automatic logic [15:0] frame_chip(input logic [15:0] count, input logic [7:0] tau);
+    logic [9:0] block;
+    block = {2'b00, count[15:8]} - {2'b00, tau};
+    if (block[9]) begin
+      block = block + BLOCKS_PER_FRAME;
+    end
+    if (block[9]) begin
+      block = block + BLOCKS_PER_FRAME;
+    end
+    return {block[7:0], count[7:0]};
+  endfunction
+
+  assign user_chip      = frame_chip(ref_count, set_now[11:4]);
+  assign user_chip_last = frame_chip(ref_last, set_last[11:4]);
+
+endmodule
