@@ -1,6 +1,6 @@
 {
   "top": "jiujiang_pic",
-  "files": [],
+  "files": ["rtl/clock_gate.sv", "rtl/reset_sync.sv", "rtl/sync_2ff.sv", "rtl/user_timing.sv"],
   "inc": [],
   "clocks": [
     {"port": "clk", "period_ns": 7.2338, "target_ns": 7.2338},
