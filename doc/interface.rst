@@ -174,9 +174,12 @@ address     name            access  fields                                      
 0x11+8u     USER_CONFIG     RW      0 enable, 3:1 sf_log, 15:8 frame offset        0
 0x12+8u     USER_WEIGHT     RW      7:0 w_d, 15:8 w_c                              0
 0x13+8u     USER_SHIFT      RW      4:0 shift_d, 12:8 shift_c                      0
-0x14+8u     USER_COMMIT     W, R    write: commit the staged set; read: 0 pending  0
+0x14+8u     USER_COMMIT     W, R    write: commit; read: 0 set while pending      0
 ==========  ==============  ======  =============================================  ===========
 
+* Reads return only the defined fields, and undefined bits read 0. Any
+  write to ``USER_COMMIT`` commits, whatever its data. ``w_d`` and ``w_c`` are
+  unsigned.
 * ``sf_log`` gives the DPDCH spreading factor ``SF = 4 << sf_log`` (0 to 6, so
   SF 4 to 256). The value 7 is reserved.
 * The frame offset is in units of 256 chips, 0 to 149. Values above 149 are
@@ -195,7 +198,7 @@ The four per-user registers of each user form a staged set. Writing
 ``USER_COMMIT`` marks the staged set pending. A pending set is taken at the
 first chip ``n`` at the long-code generator (stage-one chip plus 58) that is a
 frame boundary under the staged frame offset and at which the user's previous
-switch has settled (1024 chips after it). From that chip on, every unit uses
+switch at chip ``S`` has settled (``n - S >= 1024``). From that chip on, every unit uses
 the new set for chip ``n`` and later and the old set for earlier chips, and
 ``USER_COMMIT`` reads 0 again. A set therefore never applies to part of a
 frame, and no frame mixes old and new.

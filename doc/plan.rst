@@ -127,7 +127,9 @@ of 256 chips), the user chip is ``m(n) = (r(n) - 256 tau) mod 38400``. Slot
 chips follow from it. DPDCH uses the OVSF code ``C(SF, SF/4)``, whose chip
 ``m`` is +1 when bit 1 of ``m`` is 0 and -1 otherwise, for every SF from 4 to
 256. DPCCH uses ``C(256, 0)``, all +1. A user's chips count only while its
-set that applies to the chip is enabled.
+set that applies to the chip is enabled. Slot boundaries follow from ``m``
+under the set that applies to the chip, enabled or not (a disabled set after
+reset has frame offset 0).
 
 Despreading
 ~~~~~~~~~~~
@@ -166,8 +168,12 @@ slot, with the pilot pattern of 3GPP TS 25.211 for six pilot bits (bit 0 first,
     k = 1..5:   Pacc += p * (Cq - j Ci)
     k = 5:      E_next = sat8(rsh(Pacc, 3)) per component, valid
 
-The estimate is valid only if all six pilot symbols were counted for the
-enabled set of the finger's user and under the finger's present version.
+The estimate is valid only if the six symbols ``k = 0..5`` of one slot were
+each completed for an enabled set, all under the same set (no switch between
+them) and the same finger version, and that version is still the present one
+when symbol 5 completes. The version and the set of a DPCCH symbol are those
+of its last chip, ``n - 1``. A staged estimate is consumed when it enters a
+version, and dropped when an assignment makes one.
 A valid ``E_next`` enters the finger at its next version (below). ``E`` is an
 8-bit complex value per finger and antenna.
 
@@ -298,7 +304,7 @@ considered from period ``P + 1`` on, at the stage-one chip and the generator
 chip of that period. Set switches are decided at phase 0 of a period, before
 any register access of that period is made.
 
-A version settles 512 chips after it began (counted at ``n1``). At that point
+A version settles when ``n1 - N >= 512``. At that point
 ``prev`` is overwritten with ``cur``, because stage two (384 chips behind) and the
 regenerator's pulse tails (at most 354 chips behind) no longer reach the older
 version. No version starts before the present one has settled, so two versions
