@@ -1,0 +1,44 @@
+// Channel weighting of one shaped sample by the finger's estimates of both antennas.
+module regen_multiplier (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               shp_valid,
+  input  logic [1:0]         shp_user,
+  input  logic [15:0]        shp_e0,
+  input  logic [15:0]        shp_e1,
+  input  logic signed [13:0] shp_u_i,
+  input  logic signed [13:0] shp_u_q,
+  output logic               mul_valid,
+  output logic [1:0]         mul_user,
+  output logic [175:0]       mul_products   // antenna a at [88a+87:88a], {eq*ui, ei*uq, eq*uq, ei*ui}
+);
+
+  // PRODUCTS
+  // The four real products of each antenna are registered here and combined
+  // into E * U' in the sum stage.
+  logic signed [7:0] est_i [2];
+  logic signed [7:0] est_q [2];
+
+  assign est_i[0] = shp_e0[7:0];
+  assign est_q[0] = shp_e0[15:8];
+  assign est_i[1] = shp_e1[7:0];
+  assign est_q[1] = shp_e1[15:8];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mul_valid    <= 1'b0;
+      mul_user     <= '0;
+      mul_products <= '0;
+    end else begin
+      mul_valid <= shp_valid;
+      mul_user  <= shp_user;
+      for (int a = 0; a < 2; a++) begin
+        mul_products[88 * a +: 22]      <= 22'(est_i[a] * shp_u_i);
+        mul_products[88 * a + 22 +: 22] <= 22'(est_q[a] * shp_u_q);
+        mul_products[88 * a + 44 +: 22] <= 22'(est_i[a] * shp_u_q);
+        mul_products[88 * a + 66 +: 22] <= 22'(est_q[a] * shp_u_i);
+      end
+    end
+  end
+
+endmodule

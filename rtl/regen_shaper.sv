@@ -1,0 +1,180 @@
+// Root-raised-cosine shaping of one residual sample from the chosen user's history.
+module regen_shaper (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                sel_valid,
+  input  logic [1:0]          sel_user,
+  input  logic [6:0]          sel_offset,
+  input  logic                sel_odd,
+  input  logic [15:0]         sel_e0,
+  input  logic [15:0]         sel_e1,
+  input  logic [1439:0]       history,    // user u at [360u+359:360u]
+  input  logic [159:0]        weights,    // user u at [40u+39:40u]
+  output logic                shp_valid,
+  output logic [1:0]          shp_user,
+  output logic [15:0]         shp_e0,
+  output logic [15:0]         shp_e1,
+  output logic signed [13:0]  shp_u_i,
+  output logic signed [13:0]  shp_u_q
+);
+
+  localparam int TAPS  = 9;
+  localparam int ENTRY = 5;
+  localparam int SPAN  = 72 * ENTRY;
+
+  // Entry bits
+  localparam int E_VALID  = 0;
+  localparam int E_MARKER = 1;
+  localparam int E_SWAP   = 2;
+  localparam int E_NEG_I  = 3;
+  localparam int E_NEG_Q  = 4;
+
+  // WINDOW
+  // The nine taps are history entries offset to offset + 8. Entry 72 does not
+  // exist and reads as an invalid chip; only an odd centre at offset 64 would
+  // reach it, with a zero tap.
+  logic [SPAN-1:0]          user_history;
+  logic [SPAN+ENTRY-1:0]    shift_stage [8];
+
+  logic                     win_valid;
+  logic [1:0]               win_user;
+  logic                     win_odd;
+  logic [15:0]              win_e0;
+  logic [15:0]              win_e1;
+  logic [TAPS*ENTRY-1:0]    win_taps;
+  logic [39:0]              win_weights;
+
+  assign user_history   = history[SPAN * sel_user +: SPAN];
+  assign shift_stage[0] = {{ENTRY{1'b0}}, user_history};
+
+  for (genvar b = 0; b < 7; b++) begin : g_shift
+    assign shift_stage[b + 1] = sel_offset[b] ? (shift_stage[b] >> (ENTRY * (1 << b))) : shift_stage[b];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_valid   <= 1'b0;
+      win_user    <= '0;
+      win_odd     <= 1'b0;
+      win_e0      <= '0;
+      win_e1      <= '0;
+      win_taps    <= '0;
+      win_weights <= '0;
+    end else begin
+      win_valid   <= sel_valid;
+      win_user    <= sel_user;
+      win_odd     <= sel_odd;
+      win_e0      <= sel_e0;
+      win_e1      <= sel_e1;
+      win_taps    <= shift_stage[7][TAPS*ENTRY-1:0];
+      win_weights <= weights[40 * sel_user +: 40];
+    end
+  end
+
+  // CHIP VALUES AND PAIR SUMS
+  // Tap k holds chip x + 4 - offset - k. Taps at equal distance from the
+  // pulse centre share a coefficient, so they are added first.
+  logic signed [9:0]  value_i [TAPS];
+  logic signed [9:0]  value_q [TAPS];
+
+  logic               pair_valid;
+  logic [1:0]         pair_user;
+  logic               pair_odd;
+  logic [15:0]        pair_e0;
+  logic [15:0]        pair_e1;
+  logic signed [9:0]  centre_i;
+  logic signed [9:0]  centre_q;
+  logic signed [10:0] pair_i [4];
+  logic signed [10:0] pair_q [4];
+
+  for (genvar k = 0; k < TAPS; k++) begin : g_tap
+    logic [4:0]        tap;
+    logic [19:0]       epoch_weights;
+    logic signed [9:0] weight_sum;
+    logic signed [9:0] weight_diff;
+    logic signed [9:0] mag_i;
+    logic signed [9:0] mag_q;
+
+    assign tap           = win_taps[ENTRY * k +: ENTRY];
+    assign epoch_weights = tap[E_MARKER] ? win_weights[39:20] : win_weights[19:0];
+    assign weight_sum    = epoch_weights[9:0];
+    assign weight_diff   = epoch_weights[19:10];
+    assign mag_i         = tap[E_SWAP] ? weight_sum : weight_diff;
+    assign mag_q         = tap[E_SWAP] ? weight_diff : weight_sum;
+
+    always_comb begin
+      if (!tap[E_VALID]) begin
+        value_i[k] = '0;
+        value_q[k] = '0;
+      end else begin
+        value_i[k] = tap[E_NEG_I] ? -mag_i : mag_i;
+        value_q[k] = tap[E_NEG_Q] ? -mag_q : mag_q;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_valid <= 1'b0;
+      pair_user  <= '0;
+      pair_odd   <= 1'b0;
+      pair_e0    <= '0;
+      pair_e1    <= '0;
+      centre_i   <= '0;
+      centre_q   <= '0;
+      for (int p = 0; p < 4; p++) begin
+        pair_i[p] <= '0;
+        pair_q[p] <= '0;
+      end
+    end else begin
+      pair_valid <= win_valid;
+      pair_user  <= win_user;
+      pair_odd   <= win_odd;
+      pair_e0    <= win_e0;
+      pair_e1    <= win_e1;
+      centre_i   <= value_i[4];
+      centre_q   <= value_q[4];
+      for (int p = 0; p < 4; p++) begin
+        pair_i[p] <= (win_odd ? 11'(value_i[4 + p]) : 11'(value_i[5 + p])) + 11'(value_i[3 - p]);
+        pair_q[p] <= (win_odd ? 11'(value_q[4 + p]) : 11'(value_q[5 + p])) + 11'(value_q[3 - p]);
+      end
+    end
+  end
+
+  // PULSE SUM
+  // Even centre: taps 64, -3, 3, -2, 2 from the centre out. Odd centre:
+  // 38, -11, 5, -2. The rounding constant of the shift by 4 is added here.
+  function automatic logic signed [13:0] pulse(input logic odd,
+                                               input logic signed [9:0] centre,
+                                               input logic signed [10:0] p1,
+                                               input logic signed [10:0] p2,
+                                               input logic signed [10:0] p3,
+                                               input logic signed [10:0] p4);
+    logic signed [17:0] even_sum;
+    logic signed [17:0] odd_sum;
+    logic signed [17:0] total;
+    even_sum = 18'sd64 * centre - 18'sd3 * p1 + 18'sd3 * p2 - 18'sd2 * p3 + 18'sd2 * p4 + 18'sd8;
+    odd_sum  = 18'sd38 * p1 - 18'sd11 * p2 + 18'sd5 * p3 - 18'sd2 * p4 + 18'sd8;
+    total    = odd ? odd_sum : even_sum;
+    return 14'(total >>> 4);
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shp_valid <= 1'b0;
+      shp_user  <= '0;
+      shp_e0    <= '0;
+      shp_e1    <= '0;
+      shp_u_i   <= '0;
+      shp_u_q   <= '0;
+    end else begin
+      shp_valid <= pair_valid;
+      shp_user  <= pair_user;
+      shp_e0    <= pair_e0;
+      shp_e1    <= pair_e1;
+      shp_u_i   <= pulse(pair_odd, centre_i, pair_i[0], pair_i[1], pair_i[2], pair_i[3]);
+      shp_u_q   <= pulse(pair_odd, centre_q, pair_q[0], pair_q[1], pair_q[2], pair_q[3]);
+    end
+  end
+
+endmodule

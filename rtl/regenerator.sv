@@ -1,0 +1,241 @@
+// Regenerates every user's received chips and subtracts them from the residual window.
+module regenerator #(
+  parameter int NUM_FINGERS = 16
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // Sequencer
+  input  logic         seq_run,
+  input  logic [5:0]   seq_phase,
+  input  logic [15:0]  seq_period,
+  input  logic [15:0]  ref_hist,
+
+  // User sets
+  input  logic [255:0] user_cur,
+  input  logic [255:0] user_prev,
+  input  logic [63:0]  user_switch,
+
+  // Finger bus
+  input  logic         bus_valid,
+  input  logic [4:0]   bus_finger,
+  input  logic [42:0]  bus_cur,
+  input  logic [42:0]  bus_prev,
+  input  logic [15:0]  bus_start,
+  input  logic [15:0]  bus_prev_start,
+
+  // Decision queues
+  output logic [27:0]  regen_dec_didx,
+  output logic [7:0]   regen_dec_cidx,
+  input  logic [3:0]   regen_dec_d,
+  input  logic [3:0]   regen_dec_c,
+
+  // Scrambling window
+  output logic         hist_code_req,
+  output logic [15:0]  hist_code_chip,
+  input  logic [15:0]  code_rdata,
+
+  // Residual window
+  output logic         regen_rd_req,
+  output logic [15:0]  regen_rd_chip,
+  output logic         regen_wr_req,
+  output logic [15:0]  regen_wr_chip,
+  output logic [31:0]  regen_wr_data0,
+  output logic [31:0]  regen_wr_data1,
+  input  logic [31:0]  res_rdata0,
+  input  logic [31:0]  res_rdata1
+);
+
+  localparam logic [5:0]  LAST_PHASE     = 6'd35;
+  localparam logic [5:0]  CODE_PHASE     = 6'd30;
+  localparam logic [15:0] X_AGE          = 16'd352;
+  localparam logic [15:0] HIST_AGE       = 16'd347;
+  localparam logic [15:0] FRAME_LAST     = 16'd38399;
+
+  logic [15:0]   x_chip;
+  logic [15:0]   hist_ref;
+  logic          hist_live;
+  logic          code_load;
+
+  logic [1439:0] history;
+  logic [159:0]  weights;
+
+  logic [1:0]    sel_valid;
+  logic [3:0]    sel_user;
+  logic [13:0]   sel_offset;
+  logic [1:0]    sel_odd;
+  logic [31:0]   sel_e0;
+  logic [31:0]   sel_e1;
+
+  logic [1:0]    shp_valid;
+  logic [3:0]    shp_user;
+  logic [31:0]   shp_e0;
+  logic [31:0]   shp_e1;
+  logic [27:0]   shp_u_i;
+  logic [27:0]   shp_u_q;
+
+  logic [1:0]    mul_valid;
+  logic [3:0]    mul_user;
+  logic [351:0]  mul_products;
+
+  logic [319:0]  sub_values;
+
+  // CHIP OF THE READ-MODIFY-WRITE
+  // x = P - 352 is set up in the last phase of period P - 1, because the
+  // finger bus starts in phase 0.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_chip <= 16'd0 - X_AGE;
+    end else if (!seq_run) begin
+      x_chip <= 16'd0 - X_AGE;
+    end else if (seq_phase == LAST_PHASE) begin
+      x_chip <= seq_period + 16'd1 - X_AGE;
+    end
+  end
+
+  // HISTORY INPUT
+  // The history entry read in period P is chip P - 347, so that chip x + 4
+  // of period P + 1 is in before its fingers start.
+  assign code_load = seq_run && (seq_phase == CODE_PHASE);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hist_code_req  <= 1'b0;
+      hist_code_chip <= '0;
+      hist_ref       <= '0;
+      hist_live      <= 1'b0;
+    end else begin
+      hist_code_req <= code_load;
+      if (code_load) begin
+        hist_code_chip <= seq_period - HIST_AGE;
+        hist_ref       <= (ref_hist == FRAME_LAST) ? 16'd0 : ref_hist + 16'd1;
+        hist_live      <= hist_live || (seq_period == HIST_AGE);
+      end
+    end
+  end
+
+  for (genvar u = 0; u < 4; u++) begin : g_user
+    regen_history #(
+      .USER (u)
+    ) u_history (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .seq_run     (seq_run),
+      .seq_phase   (seq_phase),
+      .hist_live   (hist_live),
+      .hist_chip   (hist_code_chip),
+      .hist_ref    (hist_ref),
+      .set_cur     (user_cur[64 * u +: 64]),
+      .set_prev    (user_prev[64 * u +: 64]),
+      .switch_chip (user_switch[16 * u +: 16]),
+      .dec_d       (regen_dec_d[u]),
+      .dec_c       (regen_dec_c[u]),
+      .code_rdata  (code_rdata),
+      .dec_didx    (regen_dec_didx[7 * u +: 7]),
+      .dec_cidx    (regen_dec_cidx[2 * u +: 2]),
+      .history     (history[360 * u +: 360]),
+      .weights     (weights[40 * u +: 40])
+    );
+  end
+
+  // SAMPLE PATHS
+  // Samples 0 and 1 of chip x each take one finger per cycle, from version
+  // choice to the weighted products.
+  for (genvar s = 0; s < 2; s++) begin : g_sample
+    regen_select #(
+      .SAMPLE (s)
+    ) u_select (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .x_chip         (x_chip),
+      .bus_valid      (bus_valid),
+      .bus_cur        (bus_cur),
+      .bus_prev       (bus_prev),
+      .bus_start      (bus_start),
+      .bus_prev_start (bus_prev_start),
+      .sel_valid      (sel_valid[s]),
+      .sel_user       (sel_user[2 * s +: 2]),
+      .sel_offset     (sel_offset[7 * s +: 7]),
+      .sel_odd        (sel_odd[s]),
+      .sel_e0         (sel_e0[16 * s +: 16]),
+      .sel_e1         (sel_e1[16 * s +: 16])
+    );
+
+    regen_shaper u_shaper (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .sel_valid  (sel_valid[s]),
+      .sel_user   (sel_user[2 * s +: 2]),
+      .sel_offset (sel_offset[7 * s +: 7]),
+      .sel_odd    (sel_odd[s]),
+      .sel_e0     (sel_e0[16 * s +: 16]),
+      .sel_e1     (sel_e1[16 * s +: 16]),
+      .history    (history),
+      .weights    (weights),
+      .shp_valid  (shp_valid[s]),
+      .shp_user   (shp_user[2 * s +: 2]),
+      .shp_e0     (shp_e0[16 * s +: 16]),
+      .shp_e1     (shp_e1[16 * s +: 16]),
+      .shp_u_i    (shp_u_i[14 * s +: 14]),
+      .shp_u_q    (shp_u_q[14 * s +: 14])
+    );
+
+    regen_multiplier u_multiplier (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .shp_valid    (shp_valid[s]),
+      .shp_user     (shp_user[2 * s +: 2]),
+      .shp_e0       (shp_e0[16 * s +: 16]),
+      .shp_e1       (shp_e1[16 * s +: 16]),
+      .shp_u_i      (shp_u_i[14 * s +: 14]),
+      .shp_u_q      (shp_u_q[14 * s +: 14]),
+      .mul_valid    (mul_valid[s]),
+      .mul_user     (mul_user[2 * s +: 2]),
+      .mul_products (mul_products[176 * s +: 176])
+    );
+  end
+
+  // USER SUMS
+  regen_sums #(
+    .NUM_FINGERS (NUM_FINGERS)
+  ) u_sums (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .seq_run      (seq_run),
+    .seq_phase    (seq_phase),
+    .mul_valid    (mul_valid),
+    .mul_user     (mul_user),
+    .mul_products (mul_products),
+    .sub_values   (sub_values)
+  );
+
+  // RESIDUAL READ-MODIFY-WRITE
+  regen_rmw u_rmw (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .seq_run        (seq_run),
+    .seq_phase      (seq_phase),
+    .seq_period     (seq_period),
+    .x_chip         (x_chip),
+    .sub_values     (sub_values),
+    .res_rdata0     (res_rdata0),
+    .res_rdata1     (res_rdata1),
+    .regen_rd_req   (regen_rd_req),
+    .regen_rd_chip  (regen_rd_chip),
+    .regen_wr_req   (regen_wr_req),
+    .regen_wr_chip  (regen_wr_chip),
+    .regen_wr_data0 (regen_wr_data0),
+    .regen_wr_data1 (regen_wr_data1)
+  );
+
+  // FINGER BUS
+  always_ff @(posedge clk) begin
+    if (bus_valid) begin
+      assert (32'(bus_finger) < NUM_FINGERS)
+        else $error("regenerator finger bus names a finger beyond NUM_FINGERS");
+    end
+  end
+
+endmodule
