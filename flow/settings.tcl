@@ -1,0 +1,44 @@
+# FLOORPLAN
+set floorplan(utilization) 0.52        ;# cells and macros over the core
+set floorplan(aspect) 1.5              ;# die width over height
+set floorplan(core_margin) 15.0        ;# um from die to core on the short sides
+set floorplan(macro_gap) 20.0          ;# um between banks of one row
+set floorplan(north_gap_min) 150.0     ;# um between the residual pairs, for the searcher pins
+set floorplan(halo) 2.0                ;# um of hard keep-out round each macro
+set floorplan(pin_keepout_depth) 24.0  ;# um of partial keep-out in front of each pin edge
+set floorplan(pin_keepout_density) 50  ;# percent that placement may fill there
+set floorplan(pin_layer_horizontal) Metal3
+set floorplan(pin_layer_vertical) Metal2
+
+# LAYERS
+set layers(signal_bottom) Metal1
+set layers(signal_top) Metal5
+set layers(supply_pins) TopMetal1
+set layers(chip_only) TopMetal2
+
+# POWER GRID
+set grid(rail_width) 0.44
+set grid(strap_width) 2.2              ;# Metal5 and TopMetal1
+set grid(strap_spacing) 10.0           ;# um between the VDD and VSS strap of a pair
+set grid(topmetal1_pitch) 75.6
+set grid(topmetal1_offset) 13.6
+set grid(sram_strap_pitch) 19.8        ;# um; VDD! covers 38.8 um next to the pin edge
+set grid(sram_strap_spacing) 7.7
+set grid(sram_strap_offset) 3.0
+set grid(sram_halo) 0.0                ;# rails may run up to the SRAM edge
+
+# SCAN
+set scan(main_chains) 8
+set scan(register_chains) 1
+set scan(flop_pairs) {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+
+set scan(port_buffer) sg13g2_buf_2
+
+# PLACEMENT
+set place(density) 0.60
+set place(seed) 1
