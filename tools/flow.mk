@@ -1,0 +1,31 @@
+# Tool command lines and the kit's views. Stages call these, so a change of
+# tools stays in this file.
+
+THREADS        ?= 8
+PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR       ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SDC_HELPER_DIR ?= /opt/signoff
+
+TECH_LEF        := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF        := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+CELL_LIB_SLOW   := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MACROS          := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+MACRO_LEFS      := $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+MACRO_LIBS_SLOW := $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+KIT_VIEWS       := $(TECH_LEF) $(CELL_LEF) $(CELL_LIB_SLOW) $(MACRO_LEFS) $(MACRO_LIBS_SLOW)
+
+export THREADS PLATFORM_DIR TECH_LEF CELL_LEF CELL_LIB_SLOW MACRO_LEFS MACRO_LIBS_SLOW SDC_HELPER_DIR
+
+TOOL_VERSIONS = $(shell gatesyn --version 2>&1 | head -1; laypnr -version 2>&1 | head -1; eqcheck --version 2>&1 | head -1)
+
+# synthesis: tools/synth.tcl reads its settings from the environment
+run_synthesis = gatesyn tools/synth.tcl
+
+# layout: one script a stage, ending with an error code on any Tcl error
+run_layout = laypnr -exit $(1)
+
+# equivalence of the last netlist of the flow with the RTL
+run_equivalence = python3 tools/equiv.py
+
+# floorplan and scan check, on the open OpenROAD
+run_check = openroad -exit -no_init $(1)
