@@ -46,7 +46,7 @@ In period ``P`` each unit works on one chip index, at a fixed age behind ``P``:
 ==========================================  ============  ==================
 work in period P                            chip index    name
 ==========================================  ============  ==================
-write chip k to raw and residual windows    k <= P - 1    (write slots)
+write chip k to raw and residual windows    k <= P + 1    (write slots)
 long-code generator                         P - 8         ``n_g``
 stage one despreads transmitted chip        P - 66        ``n1``
 regenerator takes chip into its history     P - 348       ``n_h``
@@ -338,7 +338,7 @@ regenerator takes ``n`` into its history        n + 348                     348
 last subtraction into residual chip ``x``       x + 352                     352
 first stage-two read of residual chip ``x``     x + 387 (d = 127)           387
 searcher reads residual chip ``x``              x + 452                     452
-window overwrites chip ``x``                    x + 513 at the earliest     512
+window overwrites chip ``x``                    x + 511 at the earliest     511
 =============================================  ==========================  =======
 
 Every residual word is final 35 chips before stage two can read it. An SF-256
@@ -368,7 +368,14 @@ scrambling             stage-two read                           32
 scrambling             stage-one read                           34
 =====================  =======================================  ==============
 
-A request made in phase ``c`` returns registered data in phase ``c + 2``. The
+A request made in phase ``c`` returns registered data in phase ``c + 2``. A
+chip word is written at the first write slot after it is complete, which for
+the contract's timing is in period ``k - 1`` or ``k``. A word that arrives in
+the cycle in which a slot frees the buffer takes the freed place. A chip that
+finds both words full is lost but keeps its index, so later chips keep their
+window positions. Samples closer than four cycles are beyond the contract and
+the words made from them are undefined; only ``STATUS.wb_overflow`` is then
+meaningful. The
 raw pair uses 22 of 36 slots at 20 fingers and the residual pair 26, so the
 chip rate holds for every ``NUM_FINGERS`` from 12 to 20.
 
