@@ -1,7 +1,5 @@
-// Picks the finger version that regenerates one residual sample of the chip.
-module regen_select #(
-  parameter int SAMPLE = 0
-) (
+// Picks the finger version that regenerates each of the two residual samples of chip x.
+module regen_select (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [15:0] x_chip,
@@ -10,15 +8,13 @@ module regen_select #(
   input  logic [42:0] bus_prev,
   input  logic [15:0] bus_start,
   input  logic [15:0] bus_prev_start,
-  output logic        sel_valid,
+  output logic [1:0]  sel_valid,     // sample s has a version
   output logic [1:0]  sel_user,
-  output logic [6:0]  sel_offset,   // chip x minus the pulse centre chip
-  output logic        sel_odd,      // pulse centre falls on sample 1
-  output logic [15:0] sel_e0,
-  output logic [15:0] sel_e1
+  output logic [5:0]  sel_offset,    // chip x + 4 minus the newest window chip
+  output logic        sel_odd_delay,
+  output logic [31:0] sel_e0,        // sample s at [16s+15:16s]
+  output logic [31:0] sel_e1
 );
-
-  localparam logic SAMPLE_BIT = (SAMPLE != 0);
 
   // Version fields
   localparam int V_USER   = 0;
@@ -27,73 +23,85 @@ module regen_select #(
   localparam int V_E0     = 11;
   localparam int V_E1     = 27;
 
-  logic [16:0] half_chip;
   logic [16:0] start_half;
   logic [6:0]  delay_cur;
   logic [6:0]  delay_prev;
-  logic        claim_cur;
-  logic        claim_prev;
-  logic        use_cur;
-  logic        use_prev;
+  logic [1:0]  claim_cur;
+  logic [1:0]  claim_prev;
+  logic [1:0]  use_cur;
+  logic [1:0]  use_prev;
+  logic        window_cur;
   logic [6:0]  delay;
-  logic [6:0]  offset;
+  logic [1:0]  user;
   logic [15:0] age_start;
 
   // Only the signs of these distances and the chip part of lead_prev are used
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [16:0] lead_cur;
-  logic [16:0] lead_prev;
+  logic [16:0] lead_cur [2];
+  logic [16:0] lead_prev [2];
   logic [15:0] age_prev_start;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // CLAIM RULE
   // Half-chip distances are taken modulo 2^17 and judged by their sign.
-  assign half_chip  = {x_chip, SAMPLE_BIT};
   assign start_half = {bus_start, 1'b0};
   assign delay_cur  = bus_cur[V_DELAY +: 7];
   assign delay_prev = bus_prev[V_DELAY +: 7];
 
-  assign lead_cur  = half_chip - {10'd0, delay_cur} - start_half;
-  assign lead_prev = half_chip - {10'd0, delay_prev} - start_half;
+  for (genvar s = 0; s < 2; s++) begin : g_sample
+    logic [16:0] half_chip;
 
-  assign claim_cur  = ~lead_cur[16];
-  assign claim_prev = lead_prev[16];
-  assign use_cur    = claim_cur && bus_cur[V_ACTIVE];
-  assign use_prev   = !use_cur && claim_prev && bus_prev[V_ACTIVE];
+    assign half_chip    = {x_chip, 1'(s)};
+    assign lead_cur[s]  = half_chip - {10'd0, delay_cur} - start_half;
+    assign lead_prev[s] = half_chip - {10'd0, delay_prev} - start_half;
+    assign claim_cur[s]  = ~lead_cur[s][16];
+    assign claim_prev[s] = lead_prev[s][16];
+    assign use_cur[s]    = claim_cur[s] && bus_cur[V_ACTIVE];
+    assign use_prev[s]   = !use_cur[s] && claim_prev[s] && bus_prev[V_ACTIVE];
+  end
 
-  assign delay = use_cur ? delay_cur : delay_prev;
-
-  // PULSE CENTRE
-  assign offset = {1'b0, delay[6:1]} + {6'd0, delay[0] && !SAMPLE_BIT};
+  // WINDOW VERSION
+  // Two active versions that serve the samples of one chip share user and
+  // delay, since a new user or delay always starts inactive. The window is
+  // taken from sample 1's version, or from sample 0's when 1 has none.
+  assign window_cur = use_cur[1] || (!use_prev[1] && use_cur[0]);
+  assign delay      = window_cur ? delay_cur : delay_prev;
+  assign user       = window_cur ? bus_cur[V_USER +: 2] : bus_prev[V_USER +: 2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sel_valid  <= 1'b0;
-      sel_user   <= '0;
-      sel_offset <= '0;
-      sel_odd    <= 1'b0;
-      sel_e0     <= '0;
-      sel_e1     <= '0;
+      sel_valid     <= '0;
+      sel_user      <= '0;
+      sel_offset    <= '0;
+      sel_odd_delay <= 1'b0;
+      sel_e0        <= '0;
+      sel_e1        <= '0;
     end else begin
-      sel_valid  <= bus_valid && (use_cur || use_prev);
-      sel_user   <= use_cur ? bus_cur[V_USER +: 2] : bus_prev[V_USER +: 2];
-      sel_offset <= offset;
-      sel_odd    <= delay[0] ^ SAMPLE_BIT;
-      sel_e0     <= use_cur ? bus_cur[V_E0 +: 16] : bus_prev[V_E0 +: 16];
-      sel_e1     <= use_cur ? bus_cur[V_E1 +: 16] : bus_prev[V_E1 +: 16];
+      sel_valid     <= {2{bus_valid}} & (use_cur | use_prev);
+      sel_user      <= user;
+      sel_offset    <= delay[6:1];
+      sel_odd_delay <= delay[0];
+      for (int s = 0; s < 2; s++) begin
+        sel_e0[16 * s +: 16] <= use_cur[s] ? bus_cur[V_E0 +: 16] : bus_prev[V_E0 +: 16];
+        sel_e1[16 * s +: 16] <= use_cur[s] ? bus_cur[V_E1 +: 16] : bus_prev[V_E1 +: 16];
+      end
     end
   end
 
-  // TWO VERSIONS SUFFICE
+  // VERSION CHECKS
   // A sample handled with prev must lie inside prev's span. Only a centre up
   // to 1024 chips before cur's start is judged, because older distances wrap.
-  assign age_start      = lead_prev[16:1];
+  assign age_start      = lead_prev[0][16:1];
   assign age_prev_start = age_start + bus_start - bus_prev_start;
 
   always_ff @(posedge clk) begin
-    if (bus_valid && use_prev && claim_prev && (age_start >= 16'hFC00)) begin
+    if (bus_valid && use_prev[0] && (age_start >= 16'hFC00)) begin
       assert (!age_prev_start[15])
         else $error("regenerator sample handled with prev before its start chip");
+    end
+    if (bus_valid && use_cur[1] && use_prev[0]) begin
+      assert ((delay_cur == delay_prev) && (bus_cur[V_USER +: 2] == bus_prev[V_USER +: 2]))
+        else $error("regenerator samples of one chip on active versions of unlike user or delay");
     end
   end
 

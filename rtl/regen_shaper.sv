@@ -1,21 +1,21 @@
-// Root-raised-cosine shaping of one residual sample from the chosen user's history.
+// Root-raised-cosine shaping of both residual samples of a finger from its user's history.
 module regen_shaper (
-  input  logic                clk,
-  input  logic                rst_n,
-  input  logic                sel_valid,
-  input  logic [1:0]          sel_user,
-  input  logic [6:0]          sel_offset,
-  input  logic                sel_odd,
-  input  logic [15:0]         sel_e0,
-  input  logic [15:0]         sel_e1,
-  input  logic [1439:0]       history,    // user u at [360u+359:360u]
-  input  logic [159:0]        weights,    // user u at [40u+39:40u]
-  output logic                shp_valid,
-  output logic [1:0]          shp_user,
-  output logic [15:0]         shp_e0,
-  output logic [15:0]         shp_e1,
-  output logic signed [13:0]  shp_u_i,
-  output logic signed [13:0]  shp_u_q
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [1:0]   sel_valid,
+  input  logic [1:0]   sel_user,
+  input  logic [5:0]   sel_offset,
+  input  logic         sel_odd_delay,
+  input  logic [31:0]  sel_e0,
+  input  logic [31:0]  sel_e1,
+  input  logic [1439:0] history,    // user u at [360u+359:360u]
+  input  logic [159:0] weights,     // user u at [40u+39:40u]
+  output logic [1:0]   shp_valid,
+  output logic [1:0]   shp_user,
+  output logic [31:0]  shp_e0,
+  output logic [31:0]  shp_e1,
+  output logic [27:0]  shp_u_i,     // sample s at [14s+13:14s]
+  output logic [27:0]  shp_u_q
 );
 
   localparam int TAPS  = 9;
@@ -29,64 +29,68 @@ module regen_shaper (
   localparam int E_NEG_I  = 3;
   localparam int E_NEG_Q  = 4;
 
+  logic [SPAN-1:0]       user_history;
+  logic [SPAN-1:0]       shift_stage [7];
+
+  logic [1:0]            win_valid;
+  logic [1:0]            win_user;
+  logic                  win_odd_delay;
+  logic [31:0]           win_e0;
+  logic [31:0]           win_e1;
+  logic [TAPS*ENTRY-1:0] win_taps;
+  logic [39:0]           win_weights;
+
+  logic signed [9:0]     value_i [TAPS];
+  logic signed [9:0]     value_q [TAPS];
+
+  logic [1:0]            pair_valid;
+  logic [1:0]            pair_user;
+  logic                  pair_odd_delay;
+  logic [31:0]           pair_e0;
+  logic [31:0]           pair_e1;
+  logic signed [9:0]     centre_i;
+  logic signed [9:0]     centre_q;
+  logic signed [10:0]    even_i [4];
+  logic signed [10:0]    even_q [4];
+  logic signed [10:0]    odd_i [4];
+  logic signed [10:0]    odd_q [4];
+
+  logic signed [13:0]    pulse_even_i;
+  logic signed [13:0]    pulse_even_q;
+  logic signed [13:0]    pulse_odd_i;
+  logic signed [13:0]    pulse_odd_q;
+
   // WINDOW
-  // The nine taps are history entries offset to offset + 8. Entry 72 does not
-  // exist and reads as an invalid chip; only an odd centre at offset 64 would
-  // reach it, with a zero tap.
-  logic [SPAN-1:0]          user_history;
-  logic [SPAN+ENTRY-1:0]    shift_stage [8];
-
-  logic                     win_valid;
-  logic [1:0]               win_user;
-  logic                     win_odd;
-  logic [15:0]              win_e0;
-  logic [15:0]              win_e1;
-  logic [TAPS*ENTRY-1:0]    win_taps;
-  logic [39:0]              win_weights;
-
+  // Tap k is history entry offset + k, chip x + 4 - offset - k. With
+  // offset = delay div 2 the nine taps cover the pulses of both samples.
   assign user_history   = history[SPAN * sel_user +: SPAN];
-  assign shift_stage[0] = {{ENTRY{1'b0}}, user_history};
+  assign shift_stage[0] = user_history;
 
-  for (genvar b = 0; b < 7; b++) begin : g_shift
+  for (genvar b = 0; b < 6; b++) begin : g_shift
     assign shift_stage[b + 1] = sel_offset[b] ? (shift_stage[b] >> (ENTRY * (1 << b))) : shift_stage[b];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      win_valid   <= 1'b0;
-      win_user    <= '0;
-      win_odd     <= 1'b0;
-      win_e0      <= '0;
-      win_e1      <= '0;
-      win_taps    <= '0;
-      win_weights <= '0;
+      win_valid     <= '0;
+      win_user      <= '0;
+      win_odd_delay <= 1'b0;
+      win_e0        <= '0;
+      win_e1        <= '0;
+      win_taps      <= '0;
+      win_weights   <= '0;
     end else begin
-      win_valid   <= sel_valid;
-      win_user    <= sel_user;
-      win_odd     <= sel_odd;
-      win_e0      <= sel_e0;
-      win_e1      <= sel_e1;
-      win_taps    <= shift_stage[7][TAPS*ENTRY-1:0];
-      win_weights <= weights[40 * sel_user +: 40];
+      win_valid     <= sel_valid;
+      win_user      <= sel_user;
+      win_odd_delay <= sel_odd_delay;
+      win_e0        <= sel_e0;
+      win_e1        <= sel_e1;
+      win_taps      <= shift_stage[6][TAPS*ENTRY-1:0];
+      win_weights   <= weights[40 * sel_user +: 40];
     end
   end
 
-  // CHIP VALUES AND PAIR SUMS
-  // Tap k holds chip x + 4 - offset - k. Taps at equal distance from the
-  // pulse centre share a coefficient, so they are added first.
-  logic signed [9:0]  value_i [TAPS];
-  logic signed [9:0]  value_q [TAPS];
-
-  logic               pair_valid;
-  logic [1:0]         pair_user;
-  logic               pair_odd;
-  logic [15:0]        pair_e0;
-  logic [15:0]        pair_e1;
-  logic signed [9:0]  centre_i;
-  logic signed [9:0]  centre_q;
-  logic signed [10:0] pair_i [4];
-  logic signed [10:0] pair_q [4];
-
+  // CHIP VALUES
   for (genvar k = 0; k < TAPS; k++) begin : g_tap
     logic [4:0]        tap;
     logic [19:0]       epoch_weights;
@@ -113,55 +117,78 @@ module regen_shaper (
     end
   end
 
+  // PAIR SUMS
+  // The sample with an even centre has it on tap 4. The other one is
+  // centred between taps 3 and 4 for an even delay, or 4 and 5 for an odd
+  // one. Taps at equal distance from a centre share a coefficient.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pair_valid <= 1'b0;
-      pair_user  <= '0;
-      pair_odd   <= 1'b0;
-      pair_e0    <= '0;
-      pair_e1    <= '0;
-      centre_i   <= '0;
-      centre_q   <= '0;
+      pair_valid     <= '0;
+      pair_user      <= '0;
+      pair_odd_delay <= 1'b0;
+      pair_e0        <= '0;
+      pair_e1        <= '0;
+      centre_i       <= '0;
+      centre_q       <= '0;
       for (int p = 0; p < 4; p++) begin
-        pair_i[p] <= '0;
-        pair_q[p] <= '0;
+        even_i[p] <= '0;
+        even_q[p] <= '0;
+        odd_i[p]  <= '0;
+        odd_q[p]  <= '0;
       end
     end else begin
-      pair_valid <= win_valid;
-      pair_user  <= win_user;
-      pair_odd   <= win_odd;
-      pair_e0    <= win_e0;
-      pair_e1    <= win_e1;
-      centre_i   <= value_i[4];
-      centre_q   <= value_q[4];
+      pair_valid     <= win_valid;
+      pair_user      <= win_user;
+      pair_odd_delay <= win_odd_delay;
+      pair_e0        <= win_e0;
+      pair_e1        <= win_e1;
+      centre_i       <= value_i[4];
+      centre_q       <= value_q[4];
       for (int p = 0; p < 4; p++) begin
-        pair_i[p] <= (win_odd ? 11'(value_i[4 + p]) : 11'(value_i[5 + p])) + 11'(value_i[3 - p]);
-        pair_q[p] <= (win_odd ? 11'(value_q[4 + p]) : 11'(value_q[5 + p])) + 11'(value_q[3 - p]);
+        even_i[p] <= 11'(value_i[5 + p]) + 11'(value_i[3 - p]);
+        even_q[p] <= 11'(value_q[5 + p]) + 11'(value_q[3 - p]);
+        if (win_odd_delay) begin
+          odd_i[p] <= 11'(value_i[5 + p]) + 11'(value_i[4 - p]);
+          odd_q[p] <= 11'(value_q[5 + p]) + 11'(value_q[4 - p]);
+        end else begin
+          odd_i[p] <= 11'(value_i[4 + p]) + 11'(value_i[3 - p]);
+          odd_q[p] <= 11'(value_q[4 + p]) + 11'(value_q[3 - p]);
+        end
       end
     end
   end
 
-  // PULSE SUM
+  // PULSE SUMS
   // Even centre: taps 64, -3, 3, -2, 2 from the centre out. Odd centre:
   // 38, -11, 5, -2. The rounding constant of the shift by 4 is added here.
-  function automatic logic signed [13:0] pulse(input logic odd,
-                                               input logic signed [9:0] centre,
-                                               input logic signed [10:0] p1,
-                                               input logic signed [10:0] p2,
-                                               input logic signed [10:0] p3,
-                                               input logic signed [10:0] p4);
-    logic signed [17:0] even_sum;
-    logic signed [17:0] odd_sum;
+  function automatic logic signed [13:0] pulse_even(input logic signed [9:0] centre,
+                                                    input logic signed [10:0] p1,
+                                                    input logic signed [10:0] p2,
+                                                    input logic signed [10:0] p3,
+                                                    input logic signed [10:0] p4);
     logic signed [17:0] total;
-    even_sum = 18'sd64 * centre - 18'sd3 * p1 + 18'sd3 * p2 - 18'sd2 * p3 + 18'sd2 * p4 + 18'sd8;
-    odd_sum  = 18'sd38 * p1 - 18'sd11 * p2 + 18'sd5 * p3 - 18'sd2 * p4 + 18'sd8;
-    total    = odd ? odd_sum : even_sum;
+    total = 18'sd64 * centre - 18'sd3 * p1 + 18'sd3 * p2 - 18'sd2 * p3 + 18'sd2 * p4 + 18'sd8;
     return 14'(total >>> 4);
   endfunction
 
+  function automatic logic signed [13:0] pulse_odd(input logic signed [10:0] p1,
+                                                   input logic signed [10:0] p2,
+                                                   input logic signed [10:0] p3,
+                                                   input logic signed [10:0] p4);
+    logic signed [17:0] total;
+    total = 18'sd38 * p1 - 18'sd11 * p2 + 18'sd5 * p3 - 18'sd2 * p4 + 18'sd8;
+    return 14'(total >>> 4);
+  endfunction
+
+  assign pulse_even_i = pulse_even(centre_i, even_i[0], even_i[1], even_i[2], even_i[3]);
+  assign pulse_even_q = pulse_even(centre_q, even_q[0], even_q[1], even_q[2], even_q[3]);
+  assign pulse_odd_i  = pulse_odd(odd_i[0], odd_i[1], odd_i[2], odd_i[3]);
+  assign pulse_odd_q  = pulse_odd(odd_q[0], odd_q[1], odd_q[2], odd_q[3]);
+
+  // Sample s is centred on a chip when s equals the delay's parity
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      shp_valid <= 1'b0;
+      shp_valid <= '0;
       shp_user  <= '0;
       shp_e0    <= '0;
       shp_e1    <= '0;
@@ -172,8 +199,13 @@ module regen_shaper (
       shp_user  <= pair_user;
       shp_e0    <= pair_e0;
       shp_e1    <= pair_e1;
-      shp_u_i   <= pulse(pair_odd, centre_i, pair_i[0], pair_i[1], pair_i[2], pair_i[3]);
-      shp_u_q   <= pulse(pair_odd, centre_q, pair_q[0], pair_q[1], pair_q[2], pair_q[3]);
+      if (pair_odd_delay) begin
+        shp_u_i <= {pulse_even_i, pulse_odd_i};
+        shp_u_q <= {pulse_even_q, pulse_odd_q};
+      end else begin
+        shp_u_i <= {pulse_odd_i, pulse_even_i};
+        shp_u_q <= {pulse_odd_q, pulse_even_q};
+      end
     end
   end
 

@@ -1,4 +1,4 @@
-// Per-user sums of the weighted fingers and the rounded subtrahends of the chip.
+// Per-user sums of the weighted fingers, rounded in place into the subtrahends of the chip.
 module regen_sums #(
   parameter int NUM_FINGERS = 16
 ) (
@@ -14,81 +14,77 @@ module regen_sums #(
 
   // A weighted finger sample stays within 21 bits, whatever the weights.
   localparam int ACC_W = 21 + $clog2(NUM_FINGERS);
-  localparam logic [5:0] LOAD_PHASE = 6'd26;
+  localparam logic [5:0] ROUND_PHASE = 6'd26;
+  localparam logic [5:0] CLEAR_PHASE = 6'd31;
+  localparam logic signed [ACC_W-1:0] ROUNDING = ACC_W'(128);
 
-  logic                  load;
-  logic [32*ACC_W-1:0]   acc_all;
+  logic round;
+  logic clear;
 
-  assign load = seq_run && (seq_phase == LOAD_PHASE);
+  // PHASES
+  // Every finger's last product is in by phase 24 at 20 fingers. At phase 26
+  // each sum is replaced by its rounded and saturated value, which the
+  // read-modify-write uses in phases 28 and 29. The sums restart at 31 from
+  // the rounding constant of the shift by 8, so rounding needs no adder.
+  assign round = seq_run && (seq_phase == ROUND_PHASE);
+  assign clear = seq_run && (seq_phase == CLEAR_PHASE);
+
+  function automatic logic signed [ACC_W-1:0] round_sat(input logic signed [ACC_W-1:0] biased);
+    logic signed [ACC_W-9:0] shifted;
+    shifted = (ACC_W - 8)'(biased >>> 8);
+    if (shifted > (ACC_W - 8)'(511)) begin
+      return ACC_W'(511);
+    end else if (shifted < -(ACC_W - 8)'(512)) begin
+      return -ACC_W'(512);
+    end else begin
+      return ACC_W'(shifted);
+    end
+  endfunction
 
   // ACCUMULATE
-  // Every finger's last product is in by phase 24 at 20 fingers. The sums are
-  // rounded into the subtrahends and cleared at phase 26.
+  // One adder per sample, antenna and component serves the four users.
   for (genvar s = 0; s < 2; s++) begin : g_sample
     for (genvar a = 0; a < 2; a++) begin : g_antenna
-      logic signed [21:0] ei_ui;
-      logic signed [21:0] eq_uq;
-      logic signed [21:0] ei_uq;
-      logic signed [21:0] eq_ui;
-      logic signed [22:0] term_i;
-      logic signed [22:0] term_q;
+      logic signed [21:0]      ei_ui;
+      logic signed [21:0]      eq_uq;
+      logic signed [21:0]      ei_uq;
+      logic signed [21:0]      eq_ui;
+      logic signed [ACC_W-1:0] acc_i [4];
+      logic signed [ACC_W-1:0] acc_q [4];
+      logic signed [ACC_W-1:0] next_i;
+      logic signed [ACC_W-1:0] next_q;
+      logic [1:0]              user;
 
-      assign ei_ui  = mul_products[176 * s + 88 * a +: 22];
-      assign eq_uq  = mul_products[176 * s + 88 * a + 22 +: 22];
-      assign ei_uq  = mul_products[176 * s + 88 * a + 44 +: 22];
-      assign eq_ui  = mul_products[176 * s + 88 * a + 66 +: 22];
-      assign term_i = 23'(ei_ui) - 23'(eq_uq);
-      assign term_q = 23'(ei_uq) + 23'(eq_ui);
+      assign ei_ui = mul_products[176 * s + 88 * a +: 22];
+      assign eq_uq = mul_products[176 * s + 88 * a + 22 +: 22];
+      assign ei_uq = mul_products[176 * s + 88 * a + 44 +: 22];
+      assign eq_ui = mul_products[176 * s + 88 * a + 66 +: 22];
+      assign user  = mul_user[2 * s +: 2];
+
+      assign next_i = acc_i[user] + ACC_W'(ei_ui) - ACC_W'(eq_uq);
+      assign next_q = acc_q[user] + ACC_W'(ei_uq) + ACC_W'(eq_ui);
 
       for (genvar u = 0; u < 4; u++) begin : g_user
         localparam int SLOT = 8 * u + 4 * a + 2 * s;
 
-        logic                    hit;
-        logic signed [ACC_W-1:0] acc_i;
-        logic signed [ACC_W-1:0] acc_q;
-
-        assign hit = mul_valid[s] && (mul_user[2 * s +: 2] == 2'(u));
-
         always_ff @(posedge clk or negedge rst_n) begin
           if (!rst_n) begin
-            acc_i <= '0;
-            acc_q <= '0;
-          end else if (load) begin
-            acc_i <= '0;
-            acc_q <= '0;
-          end else if (hit) begin
-            acc_i <= acc_i + ACC_W'(term_i);
-            acc_q <= acc_q + ACC_W'(term_q);
+            acc_i[u] <= ROUNDING;
+            acc_q[u] <= ROUNDING;
+          end else if (clear) begin
+            acc_i[u] <= ROUNDING;
+            acc_q[u] <= ROUNDING;
+          end else if (round) begin
+            acc_i[u] <= round_sat(acc_i[u]);
+            acc_q[u] <= round_sat(acc_q[u]);
+          end else if (mul_valid[s] && (user == 2'(u))) begin
+            acc_i[u] <= next_i;
+            acc_q[u] <= next_q;
           end
         end
 
-        assign acc_all[ACC_W * SLOT +: ACC_W]       = acc_i;
-        assign acc_all[ACC_W * (SLOT + 1) +: ACC_W] = acc_q;
-      end
-    end
-  end
-
-  // SUBTRAHENDS
-  function automatic logic [9:0] round_sat(input logic signed [ACC_W-1:0] sum);
-    logic signed [ACC_W:0]   biased;
-    logic signed [ACC_W-8:0] shifted;
-    biased  = (ACC_W + 1)'(sum) + (ACC_W + 1)'(128);
-    shifted = (ACC_W - 7)'(biased >>> 8);
-    if (shifted > (ACC_W - 7)'(511)) begin
-      return 10'h1FF;
-    end else if (shifted < -(ACC_W - 7)'(512)) begin
-      return 10'h200;
-    end else begin
-      return shifted[9:0];
-    end
-  endfunction
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sub_values <= '0;
-    end else if (load) begin
-      for (int i = 0; i < 32; i++) begin
-        sub_values[10 * i +: 10] <= round_sat(acc_all[ACC_W * i +: ACC_W]);
+        assign sub_values[10 * SLOT +: 10]       = acc_i[u][9:0];
+        assign sub_values[10 * (SLOT + 1) +: 10] = acc_q[u][9:0];
       end
     end
   end

@@ -62,14 +62,14 @@ module regenerator #(
   logic [159:0]  weights;
 
   logic [1:0]    sel_valid;
-  logic [3:0]    sel_user;
-  logic [13:0]   sel_offset;
-  logic [1:0]    sel_odd;
+  logic [1:0]    sel_user;
+  logic [5:0]    sel_offset;
+  logic          sel_odd_delay;
   logic [31:0]   sel_e0;
   logic [31:0]   sel_e1;
 
   logic [1:0]    shp_valid;
-  logic [3:0]    shp_user;
+  logic [1:0]    shp_user;
   logic [31:0]   shp_e0;
   logic [31:0]   shp_e1;
   logic [27:0]   shp_u_i;
@@ -140,53 +140,51 @@ module regenerator #(
     );
   end
 
-  // SAMPLE PATHS
-  // Samples 0 and 1 of chip x each take one finger per cycle, from version
-  // choice to the weighted products.
+  // VERSION CHOICE AND SHAPING
+  // One finger per cycle. Both samples of chip x share the window of taps.
+  regen_select u_select (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .x_chip         (x_chip),
+    .bus_valid      (bus_valid),
+    .bus_cur        (bus_cur),
+    .bus_prev       (bus_prev),
+    .bus_start      (bus_start),
+    .bus_prev_start (bus_prev_start),
+    .sel_valid      (sel_valid),
+    .sel_user       (sel_user),
+    .sel_offset     (sel_offset),
+    .sel_odd_delay  (sel_odd_delay),
+    .sel_e0         (sel_e0),
+    .sel_e1         (sel_e1)
+  );
+
+  regen_shaper u_shaper (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .sel_valid     (sel_valid),
+    .sel_user      (sel_user),
+    .sel_offset    (sel_offset),
+    .sel_odd_delay (sel_odd_delay),
+    .sel_e0        (sel_e0),
+    .sel_e1        (sel_e1),
+    .history       (history),
+    .weights       (weights),
+    .shp_valid     (shp_valid),
+    .shp_user      (shp_user),
+    .shp_e0        (shp_e0),
+    .shp_e1        (shp_e1),
+    .shp_u_i       (shp_u_i),
+    .shp_u_q       (shp_u_q)
+  );
+
+  // CHANNEL WEIGHTING
   for (genvar s = 0; s < 2; s++) begin : g_sample
-    regen_select #(
-      .SAMPLE (s)
-    ) u_select (
-      .clk            (clk),
-      .rst_n          (rst_n),
-      .x_chip         (x_chip),
-      .bus_valid      (bus_valid),
-      .bus_cur        (bus_cur),
-      .bus_prev       (bus_prev),
-      .bus_start      (bus_start),
-      .bus_prev_start (bus_prev_start),
-      .sel_valid      (sel_valid[s]),
-      .sel_user       (sel_user[2 * s +: 2]),
-      .sel_offset     (sel_offset[7 * s +: 7]),
-      .sel_odd        (sel_odd[s]),
-      .sel_e0         (sel_e0[16 * s +: 16]),
-      .sel_e1         (sel_e1[16 * s +: 16])
-    );
-
-    regen_shaper u_shaper (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .sel_valid  (sel_valid[s]),
-      .sel_user   (sel_user[2 * s +: 2]),
-      .sel_offset (sel_offset[7 * s +: 7]),
-      .sel_odd    (sel_odd[s]),
-      .sel_e0     (sel_e0[16 * s +: 16]),
-      .sel_e1     (sel_e1[16 * s +: 16]),
-      .history    (history),
-      .weights    (weights),
-      .shp_valid  (shp_valid[s]),
-      .shp_user   (shp_user[2 * s +: 2]),
-      .shp_e0     (shp_e0[16 * s +: 16]),
-      .shp_e1     (shp_e1[16 * s +: 16]),
-      .shp_u_i    (shp_u_i[14 * s +: 14]),
-      .shp_u_q    (shp_u_q[14 * s +: 14])
-    );
-
     regen_multiplier u_multiplier (
       .clk          (clk),
       .rst_n        (rst_n),
       .shp_valid    (shp_valid[s]),
-      .shp_user     (shp_user[2 * s +: 2]),
+      .shp_user     (shp_user),
       .shp_e0       (shp_e0[16 * s +: 16]),
       .shp_e1       (shp_e1[16 * s +: 16]),
       .shp_u_i      (shp_u_i[14 * s +: 14]),
