@@ -122,6 +122,8 @@ module chip_buffers #(
   logic [3:0]  res_odd_sel;
 
   logic        regen_written;
+  logic [4:0]  res_requests;
+  logic [3:0]  code_requests;
 
   // PHASE DECODES
   // Each decode is registered from the phase before it.
@@ -376,6 +378,9 @@ module chip_buffers #(
   end
 
   // SCHEDULE AND DEADLINE CHECKS
+  assign res_requests  = {s2_rd_req, srch_read, regen_rd_req, regen_wr_req, buf_write};
+  assign code_requests = {s1_code_req, s2_code_req, hist_code_req, code_write};
+
   // Stage two must never read a residual word before the regenerator has
   // written it back. The check starts with the first write-back of a chip
   // of this run (index 0 or later).
@@ -398,9 +403,9 @@ module chip_buffers #(
 
       assert (!(s1_rd_req && buf_write))
         else $error("raw window request in a chip write slot");
-      assert ($onehot0({s2_rd_req, srch_read, regen_rd_req, regen_wr_req, buf_write}))
+      assert ((res_requests & (res_requests - 5'd1)) == 5'd0)
         else $error("two residual window requests in one cycle");
-      assert ($onehot0({s1_code_req, s2_code_req, hist_code_req, code_write}))
+      assert ((code_requests & (code_requests - 4'd1)) == 4'd0)
         else $error("two scrambling window requests in one cycle");
 
       if (s1_rd_req || s2_rd_req) begin
