@@ -1,0 +1,297 @@
+// Maximal-ratio product of one lane, with the stage-two add-back in front of it.
+module comb_mrc #(
+  parameter int STAGE = 1
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  // Stage one gives the descriptor with the symbol, stage two four cycles earlier
+  input  logic               desc_valid,
+  input  logic               desc_dpdch,
+  input  logic [1:0]         desc_user,
+  input  logic               desc_use,
+  input  logic [15:0]        desc_estimate,   // {Eq, Ei} of this lane's antenna
+
+  input  logic [3:0]         dec_d,           // stage-two decisions, 1 for -1
+  input  logic [3:0]         dec_c,
+  input  logic [31:0]        weight_d,
+  input  logic [31:0]        weight_c,
+
+  input  logic               sym_valid,
+  input  logic signed [9:0]  sym_i,
+  input  logic signed [9:0]  sym_q,
+
+  output logic               out_valid,
+  output logic [1:0]         out_user,
+  output logic signed [18:0] out_re,
+  output logic signed [18:0] out_im
+);
+
+  logic               m_valid;
+  logic [1:0]         m_user;
+  logic signed [7:0]  m_ei;
+  logic signed [7:0]  m_eq;
+  logic signed [9:0]  m_di;
+  logic signed [9:0]  m_dq;
+
+  if (STAGE == 1) begin : g_direct
+    // Only the symbols of active fingers of enabled users are combined
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [3:0]  unused_dec_d;
+    logic [3:0]  unused_dec_c;
+    logic [31:0] unused_weight_d;
+    logic [31:0] unused_weight_c;
+    logic        unused_dpdch;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign unused_dec_d    = dec_d;
+    assign unused_dec_c    = dec_c;
+    assign unused_weight_d = weight_d;
+    assign unused_weight_c = weight_c;
+    assign unused_dpdch    = desc_dpdch;
+
+    assign m_valid = desc_valid && desc_use && sym_valid;
+    assign m_user  = desc_user;
+    assign m_ei    = desc_estimate[7:0];
+    assign m_eq    = desc_estimate[15:8];
+    assign m_di    = sym_i;
+    assign m_dq    = sym_q;
+
+    always_ff @(posedge clk) begin
+      if (desc_valid != sym_valid) begin
+        assert (1'b0) else $error("comb_mrc: stage-one symbol and descriptor out of step");
+      end
+    end
+  end else begin : g_add_back
+    // ADD-BACK WEIGHT AND SIGN
+    logic              a1_valid;
+    logic              a1_dpdch;
+    logic [1:0]        a1_user;
+    logic              a1_negate;
+    logic [7:0]        a1_weight;
+    logic signed [7:0] a1_ei;
+    logic signed [7:0] a1_eq;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        a1_valid  <= 1'b0;
+        a1_dpdch  <= 1'b0;
+        a1_user   <= 2'd0;
+        a1_negate <= 1'b0;
+        a1_weight <= 8'd0;
+        a1_ei     <= '0;
+        a1_eq     <= '0;
+      end else begin
+        a1_valid <= desc_valid && desc_use;
+        if (desc_valid && desc_use) begin
+          a1_dpdch  <= desc_dpdch;
+          a1_user   <= desc_user;
+          a1_negate <= desc_dpdch ? dec_d[desc_user] : dec_c[desc_user];
+          a1_weight <= desc_dpdch ? weight_d[8*desc_user+:8] : weight_c[8*desc_user+:8];
+          a1_ei     <= desc_estimate[7:0];
+          a1_eq     <= desc_estimate[15:8];
+        end
+      end
+    end
+
+    // WEIGHTED ESTIMATE
+    logic               a2_valid;
+    logic               a2_dpdch;
+    logic [1:0]         a2_user;
+    logic               a2_negate;
+    logic signed [7:0]  a2_ei;
+    logic signed [7:0]  a2_eq;
+    logic signed [16:0] a2_pi;
+    logic signed [16:0] a2_pq;
+    logic signed [8:0]  weight;
+
+    assign weight = {1'b0, a1_weight};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        a2_valid  <= 1'b0;
+        a2_dpdch  <= 1'b0;
+        a2_user   <= 2'd0;
+        a2_negate <= 1'b0;
+        a2_ei     <= '0;
+        a2_eq     <= '0;
+        a2_pi     <= '0;
+        a2_pq     <= '0;
+      end else begin
+        a2_valid <= a1_valid;
+        if (a1_valid) begin
+          a2_dpdch  <= a1_dpdch;
+          a2_user   <= a1_user;
+          a2_negate <= a1_negate;
+          a2_ei     <= a1_ei;
+          a2_eq     <= a1_eq;
+          a2_pi     <= 17'(a1_ei) * 17'(weight);
+          a2_pq     <= 17'(a1_eq) * 17'(weight);
+        end
+      end
+    end
+
+    // ADD-BACK TERM
+    // DPDCH adds d (Ei w + j Eq w), DPCCH adds c (-Eq w + j Ei w), each rounded.
+    logic signed [12:0] round_i;
+    logic signed [12:0] round_q;
+    logic signed [12:0] term_i;
+    logic signed [12:0] term_q;
+
+    assign round_i = 13'((a2_pi + 17'sd8) >>> 4);
+    assign round_q = 13'((a2_pq + 17'sd8) >>> 4);
+    assign term_i  = a2_dpdch ? round_i : -round_q;
+    assign term_q  = a2_dpdch ? round_q : round_i;
+
+    logic               a3_valid;
+    logic [1:0]         a3_user;
+    logic signed [7:0]  a3_ei;
+    logic signed [7:0]  a3_eq;
+    logic signed [12:0] a3_ti;
+    logic signed [12:0] a3_tq;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        a3_valid <= 1'b0;
+        a3_user  <= 2'd0;
+        a3_ei    <= '0;
+        a3_eq    <= '0;
+        a3_ti    <= '0;
+        a3_tq    <= '0;
+      end else begin
+        a3_valid <= a2_valid;
+        if (a2_valid) begin
+          a3_user <= a2_user;
+          a3_ei   <= a2_ei;
+          a3_eq   <= a2_eq;
+          a3_ti   <= a2_negate ? -term_i : term_i;
+          a3_tq   <= a2_negate ? -term_q : term_q;
+        end
+      end
+    end
+
+    // The lane's symbol arrives one cycle after the term is ready.
+    logic               a4_valid;
+    logic [1:0]         a4_user;
+    logic signed [7:0]  a4_ei;
+    logic signed [7:0]  a4_eq;
+    logic signed [12:0] a4_ti;
+    logic signed [12:0] a4_tq;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        a4_valid <= 1'b0;
+        a4_user  <= 2'd0;
+        a4_ei    <= '0;
+        a4_eq    <= '0;
+        a4_ti    <= '0;
+        a4_tq    <= '0;
+      end else begin
+        a4_valid <= a3_valid;
+        if (a3_valid) begin
+          a4_user <= a3_user;
+          a4_ei   <= a3_ei;
+          a4_eq   <= a3_eq;
+          a4_ti   <= a3_ti;
+          a4_tq   <= a3_tq;
+        end
+      end
+    end
+
+    // SYMBOL WITH ADD-BACK
+    function automatic logic signed [9:0] sat10(input logic signed [13:0] value);
+      if (value > 14'sd511) begin
+        return 10'sd511;
+      end else if (value < -14'sd512) begin
+        return -10'sd512;
+      end
+      return value[9:0];
+    endfunction
+
+    logic              a5_valid;
+    logic [1:0]        a5_user;
+    logic signed [7:0] a5_ei;
+    logic signed [7:0] a5_eq;
+    logic signed [9:0] a5_di;
+    logic signed [9:0] a5_dq;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        a5_valid <= 1'b0;
+        a5_user  <= 2'd0;
+        a5_ei    <= '0;
+        a5_eq    <= '0;
+        a5_di    <= '0;
+        a5_dq    <= '0;
+      end else begin
+        a5_valid <= a4_valid && sym_valid;
+        if (a4_valid) begin
+          a5_user <= a4_user;
+          a5_ei   <= a4_ei;
+          a5_eq   <= a4_eq;
+          a5_di   <= sat10(14'(sym_i) + 14'(a4_ti));
+          a5_dq   <= sat10(14'(sym_q) + 14'(a4_tq));
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (a4_valid != sym_valid) begin
+        assert (1'b0) else $error("comb_mrc: stage-two symbol and descriptor out of step");
+      end
+    end
+
+    assign m_valid = a5_valid;
+    assign m_user  = a5_user;
+    assign m_ei    = a5_ei;
+    assign m_eq    = a5_eq;
+    assign m_di    = a5_di;
+    assign m_dq    = a5_dq;
+  end
+
+  // PARTIAL PRODUCTS
+  logic               p_valid;
+  logic [1:0]         p_user;
+  logic signed [17:0] p_ii;
+  logic signed [17:0] p_qq;
+  logic signed [17:0] p_iq;
+  logic signed [17:0] p_qi;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p_valid <= 1'b0;
+      p_user  <= 2'd0;
+      p_ii    <= '0;
+      p_qq    <= '0;
+      p_iq    <= '0;
+      p_qi    <= '0;
+    end else begin
+      p_valid <= m_valid;
+      if (m_valid) begin
+        p_user <= m_user;
+        p_ii   <= 18'(m_ei) * 18'(m_di);
+        p_qq   <= 18'(m_eq) * 18'(m_dq);
+        p_iq   <= 18'(m_ei) * 18'(m_dq);
+        p_qi   <= 18'(m_eq) * 18'(m_di);
+      end
+    end
+  end
+
+  // CONJ(E) TIMES THE SYMBOL
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_user  <= 2'd0;
+      out_re    <= '0;
+      out_im    <= '0;
+    end else begin
+      out_valid <= p_valid;
+      if (p_valid) begin
+        out_user <= p_user;
+        out_re   <= 19'(p_ii) + 19'(p_qq);
+        out_im   <= 19'(p_iq) - 19'(p_qi);
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,217 @@
+// Despreader lane of one stage and antenna: descrambling, accumulators per finger, symbols.
+module desp_lane #(
+  parameter int NUM_FINGERS = 16,
+  parameter int STAGE       = 1
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  input  logic              ctl_valid,
+  input  logic [4:0]        ctl_finger,
+  input  logic              ctl_sample,
+  input  logic              ctl_code_r,
+  input  logic              ctl_code_i,
+  input  logic              ctl_ovsf_neg,
+  input  logic              ctl_dpdch_start,
+  input  logic              ctl_dpdch_end,
+  input  logic              ctl_dpcch_done,
+  input  logic [2:0]        ctl_shift,
+  input  logic              ctl_use,
+
+  input  logic [31:0]       rdata,
+
+  output logic              sym_valid,
+  output logic signed [9:0] sym_i,
+  output logic signed [9:0] sym_q
+);
+
+  function automatic int index_bits(input int count);
+    int bits;
+    bits = 0;
+    while ((1 << bits) < count) begin
+      bits++;
+    end
+    return bits;
+  endfunction
+
+  localparam int INDEX_BITS = index_bits(NUM_FINGERS);
+
+  // DESCRAMBLING
+  logic signed [7:0] vi;
+  logic signed [7:0] vq;
+  logic signed [9:0] ri;
+  logic signed [9:0] rq;
+  logic signed [9:0] yi;
+  logic signed [9:0] yq;
+
+  assign vi = ctl_sample ? rdata[15:8] : rdata[31:24];
+  assign vq = ctl_sample ? rdata[7:0]  : rdata[23:16];
+
+  // (vi + j vq)(sr - j si) with sr, si of +1 for a code bit 0
+  assign ri = ctl_code_r ? -10'(vi) : 10'(vi);
+  assign rq = ctl_code_r ? -10'(vq) : 10'(vq);
+  assign yi = ri + (ctl_code_i ? -10'(vq) : 10'(vq));
+  assign yq = rq - (ctl_code_i ? -10'(vi) : 10'(vi));
+
+  logic              s1_valid;
+  logic [4:0]        s1_finger;
+  logic              s1_dpdch_start;
+  logic              s1_dpdch_end;
+  logic              s1_dpcch_done;
+  logic [2:0]        s1_shift;
+  logic              s1_use;
+  logic signed [9:0] s1_yi;
+  logic signed [9:0] s1_yq;
+  logic signed [9:0] s1_di;
+  logic signed [9:0] s1_dq;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid       <= 1'b0;
+      s1_finger      <= 5'd0;
+      s1_dpdch_start <= 1'b0;
+      s1_dpdch_end   <= 1'b0;
+      s1_dpcch_done  <= 1'b0;
+      s1_shift       <= 3'd0;
+      s1_use         <= 1'b0;
+      s1_yi          <= '0;
+      s1_yq          <= '0;
+      s1_di          <= '0;
+      s1_dq          <= '0;
+    end else begin
+      s1_valid <= ctl_valid;
+      if (ctl_valid) begin
+        s1_finger      <= ctl_finger;
+        s1_dpdch_start <= ctl_dpdch_start;
+        s1_dpdch_end   <= ctl_dpdch_end;
+        s1_dpcch_done  <= ctl_dpcch_done;
+        s1_shift       <= ctl_shift;
+        s1_use         <= ctl_use;
+        s1_yi          <= yi;
+        s1_yq          <= yq;
+        s1_di          <= ctl_ovsf_neg ? -yi : yi;
+        s1_dq          <= ctl_ovsf_neg ? -yq : yq;
+      end
+    end
+  end
+
+  // ACCUMULATORS
+  // Each finger's four accumulators sit behind their own clock gate, opened
+  // only in the finger's slot.
+  logic signed [17:0] acc_di [NUM_FINGERS];
+  logic signed [17:0] acc_dq [NUM_FINGERS];
+  logic signed [17:0] acc_ci [NUM_FINGERS];
+  logic signed [17:0] acc_cq [NUM_FINGERS];
+
+  logic signed [17:0] old_di;
+  logic signed [17:0] old_dq;
+  logic signed [17:0] old_ci;
+  logic signed [17:0] old_cq;
+  logic signed [17:0] new_di;
+  logic signed [17:0] new_dq;
+  logic signed [17:0] new_ci;
+  logic signed [17:0] new_cq;
+
+  assign old_di = acc_di[s1_finger[INDEX_BITS-1:0]];
+  assign old_dq = acc_dq[s1_finger[INDEX_BITS-1:0]];
+  assign old_ci = acc_ci[s1_finger[INDEX_BITS-1:0]];
+  assign old_cq = acc_cq[s1_finger[INDEX_BITS-1:0]];
+
+  assign new_di = (s1_dpdch_start ? 18'sd0 : old_di) + 18'(s1_di);
+  assign new_dq = (s1_dpdch_start ? 18'sd0 : old_dq) + 18'(s1_dq);
+  assign new_ci = (s1_dpcch_done ? 18'sd0 : old_ci) + 18'(s1_yi);
+  assign new_cq = (s1_dpcch_done ? 18'sd0 : old_cq) + 18'(s1_yq);
+
+  for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_finger
+    logic gated_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (s1_valid && (s1_finger == 5'(f))),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    logic signed [17:0] di_q;
+    logic signed [17:0] dq_q;
+    logic signed [17:0] ci_q;
+    logic signed [17:0] cq_q;
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        di_q <= '0;
+        dq_q <= '0;
+        ci_q <= '0;
+        cq_q <= '0;
+      end else begin
+        di_q <= new_di;
+        dq_q <= new_dq;
+        ci_q <= new_ci;
+        cq_q <= new_cq;
+      end
+    end
+
+    assign acc_di[f] = di_q;
+    assign acc_dq[f] = dq_q;
+    assign acc_ci[f] = ci_q;
+    assign acc_cq[f] = cq_q;
+  end
+
+  // SYMBOL ACCUMULATOR
+  // A DPCCH symbol is the sum before the restart, a DPDCH symbol the sum
+  // including this chip. Stage two only needs symbols that are combined.
+  logic               s2_valid;
+  logic [2:0]         s2_shift;
+  logic signed [17:0] s2_ai;
+  logic signed [17:0] s2_aq;
+  logic               s2_take;
+
+  assign s2_take = s1_valid && (s1_dpdch_end || s1_dpcch_done) && ((STAGE == 1) || s1_use);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+      s2_shift <= 3'd0;
+      s2_ai    <= '0;
+      s2_aq    <= '0;
+    end else begin
+      s2_valid <= s2_take;
+      if (s2_take) begin
+        s2_shift <= s1_shift;
+        s2_ai    <= s1_dpdch_end ? new_di : old_ci;
+        s2_aq    <= s1_dpdch_end ? new_dq : old_cq;
+      end
+    end
+  end
+
+  // SYMBOL VALUE
+  // rsh(v, s) for s >= 1 is floor((floor(v / 2^(s-1)) + 1) / 2).
+  function automatic logic signed [9:0] symbol_value(input logic signed [17:0] acc, input logic [2:0] shift);
+    logic signed [18:0] scaled;
+    logic signed [18:0] rounded;
+    scaled  = 19'(acc) >>> (shift - 3'd1);
+    rounded = (scaled + 19'sd1) >>> 1;
+    if (rounded > 19'sd511) begin
+      return 10'sd511;
+    end else if (rounded < -19'sd512) begin
+      return -10'sd512;
+    end
+    return rounded[9:0];
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sym_valid <= 1'b0;
+      sym_i     <= '0;
+      sym_q     <= '0;
+    end else begin
+      sym_valid <= s2_valid;
+      if (s2_valid) begin
+        sym_i <= symbol_value(s2_ai, s2_shift);
+        sym_q <= symbol_value(s2_aq, s2_shift);
+      end
+    end
+  end
+
+endmodule

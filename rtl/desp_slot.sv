@@ -1,0 +1,303 @@
+// Finger slot sequence of one stage: version choice, window request and lane control.
+module desp_slot #(
+  parameter int NUM_FINGERS = 16,
+  parameter int STAGE       = 1
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+
+  input  logic                       seq_run,
+
+  input  logic [43*NUM_FINGERS-1:0]  ver_cur,
+  input  logic [43*NUM_FINGERS-1:0]  ver_prev,
+  input  logic [16*NUM_FINGERS-1:0]  ver_start,
+
+  input  logic [15:0]                chip,
+  input  logic [3:0]                 enable,
+  input  logic [11:0]                sf_log,
+  input  logic [3:0]                 dpdch_end,
+  input  logic [3:0]                 dpdch_start,
+  input  logic [3:0]                 enable_last,
+  input  logic [15:0]                pilot_k,
+  input  logic [3:0]                 pilot_bit,
+  input  logic                       dpcch_done,
+  input  logic                       ovsf_neg,
+  input  logic [15:0]                code,
+
+  output logic                       rd_req,
+  output logic [15:0]                rd_chip,
+
+  output logic                       desc_valid,
+  output logic                       desc_dpdch,
+  output logic [4:0]                 desc_finger,
+  output logic [1:0]                 desc_user,
+  output logic                       desc_use,
+  output logic [31:0]                desc_estimate,
+  output logic [4:0]                 desc_pilot,      // {in field, k = 0, k = 5, pilot bit, counted}
+
+  output logic                       ctl_valid,
+  output logic [4:0]                 ctl_finger,
+  output logic                       ctl_sample,
+  output logic                       ctl_code_r,
+  output logic                       ctl_code_i,
+  output logic                       ctl_ovsf_neg,
+  output logic                       ctl_dpdch_start,
+  output logic                       ctl_dpdch_end,
+  output logic                       ctl_dpcch_done,
+  output logic [2:0]                 ctl_shift,
+  output logic                       ctl_use
+);
+
+  function automatic int index_bits(input int count);
+    int bits;
+    bits = 0;
+    while ((1 << bits) < count) begin
+      bits++;
+    end
+    return bits;
+  endfunction
+
+  localparam int         INDEX_BITS  = index_bits(NUM_FINGERS);
+  localparam logic [5:0] LAST_INDEX  = 6'd35;
+  localparam logic [5:0] FIRST_INDEX = 6'd2;    // finger fetched in phase 0
+
+  // FETCH INDEX
+  // Finger f is fetched in phase f - 2, requested in phase f and read in f + 2.
+  logic [5:0] index;
+  logic       fetch;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      index <= FIRST_INDEX;
+    end else if (seq_run) begin
+      index <= (index == LAST_INDEX) ? 6'd0 : index + 6'd1;
+    end
+  end
+
+  assign fetch = seq_run && (index < 6'(NUM_FINGERS));
+
+  // VERSION CHOICE
+  logic [42:0] cur_of   [NUM_FINGERS];
+  logic [42:0] prev_of  [NUM_FINGERS];
+  logic [15:0] start_of [NUM_FINGERS];
+
+  for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_unpack
+    assign cur_of[f]   = ver_cur[43*f+:43];
+    assign prev_of[f]  = ver_prev[43*f+:43];
+    assign start_of[f] = ver_start[16*f+:16];
+  end
+
+  logic [4:0]  finger;
+  logic [42:0] fetched_cur;
+  logic [42:0] fetched_prev;
+  logic [15:0] fetched_start;
+  logic [42:0] ver_now;
+
+  // The window is read at the delay of chip n alone
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [42:0] ver_last;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        last_is_cur;
+  logic [1:0]  symbol_user;
+  logic        symbol_active;
+  logic [31:0] symbol_estimate;
+
+  assign finger        = index[4:0];
+  assign fetched_cur   = cur_of[finger[INDEX_BITS-1:0]];
+  assign fetched_prev  = prev_of[finger[INDEX_BITS-1:0]];
+  assign fetched_start = start_of[finger[INDEX_BITS-1:0]];
+
+  if (STAGE == 1) begin : g_stage_one
+    // Stage one always works on the newest chip, so only a version made at
+    // this very chip sends the late DPCCH symbol of chip n - 1 to prev.
+    assign ver_now     = fetched_cur;
+    assign last_is_cur = (fetched_start != chip);
+  end else begin : g_stage_two
+    logic [15:0] age_now;
+
+    // Only the sign of the age of chip n - 1 is used
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [15:0] age_last;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign age_now     = chip - fetched_start;
+    assign age_last    = age_now - 16'd1;
+    assign ver_now     = age_now[15] ? fetched_prev : fetched_cur;
+    assign last_is_cur = !age_last[15];
+  end
+
+  assign ver_last   = last_is_cur ? fetched_cur : fetched_prev;
+  assign symbol_user     = dpcch_done ? ver_last[1:0]   : ver_now[1:0];
+  assign symbol_active   = dpcch_done ? (ver_last[10] && ver_last[9]) : (ver_now[10] && ver_now[9]);
+  assign symbol_estimate = dpcch_done ? ver_last[42:11] : ver_now[42:11];
+
+  // RECORD PIPELINE
+  logic        r1_valid;
+  logic [4:0]  r1_finger;
+  logic [6:0]  r1_delay;
+  logic [1:0]  r1_user;
+  logic [1:0]  r1_user_symbol;
+  logic        r1_active;
+  logic [31:0] r1_estimate;
+  logic        r1_last_is_cur;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      r1_valid       <= 1'b0;
+      r1_finger      <= 5'd0;
+      r1_delay       <= 7'd0;
+      r1_user        <= 2'd0;
+      r1_user_symbol <= 2'd0;
+      r1_active      <= 1'b0;
+      r1_estimate    <= 32'd0;
+      r1_last_is_cur <= 1'b0;
+    end else begin
+      r1_valid <= fetch;
+      if (fetch) begin
+        r1_finger      <= finger;
+        r1_delay       <= ver_now[8:2];
+        r1_user        <= ver_now[1:0];
+        r1_user_symbol <= symbol_user;
+        r1_active      <= symbol_active;
+        r1_estimate    <= symbol_estimate;
+        r1_last_is_cur <= last_is_cur;
+      end
+    end
+  end
+
+  // WINDOW REQUEST
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_req  <= 1'b0;
+      rd_chip <= 16'd0;
+    end else begin
+      rd_req <= r1_valid;
+      if (r1_valid) begin
+        rd_chip <= chip + {10'd0, r1_delay[6:1]};
+      end
+    end
+  end
+
+  logic        r2_valid;
+  logic [4:0]  r2_finger;
+  logic        r2_sample;
+  logic [1:0]  r2_user;
+  logic [1:0]  r2_user_symbol;
+  logic        r2_active;
+  logic [31:0] r2_estimate;
+  logic        r2_last_is_cur;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      r2_valid       <= 1'b0;
+      r2_finger      <= 5'd0;
+      r2_sample      <= 1'b0;
+      r2_user        <= 2'd0;
+      r2_user_symbol <= 2'd0;
+      r2_active      <= 1'b0;
+      r2_estimate    <= 32'd0;
+      r2_last_is_cur <= 1'b0;
+    end else begin
+      r2_valid <= r1_valid;
+      if (r1_valid) begin
+        r2_finger      <= r1_finger;
+        r2_sample      <= r1_delay[0];
+        r2_user        <= r1_user;
+        r2_user_symbol <= r1_user_symbol;
+        r2_active      <= r1_active;
+        r2_estimate    <= r1_estimate;
+        r2_last_is_cur <= r1_last_is_cur;
+      end
+    end
+  end
+
+  // SYMBOL DESCRIPTOR
+  logic       use_now;
+  logic [3:0] k_symbol;
+
+  assign use_now  = r2_active && (dpcch_done ? enable_last[r2_user_symbol] : enable[r2_user]);
+  assign k_symbol = pilot_k[4*r2_user_symbol+:4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      desc_valid    <= 1'b0;
+      desc_dpdch    <= 1'b0;
+      desc_finger   <= 5'd0;
+      desc_user     <= 2'd0;
+      desc_use      <= 1'b0;
+      desc_estimate <= 32'd0;
+      desc_pilot    <= 5'd0;
+    end else begin
+      desc_valid <= r2_valid && (dpcch_done || dpdch_end[r2_user]);
+      if (r2_valid) begin
+        desc_dpdch    <= !dpcch_done;
+        desc_finger   <= r2_finger;
+        desc_user     <= r2_user_symbol;
+        desc_use      <= use_now;
+        desc_estimate <= r2_estimate;
+        desc_pilot    <= {dpcch_done && (k_symbol < 4'd6), k_symbol == 4'd0, k_symbol == 4'd5,
+                          pilot_bit[r2_user_symbol], enable_last[r2_user_symbol] && r2_last_is_cur};
+      end
+    end
+  end
+
+  logic       r3_valid;
+  logic [4:0] r3_finger;
+  logic       r3_sample;
+  logic [1:0] r3_user;
+  logic       r3_use;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      r3_valid  <= 1'b0;
+      r3_finger <= 5'd0;
+      r3_sample <= 1'b0;
+      r3_user   <= 2'd0;
+      r3_use    <= 1'b0;
+    end else begin
+      r3_valid <= r2_valid;
+      if (r2_valid) begin
+        r3_finger <= r2_finger;
+        r3_sample <= r2_sample;
+        r3_user   <= r2_user;
+        r3_use    <= use_now;
+      end
+    end
+  end
+
+  // LANE CONTROL
+  logic [3:0] code_place;
+
+  assign code_place = {chip[0], r3_user, 1'b0};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctl_valid       <= 1'b0;
+      ctl_finger      <= 5'd0;
+      ctl_sample      <= 1'b0;
+      ctl_code_r      <= 1'b0;
+      ctl_code_i      <= 1'b0;
+      ctl_ovsf_neg    <= 1'b0;
+      ctl_dpdch_start <= 1'b0;
+      ctl_dpdch_end   <= 1'b0;
+      ctl_dpcch_done  <= 1'b0;
+      ctl_shift       <= 3'd0;
+      ctl_use         <= 1'b0;
+    end else begin
+      ctl_valid <= r3_valid;
+      if (r3_valid) begin
+        ctl_finger      <= r3_finger;
+        ctl_sample      <= r3_sample;
+        ctl_code_r      <= code[code_place];
+        ctl_code_i      <= code[code_place+4'd1];
+        ctl_ovsf_neg    <= ovsf_neg;
+        ctl_dpdch_start <= dpdch_start[r3_user];
+        ctl_dpdch_end   <= dpdch_end[r3_user];
+        ctl_dpcch_done  <= dpcch_done;
+        ctl_shift       <= dpcch_done ? 3'd7 : sf_log[3*r3_user+:3] + 3'd1;
+        ctl_use         <= r3_use;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,240 @@
+// Per-user set, symbol and slot timing of one stage's chip, held for a period.
+module desp_user_info #(
+  parameter int AGE = 66
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         seq_run,
+  input  logic [5:0]   seq_phase,
+  input  logic [15:0]  seq_period,
+  input  logic [15:0]  ref_count,       // r of this stage's chip in the present period
+
+  input  logic [255:0] user_cur,
+  input  logic [255:0] user_prev,
+  input  logic [63:0]  user_switch,
+
+  output logic [15:0]  chip_next,       // this stage's chip in the next period
+  output logic [3:0]   boundary_next,   // slot boundary at chip_next, phases 32 and 33
+
+  output logic [15:0]  chip,
+  output logic [3:0]   enable,          // set of chip n
+  output logic [11:0]  sf_log,
+  output logic [3:0]   dpdch_end,
+  output logic [3:0]   dpdch_start,
+  output logic [31:0]  weight_d,
+  output logic [19:0]  shift_d,
+  output logic [3:0]   enable_last,     // set of chip n - 1
+  output logic [31:0]  weight_c,
+  output logic [19:0]  shift_c,
+  output logic [15:0]  pilot_k,         // DPCCH symbol of chip n - 1 within its slot
+  output logic [3:0]   pilot_bit,
+  output logic         dpcch_done,      // m mod 256 = 0, alike for every user
+  output logic         dpcch_end,       // m mod 256 = 255
+  output logic         ovsf_neg
+);
+
+  // The next period's chip is captured in phase 31 and becomes the stage's
+  // chip at the end of phase 33, when the first finger fetch starts.
+  localparam logic [5:0]  CAPTURE_PHASE = 6'd31;
+  localparam logic [5:0]  FRAME_PHASE   = 6'd33;
+  localparam logic [15:0] FRAME_LAST    = 16'd38399;
+
+  logic [15:0] ref_next;
+  logic        capture;
+  logic        frame;
+
+  assign chip_next = seq_period - 16'(AGE - 1);
+  assign ref_next  = (ref_count == FRAME_LAST) ? 16'd0 : ref_count + 16'd1;
+  assign capture   = seq_run && (seq_phase == CAPTURE_PHASE);
+  assign frame     = seq_run && (seq_phase == FRAME_PHASE);
+
+  // SLOT AND SYMBOL OF A BLOCK
+  function automatic logic [3:0] slot_of(input logic [7:0] block);
+    logic [3:0] slot;
+    slot = 4'd0;
+    for (int s = 1; s < 15; s++) begin
+      if (block >= 8'(10 * s)) begin
+        slot = 4'(s);
+      end
+    end
+    return slot;
+  endfunction
+
+  function automatic logic [3:0] symbol_of(input logic [7:0] block);
+    logic [3:0] slot;
+    logic [7:0] base;
+    slot = slot_of(block);
+    base = {1'b0, slot, 3'b000} + {3'b000, slot, 1'b0};
+    return 4'(block - base);
+  endfunction
+
+  // 3GPP TS 25.211 uplink DPCCH pilot bits, Npilot = 6, bit k at position k
+  function automatic logic pilot_value(input logic [3:0] slot, input logic [3:0] k);
+    logic [5:0] pattern;
+    case (slot)
+      4'd0:    pattern = 6'b011111;
+      4'd1:    pattern = 6'b011001;
+      4'd2:    pattern = 6'b101101;
+      4'd3:    pattern = 6'b001001;
+      4'd4:    pattern = 6'b101011;
+      4'd5:    pattern = 6'b011111;
+      4'd6:    pattern = 6'b001111;
+      4'd7:    pattern = 6'b001011;
+      4'd8:    pattern = 6'b011101;
+      4'd9:    pattern = 6'b111111;
+      4'd10:   pattern = 6'b101101;
+      4'd11:   pattern = 6'b111011;
+      4'd12:   pattern = 6'b001011;
+      4'd13:   pattern = 6'b111001;
+      default: pattern = 6'b111001;
+    endcase
+    return (k < 4'd6) ? pattern[k[2:0]] : 1'b0;
+  endfunction
+
+  // CAPTURE
+  logic [3:0]  cap_enable;
+  logic [11:0] cap_sf_log;
+  logic [31:0] cap_weight_d;
+  logic [19:0] cap_shift_d;
+  logic [3:0]  cap_enable_last;
+  logic [31:0] cap_weight_c;
+  logic [19:0] cap_shift_c;
+  logic [31:0] cap_block;
+  logic [31:0] cap_block_last;
+  logic [7:0]  cap_low;
+
+  for (genvar u = 0; u < 4; u++) begin : g_user
+    // Only the fields this stage needs are taken, and the low byte of a
+    // user chip is the reference count's own
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [15:0] user_chip;
+    logic [15:0] user_chip_last;
+    logic [63:0] set_now;
+    logic [63:0] set_last;
+    logic        use_cur;
+    logic        use_cur_last;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    user_timing u_timing (
+      .chip           (chip_next),
+      .ref_count      (ref_next),
+      .set_cur        (user_cur[64*u+:64]),
+      .set_prev       (user_prev[64*u+:64]),
+      .switch_chip    (user_switch[16*u+:16]),
+      .use_cur        (use_cur),
+      .set_now        (set_now),
+      .user_chip      (user_chip),
+      .use_cur_last   (use_cur_last),
+      .set_last       (set_last),
+      .user_chip_last (user_chip_last)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cap_enable[u]             <= 1'b0;
+        cap_sf_log[3*u+:3]        <= 3'd0;
+        cap_weight_d[8*u+:8]      <= 8'd0;
+        cap_shift_d[5*u+:5]       <= 5'd0;
+        cap_enable_last[u]        <= 1'b0;
+        cap_weight_c[8*u+:8]      <= 8'd0;
+        cap_shift_c[5*u+:5]       <= 5'd0;
+        cap_block[8*u+:8]         <= 8'd0;
+        cap_block_last[8*u+:8]    <= 8'd0;
+      end else if (capture) begin
+        cap_enable[u]             <= set_now[0];
+        cap_sf_log[3*u+:3]        <= set_now[3:1];
+        cap_weight_d[8*u+:8]      <= set_now[43:36];
+        cap_shift_d[5*u+:5]       <= set_now[56:52];
+        cap_enable_last[u]        <= set_last[0];
+        cap_weight_c[8*u+:8]      <= set_last[51:44];
+        cap_shift_c[5*u+:5]       <= set_last[61:57];
+        cap_block[8*u+:8]         <= user_chip[15:8];
+        cap_block_last[8*u+:8]    <= user_chip_last[15:8];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cap_low <= 8'd0;
+    end else if (capture) begin
+      cap_low <= ref_next[7:0];
+    end
+  end
+
+  // DERIVED TIMING
+  logic [3:0]  new_dpdch_end;
+  logic [3:0]  new_dpdch_start;
+  logic [15:0] new_pilot_k;
+  logic [3:0]  new_pilot_bit;
+
+  for (genvar u = 0; u < 4; u++) begin : g_derive
+    logic [7:0] sf_mask;
+    logic [7:0] place;
+    logic [3:0] symbol_now;
+    logic [3:0] symbol_last;
+
+    // SF 4 << sf_log, so the symbol phase is the low 2 + sf_log bits of m
+    always_comb begin
+      case (cap_sf_log[3*u+:3])
+        3'd0:    sf_mask = 8'h03;
+        3'd1:    sf_mask = 8'h07;
+        3'd2:    sf_mask = 8'h0F;
+        3'd3:    sf_mask = 8'h1F;
+        3'd4:    sf_mask = 8'h3F;
+        3'd5:    sf_mask = 8'h7F;
+        default: sf_mask = 8'hFF;
+      endcase
+    end
+
+    assign place              = cap_low & sf_mask;
+    assign new_dpdch_end[u]   = (place == sf_mask);
+    assign new_dpdch_start[u] = (place == 8'd0);
+
+    assign symbol_now  = symbol_of(cap_block[8*u+:8]);
+    assign symbol_last = symbol_of(cap_block_last[8*u+:8]);
+
+    assign boundary_next[u]    = (cap_low == 8'd0) && (symbol_now == 4'd0);
+    assign new_pilot_k[4*u+:4] = symbol_last;
+    assign new_pilot_bit[u]    = pilot_value(slot_of(cap_block_last[8*u+:8]), symbol_last);
+  end
+
+  // PERIOD REGISTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chip        <= 16'd0;
+      enable      <= 4'd0;
+      sf_log      <= 12'd0;
+      dpdch_end   <= 4'd0;
+      dpdch_start <= 4'd0;
+      weight_d    <= 32'd0;
+      shift_d     <= 20'd0;
+      enable_last <= 4'd0;
+      weight_c    <= 32'd0;
+      shift_c     <= 20'd0;
+      pilot_k     <= 16'd0;
+      pilot_bit   <= 4'd0;
+      dpcch_done  <= 1'b0;
+      dpcch_end   <= 1'b0;
+      ovsf_neg    <= 1'b0;
+    end else if (frame) begin
+      chip        <= chip_next;
+      enable      <= cap_enable;
+      sf_log      <= cap_sf_log;
+      dpdch_end   <= new_dpdch_end;
+      dpdch_start <= new_dpdch_start;
+      weight_d    <= cap_weight_d;
+      shift_d     <= cap_shift_d;
+      enable_last <= cap_enable_last;
+      weight_c    <= cap_weight_c;
+      shift_c     <= cap_shift_c;
+      pilot_k     <= new_pilot_k;
+      pilot_bit   <= new_pilot_bit;
+      dpcch_done  <= (cap_low == 8'd0);
+      dpcch_end   <= (cap_low == 8'hFF);
+      ovsf_neg    <= cap_low[1];
+    end
+  end
+
+endmodule

@@ -1,0 +1,481 @@
+// Despreader: finger table, slot sequences and the four lanes of both stages.
+module despreader #(
+  parameter int NUM_FINGERS = 16
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+
+  input  logic                seq_run,
+  input  logic [5:0]          seq_phase,
+  input  logic [15:0]         seq_period,
+  input  logic [15:0]         ref_s1,
+  input  logic [15:0]         ref_s2,
+
+  input  logic [255:0]        user_cur,
+  input  logic [255:0]        user_prev,
+  input  logic [63:0]         user_switch,
+
+  input  logic                fa_valid,
+  input  logic [31:0]         fa_data,
+
+  output logic                s1_rd_req,
+  output logic [15:0]         s1_rd_chip,
+  output logic                s2_rd_req,
+  output logic [15:0]         s2_rd_chip,
+  output logic                s1_code_req,
+  output logic [15:0]         s1_code_chip,
+  output logic                s2_code_req,
+  output logic [15:0]         s2_code_chip,
+  input  logic [31:0]         raw_rdata0,
+  input  logic [31:0]         raw_rdata1,
+  input  logic [31:0]         res_rdata0,
+  input  logic [31:0]         res_rdata1,
+  input  logic [15:0]         code_rdata,
+
+  output logic                bus_valid,
+  output logic [4:0]          bus_finger,
+  output logic [42:0]         bus_cur,
+  output logic [42:0]         bus_prev,
+  output logic [15:0]         bus_start,
+  output logic [15:0]         bus_prev_start,
+
+  input  logic                est_we,
+  input  logic [4:0]          est_finger,
+  input  logic [31:0]         est_value,
+
+  output logic [3:0]          s1_sym_dpdch,
+  output logic [3:0]          s1_sym_dpcch,
+  output logic [3:0]          s1_count_dpcch,
+  output logic [3:0]          s2_sym_dpdch,
+  output logic [3:0]          s2_sym_dpcch,
+  output logic [3:0]          s2_count_dpcch,
+  output logic [31:0]         s2_weight_d,
+  output logic [31:0]         s2_weight_c,
+  output logic [19:0]         s2_shift_d,
+  output logic [19:0]         s2_shift_c,
+
+  output logic                s1_desc_valid,
+  output logic                s1_desc_dpdch,
+  output logic [4:0]          s1_desc_finger,
+  output logic [1:0]          s1_desc_user,
+  output logic                s1_desc_use,
+  output logic [31:0]         s1_desc_estimate,
+  output logic [4:0]          s1_desc_pilot,
+  output logic                s2_desc_valid,
+  output logic                s2_desc_dpdch,
+  output logic [4:0]          s2_desc_finger,
+  output logic [1:0]          s2_desc_user,
+  output logic                s2_desc_use,
+  output logic [31:0]         s2_desc_estimate,
+
+  output logic                s1_lane0_valid,
+  output logic signed [9:0]   s1_lane0_i,
+  output logic signed [9:0]   s1_lane0_q,
+  output logic                s1_lane1_valid,
+  output logic signed [9:0]   s1_lane1_i,
+  output logic signed [9:0]   s1_lane1_q,
+  output logic                s2_lane0_valid,
+  output logic signed [9:0]   s2_lane0_i,
+  output logic signed [9:0]   s2_lane0_q,
+  output logic                s2_lane1_valid,
+  output logic signed [9:0]   s2_lane1_i,
+  output logic signed [9:0]   s2_lane1_q
+);
+
+  localparam int AGE_S1 = 66;
+  localparam int AGE_S2 = 450;
+
+  localparam logic [5:0] S2_CODE_PHASE = 6'd31;   // request out in phase 32
+  localparam logic [5:0] S1_CODE_PHASE = 6'd33;   // request out in phase 34
+  localparam logic [5:0] S2_CODE_DATA  = 6'd34;
+  localparam logic [5:0] S1_CODE_DATA  = 6'd0;
+
+  logic [43*NUM_FINGERS-1:0] ver_cur;
+  logic [43*NUM_FINGERS-1:0] ver_prev;
+  logic [16*NUM_FINGERS-1:0] ver_start;
+
+  // STAGE TIMING
+  logic [15:0] s1_chip_next;
+  logic [3:0]  s1_boundary_next;
+  logic [15:0] s1_chip;
+  logic [3:0]  s1_enable;
+  logic [11:0] s1_sf_log;
+  logic [3:0]  s1_dpdch_end;
+  logic [3:0]  s1_dpdch_start;
+  logic [3:0]  s1_enable_last;
+  logic [15:0] s1_pilot_k;
+  logic [3:0]  s1_pilot_bit;
+  logic        s1_dpcch_done;
+  logic        s1_dpcch_end;
+  logic        s1_ovsf_neg;
+
+  // Weights and shifts are used by stage two alone
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] s1_weight_d;
+  logic [19:0] s1_shift_d;
+  logic [31:0] s1_weight_c;
+  logic [19:0] s1_shift_c;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  desp_user_info #(
+    .AGE (AGE_S1)
+  ) u_s1_info (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .seq_run       (seq_run),
+    .seq_phase     (seq_phase),
+    .seq_period    (seq_period),
+    .ref_count     (ref_s1),
+    .user_cur      (user_cur),
+    .user_prev     (user_prev),
+    .user_switch   (user_switch),
+    .chip_next     (s1_chip_next),
+    .boundary_next (s1_boundary_next),
+    .chip          (s1_chip),
+    .enable        (s1_enable),
+    .sf_log        (s1_sf_log),
+    .dpdch_end     (s1_dpdch_end),
+    .dpdch_start   (s1_dpdch_start),
+    .weight_d      (s1_weight_d),
+    .shift_d       (s1_shift_d),
+    .enable_last   (s1_enable_last),
+    .weight_c      (s1_weight_c),
+    .shift_c       (s1_shift_c),
+    .pilot_k       (s1_pilot_k),
+    .pilot_bit     (s1_pilot_bit),
+    .dpcch_done    (s1_dpcch_done),
+    .dpcch_end     (s1_dpcch_end),
+    .ovsf_neg      (s1_ovsf_neg)
+  );
+
+  logic [15:0] s2_chip_next;
+  logic [15:0] s2_chip;
+  logic [3:0]  s2_enable;
+  logic [11:0] s2_sf_log;
+  logic [3:0]  s2_dpdch_end;
+  logic [3:0]  s2_dpdch_start;
+  logic [3:0]  s2_enable_last;
+  logic        s2_dpcch_done;
+  logic        s2_dpcch_end;
+  logic        s2_ovsf_neg;
+
+  // Versions and pilots are made by stage one alone
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0]  s2_boundary_next;
+  logic [15:0] s2_pilot_k;
+  logic [3:0]  s2_pilot_bit;
+  logic [4:0]  s2_desc_pilot;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  desp_user_info #(
+    .AGE (AGE_S2)
+  ) u_s2_info (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .seq_run       (seq_run),
+    .seq_phase     (seq_phase),
+    .seq_period    (seq_period),
+    .ref_count     (ref_s2),
+    .user_cur      (user_cur),
+    .user_prev     (user_prev),
+    .user_switch   (user_switch),
+    .chip_next     (s2_chip_next),
+    .boundary_next (s2_boundary_next),
+    .chip          (s2_chip),
+    .enable        (s2_enable),
+    .sf_log        (s2_sf_log),
+    .dpdch_end     (s2_dpdch_end),
+    .dpdch_start   (s2_dpdch_start),
+    .weight_d      (s2_weight_d),
+    .shift_d       (s2_shift_d),
+    .enable_last   (s2_enable_last),
+    .weight_c      (s2_weight_c),
+    .shift_c       (s2_shift_c),
+    .pilot_k       (s2_pilot_k),
+    .pilot_bit     (s2_pilot_bit),
+    .dpcch_done    (s2_dpcch_done),
+    .dpcch_end     (s2_dpcch_end),
+    .ovsf_neg      (s2_ovsf_neg)
+  );
+
+  assign s1_sym_dpdch   = s1_enable & s1_dpdch_end;
+  assign s1_sym_dpcch   = s1_enable_last & {4{s1_dpcch_done}};
+  assign s1_count_dpcch = s1_enable & {4{s1_dpcch_end}};
+  assign s2_sym_dpdch   = s2_enable & s2_dpdch_end;
+  assign s2_sym_dpcch   = s2_enable_last & {4{s2_dpcch_done}};
+  assign s2_count_dpcch = s2_enable & {4{s2_dpcch_end}};
+
+  // FINGER TABLE
+  finger_table #(
+    .NUM_FINGERS (NUM_FINGERS)
+  ) u_fingers (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .seq_run        (seq_run),
+    .seq_phase      (seq_phase),
+    .fa_valid       (fa_valid),
+    .fa_data        (fa_data),
+    .chip_next      (s1_chip_next),
+    .boundary_next  (s1_boundary_next),
+    .est_we         (est_we),
+    .est_finger     (est_finger),
+    .est_value      (est_value),
+    .ver_cur        (ver_cur),
+    .ver_prev       (ver_prev),
+    .ver_start      (ver_start),
+    .bus_valid      (bus_valid),
+    .bus_finger     (bus_finger),
+    .bus_cur        (bus_cur),
+    .bus_prev       (bus_prev),
+    .bus_start      (bus_start),
+    .bus_prev_start (bus_prev_start)
+  );
+
+  // SCRAMBLING WORDS
+  // Both stages fetch the word of the next period's chip, stage two in
+  // phase 32 and stage one in phase 34.
+  logic [15:0] s1_code;
+  logic [15:0] s2_code;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_code_req  <= 1'b0;
+      s1_code_chip <= 16'd0;
+      s2_code_req  <= 1'b0;
+      s2_code_chip <= 16'd0;
+    end else begin
+      s1_code_req <= seq_run && (seq_phase == S1_CODE_PHASE);
+      s2_code_req <= seq_run && (seq_phase == S2_CODE_PHASE);
+      if (seq_run && (seq_phase == S1_CODE_PHASE)) begin
+        s1_code_chip <= s1_chip_next;
+      end
+      if (seq_run && (seq_phase == S2_CODE_PHASE)) begin
+        s2_code_chip <= s2_chip_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_code <= 16'd0;
+      s2_code <= 16'd0;
+    end else begin
+      if (seq_run && (seq_phase == S1_CODE_DATA)) begin
+        s1_code <= code_rdata;
+      end
+      if (seq_run && (seq_phase == S2_CODE_DATA)) begin
+        s2_code <= code_rdata;
+      end
+    end
+  end
+
+  // SLOT SEQUENCES
+  logic       s1_ctl_valid;
+  logic [4:0] s1_ctl_finger;
+  logic       s1_ctl_sample;
+  logic       s1_ctl_code_r;
+  logic       s1_ctl_code_i;
+  logic       s1_ctl_ovsf_neg;
+  logic       s1_ctl_dpdch_start;
+  logic       s1_ctl_dpdch_end;
+  logic       s1_ctl_dpcch_done;
+  logic [2:0] s1_ctl_shift;
+  logic       s1_ctl_use;
+
+  desp_slot #(
+    .NUM_FINGERS (NUM_FINGERS),
+    .STAGE       (1)
+  ) u_s1_slot (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .seq_run         (seq_run),
+    .ver_cur         (ver_cur),
+    .ver_prev        (ver_prev),
+    .ver_start       (ver_start),
+    .chip            (s1_chip),
+    .enable          (s1_enable),
+    .sf_log          (s1_sf_log),
+    .dpdch_end       (s1_dpdch_end),
+    .dpdch_start     (s1_dpdch_start),
+    .enable_last     (s1_enable_last),
+    .pilot_k         (s1_pilot_k),
+    .pilot_bit       (s1_pilot_bit),
+    .dpcch_done      (s1_dpcch_done),
+    .ovsf_neg        (s1_ovsf_neg),
+    .code            (s1_code),
+    .rd_req          (s1_rd_req),
+    .rd_chip         (s1_rd_chip),
+    .desc_valid      (s1_desc_valid),
+    .desc_dpdch      (s1_desc_dpdch),
+    .desc_finger     (s1_desc_finger),
+    .desc_user       (s1_desc_user),
+    .desc_use        (s1_desc_use),
+    .desc_estimate   (s1_desc_estimate),
+    .desc_pilot      (s1_desc_pilot),
+    .ctl_valid       (s1_ctl_valid),
+    .ctl_finger      (s1_ctl_finger),
+    .ctl_sample      (s1_ctl_sample),
+    .ctl_code_r      (s1_ctl_code_r),
+    .ctl_code_i      (s1_ctl_code_i),
+    .ctl_ovsf_neg    (s1_ctl_ovsf_neg),
+    .ctl_dpdch_start (s1_ctl_dpdch_start),
+    .ctl_dpdch_end   (s1_ctl_dpdch_end),
+    .ctl_dpcch_done  (s1_ctl_dpcch_done),
+    .ctl_shift       (s1_ctl_shift),
+    .ctl_use         (s1_ctl_use)
+  );
+
+  logic       s2_ctl_valid;
+  logic [4:0] s2_ctl_finger;
+  logic       s2_ctl_sample;
+  logic       s2_ctl_code_r;
+  logic       s2_ctl_code_i;
+  logic       s2_ctl_ovsf_neg;
+  logic       s2_ctl_dpdch_start;
+  logic       s2_ctl_dpdch_end;
+  logic       s2_ctl_dpcch_done;
+  logic [2:0] s2_ctl_shift;
+  logic       s2_ctl_use;
+
+  desp_slot #(
+    .NUM_FINGERS (NUM_FINGERS),
+    .STAGE       (2)
+  ) u_s2_slot (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .seq_run         (seq_run),
+    .ver_cur         (ver_cur),
+    .ver_prev        (ver_prev),
+    .ver_start       (ver_start),
+    .chip            (s2_chip),
+    .enable          (s2_enable),
+    .sf_log          (s2_sf_log),
+    .dpdch_end       (s2_dpdch_end),
+    .dpdch_start     (s2_dpdch_start),
+    .enable_last     (s2_enable_last),
+    .pilot_k         (s2_pilot_k),
+    .pilot_bit       (s2_pilot_bit),
+    .dpcch_done      (s2_dpcch_done),
+    .ovsf_neg        (s2_ovsf_neg),
+    .code            (s2_code),
+    .rd_req          (s2_rd_req),
+    .rd_chip         (s2_rd_chip),
+    .desc_valid      (s2_desc_valid),
+    .desc_dpdch      (s2_desc_dpdch),
+    .desc_finger     (s2_desc_finger),
+    .desc_user       (s2_desc_user),
+    .desc_use        (s2_desc_use),
+    .desc_estimate   (s2_desc_estimate),
+    .desc_pilot      (s2_desc_pilot),
+    .ctl_valid       (s2_ctl_valid),
+    .ctl_finger      (s2_ctl_finger),
+    .ctl_sample      (s2_ctl_sample),
+    .ctl_code_r      (s2_ctl_code_r),
+    .ctl_code_i      (s2_ctl_code_i),
+    .ctl_ovsf_neg    (s2_ctl_ovsf_neg),
+    .ctl_dpdch_start (s2_ctl_dpdch_start),
+    .ctl_dpdch_end   (s2_ctl_dpdch_end),
+    .ctl_dpcch_done  (s2_ctl_dpcch_done),
+    .ctl_shift       (s2_ctl_shift),
+    .ctl_use         (s2_ctl_use)
+  );
+
+  // LANES
+  desp_lane #(
+    .NUM_FINGERS (NUM_FINGERS),
+    .STAGE       (1)
+  ) u_s1_lane0 (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .ctl_valid       (s1_ctl_valid),
+    .ctl_finger      (s1_ctl_finger),
+    .ctl_sample      (s1_ctl_sample),
+    .ctl_code_r      (s1_ctl_code_r),
+    .ctl_code_i      (s1_ctl_code_i),
+    .ctl_ovsf_neg    (s1_ctl_ovsf_neg),
+    .ctl_dpdch_start (s1_ctl_dpdch_start),
+    .ctl_dpdch_end   (s1_ctl_dpdch_end),
+    .ctl_dpcch_done  (s1_ctl_dpcch_done),
+    .ctl_shift       (s1_ctl_shift),
+    .ctl_use         (s1_ctl_use),
+    .rdata           (raw_rdata0),
+    .sym_valid       (s1_lane0_valid),
+    .sym_i           (s1_lane0_i),
+    .sym_q           (s1_lane0_q)
+  );
+
+  desp_lane #(
+    .NUM_FINGERS (NUM_FINGERS),
+    .STAGE       (1)
+  ) u_s1_lane1 (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .ctl_valid       (s1_ctl_valid),
+    .ctl_finger      (s1_ctl_finger),
+    .ctl_sample      (s1_ctl_sample),
+    .ctl_code_r      (s1_ctl_code_r),
+    .ctl_code_i      (s1_ctl_code_i),
+    .ctl_ovsf_neg    (s1_ctl_ovsf_neg),
+    .ctl_dpdch_start (s1_ctl_dpdch_start),
+    .ctl_dpdch_end   (s1_ctl_dpdch_end),
+    .ctl_dpcch_done  (s1_ctl_dpcch_done),
+    .ctl_shift       (s1_ctl_shift),
+    .ctl_use         (s1_ctl_use),
+    .rdata           (raw_rdata1),
+    .sym_valid       (s1_lane1_valid),
+    .sym_i           (s1_lane1_i),
+    .sym_q           (s1_lane1_q)
+  );
+
+  desp_lane #(
+    .NUM_FINGERS (NUM_FINGERS),
+    .STAGE       (2)
+  ) u_s2_lane0 (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .ctl_valid       (s2_ctl_valid),
+    .ctl_finger      (s2_ctl_finger),
+    .ctl_sample      (s2_ctl_sample),
+    .ctl_code_r      (s2_ctl_code_r),
+    .ctl_code_i      (s2_ctl_code_i),
+    .ctl_ovsf_neg    (s2_ctl_ovsf_neg),
+    .ctl_dpdch_start (s2_ctl_dpdch_start),
+    .ctl_dpdch_end   (s2_ctl_dpdch_end),
+    .ctl_dpcch_done  (s2_ctl_dpcch_done),
+    .ctl_shift       (s2_ctl_shift),
+    .ctl_use         (s2_ctl_use),
+    .rdata           (res_rdata0),
+    .sym_valid       (s2_lane0_valid),
+    .sym_i           (s2_lane0_i),
+    .sym_q           (s2_lane0_q)
+  );
+
+  desp_lane #(
+    .NUM_FINGERS (NUM_FINGERS),
+    .STAGE       (2)
+  ) u_s2_lane1 (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .ctl_valid       (s2_ctl_valid),
+    .ctl_finger      (s2_ctl_finger),
+    .ctl_sample      (s2_ctl_sample),
+    .ctl_code_r      (s2_ctl_code_r),
+    .ctl_code_i      (s2_ctl_code_i),
+    .ctl_ovsf_neg    (s2_ctl_ovsf_neg),
+    .ctl_dpdch_start (s2_ctl_dpdch_start),
+    .ctl_dpdch_end   (s2_ctl_dpdch_end),
+    .ctl_dpcch_done  (s2_ctl_dpcch_done),
+    .ctl_shift       (s2_ctl_shift),
+    .ctl_use         (s2_ctl_use),
+    .rdata           (res_rdata1),
+    .sym_valid       (s2_lane1_valid),
+    .sym_i           (s2_lane1_i),
+    .sym_q           (s2_lane1_q)
+  );
+
+endmodule

@@ -1,0 +1,212 @@
+// Finger table: pending assignments, present and previous versions, staged estimates.
+module finger_table #(
+  parameter int NUM_FINGERS = 16
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+
+  input  logic                       seq_run,
+  input  logic [5:0]                 seq_phase,
+
+  input  logic                       fa_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]                fa_data,        // bits 31:15 are reserved
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  logic [15:0]                chip_next,      // stage-one chip of the next period
+  input  logic [3:0]                 boundary_next,  // slot boundary of each user at chip_next
+
+  input  logic                       est_we,
+  input  logic [4:0]                 est_finger,
+  input  logic [31:0]                est_value,
+
+  output logic [43*NUM_FINGERS-1:0]  ver_cur,
+  output logic [43*NUM_FINGERS-1:0]  ver_prev,
+  output logic [16*NUM_FINGERS-1:0]  ver_start,
+
+  output logic                       bus_valid,
+  output logic [4:0]                 bus_finger,
+  output logic [42:0]                bus_cur,
+  output logic [42:0]                bus_prev,
+  output logic [15:0]                bus_start,
+  output logic [15:0]                bus_prev_start
+);
+
+  // Versions for stage one's chip n1 are made in phase 33 of the period
+  // before, so that the first finger fetch (phase 34) and the finger bus
+  // (from phase 35) already see them. Words that reach the table up to
+  // phase 32 are therefore considered from the next period on.
+  function automatic int index_bits(input int count);
+    int bits;
+    bits = 0;
+    while ((1 << bits) < count) begin
+      bits++;
+    end
+    return bits;
+  endfunction
+
+  localparam int          INDEX_BITS    = index_bits(NUM_FINGERS);
+  localparam logic [5:0]  DECIDE_PHASE  = 6'd33;
+  localparam logic [5:0]  LAST_PHASE    = 6'd35;
+  localparam logic [15:0] SETTLE_CHIPS  = 16'd512;
+
+  logic [NUM_FINGERS-1:0] decide_q;    // one copy per finger
+
+  logic [NUM_FINGERS-1:0] pend_valid;
+  logic [NUM_FINGERS-1:0] pend_enable;
+  logic [1:0]             pend_user  [NUM_FINGERS];
+  logic [6:0]             pend_delay [NUM_FINGERS];
+
+  logic [42:0]            cur        [NUM_FINGERS];
+  logic [42:0]            prev       [NUM_FINGERS];
+  logic [15:0]            start      [NUM_FINGERS];
+  logic [15:0]            prev_start [NUM_FINGERS];
+  logic [NUM_FINGERS-1:0] settled;
+
+  logic [NUM_FINGERS-1:0] staged_valid;
+  logic [31:0]            staged     [NUM_FINGERS];
+
+  logic       fa_hit_any;
+  logic [4:0] fa_finger;
+
+  assign fa_finger  = fa_data[4:0];
+  assign fa_hit_any = fa_valid && (fa_finger < 5'(NUM_FINGERS));
+
+  // DECISION PHASE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decide_q <= '0;
+    end else begin
+      decide_q <= {NUM_FINGERS{seq_run && (seq_phase == DECIDE_PHASE - 6'd1)}};
+    end
+  end
+
+  // FINGERS
+  for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_finger
+    logic [15:0] age;
+    logic        settle_now;
+    logic        settled_now;
+    logic [1:0]  cur_user;
+    logic        cur_enable;
+    logic [1:0]  relevant_user;
+    logic        take_assign;
+    logic        take_estimate;
+    logic        fa_hit;
+    logic        est_hit;
+    logic [42:0] made;
+
+    assign cur_user      = cur[f][1:0];
+    assign cur_enable    = cur[f][9];
+    assign age           = chip_next - start[f];
+    assign settle_now    = !settled[f] && (age == SETTLE_CHIPS);
+    assign settled_now   = settled[f] || settle_now;
+    assign relevant_user = cur_enable ? cur_user : pend_user[f];
+
+    // Rule 1 takes a pending assignment, rule 2 only a finger with none pending
+    assign take_assign   = decide_q[f] && settled_now && pend_valid[f] && boundary_next[relevant_user];
+    assign take_estimate = decide_q[f] && settled_now && !pend_valid[f] && cur_enable
+                           && staged_valid[f] && boundary_next[cur_user];
+
+    assign fa_hit  = fa_hit_any && (fa_finger == 5'(f));
+    assign est_hit = est_we && (est_finger == 5'(f));
+
+    always_comb begin
+      if (take_assign) begin
+        made = {32'd0, 1'b0, pend_enable[f], pend_delay[f], pend_user[f]};
+      end else begin
+        made = {staged[f], 1'b1, 1'b1, cur[f][8:0]};
+      end
+    end
+
+    // PENDING ASSIGNMENT
+    // A word arriving in the decision cycle stays pending for a later period.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pend_valid[f]  <= 1'b0;
+        pend_enable[f] <= 1'b0;
+        pend_user[f]   <= 2'd0;
+        pend_delay[f]  <= 7'd0;
+      end else if (fa_hit) begin
+        pend_valid[f]  <= 1'b1;
+        pend_enable[f] <= fa_data[5];
+        pend_user[f]   <= fa_data[7:6];
+        pend_delay[f]  <= fa_data[14:8];
+      end else if (take_assign) begin
+        pend_valid[f]  <= 1'b0;
+      end
+    end
+
+    // VERSIONS
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cur[f]        <= '0;
+        prev[f]       <= '0;
+        start[f]      <= '0;
+        prev_start[f] <= '0;
+        settled[f]    <= 1'b1;
+      end else if (take_assign || take_estimate) begin
+        cur[f]        <= made;
+        prev[f]       <= cur[f];
+        start[f]      <= chip_next;
+        prev_start[f] <= start[f];
+        settled[f]    <= 1'b0;
+      end else if (decide_q[f] && settle_now) begin
+        prev[f]       <= cur[f];
+        prev_start[f] <= start[f];
+        settled[f]    <= 1'b1;
+      end
+    end
+
+    // STAGED ESTIMATE
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        staged_valid[f] <= 1'b0;
+        staged[f]       <= '0;
+      end else if (take_assign || take_estimate) begin
+        staged_valid[f] <= 1'b0;
+      end else if (est_hit) begin
+        staged_valid[f] <= 1'b1;
+        staged[f]       <= est_value;
+      end
+    end
+
+    assign ver_cur[43*f+:43]   = cur[f];
+    assign ver_prev[43*f+:43]  = prev[f];
+    assign ver_start[16*f+:16] = start[f];
+  end
+
+  // Estimates are written well before the decision phase.
+  always_ff @(posedge clk) begin
+    if (est_we) begin
+      assert (!decide_q[0]) else $error("finger_table: estimate written in the decision phase");
+    end
+  end
+
+  // FINGER BUS
+  logic [5:0] bus_next;
+  logic [INDEX_BITS-1:0] bus_index;
+
+  assign bus_next  = (seq_phase == LAST_PHASE) ? 6'd0 : seq_phase + 6'd1;
+  assign bus_index = bus_next[INDEX_BITS-1:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_valid      <= 1'b0;
+      bus_finger     <= 5'd0;
+      bus_cur        <= '0;
+      bus_prev       <= '0;
+      bus_start      <= '0;
+      bus_prev_start <= '0;
+    end else begin
+      bus_valid  <= seq_run && (bus_next < 6'(NUM_FINGERS));
+      bus_finger <= bus_next[4:0];
+      if (seq_run && (bus_next < 6'(NUM_FINGERS))) begin
+        bus_cur        <= cur[bus_index];
+        bus_prev       <= prev[bus_index];
+        bus_start      <= start[bus_index];
+        bus_prev_start <= prev_start[bus_index];
+      end
+    end
+  end
+
+endmodule
