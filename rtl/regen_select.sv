@@ -34,12 +34,14 @@ module regen_select (
   logic [6:0]  delay;
   logic [1:0]  user;
   logic [15:0] age_start;
+  logic [15:0] prev_span;
+
+  logic [15:0] age_prev_start;
 
   // Only the signs of these distances and the chip part of lead_prev are used
   /* verilator lint_off UNUSEDSIGNAL */
   logic [16:0] lead_cur [2];
   logic [16:0] lead_prev [2];
-  logic [15:0] age_prev_start;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // CLAIM RULE
@@ -89,14 +91,16 @@ module regen_select (
   end
 
   // VERSION CHECKS
-  // A sample handled with prev must lie inside prev's span. Only a centre up
-  // to 1024 chips before cur's start is judged, because older distances wrap.
+  // A sample handled with prev must lie inside prev's span. Chip distances
+  // wrap at 2^16, so only a centre up to 1024 chips before cur's start, and a
+  // prev that began less than 32768 chips before cur, are judged.
   assign age_start      = lead_prev[0][16:1];
-  assign age_prev_start = age_start + bus_start - bus_prev_start;
+  assign age_prev_start = age_start + prev_span;
+  assign prev_span      = bus_start - bus_prev_start;
 
   always_ff @(posedge clk) begin
-    if (bus_valid && use_prev[0] && (age_start >= 16'hFC00)) begin
-      assert (!age_prev_start[15])
+    if (bus_valid && use_prev[0] && (age_start >= 16'hFC00) && !prev_span[15]) begin
+      assert (age_prev_start < prev_span)
         else $error("regenerator sample handled with prev before its start chip");
     end
     if (bus_valid && use_cur[1] && use_prev[0]) begin
