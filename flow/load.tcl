@@ -25,5 +25,6 @@ read_constraints $::env(FLOW_SDC)
 # scan enable tree and the reset bypass are buffered and repaired. Each sign-off
 # mode holds them constant again.
 unset_case_analysis [get_ports {scan_en test_mode}]
+require_constrained
 
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -39,7 +39,8 @@ require_constrained
 set report $::env(STAGE_OUTPUT)
 report_worst_slack -max -digits 3
 report_tns -digits 3
-report_checks -path_delay max -group_path_count 40 -format end > $report.setup_ends.rpt
+source flow/report_paths.tcl
+report_worst_paths $report.worst_paths.rpt 40
 report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 3 > $report.setup_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.limits.rpt
 report_design_area

@@ -140,6 +140,7 @@ foreach chain $chains {
   set port_in [[$block findBTerm "scan_in\[$index\]"] getNet]
   set port_out [[$block findBTerm "scan_out\[$index\]"] getNet]
 
+  foreach flop $chain { [$flop findITerm SCD] disconnect }
   set head [odb::dbNet_create $block "scan_chain_${index}_in"]
   port_buffer "scan_in_buffer_$index" $port_in $head [lindex $chain 0]
   [[lindex $chain 0] findITerm SCD] connect $head

@@ -8,8 +8,8 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 # SCAN FLOPS
 # A scan twin has two more pins than its plain flop, so the master cannot be
 # swapped in place: the flop is made anew under its own name and takes over
-# every connection. SCE goes to scan_en now and SCD is stitched after
-# placement.
+# every connection. SCE goes to scan_en now. Until the chains are stitched
+# after placement, SCD takes the flop's own output, so that the pin is timed.
 set swapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -26,6 +26,12 @@ foreach inst [$block getInsts] {
   set flop [odb::dbInst_create $block [$db findMaster $twin($master)] $name]
   foreach {pin net} $connections { [$flop findITerm $pin] connect $net }
   [$flop findITerm SCE] connect $scan_enable
+  set output [[$flop findITerm Q] getNet]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create $block "${name}_scan"]
+    [$flop findITerm Q] connect $output
+  }
+  [$flop findITerm SCD] connect $output
   incr swapped
 }
 puts "scan: $swapped flops swapped for their scan twins"
