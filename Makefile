@@ -52,7 +52,7 @@ endef
 $(eval $(call layout_stage,floorplan,$(BUILD)/synth.v,floorplan.tcl,flow/pins.tcl))
 $(eval $(call layout_stage,scan,$(BUILD)/floorplan.odb,scan_swap.tcl,))
 $(eval $(call layout_stage,pdn,$(BUILD)/scan.odb,pdn.tcl,))
-$(eval $(call layout_stage,placed,$(BUILD)/pdn.odb,place.tcl,flow/pins.tcl flow/scan_stitch.tcl))
+$(eval $(call layout_stage,placed,$(BUILD)/pdn.odb,place.tcl,flow/pins.tcl flow/scan_stitch.tcl flow/report_paths.tcl))
 
 floorplan: $(BUILD)/floorplan.odb
 scan: $(BUILD)/scan.odb
