@@ -7,7 +7,6 @@ module regen_history #(
   input  logic         scan_en,
   input  logic         seq_run,
   input  logic [5:0]   seq_phase,
-  input  logic         hist_live,     // chip index of the entry is not negative
   input  logic [15:0]  hist_chip,
   input  logic [15:0]  hist_ref,
   input  logic [63:0]  set_cur,
@@ -116,7 +115,7 @@ module regen_history #(
       ent_sum    <= '0;
       ent_diff   <= '0;
     end else if (prep) begin
-      ent_valid  <= hist_live && set_now[0];
+      ent_valid  <= set_now[0];
       ent_phase  <= user_chip[1];
       ent_end_d  <= (user_chip & sf_mask) == sf_mask;
       ent_end_c  <= user_chip[7:0] == 8'hFF;

@@ -16,18 +16,28 @@ module regen_sums #(
   localparam int ACC_W = 21 + $clog2(NUM_FINGERS);
   localparam logic [5:0] ROUND_PHASE = 6'd26;
   localparam logic [5:0] CLEAR_PHASE = 6'd31;
+  localparam int         COPIES      = 4;
   localparam logic signed [ACC_W-1:0] ROUNDING = ACC_W'(128);
 
-  logic round;
-  logic clear;
+  logic [COPIES-1:0] round;
+  logic [COPIES-1:0] clear;
 
   // PHASES
   // Every finger's last product is in by phase 24 at 20 fingers. At phase 26
   // each sum is replaced by its rounded and saturated value, which the
   // read-modify-write uses in phases 28 and 29. The sums restart at 31 from
   // the rounding constant of the shift by 8, so rounding needs no adder.
-  assign round = seq_run && (seq_phase == ROUND_PHASE);
-  assign clear = seq_run && (seq_phase == CLEAR_PHASE);
+  // The strobes are registered a phase ahead, one copy per sample and
+  // antenna, since each drives the enables of 200 sum bits.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round <= '0;
+      clear <= '0;
+    end else begin
+      round <= {COPIES{seq_run && (seq_phase == ROUND_PHASE - 6'd1)}};
+      clear <= {COPIES{seq_run && (seq_phase == CLEAR_PHASE - 6'd1)}};
+    end
+  end
 
   function automatic logic signed [ACC_W-1:0] round_sat(input logic signed [ACC_W-1:0] biased);
     logic signed [ACC_W-9:0] shifted;
@@ -71,10 +81,10 @@ module regen_sums #(
           if (!rst_n) begin
             acc_i[u] <= ROUNDING;
             acc_q[u] <= ROUNDING;
-          end else if (clear) begin
+          end else if (clear[2 * s + a]) begin
             acc_i[u] <= ROUNDING;
             acc_q[u] <= ROUNDING;
-          end else if (round) begin
+          end else if (round[2 * s + a]) begin
             acc_i[u] <= round_sat(acc_i[u]);
             acc_q[u] <= round_sat(acc_q[u]);
           end else if (mul_valid[s] && (user == 2'(u))) begin

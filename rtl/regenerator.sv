@@ -55,7 +55,6 @@ module regenerator #(
 
   logic [15:0]   x_chip;
   logic [15:0]   hist_ref;
-  logic          hist_live;
   logic          code_load;
 
   logic [1439:0] history;
@@ -96,7 +95,8 @@ module regenerator #(
 
   // HISTORY INPUT
   // The history entry read in period P is chip P - 347, so that chip x + 4
-  // of period P + 1 is in before its fingers start.
+  // of period P + 1 is in before its fingers start. Chips before chip 0 fall
+  // under the zero set left by reset, so they enter as invalid.
   assign code_load = seq_run && (seq_phase == CODE_PHASE);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -104,13 +104,11 @@ module regenerator #(
       hist_code_req  <= 1'b0;
       hist_code_chip <= '0;
       hist_ref       <= '0;
-      hist_live      <= 1'b0;
     end else begin
       hist_code_req <= code_load;
       if (code_load) begin
         hist_code_chip <= seq_period - HIST_AGE;
         hist_ref       <= (ref_hist == FRAME_LAST) ? 16'd0 : ref_hist + 16'd1;
-        hist_live      <= hist_live || (seq_period == HIST_AGE);
       end
     end
   end
@@ -124,7 +122,6 @@ module regenerator #(
       .scan_en     (scan_en),
       .seq_run     (seq_run),
       .seq_phase   (seq_phase),
-      .hist_live   (hist_live),
       .hist_chip   (hist_code_chip),
       .hist_ref    (hist_ref),
       .set_cur     (user_cur[64 * u +: 64]),
