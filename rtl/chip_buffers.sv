@@ -69,9 +69,7 @@ module chip_buffers #(
   localparam logic [5:0] PHASE_SLOT_B     = 6'd33;
   localparam logic [5:0] PHASE_S1_CODE    = 6'd34;
 
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0] gen_chip;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0] last_written;
 
   logic        take_phase;
