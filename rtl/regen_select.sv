@@ -93,13 +93,14 @@ module regen_select (
   // VERSION CHECKS
   // A sample handled with prev must lie inside prev's span. Chip distances
   // wrap at 2^16, so only a centre up to 1024 chips before cur's start, and a
-  // prev that began less than 32768 chips before cur, are judged.
+  // prev that began less than 32768 chips before cur, are judged. A settled
+  // prev starts with cur and equals it.
   assign age_start      = lead_prev[0][16:1];
   assign age_prev_start = age_start + prev_span;
   assign prev_span      = bus_start - bus_prev_start;
 
   always_ff @(posedge clk) begin
-    if (bus_valid && use_prev[0] && (age_start >= 16'hFC00) && !prev_span[15]) begin
+    if (bus_valid && use_prev[0] && (age_start >= 16'hFC00) && (prev_span != 16'd0) && !prev_span[15]) begin
       assert (age_prev_start < prev_span)
         else $error("regenerator sample handled with prev before its start chip");
     end
