@@ -475,7 +475,8 @@ def run_case_segment(segment, num_fingers):
     checked = final + 1 if segment.ending == END else final
     if segment.overflow is not None:
         checked = min(checked, segment.overflow)
-    symbols = [s for s in result.symbols if s.period < checked and not s.dropped]
+    # dropped symbols stay in the file: the bench keeps the first 17 of a hold itself
+    symbols = [s for s in result.symbols if s.period < checked]
     searcher = [w for w in result.searcher if w.period < checked]
 
     values = {id(event): value for event, value in result.reads}
