@@ -92,7 +92,9 @@ bits     field
 The same layout is used in the chip windows.
 
 A finger assignment is one word with ``srch_fa_valid`` high for one cycle. At
-most one word per cycle is taken, and words are taken in arrival order.
+most one word per cycle is taken, and words are taken in arrival order. A word
+at the pins in phases 0 to 30 of period ``P`` is considered from period
+``P + 1``, and one in phases 31 to 35 from period ``P + 2``.
 
 =======  ===========  ==============================================
 bits     field        meaning
@@ -137,7 +139,8 @@ sym_q      8     soft symbol, quadrature
 
 Within one chip period the symbols are queued user by user, user 0 first, and
 for each user the DPCCH symbol before the DPDCH symbol. The chip pipeline
-cannot stall: a symbol that finds the FIFO full is dropped, ``DROP_COUNT`` is
+cannot stall: a symbol that finds 16 symbols in the FIFO is dropped, even if
+one leaves in the same cycle, ``DROP_COUNT`` is
 incremented and ``STATUS.sym_drop`` is set.
 
 Register port

@@ -49,7 +49,7 @@ work in period P                            chip index    name
 write chip k to raw and residual windows    k <= P + 1    (write slots)
 long-code generator                         P - 8         ``n_g``
 stage one despreads transmitted chip        P - 66        ``n1``
-regenerator takes chip into its history     P - 348       ``n_h``
+regenerator takes chip into its history     P - 347       ``n_h``
 regenerator read-modify-write of chip       P - 352       ``x``
 stage two despreads transmitted chip        P - 450       ``n2``
 searcher stream reads residual chip         P - 452       ``n_s``
@@ -139,7 +139,7 @@ chip ``n``, lane antenna ``a``, the sample ``v = vi + j vq`` is read from the
 raw window (stage one) or the residual window (stage two) at half-chip
 ``2n + d``. With ``S = sr + j si`` of user ``u`` at chip ``n``::
 
-    yv = (vi*sr + vq*si) + j (vq*sr - vi*si)            (9 bits)
+    yv = (vi*sr + vq*si) + j (vq*sr - vi*si)            (10 bits)
     A_d: at m mod SF = 0 start, A_d = yv * cd(m); else A_d += yv * cd(m)
     A_c: at m mod 256 = 0 start, A_c = yv;        else A_c += yv
 
@@ -217,7 +217,9 @@ Regeneration
 ~~~~~~~~~~~~
 
 The regenerator keeps for each user a history of the 72 transmitted chips
-``x - 67`` to ``x + 4``. When chip ``n`` enters (at ``n_h = x + 4``) its entry is,
+``x - 67`` to ``x + 4``. Chip ``n`` enters at the end of period ``n + 347``,
+ready for the read-modify-write of chip ``x = n - 4`` in the next period. Its
+entry is,
 for an enabled set of chip ``n``, the DPDCH decision ``d`` of its symbol times
 ``cd(m)``, called ``a``, the DPCCH decision ``c`` of its symbol, called ``b``, the
 code ``S(m)``, and a bit that marks the set it belongs to. A disabled chip is
@@ -242,8 +244,9 @@ version ``prev``:
 * The sample uses ``cur`` if ``cur`` claims it and is active, else ``prev`` if
   ``prev`` claims it and is active, else nothing.
 
-A delay change always starts an inactive version, so at most one active
-version claims a sample and each sample costs one product per antenna. With
+A change of user or delay always starts an inactive version, so the active
+versions of a finger share user and delay, at most one active version claims
+a sample, and each sample costs one product per antenna. With
 the chosen version's delay ``d``, user ``u`` and estimate ``E`` of antenna ``a``::
 
     U   = sum over j in -8..8 with (H - d - j) even of g[|j|] * chip((H - d - j) / 2)
