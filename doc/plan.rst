@@ -337,7 +337,7 @@ event (chip ``n``, delay ``d``)                  period                      age
 =============================================  ==========================  =======
 stage one reads the sample                     n + 66                      66 - d/2
 DPCCH decision of the symbol holding ``n``      at most n + 255 + 67        
-regenerator takes ``n`` into its history        n + 348                     348
+regenerator takes ``n`` into its history        n + 347 (end)               347
 last subtraction into residual chip ``x``       x + 352                     352
 first stage-two read of residual chip ``x``     x + 387 (d = 127)           387
 searcher reads residual chip ``x``              x + 452                     452
