@@ -1,7 +1,7 @@
 import numpy as np
 
 import gen_cases
-from jiujiang_model import (ASSIGN, REG_NCO_FREQ, REG_WRITE, Assignment, Event, run_segment)
+from jiujiang_model import ASSIGN, REG_NCO_FREQ, REG_WRITE, Assignment, Event, run_segment, to_signed
 
 PERIODS = 3400
 
@@ -28,15 +28,32 @@ def run_loaded(weighted):
     receiver = run_segment(samples, events, 12, periods=PERIODS).receiver
     truth = [channel.transmitted(user, PERIODS)[1] for user in range(4)]
     start, stop = 2600, PERIODS - 450
-    return [(snr(receiver.trace.stage_one, truth[user], user, start, stop),
-             snr(receiver.trace.stage_two, truth[user], user, start, stop)) for user in range(4)]
+    gains = [(snr(receiver.trace.stage_one, truth[user], user, start, stop),
+              snr(receiver.trace.stage_two, truth[user], user, start, stop)) for user in range(4)]
+    return gains, residual_ratio(receiver, 2700, PERIODS - 452)
+
+
+def residual_ratio(receiver, start, stop):
+    """Power of the searcher's residual chips over that of the raw chips."""
+    residual = 0
+    raw = 0
+    for word in receiver.searcher:
+        chip = word.period - 452
+        if start <= chip < stop:
+            residual += sum(to_signed(word.data >> shift, 8) ** 2 for shift in (0, 8, 16, 24))
+            raw += sum(value ** 2 for value in receiver.chips[chip][word.antenna])
+    return residual / raw
 
 
 def test_stage_two_beats_stage_one_on_a_loaded_channel():
-    for stage_one, stage_two in run_loaded(weighted=True):
+    gains, ratio = run_loaded(weighted=True)
+    for stage_one, stage_two in gains:
         assert stage_two > 1.5 * stage_one
+    assert ratio < 0.4
 
 
 def test_without_regeneration_stage_two_repeats_stage_one():
-    for stage_one, stage_two in run_loaded(weighted=False):
+    gains, ratio = run_loaded(weighted=False)
+    for stage_one, stage_two in gains:
         assert stage_two == stage_one
+    assert ratio == 1
