@@ -16,7 +16,7 @@ FIFO_DEPTH = 17                 # 16 FIFO entries and the output register
 
 AGE_GENERATOR = 8
 AGE_STAGE_ONE = 66
-AGE_HISTORY = 348
+AGE_HISTORY = 347               # at the end of the period, for the next read-modify-write
 AGE_REGENERATOR = 352
 AGE_STAGE_TWO = 450
 AGE_SEARCHER = 452
@@ -549,12 +549,12 @@ class Receiver:
     def run_period(self, period):
         self.decide_sets(period - AGE_GENERATOR)
         self.generate_code(period - AGE_GENERATOR)
-        self.write_chip(period - 1)
         self.run_stage_one(period - AGE_STAGE_ONE)
-        self.take_history(period - AGE_HISTORY)
         self.regenerate(period - AGE_REGENERATOR)
+        self.take_history(period - AGE_HISTORY)
         self.run_stage_two(period - AGE_STAGE_TWO, period)
         self.read_searcher(period - AGE_SEARCHER, period)
+        self.write_chip(period)
 
     # SET SWITCHES AND LONG-CODE GENERATORS
 
