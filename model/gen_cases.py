@@ -277,7 +277,7 @@ def case_commit(num_fingers):
     target = 3584 + AGE_STAGE_TWO + 120
 
     # new sets: user 3 at period 2006, user 1 at 510, user 2 at 3190, user 0 at 3076
-    changes = {3: (UserPlan(0x700040, sf_log=2, frame_offset=10), 2000),
+    changes = {3: (UserPlan(0x7EF012, sf_log=2, frame_offset=10), 2000),
                1: (UserPlan(0x7ABCDE, sf_log=0, frame_offset=14), 500),
                2: (UserPlan(0x7BCDEF, sf_log=3, frame_offset=13), 3180),
                0: (UserPlan(0x7CDEF0, sf_log=1, frame_offset=12), 3066)}
