@@ -215,6 +215,12 @@ module jiujiang_pic_tb;
     return rng_state;
   endfunction
 
+  function automatic string access_name(bit we);
+    if (we)
+      return "write";
+    return "read";
+  endfunction
+
   // REGISTER MASTER
   // Four-phase master. It drops reg_req in the cycle it sees reg_ack, or one
   // cycle later when slow is set, and drives other values on the address and
@@ -223,9 +229,9 @@ module jiujiang_pic_tb;
   int  reg_timeout = 4000;
   real reg_ack_time;
 
-  task automatic reg_access(input bit we, input logic [7:0] addr, input logic [31:0] data,
-                            output logic [31:0] rdata, output bit aborted,
-                            input bit immediate = 1'b0, input bit slow = 1'b0);
+  task automatic master_access(input bit we, input logic [7:0] addr, input logic [31:0] data,
+                               output logic [31:0] rdata, output bit aborted,
+                               input bit immediate, input bit slow);
     int waited;
     bit seen;
     aborted = 1'b0;
@@ -266,7 +272,7 @@ module jiujiang_pic_tb;
         break;
       end
       if (waited > reg_timeout) begin
-        fail($sformatf("register port: no reg_ack for %s of 0x%02h", we ? "write" : "read", addr));
+        fail($sformatf("register port: no reg_ack for %s of 0x%02h", access_name(we), addr));
         reg_req = 1'b0;
         return;
       end
@@ -293,10 +299,40 @@ module jiujiang_pic_tb;
     end
   endtask
 
-  task automatic reg_write(input logic [7:0] addr, input logic [31:0] data);
-    logic [31:0] unused;
-    bit aborted;
-    reg_access(1'b1, addr, data, unused, aborted);
+  // One process runs every access, and callers hand it their request and
+  // wait, so the master's code is generated once however often it is used.
+  bit          agent_go = 1'b0;
+  bit          agent_done = 1'b0;
+  bit          agent_we;
+  logic [7:0]  agent_addr;
+  logic [31:0] agent_wdata;
+  logic [31:0] agent_rdata;
+  bit          agent_immediate;
+  bit          agent_slow;
+  bit          agent_aborted;
+
+  initial begin
+    forever begin
+      wait (agent_go);
+      agent_go = 1'b0;
+      master_access(agent_we, agent_addr, agent_wdata, agent_rdata, agent_aborted, agent_immediate, agent_slow);
+      agent_done = 1'b1;
+    end
+  end
+
+  task automatic reg_access(input bit we, input logic [7:0] addr, input logic [31:0] data,
+                            output logic [31:0] rdata, output bit aborted,
+                            input bit immediate = 1'b0, input bit slow = 1'b0);
+    agent_we = we;
+    agent_addr = addr;
+    agent_wdata = data;
+    agent_immediate = immediate;
+    agent_slow = slow;
+    agent_done = 1'b0;
+    agent_go = 1'b1;
+    wait (agent_done);
+    rdata = agent_rdata;
+    aborted = agent_aborted;
   endtask
 
   task automatic reg_read(input logic [7:0] addr, output logic [31:0] data);
@@ -304,11 +340,34 @@ module jiujiang_pic_tb;
     reg_access(1'b0, addr, '0, data, aborted);
   endtask
 
-  task automatic reg_expect(input logic [7:0] addr, input logic [31:0] expected, input string label);
+  // REGISTER SCRIPTS
+  // Writes and checked reads are queued and then run through one call of
+  // the master, which keeps the simulator's generated code small.
+  localparam int MAX_SCRIPT = 96;
+  logic [40:0] script [MAX_SCRIPT];               // write flag, address, data or expected value
+  int          script_n = 0;
+
+  function automatic void queue_write(logic [7:0] addr, logic [31:0] data);
+    script[script_n % MAX_SCRIPT] = {1'b1, addr, data};
+    script_n++;
+  endfunction
+
+  function automatic void queue_expect(logic [7:0] addr, logic [31:0] expected);
+    script[script_n % MAX_SCRIPT] = {1'b0, addr, expected};
+    script_n++;
+  endfunction
+
+  task automatic run_script(input string label);
     logic [31:0] data;
-    reg_read(addr, data);
-    if (data !== expected)
-      fail($sformatf("%s: register 0x%02h reads %h, expected %h", label, addr, data, expected));
+    bit aborted;
+    if (script_n > MAX_SCRIPT)
+      fail("register script too long");
+    for (int k = 0; k < script_n && k < MAX_SCRIPT; k++) begin
+      reg_access(script[k][40], script[k][39:32], script[k][31:0], data, aborted);
+      if (!script[k][40] && data !== script[k][31:0])
+        fail($sformatf("%s, step %0d: register 0x%02h reads %h, expected %h", label, k, script[k][39:32], data, script[k][31:0]));
+    end
+    script_n = 0;
   endtask
 
   // CASE FILES
@@ -1008,16 +1067,17 @@ module jiujiang_pic_tb;
 
   task automatic check_reset_values(input string label);
     logic [7:0] unmapped [12] = '{8'h05, 8'h06, 8'h07, 8'h08, 8'h0f, 8'h15, 8'h16, 8'h17, 8'h30, 8'h7f, 8'h81, 8'hff};
-    reg_expect(A_ID, {24'h4a5001, 8'(num_fingers)}, label);
-    reg_expect(A_NCO_FREQ, 32'd0, label);
-    reg_expect(A_EXT_CTRL, 32'd16, label);
-    reg_expect(A_STATUS, 32'd0, label);
-    reg_expect(A_DROP_COUNT, 32'd0, label);
+    queue_expect(A_ID, {24'h4a5001, 8'(num_fingers)});
+    queue_expect(A_NCO_FREQ, 32'd0);
+    queue_expect(A_EXT_CTRL, 32'd16);
+    queue_expect(A_STATUS, 32'd0);
+    queue_expect(A_DROP_COUNT, 32'd0);
     for (int u = 0; u < 4; u++)
       for (int o = 0; o <= 4; o++)
-        reg_expect(user_reg(u, 8'(o)), 32'd0, label);
+        queue_expect(user_reg(u, 8'(o)), 32'd0);
     foreach (unmapped[k])
-      reg_expect(unmapped[k], 32'd0, label);
+      queue_expect(unmapped[k], 32'd0);
+    run_script(label);
   endtask
 
   // CASE RUN
@@ -1089,49 +1149,50 @@ module jiujiang_pic_tb;
   task automatic check_register_map();
     logic [31:0] value;
     logic [31:0] mask;
-    reg_write(A_NCO_FREQ, 32'ha5c3_0f96);
-    reg_write(A_EXT_CTRL, 32'hffff_ffeb);
+    queue_write(A_NCO_FREQ, 32'ha5c3_0f96);
+    queue_write(A_EXT_CTRL, 32'hffff_ffeb);
     for (int u = 0; u < 4; u++) begin
-      reg_write(user_reg(u, O_CODE), 32'hff00_0000 | (32'h0013_57 << 4) | 32'(u));
-      reg_write(user_reg(u, O_CONFIG), 32'hffff_000b | (32'(100 + u) << 8));
-      reg_write(user_reg(u, O_WEIGHT), 32'hffff_0000 | (32'(16'h3c00) + 32'(u * 257)));
-      reg_write(user_reg(u, O_SHIFT), 32'hffff_e0e0 | 32'h0000_0a05 | 32'(u));
+      queue_write(user_reg(u, O_CODE), 32'hff00_0000 | (32'h0013_57 << 4) | 32'(u));
+      queue_write(user_reg(u, O_CONFIG), 32'hffff_000b | (32'(100 + u) << 8));
+      queue_write(user_reg(u, O_WEIGHT), 32'hffff_0000 | (32'(16'h3c00) + 32'(u * 257)));
+      queue_write(user_reg(u, O_SHIFT), 32'hffff_e0e0 | 32'h0000_0a05 | 32'(u));
     end
-    reg_write(A_ID, 32'h1234_5678);
-    reg_write(A_DROP_COUNT, 32'h0000_ffff);
-    reg_write(A_STATUS, 32'hffff_ffff);
-    reg_write(8'h05, 32'hdead_beef);
-    reg_write(8'h81, 32'hdead_beef);
-    reg_write(8'h91, 32'hdead_beef);
-    reg_write(8'hff, 32'hdead_beef);
+    queue_write(A_ID, 32'h1234_5678);
+    queue_write(A_DROP_COUNT, 32'h0000_ffff);
+    queue_write(A_STATUS, 32'hffff_ffff);
+    queue_write(8'h05, 32'hdead_beef);
+    queue_write(8'h81, 32'hdead_beef);
+    queue_write(8'h91, 32'hdead_beef);
+    queue_write(8'hff, 32'hdead_beef);
 
-    reg_expect(A_NCO_FREQ, 32'ha5c3_0f96, "register map");
-    reg_expect(A_EXT_CTRL, 32'h0000_000b, "register map");
+    queue_expect(A_NCO_FREQ, 32'ha5c3_0f96);
+    queue_expect(A_EXT_CTRL, 32'h0000_000b);
     for (int u = 0; u < 4; u++) begin
-      reg_expect(user_reg(u, O_CODE), (32'h0013_57 << 4) | 32'(u), "register map");
-      reg_expect(user_reg(u, O_CONFIG), 32'h0000_000b | (32'(100 + u) << 8), "register map");
-      reg_expect(user_reg(u, O_WEIGHT), 32'(16'h3c00) + 32'(u * 257), "register map");
-      reg_expect(user_reg(u, O_SHIFT), 32'h0000_0a05 | 32'(u), "register map");
-      reg_expect(user_reg(u, O_COMMIT), 32'd0, "register map");
+      queue_expect(user_reg(u, O_CODE), (32'h0013_57 << 4) | 32'(u));
+      queue_expect(user_reg(u, O_CONFIG), 32'h0000_000b | (32'(100 + u) << 8));
+      queue_expect(user_reg(u, O_WEIGHT), 32'(16'h3c00) + 32'(u * 257));
+      queue_expect(user_reg(u, O_SHIFT), 32'h0000_0a05 | 32'(u));
+      queue_expect(user_reg(u, O_COMMIT), 32'd0);
     end
-    reg_expect(A_ID, {24'h4a5001, 8'(num_fingers)}, "register map");
-    reg_expect(A_DROP_COUNT, 32'd0, "register map");
-    reg_expect(A_STATUS, 32'd0, "register map");
-    reg_expect(8'h05, 32'd0, "register map");
-    reg_expect(8'h81, 32'd0, "register map");
+    queue_expect(A_ID, {24'h4a5001, 8'(num_fingers)});
+    queue_expect(A_DROP_COUNT, 32'd0);
+    queue_expect(A_STATUS, 32'd0);
+    queue_expect(8'h05, 32'd0);
+    queue_expect(8'h81, 32'd0);
 
     // with no stream a commit stays pending
-    reg_write(user_reg(2, O_COMMIT), 32'd1);
-    reg_expect(user_reg(2, O_COMMIT), 32'd1, "pending commit");
-    reg_write(user_reg(2, O_CODE), 32'h0000_0abc);
-    reg_expect(user_reg(2, O_CODE), (32'h0013_57 << 4) | 32'd2, "write to a pending set");
-    reg_expect(A_STATUS, 32'd4, "stage_busy after a write to a pending set");
-    reg_write(user_reg(1, O_CODE), 32'h0000_0abc);
-    reg_expect(user_reg(1, O_CODE), 32'h0000_0abc, "write to a set that is not pending");
-    reg_write(A_STATUS, 32'd3);
-    reg_expect(A_STATUS, 32'd4, "STATUS after clearing other bits");
-    reg_write(A_STATUS, 32'd4);
-    reg_expect(A_STATUS, 32'd0, "STATUS after clearing stage_busy");
+    queue_write(user_reg(2, O_COMMIT), 32'd1);
+    queue_expect(user_reg(2, O_COMMIT), 32'd1);
+    queue_write(user_reg(2, O_CODE), 32'h0000_0abc);
+    queue_expect(user_reg(2, O_CODE), (32'h0013_57 << 4) | 32'd2);
+    queue_expect(A_STATUS, 32'd4);
+    queue_write(user_reg(1, O_CODE), 32'h0000_0abc);
+    queue_expect(user_reg(1, O_CODE), 32'h0000_0abc);
+    queue_write(A_STATUS, 32'd3);
+    queue_expect(A_STATUS, 32'd4);
+    queue_write(A_STATUS, 32'd4);
+    queue_expect(A_STATUS, 32'd0);
+    run_script("register map");
   endtask
 
   // RST_REG_N ALONE
@@ -1164,10 +1225,11 @@ module jiujiang_pic_tb;
       new_value = ~old_value;
     code_value = random32() & 32'h00ff_ffff;
     shift_value = 32'h0000_0a00 | (random32() & 32'h0000_1f07);
-    reg_write(A_NCO_FREQ, old_value);
-    reg_write(user_reg(0, O_CODE), code_value);
-    reg_write(user_reg(3, O_SHIFT), shift_value);
-    reg_expect(user_reg(3, O_SHIFT), shift_value, "rst_reg_n trial setup");
+    queue_write(A_NCO_FREQ, old_value);
+    queue_write(user_reg(0, O_CODE), code_value);
+    queue_write(user_reg(3, O_SHIFT), shift_value);
+    queue_expect(user_reg(3, O_SHIFT), shift_value);
+    run_script("rst_reg_n trial setup");
 
     // access, and the reset in the chosen cycle
     seen = 1'b0;
@@ -1224,7 +1286,7 @@ module jiujiang_pic_tb;
     if (write) begin
       if (delay < 0) begin
         reg_access(1'b1, A_NCO_FREQ, new_value, data, aborted, 1'b1);
-        reg_expect(A_NCO_FREQ, new_value, "write issued right after rst_reg_n");
+        queue_expect(A_NCO_FREQ, new_value);
       end else begin
         reg_access(1'b0, A_NCO_FREQ, '0, data, aborted, 1'b1);
         if (phase >= 2 && data !== new_value)
@@ -1244,10 +1306,11 @@ module jiujiang_pic_tb;
       reg_access(1'b0, user_reg(0, O_CODE), '0, data, aborted, 1'b1);
       if (data !== code_value)
         fail($sformatf("first read after rst_reg_n (cycle %0d of a read): %h, expected %h", delay, data, code_value));
-      reg_expect(A_NCO_FREQ, old_value, "read interrupted by rst_reg_n");
+      queue_expect(A_NCO_FREQ, old_value);
     end
-    reg_expect(user_reg(0, O_CODE), code_value, "neighbour after rst_reg_n");
-    reg_expect(user_reg(3, O_SHIFT), shift_value, "neighbour after rst_reg_n");
+    queue_expect(user_reg(0, O_CODE), code_value);
+    queue_expect(user_reg(3, O_SHIFT), shift_value);
+    run_script($sformatf("after rst_reg_n in cycle %0d of a %s", delay, access_name(write)));
   endtask
 
   // RST_N ALONE
@@ -1272,9 +1335,10 @@ module jiujiang_pic_tb;
 
     old_value = random32() | 32'h0000_0100;
     new_value = random32() | 32'h0001_0000;
-    reg_write(A_NCO_FREQ, old_value);
-    reg_write(A_EXT_CTRL, 32'd7);
-    reg_write(user_reg(1, O_WEIGHT), 32'h0000_5a5a);
+    queue_write(A_NCO_FREQ, old_value);
+    queue_write(A_EXT_CTRL, 32'd7);
+    queue_write(user_reg(1, O_WEIGHT), 32'h0000_5a5a);
+    run_script("rst_n trial setup");
 
     fork
       begin
@@ -1326,10 +1390,11 @@ module jiujiang_pic_tb;
         if (data !== 32'd0 && data !== old_value)
           fail($sformatf("read near rst_n (cycle %0d): %h, neither %h nor 0", delay, data, old_value));
       end
-      reg_expect(A_NCO_FREQ, 32'd0, "NCO_FREQ after rst_n");
+      queue_expect(A_NCO_FREQ, 32'd0);
     end
-    reg_expect(A_EXT_CTRL, 32'd16, "EXT_CTRL after rst_n");
-    reg_expect(user_reg(1, O_WEIGHT), 32'd0, "USER_WEIGHT after rst_n");
+    queue_expect(A_EXT_CTRL, 32'd16);
+    queue_expect(user_reg(1, O_WEIGHT), 32'd0);
+    run_script($sformatf("after rst_n in cycle %0d of a %s", delay, access_name(write)));
   endtask
 
   task automatic run_reset_reg();
@@ -1380,18 +1445,19 @@ module jiujiang_pic_tb;
   localparam int REC_CHIPS = 24;
 
   task automatic configure_traffic();
-    reg_write(A_NCO_FREQ, 32'h0029_1a4c);
-    reg_write(A_EXT_CTRL, 32'd15);
-    reg_write(user_reg(0, O_CODE), 32'h001b_3c5d);
-    reg_write(user_reg(0, O_CONFIG), 32'h0000_0001);
-    reg_write(user_reg(0, O_WEIGHT), 32'h0000_2030);
-    reg_write(user_reg(0, O_SHIFT), 32'h0000_0304);
-    reg_write(user_reg(0, O_COMMIT), 32'd1);
-    reg_write(user_reg(2, O_CODE), 32'h0000_4d21);
-    reg_write(user_reg(2, O_CONFIG), 32'h0000_0005);
-    reg_write(user_reg(2, O_WEIGHT), 32'h0000_1818);
-    reg_write(user_reg(2, O_SHIFT), 32'h0000_0505);
-    reg_write(user_reg(2, O_COMMIT), 32'd1);
+    queue_write(A_NCO_FREQ, 32'h0029_1a4c);
+    queue_write(A_EXT_CTRL, 32'd15);
+    queue_write(user_reg(0, O_CODE), 32'h001b_3c5d);
+    queue_write(user_reg(0, O_CONFIG), 32'h0000_0001);
+    queue_write(user_reg(0, O_WEIGHT), 32'h0000_2030);
+    queue_write(user_reg(0, O_SHIFT), 32'h0000_0304);
+    queue_write(user_reg(0, O_COMMIT), 32'd1);
+    queue_write(user_reg(2, O_CODE), 32'h0000_4d21);
+    queue_write(user_reg(2, O_CONFIG), 32'h0000_0005);
+    queue_write(user_reg(2, O_WEIGHT), 32'h0000_1818);
+    queue_write(user_reg(2, O_SHIFT), 32'h0000_0505);
+    queue_write(user_reg(2, O_COMMIT), 32'd1);
+    run_script("traffic setup");
     clk_step();
     for (int f = 0; f < 4; f++) begin
       srch_fa_valid = 1'b1;
