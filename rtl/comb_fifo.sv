@@ -51,9 +51,7 @@ module comb_fifo (
   end
 
   always_ff @(posedge clk) begin
-    if ((wr_commit && full) || (rd_en && empty)) begin
-      assert (1'b0) else $error("comb_fifo: overrun or underrun");
-    end
+    assert (!(wr_commit && full) && !(rd_en && empty)) else $error("comb_fifo: overrun or underrun");
   end
 
 endmodule

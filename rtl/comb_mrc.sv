@@ -58,9 +58,7 @@ module comb_mrc #(
     assign m_dq    = sym_q;
 
     always_ff @(posedge clk) begin
-      if (desc_valid != sym_valid) begin
-        assert (1'b0) else $error("comb_mrc: stage-one symbol and descriptor out of step");
-      end
+      assert (desc_valid == sym_valid) else $error("comb_mrc: stage-one symbol and descriptor out of step");
     end
   end else begin : g_add_back
     // ADD-BACK WEIGHT AND SIGN
@@ -236,9 +234,7 @@ module comb_mrc #(
     end
 
     always_ff @(posedge clk) begin
-      if (a4_valid != sym_valid) begin
-        assert (1'b0) else $error("comb_mrc: stage-two symbol and descriptor out of step");
-      end
+      assert (a4_valid == sym_valid) else $error("comb_mrc: stage-two symbol and descriptor out of step");
     end
 
     assign m_valid = a5_valid;

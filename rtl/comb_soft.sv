@@ -79,9 +79,7 @@ module comb_soft (
   end
 
   always_ff @(posedge clk) begin
-    if (busy && sym_dpcch[user] && sym_dpdch[user]) begin
-      assert (1'b0) else $error("comb_soft: DPCCH and DPDCH symbols in one chip");
-    end
+    assert (!(busy && sym_dpcch[user] && sym_dpdch[user])) else $error("comb_soft: DPCCH and DPDCH symbols in one chip");
   end
 
   // ROUND AND SATURATE

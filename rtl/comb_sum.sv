@@ -49,9 +49,8 @@ module comb_sum (
   end
 
   always_ff @(posedge clk) begin
-    if (lane0_valid && lane1_valid && (lane0_user != lane1_user)) begin
-      assert (1'b0) else $error("comb_sum: antennas disagree on the user");
-    end
+    assert ((lane0_valid == lane1_valid) && (!lane0_valid || (lane0_user == lane1_user)))
+      else $error("comb_sum: antennas disagree on the symbol");
   end
 
 endmodule

@@ -71,7 +71,7 @@ module combiner #(
   localparam logic [5:0] CLEAR_PHASE  = 6'd2;
   localparam logic [5:0] DECIDE_PHASE = 6'd27;
   localparam logic [5:0] SOFT_PHASE   = 6'd27;
-  localparam logic [5:0] COUNT_PHASE  = 6'd33;
+  localparam logic [5:0] COUNT_PHASE  = 6'd32;
   localparam logic [5:0] FETCH_PHASE  = 6'd34;
 
   // PHASE STROBES

@@ -54,9 +54,17 @@ module desp_lane #(
   assign yi = ri + (ctl_code_i ? -10'(vq) : 10'(vq));
   assign yq = rq - (ctl_code_i ? -10'(vi) : 10'(vi));
 
+  // ACCUMULATORS
+  // Each finger's four accumulators sit behind their own clock gate, opened
+  // only in the finger's slot. They are read in the descrambling cycle and
+  // written back one cycle later; the same finger returns a period later.
+  logic signed [17:0] acc_di [NUM_FINGERS];
+  logic signed [17:0] acc_dq [NUM_FINGERS];
+  logic signed [17:0] acc_ci [NUM_FINGERS];
+  logic signed [17:0] acc_cq [NUM_FINGERS];
+
   logic              s1_valid;
   logic [4:0]        s1_finger;
-  logic              s1_dpdch_start;
   logic              s1_dpdch_end;
   logic              s1_dpcch_done;
   logic [2:0]        s1_shift;
@@ -65,63 +73,56 @@ module desp_lane #(
   logic signed [9:0] s1_yq;
   logic signed [9:0] s1_di;
   logic signed [9:0] s1_dq;
+  logic signed [17:0] s1_old_di;
+  logic signed [17:0] s1_old_dq;
+  logic signed [17:0] s1_old_ci;
+  logic signed [17:0] s1_old_cq;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s1_valid       <= 1'b0;
-      s1_finger      <= 5'd0;
-      s1_dpdch_start <= 1'b0;
-      s1_dpdch_end   <= 1'b0;
-      s1_dpcch_done  <= 1'b0;
-      s1_shift       <= 3'd0;
-      s1_use         <= 1'b0;
-      s1_yi          <= '0;
-      s1_yq          <= '0;
-      s1_di          <= '0;
-      s1_dq          <= '0;
+      s1_valid      <= 1'b0;
+      s1_finger     <= 5'd0;
+      s1_dpdch_end  <= 1'b0;
+      s1_dpcch_done <= 1'b0;
+      s1_shift      <= 3'd0;
+      s1_use        <= 1'b0;
+      s1_yi         <= '0;
+      s1_yq         <= '0;
+      s1_di         <= '0;
+      s1_dq         <= '0;
+      s1_old_di     <= '0;
+      s1_old_dq     <= '0;
+      s1_old_ci     <= '0;
+      s1_old_cq     <= '0;
     end else begin
       s1_valid <= ctl_valid;
       if (ctl_valid) begin
-        s1_finger      <= ctl_finger;
-        s1_dpdch_start <= ctl_dpdch_start;
-        s1_dpdch_end   <= ctl_dpdch_end;
-        s1_dpcch_done  <= ctl_dpcch_done;
-        s1_shift       <= ctl_shift;
-        s1_use         <= ctl_use;
-        s1_yi          <= yi;
-        s1_yq          <= yq;
-        s1_di          <= ctl_ovsf_neg ? -yi : yi;
-        s1_dq          <= ctl_ovsf_neg ? -yq : yq;
+        s1_finger     <= ctl_finger;
+        s1_dpdch_end  <= ctl_dpdch_end;
+        s1_dpcch_done <= ctl_dpcch_done;
+        s1_shift      <= ctl_shift;
+        s1_use        <= ctl_use;
+        s1_yi         <= yi;
+        s1_yq         <= yq;
+        s1_di         <= ctl_ovsf_neg ? -yi : yi;
+        s1_dq         <= ctl_ovsf_neg ? -yq : yq;
+        s1_old_di     <= ctl_dpdch_start ? 18'sd0 : acc_di[ctl_finger[INDEX_BITS-1:0]];
+        s1_old_dq     <= ctl_dpdch_start ? 18'sd0 : acc_dq[ctl_finger[INDEX_BITS-1:0]];
+        s1_old_ci     <= acc_ci[ctl_finger[INDEX_BITS-1:0]];
+        s1_old_cq     <= acc_cq[ctl_finger[INDEX_BITS-1:0]];
       end
     end
   end
 
-  // ACCUMULATORS
-  // Each finger's four accumulators sit behind their own clock gate, opened
-  // only in the finger's slot.
-  logic signed [17:0] acc_di [NUM_FINGERS];
-  logic signed [17:0] acc_dq [NUM_FINGERS];
-  logic signed [17:0] acc_ci [NUM_FINGERS];
-  logic signed [17:0] acc_cq [NUM_FINGERS];
-
-  logic signed [17:0] old_di;
-  logic signed [17:0] old_dq;
-  logic signed [17:0] old_ci;
-  logic signed [17:0] old_cq;
   logic signed [17:0] new_di;
   logic signed [17:0] new_dq;
   logic signed [17:0] new_ci;
   logic signed [17:0] new_cq;
 
-  assign old_di = acc_di[s1_finger[INDEX_BITS-1:0]];
-  assign old_dq = acc_dq[s1_finger[INDEX_BITS-1:0]];
-  assign old_ci = acc_ci[s1_finger[INDEX_BITS-1:0]];
-  assign old_cq = acc_cq[s1_finger[INDEX_BITS-1:0]];
-
-  assign new_di = (s1_dpdch_start ? 18'sd0 : old_di) + 18'(s1_di);
-  assign new_dq = (s1_dpdch_start ? 18'sd0 : old_dq) + 18'(s1_dq);
-  assign new_ci = (s1_dpcch_done ? 18'sd0 : old_ci) + 18'(s1_yi);
-  assign new_cq = (s1_dpcch_done ? 18'sd0 : old_cq) + 18'(s1_yq);
+  assign new_di = s1_old_di + 18'(s1_di);
+  assign new_dq = s1_old_dq + 18'(s1_dq);
+  assign new_ci = (s1_dpcch_done ? 18'sd0 : s1_old_ci) + 18'(s1_yi);
+  assign new_cq = (s1_dpcch_done ? 18'sd0 : s1_old_cq) + 18'(s1_yq);
 
   for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_finger
     logic gated_clk;
@@ -179,8 +180,8 @@ module desp_lane #(
       s2_valid <= s2_take;
       if (s2_take) begin
         s2_shift <= s1_shift;
-        s2_ai    <= s1_dpdch_end ? new_di : old_ci;
-        s2_aq    <= s1_dpdch_end ? new_dq : old_cq;
+        s2_ai    <= s1_dpdch_end ? new_di : s1_old_ci;
+        s2_aq    <= s1_dpdch_end ? new_dq : s1_old_cq;
       end
     end
   end

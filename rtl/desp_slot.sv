@@ -11,6 +11,8 @@ module desp_slot #(
   input  logic [43*NUM_FINGERS-1:0]  ver_cur,
   input  logic [43*NUM_FINGERS-1:0]  ver_prev,
   input  logic [16*NUM_FINGERS-1:0]  ver_start,
+  input  logic [16*NUM_FINGERS-1:0]  ver_prev_start,
+  input  logic [NUM_FINGERS-1:0]     ver_check,
 
   input  logic [15:0]                chip,
   input  logic [3:0]                 enable,
@@ -59,10 +61,10 @@ module desp_slot #(
 
   localparam int         INDEX_BITS  = index_bits(NUM_FINGERS);
   localparam logic [5:0] LAST_INDEX  = 6'd35;
-  localparam logic [5:0] FIRST_INDEX = 6'd2;    // finger fetched in phase 0
+  localparam logic [5:0] FIRST_INDEX = 6'd3;    // finger fetched in phase 0
 
   // FETCH INDEX
-  // Finger f is fetched in phase f - 2, requested in phase f and read in f + 2.
+  // Finger f is fetched in phase f - 3, requested in phase f and read in f + 2.
   logic [5:0] index;
   logic       fetch;
 
@@ -102,28 +104,76 @@ module desp_slot #(
   logic        symbol_active;
   logic [31:0] symbol_estimate;
 
-  assign finger        = index[4:0];
-  assign fetched_cur   = cur_of[finger[INDEX_BITS-1:0]];
-  assign fetched_prev  = prev_of[finger[INDEX_BITS-1:0]];
-  assign fetched_start = start_of[finger[INDEX_BITS-1:0]];
+  logic        r0_valid;
+  logic [4:0]  r0_finger;
+
+  assign finger = index[4:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      r0_valid      <= 1'b0;
+      r0_finger     <= 5'd0;
+      fetched_cur   <= '0;
+      fetched_prev  <= '0;
+      fetched_start <= '0;
+    end else begin
+      r0_valid <= fetch;
+      if (fetch) begin
+        r0_finger     <= finger;
+        fetched_cur   <= cur_of[finger[INDEX_BITS-1:0]];
+        fetched_prev  <= prev_of[finger[INDEX_BITS-1:0]];
+        fetched_start <= start_of[finger[INDEX_BITS-1:0]];
+      end
+    end
+  end
 
   if (STAGE == 1) begin : g_stage_one
     // Stage one always works on the newest chip, so only a version made at
     // this very chip sends the late DPCCH symbol of chip n - 1 to prev.
     assign ver_now     = fetched_cur;
     assign last_is_cur = (fetched_start != chip);
+
+    // Previous starts serve the stage-two check alone
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [16*NUM_FINGERS-1:0] unused_prev_start;
+    logic [NUM_FINGERS-1:0]    unused_check;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign unused_prev_start = ver_prev_start;
+    assign unused_check      = ver_check;
   end else begin : g_stage_two
     logic [15:0] age_now;
 
     // Only the sign of the age of chip n - 1 is used
     /* verilator lint_off UNUSEDSIGNAL */
     logic [15:0] age_last;
+    logic [15:0] age_prev;
     /* verilator lint_on UNUSEDSIGNAL */
+
+    logic [15:0] fetched_prev_start;
+    logic        fetched_check;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fetched_prev_start <= '0;
+        fetched_check      <= 1'b0;
+      end else if (fetch) begin
+        fetched_prev_start <= ver_prev_start[16*finger[INDEX_BITS-1:0]+:16];
+        fetched_check      <= ver_check[finger[INDEX_BITS-1:0]];
+      end
+    end
 
     assign age_now     = chip - fetched_start;
     assign age_last    = age_now - 16'd1;
+    assign age_prev    = age_last - (fetched_prev_start - fetched_start);
     assign ver_now     = age_now[15] ? fetched_prev : fetched_cur;
     assign last_is_cur = !age_last[15];
+
+    // Two versions suffice: a chip handled with prev is not older than prev.
+    always_ff @(posedge clk) begin
+      assert (!(r0_valid && fetched_check && age_last[15] && age_prev[15]))
+        else $error("desp_slot: stage-two chip older than the previous version");
+    end
   end
 
   assign ver_last   = last_is_cur ? fetched_cur : fetched_prev;
@@ -152,9 +202,9 @@ module desp_slot #(
       r1_estimate    <= 32'd0;
       r1_last_is_cur <= 1'b0;
     end else begin
-      r1_valid <= fetch;
-      if (fetch) begin
-        r1_finger      <= finger;
+      r1_valid <= r0_valid;
+      if (r0_valid) begin
+        r1_finger      <= r0_finger;
         r1_delay       <= ver_now[8:2];
         r1_user        <= ver_now[1:0];
         r1_user_symbol <= symbol_user;

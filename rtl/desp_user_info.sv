@@ -14,8 +14,8 @@ module desp_user_info #(
   input  logic [255:0] user_prev,
   input  logic [63:0]  user_switch,
 
-  output logic [15:0]  chip_next,       // this stage's chip in the next period
-  output logic [3:0]   boundary_next,   // slot boundary at chip_next, phases 32 and 33
+  output logic [15:0]  chip_next,       // this stage's chip in the next period, from phase 29
+  output logic [3:0]   boundary_next,   // slot boundary at chip_next, from phase 32
 
   output logic [15:0]  chip,
   output logic [3:0]   enable,          // set of chip n
@@ -34,20 +34,42 @@ module desp_user_info #(
   output logic         ovsf_neg
 );
 
-  // The next period's chip is captured in phase 31 and becomes the stage's
-  // chip at the end of phase 33, when the first finger fetch starts.
-  localparam logic [5:0]  CAPTURE_PHASE = 6'd31;
-  localparam logic [5:0]  FRAME_PHASE   = 6'd33;
-  localparam logic [15:0] FRAME_LAST    = 16'd38399;
+  // The next period's chip is taken in phase 28, its sets in 29, its
+  // blocks in 30 and its symbol timing in 31. It becomes the stage's chip at
+  // the end of phase 32, one cycle before the first finger fetch.
+  localparam logic [5:0]  CHIP_PHASE   = 6'd28;
+  localparam logic [5:0]  SET_PHASE    = 6'd29;
+  localparam logic [5:0]  BLOCK_PHASE  = 6'd30;
+  localparam logic [5:0]  DERIVE_PHASE = 6'd31;
+  localparam logic [5:0]  FRAME_PHASE  = 6'd32;
+  localparam logic [15:0] FRAME_LAST   = 16'd38399;
+  localparam logic [7:0]  BLOCK_LAST   = 8'd149;
+  localparam logic [8:0]  FRAME_BLOCKS = 9'd150;
 
+  logic take_chip;
+  logic take_set;
+  logic take_block;
+  logic take_derive;
+  logic frame;
+
+  assign take_chip   = seq_run && (seq_phase == CHIP_PHASE);
+  assign take_set    = seq_run && (seq_phase == SET_PHASE);
+  assign take_block  = seq_run && (seq_phase == BLOCK_PHASE);
+  assign take_derive = seq_run && (seq_phase == DERIVE_PHASE);
+  assign frame       = seq_run && (seq_phase == FRAME_PHASE);
+
+  // NEXT CHIP
   logic [15:0] ref_next;
-  logic        capture;
-  logic        frame;
 
-  assign chip_next = seq_period - 16'(AGE - 1);
-  assign ref_next  = (ref_count == FRAME_LAST) ? 16'd0 : ref_count + 16'd1;
-  assign capture   = seq_run && (seq_phase == CAPTURE_PHASE);
-  assign frame     = seq_run && (seq_phase == FRAME_PHASE);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chip_next <= 16'd0;
+      ref_next  <= 16'd0;
+    end else if (take_chip) begin
+      chip_next <= seq_period - 16'(AGE - 1);
+      ref_next  <= (ref_count == FRAME_LAST) ? 16'd0 : ref_count + 16'd1;
+    end
+  end
 
   // SLOT AND SYMBOL OF A BLOCK
   function automatic logic [3:0] slot_of(input logic [7:0] block);
@@ -92,26 +114,27 @@ module desp_user_info #(
     return (k < 4'd6) ? pattern[k[2:0]] : 1'b0;
   endfunction
 
-  // CAPTURE
+  // SETS
   logic [3:0]  cap_enable;
   logic [11:0] cap_sf_log;
   logic [31:0] cap_weight_d;
   logic [19:0] cap_shift_d;
+  logic [31:0] cap_offset;
   logic [3:0]  cap_enable_last;
   logic [31:0] cap_weight_c;
   logic [19:0] cap_shift_c;
-  logic [31:0] cap_block;
-  logic [31:0] cap_block_last;
+  logic [31:0] cap_offset_last;
+  logic [7:0]  cap_block;
+  logic [7:0]  cap_block_last;
   logic [7:0]  cap_low;
 
   for (genvar u = 0; u < 4; u++) begin : g_user
-    // Only the fields this stage needs are taken, and the low byte of a
-    // user chip is the reference count's own
+    // Only the sets are taken; the user chips follow from the blocks below
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [15:0] user_chip;
-    logic [15:0] user_chip_last;
     logic [63:0] set_now;
     logic [63:0] set_last;
+    logic [15:0] user_chip;
+    logic [15:0] user_chip_last;
     logic        use_cur;
     logic        use_cur_last;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -132,75 +155,143 @@ module desp_user_info #(
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        cap_enable[u]             <= 1'b0;
-        cap_sf_log[3*u+:3]        <= 3'd0;
-        cap_weight_d[8*u+:8]      <= 8'd0;
-        cap_shift_d[5*u+:5]       <= 5'd0;
-        cap_enable_last[u]        <= 1'b0;
-        cap_weight_c[8*u+:8]      <= 8'd0;
-        cap_shift_c[5*u+:5]       <= 5'd0;
-        cap_block[8*u+:8]         <= 8'd0;
-        cap_block_last[8*u+:8]    <= 8'd0;
-      end else if (capture) begin
-        cap_enable[u]             <= set_now[0];
-        cap_sf_log[3*u+:3]        <= set_now[3:1];
-        cap_weight_d[8*u+:8]      <= set_now[43:36];
-        cap_shift_d[5*u+:5]       <= set_now[56:52];
-        cap_enable_last[u]        <= set_last[0];
-        cap_weight_c[8*u+:8]      <= set_last[51:44];
-        cap_shift_c[5*u+:5]       <= set_last[61:57];
-        cap_block[8*u+:8]         <= user_chip[15:8];
-        cap_block_last[8*u+:8]    <= user_chip_last[15:8];
+        cap_enable[u]           <= 1'b0;
+        cap_sf_log[3*u+:3]      <= 3'd0;
+        cap_weight_d[8*u+:8]    <= 8'd0;
+        cap_shift_d[5*u+:5]     <= 5'd0;
+        cap_offset[8*u+:8]      <= 8'd0;
+        cap_enable_last[u]      <= 1'b0;
+        cap_weight_c[8*u+:8]    <= 8'd0;
+        cap_shift_c[5*u+:5]     <= 5'd0;
+        cap_offset_last[8*u+:8] <= 8'd0;
+      end else if (take_set) begin
+        cap_enable[u]           <= set_now[0];
+        cap_sf_log[3*u+:3]      <= set_now[3:1];
+        cap_weight_d[8*u+:8]    <= set_now[43:36];
+        cap_shift_d[5*u+:5]     <= set_now[56:52];
+        cap_offset[8*u+:8]      <= set_now[11:4];
+        cap_enable_last[u]      <= set_last[0];
+        cap_weight_c[8*u+:8]    <= set_last[51:44];
+        cap_shift_c[5*u+:5]     <= set_last[61:57];
+        cap_offset_last[8*u+:8] <= set_last[11:4];
       end
     end
   end
 
+  // Blocks of 256 chips of the reference count, for chip n and n - 1
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cap_low <= 8'd0;
-    end else if (capture) begin
-      cap_low <= ref_next[7:0];
+      cap_low        <= 8'd0;
+      cap_block      <= 8'd0;
+      cap_block_last <= 8'd0;
+    end else if (take_set) begin
+      cap_low   <= ref_next[7:0];
+      cap_block <= ref_next[15:8];
+      if (ref_next[7:0] != 8'd0) begin
+        cap_block_last <= ref_next[15:8];
+      end else if (ref_next[15:8] == 8'd0) begin
+        cap_block_last <= BLOCK_LAST;
+      end else begin
+        cap_block_last <= ref_next[15:8] - 8'd1;
+      end
     end
   end
 
-  // DERIVED TIMING
-  logic [3:0]  new_dpdch_end;
-  logic [3:0]  new_dpdch_start;
-  logic [15:0] new_pilot_k;
-  logic [3:0]  new_pilot_bit;
-
-  for (genvar u = 0; u < 4; u++) begin : g_derive
-    logic [7:0] sf_mask;
-    logic [7:0] place;
-    logic [3:0] symbol_now;
-    logic [3:0] symbol_last;
-
-    // SF 4 << sf_log, so the symbol phase is the low 2 + sf_log bits of m
-    always_comb begin
-      case (cap_sf_log[3*u+:3])
-        3'd0:    sf_mask = 8'h03;
-        3'd1:    sf_mask = 8'h07;
-        3'd2:    sf_mask = 8'h0F;
-        3'd3:    sf_mask = 8'h1F;
-        3'd4:    sf_mask = 8'h3F;
-        3'd5:    sf_mask = 8'h7F;
-        default: sf_mask = 8'hFF;
-      endcase
+  // USER BLOCKS
+  // m div 256 is the reference block less the frame offset, modulo 150.
+  function automatic logic [7:0] user_block(input logic [7:0] block, input logic [7:0] offset);
+    logic [8:0] place;
+    place = {1'b0, block} - {1'b0, offset};
+    if (place[8]) begin
+      place = place + FRAME_BLOCKS;
     end
+    return place[7:0];
+  endfunction
 
-    assign place              = cap_low & sf_mask;
-    assign new_dpdch_end[u]   = (place == sf_mask);
-    assign new_dpdch_start[u] = (place == 8'd0);
+  logic [31:0] blk_now;
+  logic [31:0] blk_last;
+  logic [11:0] blk_sf_log;
+  logic [7:0]  blk_low;
 
-    assign symbol_now  = symbol_of(cap_block[8*u+:8]);
-    assign symbol_last = symbol_of(cap_block_last[8*u+:8]);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blk_now    <= 32'd0;
+      blk_last   <= 32'd0;
+      blk_sf_log <= 12'd0;
+      blk_low    <= 8'd0;
+    end else if (take_block) begin
+      for (int u = 0; u < 4; u++) begin
+        blk_now[8*u+:8]  <= user_block(cap_block, cap_offset[8*u+:8]);
+        blk_last[8*u+:8] <= user_block(cap_block_last, cap_offset_last[8*u+:8]);
+      end
+      blk_sf_log <= cap_sf_log;
+      blk_low    <= cap_low;
+    end
+  end
 
-    assign boundary_next[u]    = (cap_low == 8'd0) && (symbol_now == 4'd0);
-    assign new_pilot_k[4*u+:4] = symbol_last;
-    assign new_pilot_bit[u]    = pilot_value(slot_of(cap_block_last[8*u+:8]), symbol_last);
+  // SYMBOL TIMING
+  logic [3:0]  der_dpdch_end;
+  logic [3:0]  der_dpdch_start;
+  logic [15:0] der_pilot_k;
+  logic [15:0] der_pilot_slot;
+  logic        der_done;
+  logic        der_end;
+  logic        der_ovsf_neg;
+
+  function automatic logic [7:0] sf_mask_of(input logic [2:0] log_sf);
+    case (log_sf)
+      3'd0:    return 8'h03;
+      3'd1:    return 8'h07;
+      3'd2:    return 8'h0F;
+      3'd3:    return 8'h1F;
+      3'd4:    return 8'h3F;
+      3'd5:    return 8'h7F;
+      default: return 8'hFF;
+    endcase
+  endfunction
+
+  function automatic logic slot_start(input logic [7:0] block);
+    logic start;
+    start = 1'b0;
+    for (int s = 0; s < 15; s++) begin
+      if (block == 8'(10 * s)) begin
+        start = 1'b1;
+      end
+    end
+    return start;
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      der_dpdch_end   <= 4'd0;
+      der_dpdch_start <= 4'd0;
+      der_pilot_k     <= 16'd0;
+      der_pilot_slot  <= 16'd0;
+      boundary_next   <= 4'd0;
+      der_done        <= 1'b0;
+      der_end         <= 1'b0;
+      der_ovsf_neg    <= 1'b0;
+    end else if (take_derive) begin
+      for (int u = 0; u < 4; u++) begin
+        der_dpdch_end[u]       <= ((blk_low & sf_mask_of(blk_sf_log[3*u+:3])) == sf_mask_of(blk_sf_log[3*u+:3]));
+        der_dpdch_start[u]     <= ((blk_low & sf_mask_of(blk_sf_log[3*u+:3])) == 8'd0);
+        der_pilot_k[4*u+:4]    <= symbol_of(blk_last[8*u+:8]);
+        der_pilot_slot[4*u+:4] <= slot_of(blk_last[8*u+:8]);
+        boundary_next[u]       <= (blk_low == 8'd0) && slot_start(blk_now[8*u+:8]);
+      end
+      der_done     <= (blk_low == 8'd0);
+      der_end      <= (blk_low == 8'hFF);
+      der_ovsf_neg <= blk_low[1];
+    end
   end
 
   // PERIOD REGISTERS
+  logic [3:0] new_pilot_bit;
+
+  for (genvar u = 0; u < 4; u++) begin : g_pilot
+    assign new_pilot_bit[u] = pilot_value(der_pilot_slot[4*u+:4], der_pilot_k[4*u+:4]);
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       chip        <= 16'd0;
@@ -222,18 +313,18 @@ module desp_user_info #(
       chip        <= chip_next;
       enable      <= cap_enable;
       sf_log      <= cap_sf_log;
-      dpdch_end   <= new_dpdch_end;
-      dpdch_start <= new_dpdch_start;
+      dpdch_end   <= der_dpdch_end;
+      dpdch_start <= der_dpdch_start;
       weight_d    <= cap_weight_d;
       shift_d     <= cap_shift_d;
       enable_last <= cap_enable_last;
       weight_c    <= cap_weight_c;
       shift_c     <= cap_shift_c;
-      pilot_k     <= new_pilot_k;
+      pilot_k     <= der_pilot_k;
       pilot_bit   <= new_pilot_bit;
-      dpcch_done  <= (cap_low == 8'd0);
-      dpcch_end   <= (cap_low == 8'hFF);
-      ovsf_neg    <= cap_low[1];
+      dpcch_done  <= der_done;
+      dpcch_end   <= der_end;
+      ovsf_neg    <= der_ovsf_neg;
     end
   end
 

@@ -94,6 +94,8 @@ module despreader #(
   logic [43*NUM_FINGERS-1:0] ver_cur;
   logic [43*NUM_FINGERS-1:0] ver_prev;
   logic [16*NUM_FINGERS-1:0] ver_start;
+  logic [16*NUM_FINGERS-1:0] ver_prev_start;
+  logic [NUM_FINGERS-1:0]    ver_check;
 
   // STAGE TIMING
   logic [15:0] s1_chip_next;
@@ -224,6 +226,8 @@ module despreader #(
     .ver_cur        (ver_cur),
     .ver_prev       (ver_prev),
     .ver_start      (ver_start),
+    .ver_prev_start (ver_prev_start),
+    .ver_check      (ver_check),
     .bus_valid      (bus_valid),
     .bus_finger     (bus_finger),
     .bus_cur        (bus_cur),
@@ -293,6 +297,8 @@ module despreader #(
     .ver_cur         (ver_cur),
     .ver_prev        (ver_prev),
     .ver_start       (ver_start),
+    .ver_prev_start  (ver_prev_start),
+    .ver_check       (ver_check),
     .chip            (s1_chip),
     .enable          (s1_enable),
     .sf_log          (s1_sf_log),
@@ -348,6 +354,8 @@ module despreader #(
     .ver_cur         (ver_cur),
     .ver_prev        (ver_prev),
     .ver_start       (ver_start),
+    .ver_prev_start  (ver_prev_start),
+    .ver_check       (ver_check),
     .chip            (s2_chip),
     .enable          (s2_enable),
     .sf_log          (s2_sf_log),

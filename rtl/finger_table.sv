@@ -13,8 +13,8 @@ module finger_table #(
   input  logic [31:0]                fa_data,        // bits 31:15 are reserved
   /* verilator lint_on UNUSEDSIGNAL */
 
-  input  logic [15:0]                chip_next,      // stage-one chip of the next period
-  input  logic [3:0]                 boundary_next,  // slot boundary of each user at chip_next
+  input  logic [15:0]                chip_next,      // stage-one chip of the next period, from phase 29
+  input  logic [3:0]                 boundary_next,  // slot boundary of each user at chip_next, from phase 32
 
   input  logic                       est_we,
   input  logic [4:0]                 est_finger,
@@ -23,6 +23,8 @@ module finger_table #(
   output logic [43*NUM_FINGERS-1:0]  ver_cur,
   output logic [43*NUM_FINGERS-1:0]  ver_prev,
   output logic [16*NUM_FINGERS-1:0]  ver_start,
+  output logic [16*NUM_FINGERS-1:0]  ver_prev_start,
+  output logic [NUM_FINGERS-1:0]     ver_check,      // prev is live and holds an assigned version
 
   output logic                       bus_valid,
   output logic [4:0]                 bus_finger,
@@ -32,10 +34,10 @@ module finger_table #(
   output logic [15:0]                bus_prev_start
 );
 
-  // Versions for stage one's chip n1 are made in phase 33 of the period
-  // before, so that the first finger fetch (phase 34) and the finger bus
+  // Versions for stage one's chip n1 are made in phase 32 of the period
+  // before, so that the first finger fetch (phase 33) and the finger bus
   // (from phase 35) already see them. Words that reach the table up to
-  // phase 32 are therefore considered from the next period on.
+  // phase 31 are therefore considered from the next period on.
   function automatic int index_bits(input int count);
     int bits;
     bits = 0;
@@ -46,7 +48,7 @@ module finger_table #(
   endfunction
 
   localparam int          INDEX_BITS    = index_bits(NUM_FINGERS);
-  localparam logic [5:0]  DECIDE_PHASE  = 6'd33;
+  localparam logic [5:0]  DECIDE_PHASE  = 6'd32;
   localparam logic [5:0]  LAST_PHASE    = 6'd35;
   localparam logic [15:0] SETTLE_CHIPS  = 16'd512;
 
@@ -62,6 +64,8 @@ module finger_table #(
   logic [15:0]            start      [NUM_FINGERS];
   logic [15:0]            prev_start [NUM_FINGERS];
   logic [NUM_FINGERS-1:0] settled;
+  logic [NUM_FINGERS-1:0] cur_made;    // for the two-versions check
+  logic [NUM_FINGERS-1:0] prev_made;
 
   logic [NUM_FINGERS-1:0] staged_valid;
   logic [31:0]            staged     [NUM_FINGERS];
@@ -84,6 +88,7 @@ module finger_table #(
   // FINGERS
   for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_finger
     logic [15:0] age;
+    logic        settle_q;
     logic        settle_now;
     logic        settled_now;
     logic [1:0]  cur_user;
@@ -98,7 +103,16 @@ module finger_table #(
     assign cur_user      = cur[f][1:0];
     assign cur_enable    = cur[f][9];
     assign age           = chip_next - start[f];
-    assign settle_now    = !settled[f] && (age == SETTLE_CHIPS);
+    // Start and settled flag change only in the decision phase.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        settle_q <= 1'b0;
+      end else begin
+        settle_q <= !settled[f] && (age == SETTLE_CHIPS);
+      end
+    end
+
+    assign settle_now    = settle_q;
     assign settled_now   = settled[f] || settle_now;
     assign relevant_user = cur_enable ? cur_user : pend_user[f];
 
@@ -144,16 +158,21 @@ module finger_table #(
         start[f]      <= '0;
         prev_start[f] <= '0;
         settled[f]    <= 1'b1;
+        cur_made[f]   <= 1'b0;
+        prev_made[f]  <= 1'b0;
       end else if (take_assign || take_estimate) begin
         cur[f]        <= made;
         prev[f]       <= cur[f];
         start[f]      <= chip_next;
         prev_start[f] <= start[f];
         settled[f]    <= 1'b0;
+        cur_made[f]   <= 1'b1;
+        prev_made[f]  <= cur_made[f];
       end else if (decide_q[f] && settle_now) begin
         prev[f]       <= cur[f];
         prev_start[f] <= start[f];
         settled[f]    <= 1'b1;
+        prev_made[f]  <= cur_made[f];
       end
     end
 
@@ -173,13 +192,14 @@ module finger_table #(
     assign ver_cur[43*f+:43]   = cur[f];
     assign ver_prev[43*f+:43]  = prev[f];
     assign ver_start[16*f+:16] = start[f];
+    assign ver_prev_start[16*f+:16] = prev_start[f];
   end
+
+  assign ver_check = ~settled & prev_made;
 
   // Estimates are written well before the decision phase.
   always_ff @(posedge clk) begin
-    if (est_we) begin
-      assert (!decide_q[0]) else $error("finger_table: estimate written in the decision phase");
-    end
+    assert (!(est_we && decide_q[0])) else $error("finger_table: estimate written in the decision phase");
   end
 
   // FINGER BUS
