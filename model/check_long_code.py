@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-# One-off check of the plan's c2 masks: c2(i) must equal c1(i + 16777232) for whole
-# sequences, computed out to the shift. Exits 1 on any difference.
-
 import os
 
 # single-threaded runs: NumPy's BLAS would otherwise start a thread per core
@@ -50,7 +47,8 @@ def plain(initial, taps, length):
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description="c2 from the plan's masks against c1 shifted by 16777232 chips, "
+                                                 "over whole sequences; exits 1 on any difference")
     parser.add_argument("--span", type=int, default=2 * 38400, help="chips compared from chip 0")
     parser.add_argument("--shift", type=int, default=SHIFT, help="shift to test (others must fail)")
     args = parser.parse_args()

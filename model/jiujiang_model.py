@@ -109,6 +109,27 @@ def ovsf_dpdch(m):
     return -1 if (m >> 1) & 1 else 1
 
 
+def descramble(v, code):
+    vi, vq = v
+    sr, si = code
+    return vi * sr + vq * si, vq * sr - vi * si
+
+
+def respread(a, b, code, weight_d, weight_c):
+    sr, si = code
+    return weight_d * a * sr - weight_c * b * si, weight_d * a * si + weight_c * b * sr
+
+
+def add_back_dpdch(value, d, estimate, weight_d):
+    ei, eq = estimate
+    return sat(value[0] + d * rsh(ei * weight_d, 4), 10), sat(value[1] + d * rsh(eq * weight_d, 4), 10)
+
+
+def add_back_dpcch(value, c, estimate, weight_c):
+    ei, eq = estimate
+    return sat(value[0] + c * -rsh(eq * weight_c, 4), 10), sat(value[1] + c * rsh(ei * weight_c, 4), 10)
+
+
 def cadd(a, b):
     if a is None or b is None:
         return None
@@ -615,11 +636,7 @@ class Receiver:
         lane.dpcch = [None, None]
         for antenna in range(NUM_ANTENNAS):
             v = window[antenna].sample(half_chip)
-            if v is None or code is None:
-                yv = None
-            else:
-                sr, si = code
-                yv = (v[0] * sr + v[1] * si, v[1] * sr - v[0] * si)
+            yv = None if v is None or code is None else descramble(v, code)
 
             if m % DPCCH_SF == 0:
                 lane.dpcch[antenna] = csat(crsh(lane.dpcch_sum[antenna], 7), 10)
@@ -757,12 +774,8 @@ class Receiver:
                 code = self.code_window.code(user, n)
                 if d is None or c is None or code is None:
                     raise ModelError(f"regenerator: user {user} chip {n} has no decision or code")
-                sr, si = code
                 a = d * ovsf_dpdch(user_set.user_chip(n))
-                b = c
-                w_d = user_set.weight_d
-                w_c = user_set.weight_c
-                chip = (w_d * a * sr - w_c * b * si, w_d * a * si + w_c * b * sr)
+                chip = respread(a, c, code, user_set.weight_d, user_set.weight_c)
             self.history[user][n % HISTORY_CHIPS] = (n, chip)
             self.count_symbols("history", user, n)
 
@@ -825,15 +838,12 @@ class Receiver:
             user_set = self.sets[user].applies(n - 1)
             if user_set.enable:
                 c = self.dpcch_queue[user][(counters[1] - 1) % DPCCH_QUEUE]
-                w_c = user_set.weight_c
 
                 def dpcch_value(finger, version, antenna):
                     value = finger.stage_two.dpcch[antenna]
                     if value is None or c is None:
                         return None
-                    ei, eq = version.estimate[antenna]
-                    return (sat(value[0] + c * -rsh(eq * w_c, 4), 10),
-                            sat(value[1] + c * rsh(ei * w_c, 4), 10))
+                    return add_back_dpcch(value, c, version.estimate[antenna], user_set.weight_c)
 
                 z = self.mrc(user, n - 1, "stage two", 0, dpcch_value)
                 self.trace.stage_two.append((n, user, 0, z))
@@ -843,15 +853,12 @@ class Receiver:
         user_set = self.sets[user].applies(n)
         if user_set.enable and user_set.user_chip(n) % user_set.sf == user_set.sf - 1:
             d = self.dpdch_queue[user][counters[0] % DPDCH_QUEUE]
-            w_d = user_set.weight_d
 
             def dpdch_value(finger, version, antenna):
                 value = finger.stage_two.dpdch[antenna]
                 if value is None or d is None:
                     return None
-                ei, eq = version.estimate[antenna]
-                return (sat(value[0] + d * rsh(ei * w_d, 4), 10),
-                        sat(value[1] + d * rsh(eq * w_d, 4), 10))
+                return add_back_dpdch(value, d, version.estimate[antenna], user_set.weight_d)
 
             z = self.mrc(user, n, "stage two", 1, dpdch_value)
             self.trace.stage_two.append((n, user, 1, z))

@@ -2,8 +2,8 @@ import math
 
 import pytest
 
-from jiujiang_model import (NCO_COS, NCO_SIN, FIR_TAPS, PULSE_TAPS, extract_chips, mix, pack_word, rsh,
-                            sat)
+from jiujiang_model import (NCO_COS, NCO_SIN, FIR_TAPS, PULSE_TAPS, add_back_dpcch, add_back_dpdch, descramble,
+                            extract_chips, mix, pack_word, respread, rsh, sat)
 
 
 @pytest.mark.parametrize("value, shift, expected", [
@@ -75,3 +75,22 @@ def test_extractor_sample_order():
     assert word1[1] == -word0[0]
     assert pack_word(word0) == ((word0[0] & 255) << 24) | ((word0[1] & 255) << 16) | ((word0[2] & 255) << 8) \
         | (word0[3] & 255)
+
+
+def test_descramble_and_respread_are_complex_products():
+    for sr in (1, -1):
+        for si in (1, -1):
+            assert descramble((37, -90), (sr, si)) == (37 * sr + -90 * si, -90 * sr - 37 * si)
+            want = complex(37, -90) * complex(sr, -si)
+            assert descramble((37, -90), (sr, si)) == (want.real, want.imag)
+            for a in (1, -1):
+                for b in (1, -1):
+                    want = complex(29 * a, 21 * b) * complex(sr, si)
+                    assert respread(a, b, (sr, si), 29, 21) == (want.real, want.imag)
+
+
+def test_add_back_is_the_own_path_term():
+    # c j E w_c / 16 for DPCCH and d E w_d / 16 for DPDCH, each component rounded
+    assert add_back_dpdch((0, 0), -1, (32, -16), 21) == (-42, 21)
+    assert add_back_dpcch((0, 0), 1, (32, -16), 21) == (21, 42)
+    assert add_back_dpdch((500, -500), 1, (127, -128), 255) == (511, -512)
