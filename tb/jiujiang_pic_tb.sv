@@ -1321,6 +1321,7 @@ module jiujiang_pic_tb;
   // falls, an acknowledge that was already crossing may still arrive, so
   // either outcome is taken there.
   int clk_trials_window = 0;
+  int clk_window_kept = 0;                      // in the window, and the write or read took effect
   int clk_trials_new = 0;
   int clk_trials_cleared = 0;
   event req_raised;
@@ -1373,6 +1374,7 @@ module jiujiang_pic_tb;
           fail($sformatf("write held across rst_n (cycle %0d): NCO_FREQ %h, expected %h", delay, data, new_value));
       end else begin
         clk_trials_window++;
+        clk_window_kept += data === new_value;
         if (data !== 32'd0 && data !== new_value)
           fail($sformatf("write near rst_n (cycle %0d): NCO_FREQ %h, neither 0 nor %h", delay, data, new_value));
       end
@@ -1387,6 +1389,7 @@ module jiujiang_pic_tb;
           fail($sformatf("read held across rst_n (cycle %0d): %h, expected the reset value 0", delay, data));
       end else begin
         clk_trials_window++;
+        clk_window_kept += data === old_value;
         if (data !== 32'd0 && data !== old_value)
           fail($sformatf("read near rst_n (cycle %0d): %h, neither %h nor 0", delay, data, old_value));
       end
@@ -1430,9 +1433,9 @@ module jiujiang_pic_tb;
     for (int delay = 0; delay <= (access_cycles + 4) * 3; delay += 3)
       clk_reset_trial(1'b0, delay);
 
-    summary = $sformatf("ack_after=%0d access=%0d reg_phases=%0d/%0d/%0d/%0d/%0d write_taken_from=%0d old_until=%0d clk_trials cleared=%0d remade=%0d window=%0d",
+    summary = $sformatf("ack_after=%0d access=%0d reg_phases=%0d/%0d/%0d/%0d/%0d write_taken_from=%0d old_until=%0d clk_trials cleared=%0d remade=%0d window=%0d window_kept=%0d",
                         ack_cycles, access_cycles, phase_count[0], phase_count[1], phase_count[2], phase_count[3], phase_count[4],
-                        took_new_first, kept_old_last, clk_trials_cleared, clk_trials_new, clk_trials_window);
+                        took_new_first, kept_old_last, clk_trials_cleared, clk_trials_new, clk_trials_window, clk_window_kept);
     finish_run();
   endtask
 
