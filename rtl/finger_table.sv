@@ -36,8 +36,9 @@ module finger_table #(
 
   // Versions for stage one's chip n1 are made in phase 32 of the period
   // before, so that the first finger fetch (phase 33) and the finger bus
-  // (from phase 35) already see them. Words that reach the table up to
-  // phase 31 are therefore considered from the next period on.
+  // (from phase 35) already see them. A word that reaches the table in the
+  // decision cycle itself (pins in phase 30) is passed straight to it, so
+  // words up to phase 32 here are considered from the next period on.
   function automatic int index_bits(input int count);
     int bits;
     bits = 0;
@@ -94,6 +95,10 @@ module finger_table #(
     logic [1:0]  cur_user;
     logic        cur_enable;
     logic [1:0]  relevant_user;
+    logic        word_valid;
+    logic        word_enable;
+    logic [1:0]  word_user;
+    logic [6:0]  word_delay;
     logic        take_assign;
     logic        take_estimate;
     logic        fa_hit;
@@ -114,39 +119,43 @@ module finger_table #(
 
     assign settle_now    = settle_q;
     assign settled_now   = settled[f] || settle_now;
-    assign relevant_user = cur_enable ? cur_user : pend_user[f];
-
-    // Rule 1 takes a pending assignment, rule 2 only a finger with none pending
-    assign take_assign   = decide_q[f] && settled_now && pend_valid[f] && boundary_next[relevant_user];
-    assign take_estimate = decide_q[f] && settled_now && !pend_valid[f] && cur_enable
-                           && staged_valid[f] && boundary_next[cur_user];
-
     assign fa_hit  = fa_hit_any && (fa_finger == 5'(f));
     assign est_hit = est_we && (est_finger == 5'(f));
 
+    // The newest word replaces the pending one
+    assign word_valid    = pend_valid[f] || fa_hit;
+    assign word_enable   = fa_hit ? fa_data[5]    : pend_enable[f];
+    assign word_user     = fa_hit ? fa_data[7:6]  : pend_user[f];
+    assign word_delay    = fa_hit ? fa_data[14:8] : pend_delay[f];
+    assign relevant_user = cur_enable ? cur_user : word_user;
+
+    // Rule 1 takes a pending assignment, rule 2 only a finger with none pending
+    assign take_assign   = decide_q[f] && settled_now && word_valid && boundary_next[relevant_user];
+    assign take_estimate = decide_q[f] && settled_now && !word_valid && cur_enable
+                           && staged_valid[f] && boundary_next[cur_user];
+
     always_comb begin
       if (take_assign) begin
-        made = {32'd0, 1'b0, pend_enable[f], pend_delay[f], pend_user[f]};
+        made = {32'd0, 1'b0, word_enable, word_delay, word_user};
       end else begin
         made = {staged[f], 1'b1, 1'b1, cur[f][8:0]};
       end
     end
 
     // PENDING ASSIGNMENT
-    // A word arriving in the decision cycle stays pending for a later period.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         pend_valid[f]  <= 1'b0;
         pend_enable[f] <= 1'b0;
         pend_user[f]   <= 2'd0;
         pend_delay[f]  <= 7'd0;
+      end else if (take_assign) begin
+        pend_valid[f]  <= 1'b0;
       end else if (fa_hit) begin
         pend_valid[f]  <= 1'b1;
         pend_enable[f] <= fa_data[5];
         pend_user[f]   <= fa_data[7:6];
         pend_delay[f]  <= fa_data[14:8];
-      end else if (take_assign) begin
-        pend_valid[f]  <= 1'b0;
       end
     end
 
