@@ -131,7 +131,6 @@ module jiujiang_pic_tb;
     .srch_res_valid (srch_res_valid),
     .srch_res_ant   (srch_res_ant),
     .srch_res_sof   (srch_res_sof),
-    .srch_res_data  (srch_res_data),
     .reg_req        (reg_req),
     .reg_we         (reg_we),
     .reg_ack        (reg_ack),
@@ -426,7 +425,6 @@ module jiujiang_pic_tb;
   bit     t7_known        [0:MAX_SEG-1];
   bit     seg_open        [0:MAX_SEG-1];
   bit     pre_regs_done   [0:MAX_SEG-1];
-  bit     pre_fa_done     [0:MAX_SEG-1];
   bit     stream_arm      [0:MAX_SEG-1];
   longint stream_earliest [0:MAX_SEG-1];
   int     sym_first       [0:MAX_SEG];
@@ -639,7 +637,7 @@ module jiujiang_pic_tb;
     logic [63:0] word;
     for (int a = 0; a < 4; a++) begin
       lfsr = xorshift(lfsr);
-      // about +-4000, so the decimator output stays mostly inside 8 bits
+      // about +-2000, so the decimator output stays well inside 8 bits
       word[16*a +: 16] = 16'($signed(lfsr[12:0]) >>> 1);
     end
     return word;
@@ -923,20 +921,16 @@ module jiujiang_pic_tb;
   // are done, the others at phase 4 of their period.
   task automatic assign_process();
     for (int s = 0; s < n_seg; s++) begin
-      bit any;
       wait (seg_open[s] && pre_regs_done[s]);
-      any = 1'b0;
       for (int i = 0; i < n_ev; i++)
         if (ev_seg[i] == s && ev_period(i) == PRE_STREAM && ev_kind(i) == EV_ASSIGN) begin
           clk_step();
           srch_fa_valid = 1'b1;
           srch_fa_data = ev_data(i);
           assigns_sent++;
-          any = 1'b1;
         end
       clk_step();
       srch_fa_valid = 1'b0;
-      pre_fa_done[s] = 1'b1;
       stream_arm[s] = 1'b1;
       for (int i = 0; i < n_ev; i++)
         if (ev_seg[i] == s && ev_period(i) != PRE_STREAM && ev_kind(i) == EV_ASSIGN) begin
@@ -1147,8 +1141,6 @@ module jiujiang_pic_tb;
   // Every writable field reads back, unused bits read zero, read-only and
   // unmapped addresses ignore writes, and a pending commit blocks its set.
   task automatic check_register_map();
-    logic [31:0] value;
-    logic [31:0] mask;
     queue_write(A_NCO_FREQ, 32'ha5c3_0f96);
     queue_write(A_EXT_CTRL, 32'hffff_ffeb);
     for (int u = 0; u < 4; u++) begin
@@ -1217,7 +1209,6 @@ module jiujiang_pic_tb;
     bit done;
     bit aborted;
     int phase;
-    int waited;
 
     old_value = random32();
     new_value = random32() ^ 32'h8000_0001;

@@ -14,7 +14,6 @@ module port_monitor (
   input  logic        srch_res_valid,
   input  logic        srch_res_ant,
   input  logic        srch_res_sof,
-  input  logic [31:0] srch_res_data,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic        reg_ack,
