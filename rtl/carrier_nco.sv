@@ -79,7 +79,6 @@ module carrier_nco (
       6'd61: cos_step = 8'sd122;
       6'd62: cos_step = 8'sd125;
       6'd63: cos_step = 8'sd126;
-      default: cos_step = 8'sd0;
     endcase
   endfunction
 
