@@ -51,7 +51,7 @@ module comb_fifo (
   end
 
   always_ff @(posedge clk) begin
-    assert (!(wr_commit && full) && !(rd_en && empty)) else $error("comb_fifo: overrun or underrun");
+    assert (((wr_commit && full) || (rd_en && empty)) !== 1'b1) else $error("comb_fifo: overrun or underrun");
   end
 
 endmodule

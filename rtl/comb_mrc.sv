@@ -58,7 +58,7 @@ module comb_mrc #(
     assign m_dq    = sym_q;
 
     always_ff @(posedge clk) begin
-      assert (desc_valid == sym_valid) else $error("comb_mrc: stage-one symbol and descriptor out of step");
+      assert ((desc_valid != sym_valid) !== 1'b1) else $error("comb_mrc: stage-one symbol and descriptor out of step");
     end
   end else begin : g_add_back
     // ADD-BACK WEIGHT AND SIGN
@@ -234,7 +234,7 @@ module comb_mrc #(
     end
 
     always_ff @(posedge clk) begin
-      assert (a4_valid == sym_valid) else $error("comb_mrc: stage-two symbol and descriptor out of step");
+      assert ((a4_valid != sym_valid) !== 1'b1) else $error("comb_mrc: stage-two symbol and descriptor out of step");
     end
 
     assign m_valid = a5_valid;

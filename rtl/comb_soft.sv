@@ -79,7 +79,7 @@ module comb_soft (
   end
 
   always_ff @(posedge clk) begin
-    assert (!(busy && sym_dpcch[user] && sym_dpdch[user])) else $error("comb_soft: DPCCH and DPDCH symbols in one chip");
+    assert ((busy && sym_dpcch[user] && sym_dpdch[user]) !== 1'b1) else $error("comb_soft: DPCCH and DPDCH symbols in one chip");
   end
 
   // ROUND AND SATURATE

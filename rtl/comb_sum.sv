@@ -49,7 +49,7 @@ module comb_sum (
   end
 
   always_ff @(posedge clk) begin
-    assert ((lane0_valid == lane1_valid) && (!lane0_valid || (lane0_user == lane1_user)))
+    assert (((lane0_valid != lane1_valid) || (lane0_valid && (lane0_user != lane1_user))) !== 1'b1)
       else $error("comb_sum: antennas disagree on the symbol");
   end
 

@@ -171,7 +171,7 @@ module desp_slot #(
 
     // Two versions suffice: a chip handled with prev is not older than prev.
     always_ff @(posedge clk) begin
-      assert (!(r0_valid && fetched_check && age_last[15] && age_prev[15]))
+      assert ((r0_valid && fetched_check && age_last[15] && age_prev[15]) !== 1'b1)
         else $error("desp_slot: stage-two chip older than the previous version");
     end
   end

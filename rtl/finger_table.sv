@@ -208,7 +208,7 @@ module finger_table #(
 
   // Estimates are written well before the decision phase.
   always_ff @(posedge clk) begin
-    assert (!(est_we && decide_q[0])) else $error("finger_table: estimate written in the decision phase");
+    assert ((est_we && decide_q[0]) !== 1'b1) else $error("finger_table: estimate written in the decision phase");
   end
 
   // FINGER BUS
