@@ -27,6 +27,10 @@ module regen_rmw (
   logic        second_half;
   logic [31:0] half_word0;
   logic [31:0] half_word1;
+  logic [63:0] read_words;
+  logic [63:0] half_words;
+  logic [63:0] half_next;
+  logic [63:0] write_next;
 
   // SCHEDULE
   // Read request in phase 26, data in 28, users 0 and 1 subtracted in 28,
@@ -72,11 +76,6 @@ module regen_rmw (
   endfunction
 
   // Field f = 2s + c of a word is sample s, component c
-  logic [63:0] read_words;
-  logic [63:0] half_words;
-  logic [63:0] half_next;
-  logic [63:0] write_next;
-
   assign read_words = {res_rdata1, res_rdata0};
   assign half_words = {half_word1, half_word0};
 
