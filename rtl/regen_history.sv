@@ -17,7 +17,7 @@ module regen_history #(
   input  logic [15:0]  code_rdata,
   output logic [6:0]   dec_didx,
   output logic [1:0]   dec_cidx,
-  output logic [359:0] history,       // entry k (chip x + 4 - k) at [5k+4:5k]
+  output logic [287:0] history,       // entry k (chip x + 4 - k) at [4k+3:4k]
   output logic [39:0]  weights        // {diff 1, sum 1, diff 0, sum 0} of the two set epochs
 );
 
@@ -25,11 +25,10 @@ module regen_history #(
   localparam logic [5:0] PREP_PHASE = 6'd32;
 
   // Entry bits
-  localparam int E_VALID  = 0;
-  localparam int E_MARKER = 1;
-  localparam int E_SWAP   = 2;
-  localparam int E_NEG_I  = 3;
-  localparam int E_NEG_Q  = 4;
+  localparam int E_MARKER = 0;
+  localparam int E_SWAP   = 1;
+  localparam int E_NEG_I  = 2;
+  localparam int E_NEG_Q  = 3;
 
   logic        prep;
   logic        take;
@@ -65,7 +64,7 @@ module regen_history #(
   logic        code_si;
   logic        chip_a;
   logic        marker;
-  logic [4:0]  entry;
+  logic [3:0]  entry;
 
   logic        epoch;
   logic [19:0] epoch_weights [2];
@@ -122,20 +121,20 @@ module regen_history #(
       ent_switch <= hist_chip == switch_chip;
       ent_d      <= dec_d;
       ent_c      <= dec_c;
-      ent_sum    <= weight_d + weight_c;
-      ent_diff   <= weight_d - weight_c;
+      ent_sum    <= set_now[0] ? weight_d + weight_c : 10'd0;
+      ent_diff   <= set_now[0] ? weight_d - weight_c : 10'd0;
     end
   end
 
   // ENTRY
   // An entry keeps the signs of its chip value and whether I takes the sum
-  // or the difference of the weights; Q then takes the other one.
+  // or the difference of the weights; Q then takes the other one. A disabled
+  // set has zero weights, which makes its chips 0.
   assign code_sr = code_rdata[8 * hist_chip[0] + 2 * USER];
   assign code_si = code_rdata[8 * hist_chip[0] + 2 * USER + 1];
   assign chip_a  = ent_d ^ ent_phase;
   assign marker  = epoch ^ ent_switch;
 
-  assign entry[E_VALID]  = ent_valid;
   assign entry[E_MARKER] = marker;
   assign entry[E_SWAP]   = chip_a ^ code_sr ^ ent_c ^ code_si;
   assign entry[E_NEG_I]  = chip_a ^ code_sr;
@@ -143,7 +142,8 @@ module regen_history #(
 
   // SET EPOCHS
   // The epoch toggles at the first chip of every new set, so the two weight
-  // pairs cover the one set change that can lie inside the history.
+  // pairs cover the one set change that can lie inside the history. All
+  // chips of an epoch share their set, so the pair is loaded at every entry.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       epoch            <= 1'b0;
@@ -180,7 +180,7 @@ module regen_history #(
     if (!rst_n) begin
       history <= '0;
     end else begin
-      history <= {history[5 * DEPTH - 6:0], entry};
+      history <= {history[4 * DEPTH - 5:0], entry};
     end
   end
 

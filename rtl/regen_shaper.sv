@@ -8,7 +8,7 @@ module regen_shaper (
   input  logic         sel_odd_delay,
   input  logic [31:0]  sel_e0,
   input  logic [31:0]  sel_e1,
-  input  logic [1439:0] history,    // user u at [360u+359:360u]
+  input  logic [1151:0] history,    // user u at [288u+287:288u]
   input  logic [159:0] weights,     // user u at [40u+39:40u]
   output logic [1:0]   shp_valid,
   output logic [1:0]   shp_user,
@@ -19,15 +19,14 @@ module regen_shaper (
 );
 
   localparam int TAPS  = 9;
-  localparam int ENTRY = 5;
+  localparam int ENTRY = 4;
   localparam int SPAN  = 72 * ENTRY;
 
   // Entry bits
-  localparam int E_VALID  = 0;
-  localparam int E_MARKER = 1;
-  localparam int E_SWAP   = 2;
-  localparam int E_NEG_I  = 3;
-  localparam int E_NEG_Q  = 4;
+  localparam int E_MARKER = 0;
+  localparam int E_SWAP   = 1;
+  localparam int E_NEG_I  = 2;
+  localparam int E_NEG_Q  = 3;
 
   logic [SPAN-1:0]       user_history;
   logic [SPAN-1:0]       shift_stage [7];
@@ -92,7 +91,7 @@ module regen_shaper (
 
   // CHIP VALUES
   for (genvar k = 0; k < TAPS; k++) begin : g_tap
-    logic [4:0]        tap;
+    logic [3:0]        tap;
     logic [19:0]       epoch_weights;
     logic signed [9:0] weight_sum;
     logic signed [9:0] weight_diff;
@@ -106,15 +105,8 @@ module regen_shaper (
     assign mag_i         = tap[E_SWAP] ? weight_sum : weight_diff;
     assign mag_q         = tap[E_SWAP] ? weight_diff : weight_sum;
 
-    always_comb begin
-      if (!tap[E_VALID]) begin
-        value_i[k] = '0;
-        value_q[k] = '0;
-      end else begin
-        value_i[k] = tap[E_NEG_I] ? -mag_i : mag_i;
-        value_q[k] = tap[E_NEG_Q] ? -mag_q : mag_q;
-      end
-    end
+    assign value_i[k] = tap[E_NEG_I] ? -mag_i : mag_i;
+    assign value_q[k] = tap[E_NEG_Q] ? -mag_q : mag_q;
   end
 
   // PAIR SUMS

@@ -57,7 +57,7 @@ module regenerator #(
   logic [15:0]   hist_ref;
   logic          code_load;
 
-  logic [1439:0] history;
+  logic [1151:0] history;
   logic [159:0]  weights;
 
   logic [1:0]    sel_valid;
@@ -132,7 +132,7 @@ module regenerator #(
       .code_rdata  (code_rdata),
       .dec_didx    (regen_dec_didx[7 * u +: 7]),
       .dec_cidx    (regen_dec_cidx[2 * u +: 2]),
-      .history     (history[360 * u +: 360]),
+      .history     (history[288 * u +: 288]),
       .weights     (weights[40 * u +: 40])
     );
   end
