@@ -394,42 +394,30 @@ module chip_buffers #(
         end
       end
 
-      if (s2_rd_req && regen_written) begin
-        assert (signed'(s2_rd_chip - last_written) <= 16'sd0)
-          else $error("stage two reads residual chip %0d before its write-back (last written %0d)", s2_rd_chip, last_written);
-      end
+      // Each check fails only on a known violation, so unknown values ahead
+      // of the first reset in a four-state simulator report nothing.
+      assert ((s2_rd_req && regen_written && (signed'(s2_rd_chip - last_written) > 16'sd0)) !== 1'b1)
+        else $error("stage two reads residual chip %0d before its write-back (last written %0d)", s2_rd_chip, last_written);
 
-      assert (!(s1_rd_req && buf_write))
+      assert ((s1_rd_req && buf_write) !== 1'b1)
         else $error("raw window request in a chip write slot");
-      assert ((res_requests & (res_requests - 5'd1)) == 5'd0)
+      assert (((res_requests & (res_requests - 5'd1)) != 5'd0) !== 1'b1)
         else $error("two residual window requests in one cycle");
-      assert ((code_requests & (code_requests - 4'd1)) == 4'd0)
+      assert (((code_requests & (code_requests - 4'd1)) != 4'd0) !== 1'b1)
         else $error("two scrambling window requests in one cycle");
 
-      if (s1_rd_req || s2_rd_req) begin
-        assert (seq_phase < 6'(NUM_FINGERS))
-          else $error("finger read at phase %0d", seq_phase);
-      end
-      if (regen_rd_req) begin
-        assert (seq_phase == PHASE_REGEN_RD)
-          else $error("regenerator read at phase %0d", seq_phase);
-      end
-      if (regen_wr_req) begin
-        assert (seq_phase == PHASE_REGEN_WR)
-          else $error("regenerator write-back at phase %0d", seq_phase);
-      end
-      if (hist_code_req) begin
-        assert (seq_phase == PHASE_HIST_CODE)
-          else $error("history code read at phase %0d", seq_phase);
-      end
-      if (s2_code_req) begin
-        assert (seq_phase == PHASE_S2_CODE)
-          else $error("stage-two code read at phase %0d", seq_phase);
-      end
-      if (s1_code_req) begin
-        assert (seq_phase == PHASE_S1_CODE)
-          else $error("stage-one code read at phase %0d", seq_phase);
-      end
+      assert (((s1_rd_req || s2_rd_req) && (seq_phase >= 6'(NUM_FINGERS))) !== 1'b1)
+        else $error("finger read at phase %0d", seq_phase);
+      assert ((regen_rd_req && (seq_phase != PHASE_REGEN_RD)) !== 1'b1)
+        else $error("regenerator read at phase %0d", seq_phase);
+      assert ((regen_wr_req && (seq_phase != PHASE_REGEN_WR)) !== 1'b1)
+        else $error("regenerator write-back at phase %0d", seq_phase);
+      assert ((hist_code_req && (seq_phase != PHASE_HIST_CODE)) !== 1'b1)
+        else $error("history code read at phase %0d", seq_phase);
+      assert ((s2_code_req && (seq_phase != PHASE_S2_CODE)) !== 1'b1)
+        else $error("stage-two code read at phase %0d", seq_phase);
+      assert ((s1_code_req && (seq_phase != PHASE_S1_CODE)) !== 1'b1)
+        else $error("stage-one code read at phase %0d", seq_phase);
     end
   end
 
