@@ -91,27 +91,13 @@ module desp_user_info #(
     return 4'(block - base);
   endfunction
 
-  // 3GPP TS 25.211 uplink DPCCH pilot bits, Npilot = 6, bit k at position k
+  // 3GPP TS 25.211 uplink DPCCH pilot bits, Npilot = 6: bit k of slot s at 6 s + k
+  localparam logic [89:0] PILOT_BITS = 90'h39e4beedfdd2cf7eb26d65f;
+
   function automatic logic pilot_value(input logic [3:0] slot, input logic [3:0] k);
-    logic [5:0] pattern;
-    case (slot)
-      4'd0:    pattern = 6'b011111;
-      4'd1:    pattern = 6'b011001;
-      4'd2:    pattern = 6'b101101;
-      4'd3:    pattern = 6'b001001;
-      4'd4:    pattern = 6'b101011;
-      4'd5:    pattern = 6'b011111;
-      4'd6:    pattern = 6'b001111;
-      4'd7:    pattern = 6'b001011;
-      4'd8:    pattern = 6'b011101;
-      4'd9:    pattern = 6'b111111;
-      4'd10:   pattern = 6'b101101;
-      4'd11:   pattern = 6'b111011;
-      4'd12:   pattern = 6'b001011;
-      4'd13:   pattern = 6'b111001;
-      default: pattern = 6'b111001;
-    endcase
-    return (k < 4'd6) ? pattern[k[2:0]] : 1'b0;
+    logic [6:0] place;
+    place = {slot, 2'b00} + {1'b0, slot, 1'b0} + {3'b000, k};
+    return (k < 4'd6) && (slot < 4'd15) && PILOT_BITS[place];
   endfunction
 
   // SETS
@@ -238,16 +224,11 @@ module desp_user_info #(
   logic        der_end;
   logic        der_ovsf_neg;
 
+  // SF - 1 with SF = 4 << sf_log
   function automatic logic [7:0] sf_mask_of(input logic [2:0] log_sf);
-    case (log_sf)
-      3'd0:    return 8'h03;
-      3'd1:    return 8'h07;
-      3'd2:    return 8'h0F;
-      3'd3:    return 8'h1F;
-      3'd4:    return 8'h3F;
-      3'd5:    return 8'h7F;
-      default: return 8'hFF;
-    endcase
+    logic [9:0] sf;
+    sf = 10'd4 << log_sf;
+    return 8'(sf - 10'd1);
   endfunction
 
   function automatic logic slot_start(input logic [7:0] block);
