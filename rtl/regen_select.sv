@@ -35,6 +35,8 @@ module regen_select (
   logic [1:0]  user;
   logic [15:0] age_start;
   logic [15:0] prev_span;
+  logic        span_fault;
+  logic        version_fault;
 
   logic [15:0] age_prev_start;
 
@@ -99,15 +101,17 @@ module regen_select (
   assign age_prev_start = age_start + prev_span;
   assign prev_span      = bus_start - bus_prev_start;
 
+  assign span_fault   = bus_valid && use_prev[0] && (age_start >= 16'hFC00) && (prev_span != 16'd0)
+                        && !prev_span[15] && (age_prev_start >= prev_span);
+  assign version_fault = bus_valid && use_cur[1] && use_prev[0]
+                         && ((delay_cur != delay_prev) || (bus_cur[V_USER +: 2] != bus_prev[V_USER +: 2]));
+
+  // Only a known fault fails, so nothing is reported before reset acts
   always_ff @(posedge clk) begin
-    if (bus_valid && use_prev[0] && (age_start >= 16'hFC00) && (prev_span != 16'd0) && !prev_span[15]) begin
-      assert (age_prev_start < prev_span)
-        else $error("regenerator sample handled with prev before its start chip");
-    end
-    if (bus_valid && use_cur[1] && use_prev[0]) begin
-      assert ((delay_cur == delay_prev) && (bus_cur[V_USER +: 2] == bus_prev[V_USER +: 2]))
-        else $error("regenerator samples of one chip on active versions of unlike user or delay");
-    end
+    assert (span_fault !== 1'b1)
+      else $error("regenerator sample handled with prev before its start chip");
+    assert (version_fault !== 1'b1)
+      else $error("regenerator samples of one chip on active versions of unlike user or delay");
   end
 
 endmodule

@@ -226,11 +226,10 @@ module regenerator #(
   );
 
   // FINGER BUS
+  // Only a known fault fails, so nothing is reported before reset acts
   always_ff @(posedge clk) begin
-    if (bus_valid) begin
-      assert (32'(bus_finger) < NUM_FINGERS)
-        else $error("regenerator finger bus names a finger beyond NUM_FINGERS");
-    end
+    assert ((bus_valid && (32'(bus_finger) >= NUM_FINGERS)) !== 1'b1)
+      else $error("regenerator finger bus names a finger beyond NUM_FINGERS");
   end
 
 endmodule
