@@ -78,7 +78,7 @@ module desp_slot #(
 
   assign fetch = seq_run && (index < 6'(NUM_FINGERS));
 
-  // VERSION CHOICE
+  // FINGER FETCH
   logic [42:0] cur_of   [NUM_FINGERS];
   logic [42:0] prev_of  [NUM_FINGERS];
   logic [15:0] start_of [NUM_FINGERS];
@@ -127,6 +127,7 @@ module desp_slot #(
     end
   end
 
+  // VERSION CHOICE
   if (STAGE == 1) begin : g_stage_one
     // Stage one always works on the newest chip, so only a version made at
     // this very chip sends the late DPCCH symbol of chip n - 1 to prev.

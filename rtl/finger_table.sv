@@ -105,10 +105,15 @@ module finger_table #(
     logic        est_hit;
     logic [42:0] made;
 
-    assign cur_user      = cur[f][1:0];
-    assign cur_enable    = cur[f][9];
-    assign age           = chip_next - start[f];
-    // Start and settled flag change only in the decision phase.
+    assign cur_user   = cur[f][1:0];
+    assign cur_enable = cur[f][9];
+    assign fa_hit     = fa_hit_any && (fa_finger == 5'(f));
+    assign est_hit    = est_we && (est_finger == 5'(f));
+    assign age        = chip_next - start[f];
+
+    // SETTLING
+    // Start and settled flag change only in the decision phase, so the
+    // comparison can be registered a cycle ahead of it.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         settle_q <= 1'b0;
@@ -117,11 +122,10 @@ module finger_table #(
       end
     end
 
-    assign settle_now    = settle_q;
-    assign settled_now   = settled[f] || settle_now;
-    assign fa_hit  = fa_hit_any && (fa_finger == 5'(f));
-    assign est_hit = est_we && (est_finger == 5'(f));
+    assign settle_now  = settle_q;
+    assign settled_now = settled[f] || settle_now;
 
+    // VERSION RULES
     // The newest word replaces the pending one
     assign word_valid    = pend_valid[f] || fa_hit;
     assign word_enable   = fa_hit ? fa_data[5]    : pend_enable[f];
@@ -198,9 +202,9 @@ module finger_table #(
       end
     end
 
-    assign ver_cur[43*f+:43]   = cur[f];
-    assign ver_prev[43*f+:43]  = prev[f];
-    assign ver_start[16*f+:16] = start[f];
+    assign ver_cur[43*f+:43]        = cur[f];
+    assign ver_prev[43*f+:43]       = prev[f];
+    assign ver_start[16*f+:16]      = start[f];
     assign ver_prev_start[16*f+:16] = prev_start[f];
   end
 
@@ -212,7 +216,7 @@ module finger_table #(
   end
 
   // FINGER BUS
-  logic [5:0] bus_next;
+  logic [5:0]            bus_next;
   logic [INDEX_BITS-1:0] bus_index;
 
   assign bus_next  = (seq_phase == LAST_PHASE) ? 6'd0 : seq_phase + 6'd1;
