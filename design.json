@@ -1,6 +1,6 @@
 {
   "top": "jiujiang_pic",
-  "files": ["rtl/carrier_decimator.sv", "rtl/carrier_extractor.sv", "rtl/carrier_mixer.sv", "rtl/carrier_nco.sv", "rtl/carrier_packer.sv", "rtl/chip_buffers.sv", "rtl/chipbuf_input.sv", "rtl/chipbuf_search.sv", "rtl/clock_gate.sv", "rtl/comb_fifo.sv", "rtl/comb_mrc.sv", "rtl/comb_output.sv", "rtl/comb_pilot.sv", "rtl/comb_queue.sv", "rtl/comb_soft.sv", "rtl/comb_sum.sv", "rtl/combiner.sv", "rtl/desp_lane.sv", "rtl/desp_slot.sv", "rtl/desp_user_info.sv", "rtl/despreader.sv", "rtl/finger_table.sv", "rtl/long_code_gen.sv", "rtl/regen_history.sv", "rtl/regen_multiplier.sv", "rtl/regen_rmw.sv", "rtl/regen_select.sv", "rtl/regen_shaper.sv", "rtl/regen_sums.sv", "rtl/regenerator.sv", "rtl/register_port.sv", "rtl/regport_access.sv", "rtl/regport_host.sv", "rtl/regport_user.sv", "rtl/reset_sync.sv", "rtl/searcher_port.sv", "rtl/sequencer.sv", "rtl/sram_256x16.sv", "rtl/sram_256x32.sv", "rtl/sync_2ff.sv", "rtl/user_timing.sv"],
+  "files": ["rtl/carrier_decimator.sv", "rtl/carrier_extractor.sv", "rtl/carrier_mixer.sv", "rtl/carrier_nco.sv", "rtl/carrier_packer.sv", "rtl/chip_buffers.sv", "rtl/chipbuf_input.sv", "rtl/chipbuf_search.sv", "rtl/clock_gate.sv", "rtl/comb_fifo.sv", "rtl/comb_mrc.sv", "rtl/comb_output.sv", "rtl/comb_pilot.sv", "rtl/comb_queue.sv", "rtl/comb_soft.sv", "rtl/comb_sum.sv", "rtl/combiner.sv", "rtl/desp_lane.sv", "rtl/desp_slot.sv", "rtl/desp_user_info.sv", "rtl/despreader.sv", "rtl/finger_table.sv", "rtl/long_code_gen.sv", "rtl/regen_history.sv", "rtl/regen_multiplier.sv", "rtl/regen_rmw.sv", "rtl/regen_select.sv", "rtl/regen_shaper.sv", "rtl/regen_sums.sv", "rtl/regenerator.sv", "rtl/register_port.sv", "rtl/regport_access.sv", "rtl/regport_host.sv", "rtl/regport_user.sv", "rtl/reset_sync.sv", "rtl/searcher_port.sv", "rtl/sequencer.sv", "rtl/sram_256x16.sv", "rtl/sram_256x32.sv", "rtl/sync_2ff.sv", "rtl/user_timing.sv", "rtl/jiujiang_pic.sv"],
   "inc": [],
   "clocks": [
     {"port": "clk", "period_ns": 7.2338, "target_ns": 7.2338},
