@@ -15,7 +15,6 @@ module user_timing (
 
   localparam logic [9:0] BLOCKS_PER_FRAME = 10'd150;
 
-  logic [15:0] chip_last;
   logic [15:0] ref_last;
 
   // Only the sign of the chip age is used
@@ -25,9 +24,9 @@ module user_timing (
   /* verilator lint_on UNUSEDSIGNAL */
 
   // SET SELECTION
-  assign chip_last = chip - 16'd1;
-  assign age_now   = chip - switch_chip;
-  assign age_last  = chip_last - switch_chip;
+  // The age of chip - 1 is chip + ~switch_chip, which saves a decrement
+  assign age_now  = chip - switch_chip;
+  assign age_last = chip + ~switch_chip;
 
   assign use_cur      = ~age_now[15];
   assign use_cur_last = ~age_last[15];
@@ -39,17 +38,24 @@ module user_timing (
   // number and the low byte of the reference count passes through.
   assign ref_last = (ref_count == 16'd0) ? 16'd38399 : ref_count - 16'd1;
 
+  // The three candidates are formed side by side to keep one adder deep.
+  // Only the sign and the low byte of each are used.
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [15:0] frame_chip(input logic [15:0] count, input logic [7:0] tau);
     logic [9:0] block;
-    block = {2'b00, count[15:8]} - {2'b00, tau};
-    if (block[9]) begin
-      block = block + BLOCKS_PER_FRAME;
+    logic [9:0] block_once;
+    logic [9:0] block_twice;
+    block       = {2'b00, count[15:8]} - {2'b00, tau};
+    block_once  = {2'b00, count[15:8]} - {2'b00, tau} + BLOCKS_PER_FRAME;
+    block_twice = {2'b00, count[15:8]} - {2'b00, tau} + 2 * BLOCKS_PER_FRAME;
+    if (!block[9]) begin
+      return {block[7:0], count[7:0]};
+    end else if (!block_once[9]) begin
+      return {block_once[7:0], count[7:0]};
     end
-    if (block[9]) begin
-      block = block + BLOCKS_PER_FRAME;
-    end
-    return {block[7:0], count[7:0]};
+    return {block_twice[7:0], count[7:0]};
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign user_chip      = frame_chip(ref_count, set_now[11:4]);
   assign user_chip_last = frame_chip(ref_last, set_last[11:4]);
