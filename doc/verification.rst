@@ -7,7 +7,7 @@ as the specification describes them. It instantiates the block as ``dut``
 with its default ``NUM_FINGERS``, reads that value from the ``ID`` register and
 fails a case that was made for another one. Eight runs replay a case from
 ``tests/cases/`` and compare every stage-two symbol and every searcher word
-with the reference model. Two more runs have no case files and check the
+with the reference model. Three more runs have no case files and check the
 resets and the register port against the rules of the interface.
 
 The bench is built with Verilator (``--binary --timing``) and each run is
@@ -115,7 +115,8 @@ reassign           ``+test=reassign``  a finger moved between users, disabled an
 reset_reg          ``+test=reset_reg`` reset values, register map, ``rst_reg_n`` alone and ``rst_n``  R6, S5, resets,
                                        alone in every cycle of a read and a write                      register port
 reset_both         ``+test=reset_both  both resets together at their minimum length from running       resets
-                   +seed=1``           traffic, accesses in the first cycle after each
+                   +seed=1``,          traffic, accesses in the first cycle after each. The seed
+                   ``+seed=2``         picks the samples and the cycle at which the resets fall
 =================  ==================  ==============================================================  =====================
 
 The bench itself has no runs for R4, R8, R9, R10 and R12. The RTL
@@ -161,11 +162,20 @@ value. A read acknowledged before the reset returns the old value, and one
 acknowledged after it returns the reset value. ``EXT_CTRL`` and a user
 register return to their reset values in every trial.
 
-An acknowledge that was already crossing when ``rst_n`` fell can still reach
-the master up to two ``clk_reg`` cycles later, and the write it belongs to has
-then been cleared. The interface does not state this case, so the bench
-accepts either outcome when the acknowledge arrives within three ``clk_reg``
-cycles of the reset, and counts those trials in the summary.
+Near the acknowledge the outcome is not fixed, in either direction:
+
+* An acknowledge that was already crossing when ``rst_n`` fell can still
+  reach the master up to two ``clk_reg`` cycles later, and the write it
+  belongs to has then been cleared.
+* The end of the request can still be crossing into the ``clk`` domain when
+  the master already has its acknowledge. A reset then makes the ``clk``
+  domain see the request again, and the write is made a second time after
+  the reset.
+
+The interface does not state either case, so the bench takes either outcome
+when the acknowledge and the reset are within three ``clk_reg`` cycles of each
+other, and counts those trials in the summary (``window`` and
+``window_kept``).
 
 ``reset_both`` runs traffic from power-up with two users and four fingers on a
 pseudo-random stream, and records the first 24 searcher chips and the symbols
@@ -177,6 +187,53 @@ minimum length. Two wideband samples are sent in the first two cycles after
 must stay silent, and the same set-up and stream must give the same words
 and symbols at the same cycles as after power-up. If a sample right after
 the reset were taken, every later chip would move.
+
+Results
+-------
+
+All eleven runs pass on the RTL. The times below are for one thread, with
+the bench and the RTL built by ``verilator --binary --timing -Wno-fatal``
+(about 45 s) and the kit's SRAM models.
+
+=================  =========  =======  ================================================
+run                cycles     time     counts
+=================  =========  =======  ================================================
+workload           165,073    1.9 s    4172 symbols, 8218 searcher words, 36.00 cycles
+                                       per chip
+sf256_delays       208,233    2.2 s    2705 symbols, 10618 words
+enable_late        206,791    2.2 s    2308 symbols, 10538 words
+commit             150,487    1.5 s    2311 symbols, 7410 words, 12 reads
+ready              118,951    1.2 s    1243 symbols (36 dropped as expected), 5658
+                                       words
+jitter             119,097    1.2 s    1703 symbols, 5600 words, 91 outputs after the
+                                       bursts not judged
+reset_clk          184,407    2.0 s    2678 symbols, 8386 words in two segments
+reassign           208,233    2.0 s    3468 symbols, 10618 words
+reset_reg          26,134     0.2 s    phases 2/10/2/10/8, 62 ``rst_n`` trials of which
+                                       11 in the window
+reset_both         38,216     0.3 s    48 words and 7 symbols, twice
+reset_both seed 2  38,202     0.4 s    as seed 1
+=================  =========  =======  ================================================
+
+The whole set takes about 15 s. Many early symbols are zero, because a
+finger joins combining only after a slot boundary and a whole pilot field.
+The cases of ``reset_clk``, ``jitter`` and ``ready`` hold fewer than 120
+symbols that are not zero.
+
+Before the RTL was available, the bench was run against a behavioural
+stand-in of the block kept outside the project. It failed, as it should, on
+an altered expected symbol, searcher word and ``DROP_COUNT`` value, on a case
+made for 12 fingers, on a missing case, and on stand-in faults: a flipped
+symbol or searcher bit, a missing searcher chip, a searcher stream one
+period early, symbol outputs that change while waiting, a FIFO of 15, a
+``DROP_COUNT`` that survives clearing ``sym_drop``, an address decode fault,
+hold registers with a reset, a reset synchronizer that releases on the second
+edge, and a port that never acknowledges. On the RTL, an altered expected
+symbol and searcher word fail the run, and so do an output register that
+ignores ``sym_ready`` (``ready``) and hold registers with a reset
+(``reset_reg``). An idle flag that ``rst_reg_n`` sets instead of clearing is
+not seen at the ports: the ``clk`` domain drops its acknowledge well within
+the 60 ns of the reset.
 
 Not covered
 -----------

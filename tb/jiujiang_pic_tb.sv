@@ -1308,9 +1308,9 @@ module jiujiang_pic_tb;
   // rst_n falls `delay` clk cycles after reg_req rises and lasts exactly three
   // clk cycles. The master keeps its request up, as for an ordinary access.
   // A write acknowledged before the reset is cleared by it, one acknowledged
-  // after is made again after it. Within three clk_reg cycles after the reset
-  // falls, an acknowledge that was already crossing may still arrive, so
-  // either outcome is taken there.
+  // after is made again after it. Either outcome is taken when the reset and
+  // the acknowledge are within three clk_reg cycles of each other, because
+  // the acknowledge, or the end of the request, may still be crossing.
   int clk_trials_window = 0;
   int clk_window_kept = 0;                      // in the window, and the write or read took effect
   int clk_trials_new = 0;
@@ -1355,7 +1355,7 @@ module jiujiang_pic_tb;
 
     if (write) begin
       reg_access(1'b0, A_NCO_FREQ, '0, data, aborted, 1'b1);
-      if (ack_time < reset_time) begin
+      if (ack_time < reset_time - 60.0) begin
         clk_trials_cleared++;
         if (data !== 32'd0)
           fail($sformatf("write acknowledged before rst_n (cycle %0d): NCO_FREQ %h, expected the reset value", delay, data));
@@ -1370,7 +1370,7 @@ module jiujiang_pic_tb;
           fail($sformatf("write near rst_n (cycle %0d): NCO_FREQ %h, neither 0 nor %h", delay, data, new_value));
       end
     end else begin
-      if (ack_time < reset_time) begin
+      if (ack_time < reset_time - 60.0) begin
         clk_trials_cleared++;
         if (data !== old_value)
           fail($sformatf("read acknowledged before rst_n (cycle %0d): %h, expected %h", delay, data, old_value));
@@ -1477,13 +1477,17 @@ module jiujiang_pic_tb;
   task automatic run_reset_both();
     longint reset_at;
     int reg_delay;
+    int settle;
     real offset;
     logic [31:0] data;
     bit aborted;
     bit write_aborted;
 
     watchdog_limit = 200_000;
-    rng_state = 32'h3c6e_f372 ^ 32'(seed * 2654435761);
+    // the seed picks the samples and where in the traffic the resets fall
+    rng_state = xorshift(32'h3c6e_f372 ^ 32'(seed));
+    lfsr_seed = random32() | 32'd1;
+    settle = int'(random32() % 72);
     power_on_reset(1'b1);
     read_id("after power-on reset");
     check_reset_values("after power-on reset");
@@ -1494,6 +1498,7 @@ module jiujiang_pic_tb;
       fail($sformatf("before the resets: %0d searcher words in %0d periods, expected %0d", rec_word_n[0], 452 + REC_CHIPS, 2 * REC_CHIPS));
 
     // both resets, with a write in flight, from the running state
+    repeat (settle) clk_step();
     reg_delay = int'(random32() % 6);
     offset = real'(random32() % 1000) / 1000.0 * period_ns / 2.0;
     fork
@@ -1555,8 +1560,8 @@ module jiujiang_pic_tb;
         fail($sformatf("symbol %0d: after the resets %h at %0d, before %h at %0d",
                        k, rec_sym[1][k], rec_sym_at[1][k], rec_sym[0][k], rec_sym_at[0][k]));
 
-    summary = $sformatf("words=%0d/%0d symbols=%0d/%0d reset_after_req=%0d write_aborted=%0d",
-                        rec_word_n[0], rec_word_n[1], rec_sym_n[0], rec_sym_n[1], reg_delay, write_aborted);
+    summary = $sformatf("words=%0d/%0d symbols=%0d/%0d settle=%0d reset_after_req=%0d offset_ns=%0.2f write_aborted=%0d",
+                        rec_word_n[0], rec_word_n[1], rec_sym_n[0], rec_sym_n[1], settle, reg_delay, offset, write_aborted);
     finish_run();
   endtask
 
