@@ -92,35 +92,57 @@ divided by the number of chip steps between them.
 Runs
 ----
 
-=================  ==================  ==============================================================  =====================
-run                plusargs            what it shows                                                   covers
-=================  ==================  ==============================================================  =====================
-workload           ``+test=workload``  four users at SF 4 on all fingers at the full chip rate,        R1, R11, throughput
-                                       symbols and searcher words, ``STATUS`` clear, cycles per chip
-sf256_delays       ``+test=sf256_      SF 256 and SF 4, delays 0 and 127, a reassignment and a         R1, S4
-                   delays``            channel change in mid-traffic
-enable_late        ``+test=enable_     assignments of disabled fingers at chips 300 and 1500 of a      R7
-                   late``              slot
-commit             ``+test=commit``    code, SF and frame offset changed by commits at several         R5, S3
-                                       phases, staged writes while pending and ``stage_busy``
-ready              ``+test=ready``     random ``sym_ready`` with single-cycle pulses, a hold that      R2, symbol port
-                                       overflows the FIFO, ``DROP_COUNT`` and ``STATUS``
-jitter             ``+test=jitter``    worst phase within the input contract with nothing lost, then   R3, wideband port
-                                       bursts that set ``STATUS.wb_overflow``
-reset_clk          ``+test=reset_      ``rst_n`` alone for 3 cycles in mid-traffic, then traffic set   resets
-                   clk``               up again from register writes in the stream
-reassign           ``+test=reassign``  a finger moved between users, disabled and assigned again 20    S1, S2
-                                       chips later, two assignments in one slot, ignored finger
-                                       numbers
-reset_reg          ``+test=reset_reg`` reset values, register map, ``rst_reg_n`` alone and ``rst_n``  R6, S5, resets,
-                                       alone in every cycle of a read and a write                      register port
-reset_both         ``+test=reset_both  both resets together at their minimum length from running       resets
-                   +seed=1``,          traffic, accesses in the first cycle after each. The seed
-                   ``+seed=2``         picks the samples and the cycle at which the resets fall
-=================  ==================  ==============================================================  =====================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 50 16
+
+   * - run
+     - plusargs
+     - what it shows
+     - covers
+   * - workload
+     - ``+test=workload``
+     - Four users at SF 4 on all fingers at the full chip rate: symbols, searcher words, ``STATUS`` clear, cycles per chip.
+     - R1, R11, throughput
+   * - sf256_delays
+     - ``+test=sf256_delays``
+     - SF 256 and SF 4, delays 0 and 127, a reassignment and a channel change in mid-traffic.
+     - R1, S4
+   * - enable_late
+     - ``+test=enable_late``
+     - Assignments of disabled fingers at chips 300 and 1500 of a slot.
+     - R7
+   * - commit
+     - ``+test=commit``
+     - Code, SF and frame offset changed by commits at several phases, staged writes while pending and ``stage_busy``.
+     - R5, S3
+   * - ready
+     - ``+test=ready``
+     - Random ``sym_ready`` with single-cycle pulses, a hold that overflows the FIFO, ``DROP_COUNT`` and ``STATUS``.
+     - R2, symbol port
+   * - jitter
+     - ``+test=jitter``
+     - Worst phase within the input contract with nothing lost, then bursts that set ``STATUS.wb_overflow``.
+     - R3, wideband port
+   * - reset_clk
+     - ``+test=reset_clk``
+     - ``rst_n`` alone for 3 cycles in mid-traffic, then traffic set up again from register writes in the stream.
+     - resets
+   * - reassign
+     - ``+test=reassign``
+     - A finger moved between users, disabled and assigned again 20 chips later, two assignments in one slot, ignored finger numbers.
+     - S1, S2
+   * - reset_reg
+     - ``+test=reset_reg``
+     - Reset values, register map, ``rst_reg_n`` alone and ``rst_n`` alone in every cycle of a read and a write.
+     - R6, S5, resets, register port
+   * - reset_both
+     - ``+test=reset_both +seed=1`` and ``+seed=2``
+     - Both resets together at their minimum length from running traffic, accesses in the first cycle after each. The seed picks the samples and the cycle at which the resets fall.
+     - resets
 
 The bench itself has no runs for R4, R8, R9, R10 and R12. The RTL
-assertions behind R1 and R10 fire in every run.
+assertions behind R1 and R10 are checked in every run.
 
 Register port and resets
 ------------------------
