@@ -244,7 +244,13 @@ A reset of one domain alone, during a register access:
   values. A request that is still raised is seen again after the reset and the
   access is made then, on the held address and data, so a write lands in the
   freshly reset register file and a read returns the value after the reset.
-  The master sees an ordinary, slower access.
+  The master sees an ordinary, slower access. Within three ``clk_reg``
+  cycles of the acknowledge the outcome is open: a write whose acknowledge is
+  still crossing when ``rst_n`` falls is erased by the reset although the
+  master sees ``reg_ack``, and a write whose request has fallen but whose
+  fall is still crossing is made again after the reset. Because ``rst_n``
+  clears every register, software writes the registers again after it in any
+  case.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``reg_ack`` stays low while either domain is in reset, ``srch_fa`` words and
