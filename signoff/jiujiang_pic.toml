@@ -2,17 +2,17 @@ include = "signoff/jiujiang_pic.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/jiujiang_pic.v"
-def = "build/place/jiujiang_pic_placed.def"
+synth = "build/jiujiang_pic/synth.v"
+def = "build/jiujiang_pic/placed.def"
 
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/jiujiang_pic.sdc"]
+sdc = ["constraints/mode_func.sdc", "constraints/jiujiang_pic.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/jiujiang_pic_shift.sdc"]
+sdc = ["constraints/mode_shift.sdc", "constraints/jiujiang_pic.sdc"]
 
 # MACROS
 [[macro]]
