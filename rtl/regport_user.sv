@@ -22,9 +22,10 @@ module regport_user (
   output logic        generation
 );
 
-  localparam logic [15:0] GEN_AGE     = 16'd8;
-  localparam logic [15:0] SETTLE_AGE  = 16'd1032;
+  localparam logic [15:0] GEN_AGE      = 16'd8;
+  localparam logic [15:0] SETTLE_AGE   = 16'd1032;
   localparam logic [7:0]  FRAME_BLOCKS = 8'd150;
+  localparam logic [15:0] FRAME_LAST   = 16'd38399;
 
   logic [23:0] code;
   logic        enable;
@@ -36,6 +37,7 @@ module regport_user (
   logic [4:0]  shift_c;
   logic        settled;
   logic [7:0]  boundary_block;
+  logic [15:0] boundary_before;
   logic        frame_boundary;
   logic        settle_now;
   logic        take;
@@ -78,10 +80,23 @@ module regport_user (
   // SWITCH DECISION
   // The generator chip is P - 8. It is a frame boundary of the staged set when
   // its reference count is 256 times the frame offset, taken modulo 150 blocks.
-  assign boundary_block = (frame_offset >= FRAME_BLOCKS) ? frame_offset - FRAME_BLOCKS : frame_offset;
-  assign frame_boundary = (ref_gen[7:0] == 8'd0) && (ref_gen[15:8] == boundary_block);
-  assign settle_now     = (seq_period - switch_chip) == SETTLE_AGE;
-  assign take           = pending && (settled || settle_now) && frame_boundary;
+  // Both tests are made on the period before and registered, because the
+  // sequencer's counters move only at the start of phase 0. The last cycle of
+  // the period before leaves its result for the decision.
+  assign boundary_block  = (frame_offset >= FRAME_BLOCKS) ? frame_offset - FRAME_BLOCKS : frame_offset;
+  assign boundary_before = (boundary_block == 8'd0) ? FRAME_LAST : {boundary_block, 8'd0} - 16'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_boundary <= 1'b0;
+      settle_now     <= 1'b0;
+    end else begin
+      frame_boundary <= (ref_gen == boundary_before);
+      settle_now     <= (seq_period - switch_chip) == (SETTLE_AGE - 16'd1);
+    end
+  end
+
+  assign take = pending && (settled || settle_now) && frame_boundary;
 
   // COMMIT
   always_ff @(posedge clk or negedge rst_n) begin

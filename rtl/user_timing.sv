@@ -16,6 +16,10 @@ module user_timing (
   localparam logic [9:0] BLOCKS_PER_FRAME = 10'd150;
 
   logic [15:0] ref_last;
+  logic [15:0] chip_cur;
+  logic [15:0] chip_prev;
+  logic [15:0] chip_cur_last;
+  logic [15:0] chip_prev_last;
 
   // Only the sign of the chip age is used
   /* verilator lint_off UNUSEDSIGNAL */
@@ -57,7 +61,14 @@ module user_timing (
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign user_chip      = frame_chip(ref_count, set_now[11:4]);
-  assign user_chip_last = frame_chip(ref_last, set_last[11:4]);
+  // Both sets' user chips are formed while the chip age is compared, so the
+  // comparison only drives the last multiplexer.
+  assign chip_cur       = frame_chip(ref_count, set_cur[11:4]);
+  assign chip_prev      = frame_chip(ref_count, set_prev[11:4]);
+  assign chip_cur_last  = frame_chip(ref_last, set_cur[11:4]);
+  assign chip_prev_last = frame_chip(ref_last, set_prev[11:4]);
+
+  assign user_chip      = use_cur ? chip_cur : chip_prev;
+  assign user_chip_last = use_cur_last ? chip_cur_last : chip_prev_last;
 
 endmodule
