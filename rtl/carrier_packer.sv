@@ -69,10 +69,20 @@ module carrier_packer (
       chip_word1 <= 32'd0;
     end else begin
       if (shift_valid && !shift_stream[1]) begin
-        chip_word0[8 * byte_index +: 8] <= sample;
+        case (byte_index)
+          2'd0: chip_word0[7:0] <= sample;
+          2'd1: chip_word0[15:8] <= sample;
+          2'd2: chip_word0[23:16] <= sample;
+          default: chip_word0[31:24] <= sample;
+        endcase
       end
       if (shift_valid && shift_stream[1]) begin
-        chip_word1[8 * byte_index +: 8] <= sample;
+        case (byte_index)
+          2'd0: chip_word1[7:0] <= sample;
+          2'd1: chip_word1[15:8] <= sample;
+          2'd2: chip_word1[23:16] <= sample;
+          default: chip_word1[31:24] <= sample;
+        endcase
       end
     end
   end
