@@ -23,7 +23,7 @@ module regport_user (
 );
 
   localparam logic [15:0] GEN_AGE      = 16'd8;
-  localparam logic [15:0] SETTLE_AGE   = 16'd1032;
+  localparam logic [15:0] SETTLE_LEAD  = 16'd1023;
   localparam logic [7:0]  FRAME_BLOCKS = 8'd150;
   localparam logic [15:0] FRAME_LAST   = 16'd38399;
 
@@ -36,6 +36,7 @@ module regport_user (
   logic [4:0]  shift_d;
   logic [4:0]  shift_c;
   logic        settled;
+  logic [15:0] settle_period;
   logic [7:0]  boundary_block;
   logic [15:0] boundary_before;
   logic        frame_boundary;
@@ -82,7 +83,8 @@ module regport_user (
   // its reference count is 256 times the frame offset, taken modulo 150 blocks.
   // Both tests are made on the period before and registered, because the
   // sequencer's counters move only at the start of phase 0. The last cycle of
-  // the period before leaves its result for the decision.
+  // the period before leaves its result for the decision. The settle period
+  // is stored with the switch, as the period before n_g = switch + 1024.
   assign boundary_block  = (frame_offset >= FRAME_BLOCKS) ? frame_offset - FRAME_BLOCKS : frame_offset;
   assign boundary_before = (boundary_block == 8'd0) ? FRAME_LAST : {boundary_block, 8'd0} - 16'd1;
 
@@ -92,7 +94,7 @@ module regport_user (
       settle_now     <= 1'b0;
     end else begin
       frame_boundary <= (ref_gen == boundary_before);
-      settle_now     <= (seq_period - switch_chip) == (SETTLE_AGE - 16'd1);
+      settle_now     <= (seq_period == settle_period);
     end
   end
 
@@ -116,8 +118,9 @@ module regport_user (
     if (!rst_n) begin
       set_cur     <= 64'd0;
       set_prev    <= 64'd0;
-      switch_chip <= 16'd0;
-      settled     <= 1'b1;
+      switch_chip   <= 16'd0;
+      settle_period <= SETTLE_LEAD;
+      settled       <= 1'b1;
       generation  <= 1'b0;
     end else if (decide) begin
       if (settle_now && !settled) begin
@@ -126,8 +129,9 @@ module regport_user (
       end
       if (take) begin
         set_cur     <= set_staged;
-        switch_chip <= seq_period - GEN_AGE;
-        settled     <= 1'b0;
+        switch_chip   <= seq_period - GEN_AGE;
+        settle_period <= seq_period + SETTLE_LEAD;
+        settled       <= 1'b0;
         generation  <= !generation;
       end
     end

@@ -15,11 +15,12 @@ module user_timing (
 
   localparam logic [9:0] BLOCKS_PER_FRAME = 10'd150;
 
-  logic [15:0] ref_last;
-  logic [15:0] chip_cur;
-  logic [15:0] chip_prev;
-  logic [15:0] chip_cur_last;
-  logic [15:0] chip_prev_last;
+  logic        borrow;
+  logic [7:0]  low_last;
+  logic [7:0]  block_cur;
+  logic [7:0]  block_prev;
+  logic [7:0]  block_cur_last;
+  logic [7:0]  block_prev_last;
 
   // Only the sign of the chip age is used
   /* verilator lint_off UNUSEDSIGNAL */
@@ -39,36 +40,54 @@ module user_timing (
 
   // USER CHIP
   // The frame is 150 blocks of 256 chips, so the offset only moves the block
-  // number and the low byte of the reference count passes through.
-  assign ref_last = (ref_count == 16'd0) ? 16'd38399 : ref_count - 16'd1;
+  // number. Chip - 1 borrows from the block only when the low byte is zero,
+  // so its block is formed beside the others instead of after a decrement.
+  assign borrow   = (ref_count[7:0] == 8'd0);
+  assign low_last = ref_count[7:0] - 8'd1;
 
   // The three candidates are formed side by side to keep one adder deep.
-  // Only the sign and the low byte of each are used.
+  // Only the sign and the low byte of each are used. The previous set's
+  // block adds the complement instead, so that synthesis does not share one
+  // subtractor behind the set multiplexer, which would put the arithmetic
+  // after the chip comparison.
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [15:0] frame_chip(input logic [15:0] count, input logic [7:0] tau);
+  function automatic logic [7:0] frame_block(input logic [7:0] count_block, input logic borrow_in, input logic [7:0] tau);
     logic [9:0] block;
     logic [9:0] block_once;
     logic [9:0] block_twice;
-    block       = {2'b00, count[15:8]} - {2'b00, tau};
-    block_once  = {2'b00, count[15:8]} - {2'b00, tau} + BLOCKS_PER_FRAME;
-    block_twice = {2'b00, count[15:8]} - {2'b00, tau} + 2 * BLOCKS_PER_FRAME;
+    block       = {2'b00, count_block} - {2'b00, tau} - {9'd0, borrow_in};
+    block_once  = {2'b00, count_block} - {2'b00, tau} - {9'd0, borrow_in} + BLOCKS_PER_FRAME;
+    block_twice = {2'b00, count_block} - {2'b00, tau} - {9'd0, borrow_in} + 2 * BLOCKS_PER_FRAME;
     if (!block[9]) begin
-      return {block[7:0], count[7:0]};
+      return block[7:0];
     end else if (!block_once[9]) begin
-      return {block_once[7:0], count[7:0]};
+      return block_once[7:0];
     end
-    return {block_twice[7:0], count[7:0]};
+    return block_twice[7:0];
+  endfunction
+
+  function automatic logic [7:0] frame_block_alt(input logic [7:0] count_block, input logic borrow_in, input logic [7:0] tau);
+    logic [9:0] block;
+    logic [9:0] block_once;
+    logic [9:0] block_twice;
+    block       = {2'b00, count_block} + {2'b11, ~tau} + {9'd0, !borrow_in};
+    block_once  = {2'b00, count_block} + {2'b11, ~tau} + {9'd0, !borrow_in} + BLOCKS_PER_FRAME;
+    block_twice = {2'b00, count_block} + {2'b11, ~tau} + {9'd0, !borrow_in} + 2 * BLOCKS_PER_FRAME;
+    if (!block[9]) begin
+      return block[7:0];
+    end else if (!block_once[9]) begin
+      return block_once[7:0];
+    end
+    return block_twice[7:0];
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Both sets' user chips are formed while the chip age is compared, so the
-  // comparison only drives the last multiplexer.
-  assign chip_cur       = frame_chip(ref_count, set_cur[11:4]);
-  assign chip_prev      = frame_chip(ref_count, set_prev[11:4]);
-  assign chip_cur_last  = frame_chip(ref_last, set_cur[11:4]);
-  assign chip_prev_last = frame_chip(ref_last, set_prev[11:4]);
+  assign block_cur       = frame_block(ref_count[15:8], 1'b0, set_cur[11:4]);
+  assign block_prev      = frame_block_alt(ref_count[15:8], 1'b0, set_prev[11:4]);
+  assign block_cur_last  = frame_block(ref_count[15:8], borrow, set_cur[11:4]);
+  assign block_prev_last = frame_block_alt(ref_count[15:8], borrow, set_prev[11:4]);
 
-  assign user_chip      = use_cur ? chip_cur : chip_prev;
-  assign user_chip_last = use_cur_last ? chip_cur_last : chip_prev_last;
+  assign user_chip      = {use_cur ? block_cur : block_prev, ref_count[7:0]};
+  assign user_chip_last = {use_cur_last ? block_cur_last : block_prev_last, low_last};
 
 endmodule
