@@ -55,30 +55,36 @@ module user_timing (
     logic [9:0] block;
     logic [9:0] block_once;
     logic [9:0] block_twice;
+    logic [7:0] frame;
     block       = {2'b00, count_block} - {2'b00, tau} - {9'd0, borrow_in};
     block_once  = {2'b00, count_block} - {2'b00, tau} - {9'd0, borrow_in} + BLOCKS_PER_FRAME;
     block_twice = {2'b00, count_block} - {2'b00, tau} - {9'd0, borrow_in} + 2 * BLOCKS_PER_FRAME;
     if (!block[9]) begin
-      return block[7:0];
+      frame = block[7:0];
     end else if (!block_once[9]) begin
-      return block_once[7:0];
+      frame = block_once[7:0];
+    end else begin
+      frame = block_twice[7:0];
     end
-    return block_twice[7:0];
+    return frame;
   endfunction
 
   function automatic logic [7:0] frame_block_alt(input logic [7:0] count_block, input logic borrow_in, input logic [7:0] tau);
     logic [9:0] block;
     logic [9:0] block_once;
     logic [9:0] block_twice;
+    logic [7:0] frame;
     block       = {2'b00, count_block} + {2'b11, ~tau} + {9'd0, !borrow_in};
     block_once  = {2'b00, count_block} + {2'b11, ~tau} + {9'd0, !borrow_in} + BLOCKS_PER_FRAME;
     block_twice = {2'b00, count_block} + {2'b11, ~tau} + {9'd0, !borrow_in} + 2 * BLOCKS_PER_FRAME;
     if (!block[9]) begin
-      return block[7:0];
+      frame = block[7:0];
     end else if (!block_once[9]) begin
-      return block_once[7:0];
+      frame = block_once[7:0];
+    end else begin
+      frame = block_twice[7:0];
     end
-    return block_twice[7:0];
+    return frame;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
