@@ -553,7 +553,7 @@ def generate(num_fingers, root, only=None):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--fingers", type=int, default=16)
+    parser.add_argument("--fingers", type=int, default=12)
     parser.add_argument("--check", action="store_true", help="compare regenerated files with tests/cases")
     parser.add_argument("--only", nargs="*")
     args = parser.parse_args()

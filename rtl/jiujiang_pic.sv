@@ -1,6 +1,6 @@
 // Two-antenna WCDMA uplink rake receiver with one stage of parallel interference cancellation.
 module jiujiang_pic #(
-  parameter int NUM_FINGERS = 16
+  parameter int NUM_FINGERS = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,
