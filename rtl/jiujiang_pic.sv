@@ -96,7 +96,7 @@ module jiujiang_pic #(
   logic [4:0]   ext_shift;
   logic         wb_overflow_pulse;
   logic         sym_drop_pulse;
-  // The switch toggles are kept for debug and have no reader
+  // No unit reads the switch toggles
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0]   user_gen;
   /* verilator lint_on UNUSEDSIGNAL */
