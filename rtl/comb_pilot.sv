@@ -36,14 +36,21 @@ module comb_pilot #(
   logic last;
   logic pilot_neg;
   logic counted;
+  logic dpcch;
   logic take;
+  logic lose;
 
   assign in_field  = desc_pilot[4];
   assign first     = desc_pilot[3];
   assign last      = desc_pilot[2];
   assign pilot_neg = desc_pilot[1];
   assign counted   = desc_pilot[0];
-  assign take      = desc_valid && !desc_dpdch && in_field;
+  assign dpcch     = desc_valid && !desc_dpdch;
+  assign take      = dpcch && in_field;
+
+  // A symbol outside the field that is not counted still breaks the field,
+  // as at a version change whose first chip is a DPCCH symbol 9 of the old user.
+  assign lose      = dpcch && !in_field && !counted;
 
   // PILOT TERMS
   // p (Cq - j Ci), with p = -1 for a pilot bit 1
@@ -92,6 +99,8 @@ module comb_pilot #(
         sum1_re[f] <= new1_re;
         sum1_im[f] <= new1_im;
         whole[f]   <= new_whole;
+      end else if (lose && (desc_finger == 5'(f))) begin
+        whole[f]   <= 1'b0;
       end
     end
   end
