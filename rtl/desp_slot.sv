@@ -1,18 +1,17 @@
 // Finger slot sequence of one stage: version choice, window request and lane control.
 module desp_slot #(
-  parameter int NUM_FINGERS = 16,
-  parameter int STAGE       = 1
+  parameter int STAGE = 1
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
 
-  input  logic                       seq_run,
-
-  input  logic [43*NUM_FINGERS-1:0]  ver_cur,
-  input  logic [43*NUM_FINGERS-1:0]  ver_prev,
-  input  logic [16*NUM_FINGERS-1:0]  ver_start,
-  input  logic [16*NUM_FINGERS-1:0]  ver_prev_start,
-  input  logic [NUM_FINGERS-1:0]     ver_check,
+  input  logic                       fetch_valid,
+  input  logic [4:0]                 fetch_finger,
+  input  logic [42:0]                fetch_cur,
+  input  logic [42:0]                fetch_prev,
+  input  logic [15:0]                fetch_start,
+  input  logic [15:0]                fetch_prev_start,
+  input  logic                       fetch_check,
 
   input  logic [15:0]                chip,
   input  logic [3:0]                 enable,
@@ -50,49 +49,8 @@ module desp_slot #(
   output logic                       ctl_use
 );
 
-  function automatic int index_bits(input int count);
-    int bits;
-    bits = 0;
-    while ((1 << bits) < count) begin
-      bits++;
-    end
-    return bits;
-  endfunction
-
-  localparam int         INDEX_BITS  = index_bits(NUM_FINGERS);
-  localparam logic [5:0] LAST_INDEX  = 6'd35;
-  localparam logic [5:0] FIRST_INDEX = 6'd3;    // finger fetched in phase 0
-
-  // FETCH INDEX
-  // Finger f is fetched in phase f - 3, requested in phase f and read in f + 2.
-  logic [5:0] index;
-  logic       fetch;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      index <= FIRST_INDEX;
-    end else if (seq_run) begin
-      index <= (index == LAST_INDEX) ? 6'd0 : index + 6'd1;
-    end
-  end
-
-  assign fetch = seq_run && (index < 6'(NUM_FINGERS));
-
-  // FINGER FETCH
-  logic [42:0] cur_of   [NUM_FINGERS];
-  logic [42:0] prev_of  [NUM_FINGERS];
-  logic [15:0] start_of [NUM_FINGERS];
-
-  for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_unpack
-    assign cur_of[f]   = ver_cur[43*f+:43];
-    assign prev_of[f]  = ver_prev[43*f+:43];
-    assign start_of[f] = ver_start[16*f+:16];
-  end
-
-  logic [4:0]  finger;
-  logic [42:0] fetched_cur;
-  logic [42:0] fetched_prev;
-  logic [15:0] fetched_start;
+  // Finger f is fetched by the finger table in phase f - 3, chosen here in
+  // f - 2, requested in phase f and read in f + 2.
   logic [42:0] ver_now;
 
   // The window is read at the delay of chip n alone
@@ -104,44 +62,21 @@ module desp_slot #(
   logic        symbol_active;
   logic [31:0] symbol_estimate;
 
-  logic        r0_valid;
-  logic [4:0]  r0_finger;
-
-  assign finger = index[4:0];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      r0_valid      <= 1'b0;
-      r0_finger     <= 5'd0;
-      fetched_cur   <= '0;
-      fetched_prev  <= '0;
-      fetched_start <= '0;
-    end else begin
-      r0_valid <= fetch;
-      if (fetch) begin
-        r0_finger     <= finger;
-        fetched_cur   <= cur_of[finger[INDEX_BITS-1:0]];
-        fetched_prev  <= prev_of[finger[INDEX_BITS-1:0]];
-        fetched_start <= start_of[finger[INDEX_BITS-1:0]];
-      end
-    end
-  end
-
   // VERSION CHOICE
   if (STAGE == 1) begin : g_stage_one
     // Stage one always works on the newest chip, so only a version made at
     // this very chip sends the late DPCCH symbol of chip n - 1 to prev.
-    assign ver_now     = fetched_cur;
-    assign last_is_cur = (fetched_start != chip);
+    assign ver_now     = fetch_cur;
+    assign last_is_cur = (fetch_start != chip);
 
     // Previous starts serve the stage-two check alone
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [16*NUM_FINGERS-1:0] unused_prev_start;
-    logic [NUM_FINGERS-1:0]    unused_check;
+    logic [15:0] unused_prev_start;
+    logic        unused_check;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign unused_prev_start = ver_prev_start;
-    assign unused_check      = ver_check;
+    assign unused_prev_start = fetch_prev_start;
+    assign unused_check      = fetch_check;
   end else begin : g_stage_two
     logic [15:0] age_now;
 
@@ -151,33 +86,20 @@ module desp_slot #(
     logic [15:0] age_prev;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    logic [15:0] fetched_prev_start;
-    logic        fetched_check;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        fetched_prev_start <= '0;
-        fetched_check      <= 1'b0;
-      end else if (fetch) begin
-        fetched_prev_start <= ver_prev_start[16*finger[INDEX_BITS-1:0]+:16];
-        fetched_check      <= ver_check[finger[INDEX_BITS-1:0]];
-      end
-    end
-
-    assign age_now     = chip - fetched_start;
+    assign age_now     = chip - fetch_start;
     assign age_last    = age_now - 16'd1;
-    assign age_prev    = age_last - (fetched_prev_start - fetched_start);
-    assign ver_now     = age_now[15] ? fetched_prev : fetched_cur;
+    assign age_prev    = age_last - (fetch_prev_start - fetch_start);
+    assign ver_now     = age_now[15] ? fetch_prev : fetch_cur;
     assign last_is_cur = !age_last[15];
 
     // Two versions suffice: a chip handled with prev is not older than prev.
     always_ff @(posedge clk) begin
-      assert ((r0_valid && fetched_check && age_last[15] && age_prev[15]) !== 1'b1)
+      assert ((fetch_valid && fetch_check && age_last[15] && age_prev[15]) !== 1'b1)
         else $error("desp_slot: stage-two chip older than the previous version");
     end
   end
 
-  assign ver_last   = last_is_cur ? fetched_cur : fetched_prev;
+  assign ver_last   = last_is_cur ? fetch_cur : fetch_prev;
   assign symbol_user     = dpcch_done ? ver_last[1:0]   : ver_now[1:0];
   assign symbol_active   = dpcch_done ? (ver_last[10] && ver_last[9]) : (ver_now[10] && ver_now[9]);
   assign symbol_estimate = dpcch_done ? ver_last[42:11] : ver_now[42:11];
@@ -203,9 +125,9 @@ module desp_slot #(
       r1_estimate    <= 32'd0;
       r1_last_is_cur <= 1'b0;
     end else begin
-      r1_valid <= r0_valid;
-      if (r0_valid) begin
-        r1_finger      <= r0_finger;
+      r1_valid <= fetch_valid;
+      if (fetch_valid) begin
+        r1_finger      <= fetch_finger;
         r1_delay       <= ver_now[8:2];
         r1_user        <= ver_now[1:0];
         r1_user_symbol <= symbol_user;

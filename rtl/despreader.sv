@@ -91,11 +91,13 @@ module despreader #(
   localparam logic [5:0] S2_CODE_DATA  = 6'd34;
   localparam logic [5:0] S1_CODE_DATA  = 6'd0;
 
-  logic [43*NUM_FINGERS-1:0] ver_cur;
-  logic [43*NUM_FINGERS-1:0] ver_prev;
-  logic [16*NUM_FINGERS-1:0] ver_start;
-  logic [16*NUM_FINGERS-1:0] ver_prev_start;
-  logic [NUM_FINGERS-1:0]    ver_check;
+  logic        fetch_valid;
+  logic [4:0]  fetch_finger;
+  logic [42:0] fetch_cur;
+  logic [42:0] fetch_prev;
+  logic [15:0] fetch_start;
+  logic [15:0] fetch_prev_start;
+  logic        fetch_check;
 
   // STAGE TIMING
   logic [15:0] s1_chip_next;
@@ -223,11 +225,13 @@ module despreader #(
     .est_we         (est_we),
     .est_finger     (est_finger),
     .est_value      (est_value),
-    .ver_cur        (ver_cur),
-    .ver_prev       (ver_prev),
-    .ver_start      (ver_start),
-    .ver_prev_start (ver_prev_start),
-    .ver_check      (ver_check),
+    .fetch_valid      (fetch_valid),
+    .fetch_finger     (fetch_finger),
+    .fetch_cur        (fetch_cur),
+    .fetch_prev       (fetch_prev),
+    .fetch_start      (fetch_start),
+    .fetch_prev_start (fetch_prev_start),
+    .fetch_check      (fetch_check),
     .bus_valid      (bus_valid),
     .bus_finger     (bus_finger),
     .bus_cur        (bus_cur),
@@ -288,17 +292,17 @@ module despreader #(
   logic       s1_ctl_use;
 
   desp_slot #(
-    .NUM_FINGERS (NUM_FINGERS),
-    .STAGE       (1)
+    .STAGE (1)
   ) u_s1_slot (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .seq_run         (seq_run),
-    .ver_cur         (ver_cur),
-    .ver_prev        (ver_prev),
-    .ver_start       (ver_start),
-    .ver_prev_start  (ver_prev_start),
-    .ver_check       (ver_check),
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .fetch_valid      (fetch_valid),
+    .fetch_finger     (fetch_finger),
+    .fetch_cur        (fetch_cur),
+    .fetch_prev       (fetch_prev),
+    .fetch_start      (fetch_start),
+    .fetch_prev_start (fetch_prev_start),
+    .fetch_check      (fetch_check),
     .chip            (s1_chip),
     .enable          (s1_enable),
     .sf_log          (s1_sf_log),
@@ -345,17 +349,17 @@ module despreader #(
   logic       s2_ctl_use;
 
   desp_slot #(
-    .NUM_FINGERS (NUM_FINGERS),
-    .STAGE       (2)
+    .STAGE (2)
   ) u_s2_slot (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .seq_run         (seq_run),
-    .ver_cur         (ver_cur),
-    .ver_prev        (ver_prev),
-    .ver_start       (ver_start),
-    .ver_prev_start  (ver_prev_start),
-    .ver_check       (ver_check),
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .fetch_valid      (fetch_valid),
+    .fetch_finger     (fetch_finger),
+    .fetch_cur        (fetch_cur),
+    .fetch_prev       (fetch_prev),
+    .fetch_start      (fetch_start),
+    .fetch_prev_start (fetch_prev_start),
+    .fetch_check      (fetch_check),
     .chip            (s2_chip),
     .enable          (s2_enable),
     .sf_log          (s2_sf_log),

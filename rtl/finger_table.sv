@@ -20,11 +20,13 @@ module finger_table #(
   input  logic [4:0]                 est_finger,
   input  logic [31:0]                est_value,
 
-  output logic [43*NUM_FINGERS-1:0]  ver_cur,
-  output logic [43*NUM_FINGERS-1:0]  ver_prev,
-  output logic [16*NUM_FINGERS-1:0]  ver_start,
-  output logic [16*NUM_FINGERS-1:0]  ver_prev_start,
-  output logic [NUM_FINGERS-1:0]     ver_check,      // prev is live and holds an assigned version
+  output logic                       fetch_valid,    // finger f in phase f - 2
+  output logic [4:0]                 fetch_finger,
+  output logic [42:0]                fetch_cur,
+  output logic [42:0]                fetch_prev,
+  output logic [15:0]                fetch_start,
+  output logic [15:0]                fetch_prev_start,
+  output logic                       fetch_check,    // prev is live and holds an assigned version
 
   output logic                       bus_valid,
   output logic [4:0]                 bus_finger,
@@ -35,8 +37,8 @@ module finger_table #(
 );
 
   // Versions for stage one's chip n1 are made in phase 32 of the period
-  // before, so that the first finger fetch (phase 33) and the finger bus
-  // (from phase 35) already see them. A word that reaches the table in the
+  // before, so that the first finger fetch (phase 33) already sees them.
+  // Both stages and the finger bus take every finger from that one fetch. A word that reaches the table in the
   // decision cycle itself (pins in phase 30) is passed straight to it, so
   // words up to phase 32 here are considered from the next period on.
   function automatic int index_bits(input int count);
@@ -50,7 +52,8 @@ module finger_table #(
 
   localparam int          INDEX_BITS    = index_bits(NUM_FINGERS);
   localparam logic [5:0]  DECIDE_PHASE  = 6'd32;
-  localparam logic [5:0]  LAST_PHASE    = 6'd35;
+  localparam logic [5:0]  LAST_INDEX    = 6'd35;
+  localparam logic [5:0]  FIRST_INDEX   = 6'd3;     // finger fetched in phase 0
   localparam logic [15:0] SETTLE_CHIPS  = 16'd512;
 
   logic [NUM_FINGERS-1:0] decide_q;    // one copy per finger
@@ -202,43 +205,86 @@ module finger_table #(
       end
     end
 
-    assign ver_cur[43*f+:43]        = cur[f];
-    assign ver_prev[43*f+:43]       = prev[f];
-    assign ver_start[16*f+:16]      = start[f];
-    assign ver_prev_start[16*f+:16] = prev_start[f];
   end
-
-  assign ver_check = ~settled & prev_made;
 
   // Estimates are written well before the decision phase.
   always_ff @(posedge clk) begin
     assert ((est_we && decide_q[0]) !== 1'b1) else $error("finger_table: estimate written in the decision phase");
   end
 
-  // FINGER BUS
-  logic [5:0]            bus_next;
-  logic [INDEX_BITS-1:0] bus_index;
-
-  assign bus_next  = (seq_phase == LAST_PHASE) ? 6'd0 : seq_phase + 6'd1;
-  assign bus_index = bus_next[INDEX_BITS-1:0];
+  // FINGER FETCH
+  // Finger f is fetched in phase f - 3 and held in phase f - 2.
+  logic [5:0]            index;
+  logic                  fetch;
+  logic [INDEX_BITS-1:0] pick;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bus_valid      <= 1'b0;
-      bus_finger     <= 5'd0;
-      bus_cur        <= '0;
-      bus_prev       <= '0;
-      bus_start      <= '0;
-      bus_prev_start <= '0;
+      index <= FIRST_INDEX;
+    end else if (seq_run) begin
+      index <= (index == LAST_INDEX) ? 6'd0 : index + 6'd1;
+    end
+  end
+
+  assign fetch = seq_run && (index < 6'(NUM_FINGERS));
+  assign pick  = index[INDEX_BITS-1:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_valid      <= 1'b0;
+      fetch_finger     <= 5'd0;
+      fetch_cur        <= '0;
+      fetch_prev       <= '0;
+      fetch_start      <= '0;
+      fetch_prev_start <= '0;
+      fetch_check      <= 1'b0;
     end else begin
-      bus_valid  <= seq_run && (bus_next < 6'(NUM_FINGERS));
-      bus_finger <= bus_next[4:0];
-      if (seq_run && (bus_next < 6'(NUM_FINGERS))) begin
-        bus_cur        <= cur[bus_index];
-        bus_prev       <= prev[bus_index];
-        bus_start      <= start[bus_index];
-        bus_prev_start <= prev_start[bus_index];
-      end
+      fetch_valid      <= fetch;
+      fetch_finger     <= index[4:0];
+      fetch_cur        <= cur[pick];
+      fetch_prev       <= prev[pick];
+      fetch_start      <= start[pick];
+      fetch_prev_start <= prev_start[pick];
+      fetch_check      <= !settled[pick] && prev_made[pick];
+    end
+  end
+
+  // FINGER BUS
+  // The fetch reaches the bus two cycles later, finger f in phase f.
+  logic        hold_valid;
+  logic [4:0]  hold_finger;
+  logic [42:0] hold_cur;
+  logic [42:0] hold_prev;
+  logic [15:0] hold_start;
+  logic [15:0] hold_prev_start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_valid      <= 1'b0;
+      hold_finger     <= 5'd0;
+      hold_cur        <= '0;
+      hold_prev       <= '0;
+      hold_start      <= '0;
+      hold_prev_start <= '0;
+      bus_valid       <= 1'b0;
+      bus_finger      <= 5'd0;
+      bus_cur         <= '0;
+      bus_prev        <= '0;
+      bus_start       <= '0;
+      bus_prev_start  <= '0;
+    end else begin
+      hold_valid      <= fetch_valid;
+      hold_finger     <= fetch_finger;
+      hold_cur        <= fetch_cur;
+      hold_prev       <= fetch_prev;
+      hold_start      <= fetch_start;
+      hold_prev_start <= fetch_prev_start;
+      bus_valid       <= hold_valid;
+      bus_finger      <= hold_finger;
+      bus_cur         <= hold_cur;
+      bus_prev        <= hold_prev;
+      bus_start       <= hold_start;
+      bus_prev_start  <= hold_prev_start;
     end
   end
 
