@@ -177,4 +177,7 @@ A row whose covering run does not exist yet, or does not pass yet, says so.
      - Hold-register loading is enabled by an idle flag that the reset
        clears; it is set only after the reset has ended and the ``clk``
        domain's acknowledge has fallen.
-     - ``reset_reg``.
+     - ``reset_reg`` (every phase of a read and a write). At the minimum
+       reset length the ``clk`` side drops its acknowledge well inside the
+       reset, so an idle flag that the reset set instead of cleared would
+       not show at the ports; that mutant is not caught by any run.
