@@ -46,6 +46,7 @@ module jiujiang_pic #(
   // RESETS
   logic rst_sync_n;
   logic rst_reg_sync_n;
+  logic rst_main_reg_sync_n;
 
   reset_sync u_rst_sync (
     .clk       (clk),
@@ -59,6 +60,15 @@ module jiujiang_pic #(
     .rst_n_in  (rst_reg_n),
     .test_mode (test_mode),
     .rst_n_out (rst_reg_sync_n)
+  );
+
+  // The register clock side keeps its acknowledge low during a main reset,
+  // so that reset is also released on the register clock.
+  reset_sync u_rst_main_reg_sync (
+    .clk       (clk_reg),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_main_reg_sync_n)
   );
 
   assign scan_out = 9'd0;
@@ -108,6 +118,7 @@ module jiujiang_pic #(
     .rst_n             (rst_sync_n),
     .clk_reg           (clk_reg),
     .rst_reg_n         (rst_reg_sync_n),
+    .rst_main_reg_n    (rst_main_reg_sync_n),
     .reg_req           (reg_req),
     .reg_we            (reg_we),
     .reg_addr          (reg_addr),

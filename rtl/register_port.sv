@@ -6,6 +6,7 @@ module register_port #(
   input  logic         rst_n,
   input  logic         clk_reg,
   input  logic         rst_reg_n,
+  input  logic         rst_main_reg_n,  // main reset, released on clk_reg
 
   input  logic         reg_req,
   input  logic         reg_we,
@@ -46,21 +47,21 @@ module register_port #(
 
   // REGISTER CLOCK SIDE
   regport_host u_host (
-    .clk_reg    (clk_reg),
-    .rst_reg_n  (rst_reg_n),
-    .rst_main_n (rst_n),
-    .reg_req    (reg_req),
-    .reg_we     (reg_we),
-    .reg_addr   (reg_addr),
-    .reg_wdata  (reg_wdata),
-    .reg_ack    (reg_ack),
-    .reg_rdata  (reg_rdata),
-    .req_flag   (req_flag),
-    .hold_we    (hold_we),
-    .hold_addr  (hold_addr),
-    .hold_wdata (hold_wdata),
-    .ack_flag   (ack_flag),
-    .read_data  (read_data)
+    .clk_reg        (clk_reg),
+    .rst_reg_n      (rst_reg_n),
+    .rst_main_reg_n (rst_main_reg_n),
+    .reg_req        (reg_req),
+    .reg_we         (reg_we),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_ack        (reg_ack),
+    .reg_rdata      (reg_rdata),
+    .req_flag       (req_flag),
+    .hold_we        (hold_we),
+    .hold_addr      (hold_addr),
+    .hold_wdata     (hold_wdata),
+    .ack_flag       (ack_flag),
+    .read_data      (read_data)
   );
 
   // MAIN CLOCK SIDE

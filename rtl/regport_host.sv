@@ -2,7 +2,7 @@
 module regport_host (
   input  logic        clk_reg,
   input  logic        rst_reg_n,
-  input  logic        rst_main_n,
+  input  logic        rst_main_reg_n,
 
   input  logic        reg_req,
   input  logic        reg_we,
@@ -56,10 +56,10 @@ module regport_host (
   end
 
   // ACKNOWLEDGE SYNCHRONIZER
-  // The main clock domain's reset also clears the acknowledge at once, so
-  // reg_ack is low while either domain is in reset. Its release is safe
-  // because the acknowledge flag it samples is then low as well.
-  assign ack_rst_n = rst_reg_n && rst_main_n;
+  // The main reset also clears the acknowledge at once, so reg_ack is low
+  // while either domain is in reset. It comes through its own synchronizer on
+  // clk_reg and is released on this clock, later than the main domain.
+  assign ack_rst_n = rst_reg_n && rst_main_reg_n;
 
   sync_2ff u_ack_sync (
     .clk   (clk_reg),
