@@ -80,15 +80,13 @@ module comb_mrc #(
         a1_ei     <= '0;
         a1_eq     <= '0;
       end else begin
-        a1_valid <= desc_valid && desc_use;
-        if (desc_valid && desc_use) begin
-          a1_dpdch  <= desc_dpdch;
-          a1_user   <= desc_user;
-          a1_negate <= desc_dpdch ? dec_d[desc_user] : dec_c[desc_user];
-          a1_weight <= desc_dpdch ? weight_d[8*desc_user+:8] : weight_c[8*desc_user+:8];
-          a1_ei     <= desc_estimate[7:0];
-          a1_eq     <= desc_estimate[15:8];
-        end
+        a1_valid  <= desc_valid && desc_use;
+        a1_dpdch  <= desc_dpdch;
+        a1_user   <= desc_user;
+        a1_negate <= desc_dpdch ? dec_d[desc_user] : dec_c[desc_user];
+        a1_weight <= desc_dpdch ? weight_d[8*desc_user+:8] : weight_c[8*desc_user+:8];
+        a1_ei     <= desc_estimate[7:0];
+        a1_eq     <= desc_estimate[15:8];
       end
     end
 
@@ -116,16 +114,14 @@ module comb_mrc #(
         a2_pi     <= '0;
         a2_pq     <= '0;
       end else begin
-        a2_valid <= a1_valid;
-        if (a1_valid) begin
-          a2_dpdch  <= a1_dpdch;
-          a2_user   <= a1_user;
-          a2_negate <= a1_negate;
-          a2_ei     <= a1_ei;
-          a2_eq     <= a1_eq;
-          a2_pi     <= 17'(a1_ei) * 17'(weight);
-          a2_pq     <= 17'(a1_eq) * 17'(weight);
-        end
+        a2_valid  <= a1_valid;
+        a2_dpdch  <= a1_dpdch;
+        a2_user   <= a1_user;
+        a2_negate <= a1_negate;
+        a2_ei     <= a1_ei;
+        a2_eq     <= a1_eq;
+        a2_pi     <= 17'(a1_ei) * 17'(weight);
+        a2_pq     <= 17'(a1_eq) * 17'(weight);
       end
     end
 
@@ -158,13 +154,11 @@ module comb_mrc #(
         a3_tq    <= '0;
       end else begin
         a3_valid <= a2_valid;
-        if (a2_valid) begin
-          a3_user <= a2_user;
-          a3_ei   <= a2_ei;
-          a3_eq   <= a2_eq;
-          a3_ti   <= a2_negate ? -term_i : term_i;
-          a3_tq   <= a2_negate ? -term_q : term_q;
-        end
+        a3_user  <= a2_user;
+        a3_ei    <= a2_ei;
+        a3_eq    <= a2_eq;
+        a3_ti    <= a2_negate ? -term_i : term_i;
+        a3_tq    <= a2_negate ? -term_q : term_q;
       end
     end
 
@@ -186,13 +180,11 @@ module comb_mrc #(
         a4_tq    <= '0;
       end else begin
         a4_valid <= a3_valid;
-        if (a3_valid) begin
-          a4_user <= a3_user;
-          a4_ei   <= a3_ei;
-          a4_eq   <= a3_eq;
-          a4_ti   <= a3_ti;
-          a4_tq   <= a3_tq;
-        end
+        a4_user  <= a3_user;
+        a4_ei    <= a3_ei;
+        a4_eq    <= a3_eq;
+        a4_ti    <= a3_ti;
+        a4_tq    <= a3_tq;
       end
     end
 
@@ -223,13 +215,11 @@ module comb_mrc #(
         a5_dq    <= '0;
       end else begin
         a5_valid <= a4_valid && sym_valid;
-        if (a4_valid) begin
-          a5_user <= a4_user;
-          a5_ei   <= a4_ei;
-          a5_eq   <= a4_eq;
-          a5_di   <= sat10(14'(sym_i) + 14'(a4_ti));
-          a5_dq   <= sat10(14'(sym_q) + 14'(a4_tq));
-        end
+        a5_user  <= a4_user;
+        a5_ei    <= a4_ei;
+        a5_eq    <= a4_eq;
+        a5_di    <= sat10(14'(sym_i) + 14'(a4_ti));
+        a5_dq    <= sat10(14'(sym_q) + 14'(a4_tq));
       end
     end
 
@@ -263,13 +253,11 @@ module comb_mrc #(
       p_qi    <= '0;
     end else begin
       p_valid <= m_valid;
-      if (m_valid) begin
-        p_user <= m_user;
-        p_ii   <= 18'(m_ei) * 18'(m_di);
-        p_qq   <= 18'(m_eq) * 18'(m_dq);
-        p_iq   <= 18'(m_ei) * 18'(m_dq);
-        p_qi   <= 18'(m_eq) * 18'(m_di);
-      end
+      p_user  <= m_user;
+      p_ii    <= 18'(m_ei) * 18'(m_di);
+      p_qq    <= 18'(m_eq) * 18'(m_dq);
+      p_iq    <= 18'(m_ei) * 18'(m_dq);
+      p_qi    <= 18'(m_eq) * 18'(m_di);
     end
   end
 
@@ -282,11 +270,9 @@ module comb_mrc #(
       out_im    <= '0;
     end else begin
       out_valid <= p_valid;
-      if (p_valid) begin
-        out_user <= p_user;
-        out_re   <= 19'(p_ii) + 19'(p_qq);
-        out_im   <= 19'(p_iq) - 19'(p_qi);
-      end
+      out_user  <= p_user;
+      out_re    <= 19'(p_ii) + 19'(p_qq);
+      out_im    <= 19'(p_iq) - 19'(p_qi);
     end
   end
 

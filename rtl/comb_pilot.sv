@@ -100,7 +100,7 @@ module comb_pilot #(
         sum1_im[f] <= new1_im;
         whole[f]   <= new_whole;
       end else if (lose && (desc_finger == 5'(f))) begin
-        whole[f]   <= 1'b0;
+        whole[f] <= 1'b0;
       end
     end
   end
@@ -123,14 +123,12 @@ module comb_pilot #(
       e1_re    <= '0;
       e1_im    <= '0;
     end else begin
-      e_valid <= take && last && new_whole;
-      if (take && last) begin
-        e_finger <= desc_finger;
-        e0_re    <= new0_re;
-        e0_im    <= new0_im;
-        e1_re    <= new1_re;
-        e1_im    <= new1_im;
-      end
+      e_valid  <= take && last && new_whole;
+      e_finger <= desc_finger;
+      e0_re    <= new0_re;
+      e0_im    <= new0_im;
+      e1_re    <= new1_re;
+      e1_im    <= new1_im;
     end
   end
 
@@ -151,11 +149,9 @@ module comb_pilot #(
       est_finger <= 5'd0;
       est_value  <= 32'd0;
     end else begin
-      est_we <= e_valid;
-      if (e_valid) begin
-        est_finger <= e_finger;
-        est_value  <= {estimate_of(e1_im), estimate_of(e1_re), estimate_of(e0_im), estimate_of(e0_re)};
-      end
+      est_we     <= e_valid;
+      est_finger <= e_finger;
+      est_value  <= {estimate_of(e1_im), estimate_of(e1_re), estimate_of(e0_im), estimate_of(e0_re)};
     end
   end
 

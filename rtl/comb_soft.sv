@@ -68,13 +68,11 @@ module comb_soft (
       t_q     <= '0;
     end else begin
       t_valid <= busy && has_symbol;
-      if (busy) begin
-        t_user  <= user;
-        t_dpdch <= !dpcch;
-        t_exact <= (shift == 5'd0);
-        t_i     <= (shift == 5'd0) ? value_i : value_i >>> (shift - 5'd1);
-        t_q     <= (shift == 5'd0) ? value_q : value_q >>> (shift - 5'd1);
-      end
+      t_user  <= user;
+      t_dpdch <= !dpcch;
+      t_exact <= (shift == 5'd0);
+      t_i     <= (shift == 5'd0) ? value_i : value_i >>> (shift - 5'd1);
+      t_q     <= (shift == 5'd0) ? value_q : value_q >>> (shift - 5'd1);
     end
   end
 
@@ -100,9 +98,7 @@ module comb_soft (
       push_data  <= '0;
     end else begin
       push_valid <= t_valid;
-      if (t_valid) begin
-        push_data <= {t_user, t_dpdch, soft_value(t_i, t_exact), soft_value(t_q, t_exact)};
-      end
+      push_data  <= {t_user, t_dpdch, soft_value(t_i, t_exact), soft_value(t_q, t_exact)};
     end
   end
 

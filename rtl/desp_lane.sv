@@ -95,22 +95,20 @@ module desp_lane #(
       s1_old_ci     <= '0;
       s1_old_cq     <= '0;
     end else begin
-      s1_valid <= ctl_valid;
-      if (ctl_valid) begin
-        s1_finger     <= ctl_finger;
-        s1_dpdch_end  <= ctl_dpdch_end;
-        s1_dpcch_done <= ctl_dpcch_done;
-        s1_shift      <= ctl_shift;
-        s1_use        <= ctl_use;
-        s1_yi         <= yi;
-        s1_yq         <= yq;
-        s1_di         <= ctl_ovsf_neg ? -yi : yi;
-        s1_dq         <= ctl_ovsf_neg ? -yq : yq;
-        s1_old_di     <= ctl_dpdch_start ? 18'sd0 : acc_di[ctl_finger[INDEX_BITS-1:0]];
-        s1_old_dq     <= ctl_dpdch_start ? 18'sd0 : acc_dq[ctl_finger[INDEX_BITS-1:0]];
-        s1_old_ci     <= acc_ci[ctl_finger[INDEX_BITS-1:0]];
-        s1_old_cq     <= acc_cq[ctl_finger[INDEX_BITS-1:0]];
-      end
+      s1_valid      <= ctl_valid;
+      s1_finger     <= ctl_finger;
+      s1_dpdch_end  <= ctl_dpdch_end;
+      s1_dpcch_done <= ctl_dpcch_done;
+      s1_shift      <= ctl_shift;
+      s1_use        <= ctl_use;
+      s1_yi         <= yi;
+      s1_yq         <= yq;
+      s1_di         <= ctl_ovsf_neg ? -yi : yi;
+      s1_dq         <= ctl_ovsf_neg ? -yq : yq;
+      s1_old_di     <= ctl_dpdch_start ? 18'sd0 : acc_di[ctl_finger[INDEX_BITS-1:0]];
+      s1_old_dq     <= ctl_dpdch_start ? 18'sd0 : acc_dq[ctl_finger[INDEX_BITS-1:0]];
+      s1_old_ci     <= acc_ci[ctl_finger[INDEX_BITS-1:0]];
+      s1_old_cq     <= acc_cq[ctl_finger[INDEX_BITS-1:0]];
     end
   end
 
@@ -178,11 +176,9 @@ module desp_lane #(
       s2_aq    <= '0;
     end else begin
       s2_valid <= s2_take;
-      if (s2_take) begin
-        s2_shift <= s1_shift;
-        s2_ai    <= s1_dpdch_end ? new_di : s1_old_ci;
-        s2_aq    <= s1_dpdch_end ? new_dq : s1_old_cq;
-      end
+      s2_shift <= s1_shift;
+      s2_ai    <= s1_dpdch_end ? new_di : s1_old_ci;
+      s2_aq    <= s1_dpdch_end ? new_dq : s1_old_cq;
     end
   end
 
@@ -208,10 +204,8 @@ module desp_lane #(
       sym_q     <= '0;
     end else begin
       sym_valid <= s2_valid;
-      if (s2_valid) begin
-        sym_i <= symbol_value(s2_ai, s2_shift);
-        sym_q <= symbol_value(s2_aq, s2_shift);
-      end
+      sym_i     <= symbol_value(s2_ai, s2_shift);
+      sym_q     <= symbol_value(s2_aq, s2_shift);
     end
   end
 

@@ -125,16 +125,14 @@ module desp_slot #(
       r1_estimate    <= 32'd0;
       r1_last_is_cur <= 1'b0;
     end else begin
-      r1_valid <= fetch_valid;
-      if (fetch_valid) begin
-        r1_finger      <= fetch_finger;
-        r1_delay       <= ver_now[8:2];
-        r1_user        <= ver_now[1:0];
-        r1_user_symbol <= symbol_user;
-        r1_active      <= symbol_active;
-        r1_estimate    <= symbol_estimate;
-        r1_last_is_cur <= last_is_cur;
-      end
+      r1_valid       <= fetch_valid;
+      r1_finger      <= fetch_finger;
+      r1_delay       <= ver_now[8:2];
+      r1_user        <= ver_now[1:0];
+      r1_user_symbol <= symbol_user;
+      r1_active      <= symbol_active;
+      r1_estimate    <= symbol_estimate;
+      r1_last_is_cur <= last_is_cur;
     end
   end
 
@@ -144,10 +142,8 @@ module desp_slot #(
       rd_req  <= 1'b0;
       rd_chip <= 16'd0;
     end else begin
-      rd_req <= r1_valid;
-      if (r1_valid) begin
-        rd_chip <= chip + {10'd0, r1_delay[6:1]};
-      end
+      rd_req  <= r1_valid;
+      rd_chip <= chip + {10'd0, r1_delay[6:1]};
     end
   end
 
@@ -171,16 +167,14 @@ module desp_slot #(
       r2_estimate    <= 32'd0;
       r2_last_is_cur <= 1'b0;
     end else begin
-      r2_valid <= r1_valid;
-      if (r1_valid) begin
-        r2_finger      <= r1_finger;
-        r2_sample      <= r1_delay[0];
-        r2_user        <= r1_user;
-        r2_user_symbol <= r1_user_symbol;
-        r2_active      <= r1_active;
-        r2_estimate    <= r1_estimate;
-        r2_last_is_cur <= r1_last_is_cur;
-      end
+      r2_valid       <= r1_valid;
+      r2_finger      <= r1_finger;
+      r2_sample      <= r1_delay[0];
+      r2_user        <= r1_user;
+      r2_user_symbol <= r1_user_symbol;
+      r2_active      <= r1_active;
+      r2_estimate    <= r1_estimate;
+      r2_last_is_cur <= r1_last_is_cur;
     end
   end
 
@@ -201,16 +195,14 @@ module desp_slot #(
       desc_estimate <= 32'd0;
       desc_pilot    <= 5'd0;
     end else begin
-      desc_valid <= r2_valid && (dpcch_done || dpdch_end[r2_user]);
-      if (r2_valid) begin
-        desc_dpdch    <= !dpcch_done;
-        desc_finger   <= r2_finger;
-        desc_user     <= r2_user_symbol;
-        desc_use      <= use_now;
-        desc_estimate <= r2_estimate;
-        desc_pilot    <= {dpcch_done && (k_symbol < 4'd6), k_symbol == 4'd0, k_symbol == 4'd5,
-                          pilot_bit[r2_user_symbol], enable_last[r2_user_symbol] && r2_last_is_cur};
-      end
+      desc_valid    <= r2_valid && (dpcch_done || dpdch_end[r2_user]);
+      desc_dpdch    <= !dpcch_done;
+      desc_finger   <= r2_finger;
+      desc_user     <= r2_user_symbol;
+      desc_use      <= use_now;
+      desc_estimate <= r2_estimate;
+      desc_pilot    <= {dpcch_done && (k_symbol < 4'd6), k_symbol == 4'd0, k_symbol == 4'd5,
+                        pilot_bit[r2_user_symbol], enable_last[r2_user_symbol] && r2_last_is_cur};
     end
   end
 
@@ -228,13 +220,11 @@ module desp_slot #(
       r3_user   <= 2'd0;
       r3_use    <= 1'b0;
     end else begin
-      r3_valid <= r2_valid;
-      if (r2_valid) begin
-        r3_finger <= r2_finger;
-        r3_sample <= r2_sample;
-        r3_user   <= r2_user;
-        r3_use    <= use_now;
-      end
+      r3_valid  <= r2_valid;
+      r3_finger <= r2_finger;
+      r3_sample <= r2_sample;
+      r3_user   <= r2_user;
+      r3_use    <= use_now;
     end
   end
 

@@ -14,7 +14,7 @@ module desp_user_info #(
   input  logic [255:0] user_prev,
   input  logic [63:0]  user_switch,
 
-  output logic [15:0]  chip_next,       // this stage's chip in the next period, from phase 29
+  output logic [15:0]  chip_next,       // this stage's chip in the next period, from phase 1
   output logic [3:0]   boundary_next,   // slot boundary at chip_next, from phase 32
 
   output logic [15:0]  chip,
@@ -34,29 +34,18 @@ module desp_user_info #(
   output logic         ovsf_neg
 );
 
-  // The next period's chip is taken in phase 28, its sets in 29, its
-  // blocks in 30 and its symbol timing in 31. It becomes the stage's chip at
-  // the end of phase 32, one cycle before the first finger fetch.
-  localparam logic [5:0]  CHIP_PHASE   = 6'd28;
-  localparam logic [5:0]  SET_PHASE    = 6'd29;
-  localparam logic [5:0]  BLOCK_PHASE  = 6'd30;
-  localparam logic [5:0]  DERIVE_PHASE = 6'd31;
+  // The next period's chip and its timing follow from the period's own
+  // counts and sets, which hold all period, through a free-running pipeline
+  // of four registers. They become the stage's chip at the end of phase 32,
+  // one cycle before the first finger fetch.
   localparam logic [5:0]  FRAME_PHASE  = 6'd32;
   localparam logic [15:0] FRAME_LAST   = 16'd38399;
   localparam logic [7:0]  BLOCK_LAST   = 8'd149;
   localparam logic [8:0]  FRAME_BLOCKS = 9'd150;
 
-  logic take_chip;
-  logic take_set;
-  logic take_block;
-  logic take_derive;
   logic frame;
 
-  assign take_chip   = seq_run && (seq_phase == CHIP_PHASE);
-  assign take_set    = seq_run && (seq_phase == SET_PHASE);
-  assign take_block  = seq_run && (seq_phase == BLOCK_PHASE);
-  assign take_derive = seq_run && (seq_phase == DERIVE_PHASE);
-  assign frame       = seq_run && (seq_phase == FRAME_PHASE);
+  assign frame = seq_run && (seq_phase == FRAME_PHASE);
 
   // NEXT CHIP
   logic [15:0] ref_next;
@@ -65,7 +54,7 @@ module desp_user_info #(
     if (!rst_n) begin
       chip_next <= 16'd0;
       ref_next  <= 16'd0;
-    end else if (take_chip) begin
+    end else begin
       chip_next <= seq_period - 16'(AGE - 1);
       ref_next  <= (ref_count == FRAME_LAST) ? 16'd0 : ref_count + 16'd1;
     end
@@ -150,7 +139,7 @@ module desp_user_info #(
         cap_weight_c[8*u+:8]    <= 8'd0;
         cap_shift_c[5*u+:5]     <= 5'd0;
         cap_offset_last[8*u+:8] <= 8'd0;
-      end else if (take_set) begin
+      end else begin
         cap_enable[u]           <= set_now[0];
         cap_sf_log[3*u+:3]      <= set_now[3:1];
         cap_weight_d[8*u+:8]    <= set_now[43:36];
@@ -170,7 +159,7 @@ module desp_user_info #(
       cap_low        <= 8'd0;
       cap_block      <= 8'd0;
       cap_block_last <= 8'd0;
-    end else if (take_set) begin
+    end else begin
       cap_low   <= ref_next[7:0];
       cap_block <= ref_next[15:8];
       if (ref_next[7:0] != 8'd0) begin
@@ -205,7 +194,7 @@ module desp_user_info #(
       blk_last   <= 32'd0;
       blk_sf_log <= 12'd0;
       blk_low    <= 8'd0;
-    end else if (take_block) begin
+    end else begin
       for (int u = 0; u < 4; u++) begin
         blk_now[8*u+:8]  <= user_block(cap_block, cap_offset[8*u+:8]);
         blk_last[8*u+:8] <= user_block(cap_block_last, cap_offset_last[8*u+:8]);
@@ -252,7 +241,7 @@ module desp_user_info #(
       der_done        <= 1'b0;
       der_end         <= 1'b0;
       der_ovsf_neg    <= 1'b0;
-    end else if (take_derive) begin
+    end else begin
       for (int u = 0; u < 4; u++) begin
         der_dpdch_end[u]       <= ((blk_low & sf_mask_of(blk_sf_log[3*u+:3])) == sf_mask_of(blk_sf_log[3*u+:3]));
         der_dpdch_start[u]     <= ((blk_low & sf_mask_of(blk_sf_log[3*u+:3])) == 8'd0);

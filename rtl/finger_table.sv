@@ -13,7 +13,7 @@ module finger_table #(
   input  logic [31:0]                fa_data,        // bits 31:15 are reserved
   /* verilator lint_on UNUSEDSIGNAL */
 
-  input  logic [15:0]                chip_next,      // stage-one chip of the next period, from phase 29
+  input  logic [15:0]                chip_next,      // stage-one chip of the next period, from phase 1
   input  logic [3:0]                 boundary_next,  // slot boundary of each user at chip_next, from phase 32
 
   input  logic                       est_we,
