@@ -12,9 +12,17 @@ CELL_LIB_SLOW   := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 MACROS          := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 MACRO_LEFS      := $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 MACRO_LIBS_SLOW := $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+CELL_LIB_FAST   := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+MACRO_LIBS_FAST := $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+CELL_GDS        := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+MACRO_GDS       := $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+LAYER_TECH      := $(PLATFORM_DIR)/sg13g2.lyt
+RC_RULES        := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 KIT_VIEWS       := $(TECH_LEF) $(CELL_LEF) $(CELL_LIB_SLOW) $(MACRO_LEFS) $(MACRO_LIBS_SLOW)
+FAST_VIEWS      := $(CELL_LIB_FAST) $(MACRO_LIBS_FAST)
 
 export THREADS PLATFORM_DIR TECH_LEF CELL_LEF CELL_LIB_SLOW MACRO_LEFS MACRO_LIBS_SLOW SDC_HELPER_DIR
+export CELL_LIB_FAST MACRO_LIBS_FAST CELL_GDS MACRO_GDS LAYER_TECH RC_RULES
 
 TOOL_VERSIONS = $(shell gatesyn --version 2>&1 | head -1; laypnr -version 2>&1 | head -1; eqcheck --version 2>&1 | head -1)
 
@@ -29,3 +37,8 @@ run_equivalence = python3 tools/equiv.py
 
 # floorplan and scan check, on the open OpenROAD
 run_check = openroad -exit -no_init $(1)
+
+# project scripts: scan shift simulation of a netlist, four-state reset
+# simulation of the RTL
+run_scan_sim = bash tools/scan_sim.sh
+run_xcheck = bash tools/xcheck_sim.sh
