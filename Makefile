@@ -4,12 +4,13 @@ RTL_FILES   := $(shell python3 -c 'import json,sys; print(" ".join(json.load(ope
 BUILD       ?= build/$(DESIGN_TOP)
 FLOW_SDC    := constraints/mode_func.sdc constraints/jiujiang_pic.sdc
 SHIFT_SDC   := constraints/mode_shift.sdc constraints/jiujiang_pic.sdc
-LAYOUT_COMMON := flow/load.tcl flow/settings.tcl flow/checks.tcl flow/macros.tcl $(FLOW_SDC)
+LAYOUT_COMMON := flow/load.tcl flow/settings.tcl flow/checks.tcl flow/macros.tcl flow/repair.tcl $(FLOW_SDC)
 
 include tools/flow.mk
 export DESIGN_TOP FLOW_SDC
 
-.PHONY: all flow synth floorplan scan pdn place check equiv early clean FORCE
+.PHONY: all flow synth floorplan scan pdn place cts groute route eco gds picture check equiv early \
+  signoff signoff-run scan-sim xcheck skew clean FORCE
 all: flow
 flow: place check equiv
 
@@ -53,11 +54,35 @@ $(eval $(call layout_stage,floorplan,$(BUILD)/synth.v,floorplan.tcl,flow/pins.tc
 $(eval $(call layout_stage,scan,$(BUILD)/floorplan.odb,scan_swap.tcl,))
 $(eval $(call layout_stage,pdn,$(BUILD)/scan.odb,pdn.tcl,))
 $(eval $(call layout_stage,placed,$(BUILD)/pdn.odb,place.tcl,flow/pins.tcl flow/scan_stitch.tcl flow/report_paths.tcl))
+$(eval $(call layout_stage,cts,$(BUILD)/placed.odb,cts.tcl,flow/report_paths.tcl $(FAST_VIEWS)))
+$(eval $(call layout_stage,groute,$(BUILD)/cts.odb,groute.tcl,flow/report_paths.tcl $(FAST_VIEWS)))
+$(eval $(call layout_stage,routed,$(BUILD)/groute.odb,route.tcl,flow/report_paths.tcl $(FAST_VIEWS) $(RC_RULES)))
+$(eval $(call layout_stage,final,$(BUILD)/routed.odb,eco.tcl,flow/report_paths.tcl $(FAST_VIEWS) $(RC_RULES)))
 
 floorplan: $(BUILD)/floorplan.odb
 scan: $(BUILD)/scan.odb
 pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/placed.odb
+cts: $(BUILD)/cts.odb
+groute: $(BUILD)/groute.odb
+route: $(BUILD)/routed.odb
+eco: $(BUILD)/final.odb
+
+# GDS
+# The final DEF with the kit's cell and SRAM layouts, merged by KLayout.
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/final.def -rd out_file=$@ -rd design_top=$(DESIGN_TOP) \
+	  > $(BUILD)/logs/gds.log 2>&1 || { rm -f $@; tail -20 $(BUILD)/logs/gds.log; exit 1; }
+	@tail -1 $(BUILD)/logs/gds.log
+
+gds: $(BUILD)/final.gds
+
+# A picture of the final layout for the README.
+doc/layout.png: $(BUILD)/final.gds flow/picture.py
+	klayout -zz -r flow/picture.py -rd gds_file=$(BUILD)/final.gds -rd out_file=$@ > $(BUILD)/logs/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
+
+picture: doc/layout.png
 
 # CHECKS
 $(BUILD)/check.stamp: FORCE $(BUILD)/placed.odb
@@ -84,6 +109,41 @@ equiv: $(BUILD)/equiv.rpt
 
 early: $(BUILD)/placed.odb
 	signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/placed.def
+
+# SIGN-OFF
+# The whole design is built again from its sources to GDS, then judged by the
+# sign-off command and the project's own scripts. Every part runs even when an
+# earlier one fails, and the target fails if any did.
+SIGNOFF_OUT ?= build/signoff/$(DESIGN_TOP)
+
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) gds
+	status=0; \
+	for target in signoff-run check equiv scan-sim xcheck skew; do $(MAKE) $$target || status=1; done; \
+	exit $$status
+
+signoff-run: $(BUILD)/final.gds
+	signoff run signoff/$(DESIGN_TOP).toml --out $(SIGNOFF_OUT)
+
+# PROJECT SCRIPTS
+# The scan shift simulation through every chain runs on the final netlist,
+# the four-state reset simulation on the RTL, and the skew script on the final
+# layout at each corner. A script that is missing fails its target.
+scan-sim: $(BUILD)/final.odb
+	@test -f $(lastword $(run_scan_sim)) || { echo "scan-sim: $(lastword $(run_scan_sim)) is missing"; exit 1; }
+	$(run_scan_sim) $(BUILD)/final.v $(BUILD)/scan_sim
+
+xcheck: FORCE
+	@test -f $(lastword $(run_xcheck)) || { echo "xcheck: $(lastword $(run_xcheck)) is missing"; exit 1; }
+	$(run_xcheck) $(BUILD)/xcheck
+
+skew: $(BUILD)/final.odb
+	@test -f flow/skew.tcl || { echo "skew: flow/skew.tcl is missing"; exit 1; }
+	for corner in slow fast; do \
+	  SKEW_CORNER=$$corner SKEW_INPUT=$(BUILD)/final.def SKEW_REPORT=$(BUILD)/final.skew_$$corner.rpt \
+	    $(call run_check,flow/skew.tcl) || exit 1; \
+	done
 
 clean:
 	rm -rf $(BUILD)

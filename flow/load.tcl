@@ -1,11 +1,23 @@
 source flow/settings.tcl
 source flow/checks.tcl
 source flow/macros.tcl
+source flow/repair.tcl
 set_thread_count $::env(THREADS)
 
 # LIBRARIES
-read_liberty $::env(CELL_LIB_SLOW)
-foreach lib $::env(MACRO_LIBS_SLOW) { read_liberty $lib }
+# From the clock tree on, a stage sets ::corners to {slow fast}, so that its
+# repairs see setup at the slow corner and hold at both.
+if {![info exists ::corners]} { set ::corners slow }
+if {[llength $::corners] > 1} {
+  define_corners {*}$::corners
+  foreach corner $::corners {
+    set views [string toupper $corner]
+    foreach lib [concat $::env(CELL_LIB_$views) $::env(MACRO_LIBS_$views)] { read_liberty -corner $corner $lib }
+  }
+} else {
+  read_liberty $::env(CELL_LIB_SLOW)
+  foreach lib $::env(MACRO_LIBS_SLOW) { read_liberty $lib }
+}
 
 # DESIGN
 if {[file extension $::env(STAGE_INPUT)] eq ".odb"} {

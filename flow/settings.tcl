@@ -42,3 +42,24 @@ set scan(port_buffer) sg13g2_buf_2
 # PLACEMENT
 set place(density) 0.60
 set place(seed) 1
+
+# CLOCK TREE
+set cts(cluster_size) 8                ;# sinks per leaf buffer, the kit's fanout limit
+set cts(max_skew) 0.15                 ;# ns, well inside the port registers' 300 ps
+set cts(sram_clock_offset) 0.10        ;# ns, most an SRAM clock may lie from its read-data flops
+set cts(setup_margin) 0.15             ;# ns kept for routing and extraction
+set cts(hold_margin) 0.03              ;# ns at every hold end
+set cts(sram_hold_margin) 0.10         ;# ns at the SRAM inputs
+
+# ROUTING
+# Share of each layer's tracks that global routing leaves free. Metal1 holds
+# the rails and the cell pins, and Metal2 the pin access.
+set route(adjustment) {Metal1 0.80 Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set route(setup_margin) 0.10           ;# ns kept at global route for extraction
+set route(antenna_margin) 10           ;# percent below the antenna ratios
+set route(diode) sg13g2_antennanp
+set route(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO
+set eco(setup_margin) 0.05             ;# ns on extracted wires
+set eco(hold_margin) 0.03              ;# ns
