@@ -141,10 +141,11 @@ chain  clock    length  bits checked  result
 8      clk_reg  125     4,427         pass
 =====  =======  ======  ============  ======
 
-The shift simulation took 6 s (7 s with the trace). The four-state run passes
-in under a second.
+The trace and the shift simulation take under 10 s together, and the
+four-state run passes in under a second.
 
-Insertion delay in ns on the same layout, with its extracted parasitics:
+Insertion delay in ns on the same layout, with its extracted parasitics (one
+extraction, read at both corners):
 
 ======  =======  =========  ======  =====  =====  =====  =====
 corner  clock    sinks      count   min    mean   max    skew
