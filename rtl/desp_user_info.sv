@@ -80,8 +80,10 @@ module desp_user_info #(
     return 4'(block - base);
   endfunction
 
-  // 3GPP TS 25.211 uplink DPCCH pilot bits, Npilot = 6: bit k of slot s at 6 s + k
-  localparam logic [89:0] PILOT_BITS = 90'h39e4beedfdd2cf7eb26d65f;
+  // 3GPP TS 25.211 uplink DPCCH pilot bits, Npilot = 6: bit k of slot s at 6 s + k.
+  // Zeros fill the table up to every value of the 7-bit index, so that no
+  // read falls past its end.
+  localparam logic [127:0] PILOT_BITS = {38'd0, 90'h39e4beedfdd2cf7eb26d65f};
 
   function automatic logic pilot_value(input logic [3:0] slot, input logic [3:0] k);
     logic [6:0] place;
