@@ -18,6 +18,7 @@ module jiujiang_pic_tb;
   localparam logic [7:0] EV_END       = 8'h04;
   localparam logic [7:0] EV_RESET     = 8'h05;
   localparam logic [7:0] EV_READY     = 8'h06;
+  localparam logic [7:0] EV_CHIP_WRITE = 8'h07;  // lands between samples 8k+3 and 8k+7 of chip k
 
   localparam logic [7:0] A_ID         = 8'h00;
   localparam logic [7:0] A_NCO_FREQ   = 8'h01;
@@ -436,6 +437,13 @@ module jiujiang_pic_tb;
     return t7[s] + 16 + 36 * p;
   endfunction
 
+  // chips of a segment that take a register write between their samples
+  bit     step_chip [longint];
+
+  function automatic longint step_key(int s, longint k);
+    return (longint'(s) << 32) + k;
+  endfunction
+
   task automatic load_case(output bit ok);
     string dir;
     int seg;
@@ -472,11 +480,19 @@ module jiujiang_pic_tb;
     // segment of every event
     seg = 0;
     for (int i = 0; i < n_ev; i++) begin
-      if (ev_kind(i) < EV_REG_WRITE || ev_kind(i) > EV_READY) begin
+      if (ev_kind(i) < EV_REG_WRITE || ev_kind(i) > EV_CHIP_WRITE) begin
         fail($sformatf("case %s: event %0d has unknown kind %02h", test_name, i, ev_kind(i)));
         return;
       end
       ev_seg[i] = seg;
+      if (ev_kind(i) == EV_CHIP_WRITE) begin
+        if (meta[5] != 0 || ev_period(i) < 3) begin
+          fail($sformatf("case %s: event %0d writes between the samples of chip %0d in timing mode %0d",
+                         test_name, i, ev_period(i), meta[5]));
+          return;
+        end
+        step_chip[step_key(seg, longint'(ev_period(i)))] = 1'b1;
+      end
       if (ev_kind(i) == EV_RESET)
         seg++;
     end
@@ -563,11 +579,20 @@ module jiujiang_pic_tb;
 
   // WIDEBAND STREAM
   // Mode 0 sends a fixed 4/5 spacing, eight samples in 36 cycles. Mode 1 puts
-  // the last sample of chip k at t7 + 36k + e, with e stepping 8, 4, 0, -4,
-  // -8 and back to 8: the spacing is 4 while e falls, and the single jump
-  // from -8 to +8 takes the slack, so both ends of the phase bound are met
-  // with the densest spacing allowed. Mode 2 is mode 1 until burst_period,
-  // then one sample every cycle.
+  // the last sample of chip k at t7 + 36k + e, with e stepping 8, 4, 2, -2,
+  // -6, -7, -8 and back to 8: the spacing is 4 wherever e falls by 4, and the
+  // single jump from -8 to +8 takes the slack, so both ends of the phase bound
+  // are met with the densest spacing allowed. Mode 2 is mode 1 until
+  // burst_period, then one sample every cycle.
+  //
+  // Around a chip k that takes a register write between its samples 8k+3 and
+  // 8k+7, mode 0 ends chips k-2 and k-1 early (e = -4, -8), leaves 24 cycles
+  // between samples 8k+3 and 8k+4 so that chip k ends at e = +8, and comes
+  // back through e = +4 and 0. The write then has 36 cycles to land, and the
+  // contract still holds.
+  //
+  // Mode 3 belongs to the buffer trials: three nominal chips, then three
+  // chips of samples in consecutive cycles from t7 + 94 + trial_delta.
   int     wb_mode = 0;
   longint burst_period = NEVER;
   int     stream_seg = 0;
@@ -584,6 +609,9 @@ module jiujiang_pic_tb;
   longint junk_from = -100;
   int     samples_sent = 0;
   longint burst_cycle;
+  int     trial_delta = 0;
+  longint watch_index = -1;                       // sample whose drive time is noted
+  real    watch_time;
 
   function automatic int nominal_offset(int j);
     case (j)
@@ -601,13 +629,32 @@ module jiujiang_pic_tb;
   function automatic int phase_error(longint k);
     if (k == 0)
       return 0;
-    case ((k - 1) % 5)
+    case ((k - 1) % 7)
       0: return 8;
       1: return 4;
-      2: return 0;
-      3: return -4;
+      2: return 2;
+      3: return -2;
+      4: return -6;
+      5: return -7;
       default: return -8;
     endcase
+  endfunction
+
+  // mode 0 around a register write between the samples of a chip
+  function automatic longint shaped_time(longint k, int j, longint nominal);
+    longint base;
+    base = t7[stream_seg] + 36 * k;
+    if (step_chip.exists(step_key(stream_seg, k + 2)))
+      return base - 4 - 4 * (7 - j);
+    if (step_chip.exists(step_key(stream_seg, k + 1)))
+      return base - 8 - 4 * (7 - j);
+    if (step_chip.exists(step_key(stream_seg, k)))
+      return j <= 3 ? base - 36 - 8 + 4 * (j + 1) : base + 8 - 4 * (7 - j);
+    if (step_chip.exists(step_key(stream_seg, k - 1)))
+      return base + 4 - 4 * (7 - j);
+    if (step_chip.exists(step_key(stream_seg, k - 2)))
+      return base - 4 * (7 - j);
+    return nominal;
   endfunction
 
   function automatic longint sample_time(int i, longint now);
@@ -618,8 +665,12 @@ module jiujiang_pic_tb;
     longint when;
     k = i / 8;
     j = i % 8;
-    if (wb_mode == 0 || k == 0) begin
+    if (wb_mode == 3 && i >= 24) begin
+      when = t7[stream_seg] + 94 + trial_delta + (i - 24);
+    end else if (wb_mode == 0 || wb_mode == 3 || k == 0) begin
       when = sample0_cycle + 36 * k + nominal_offset(j);
+      if (wb_mode == 0 && k > 0)
+        when = shaped_time(k, j, when);
     end else begin
       chip_start = t7[stream_seg] + 36 * (k - 1) + phase_error(k - 1);
       chip_end = t7[stream_seg] + 36 * k + phase_error(k);
@@ -673,6 +724,8 @@ module jiujiang_pic_tb;
         t7[stream_seg] = now;
         t7_known[stream_seg] = 1'b1;
       end
+      if (sample_index == watch_index)
+        watch_time = $realtime;
       sample_index++;
       samples_sent++;
       next_sample = sample_time(sample_index, now);
@@ -912,13 +965,40 @@ module jiujiang_pic_tb;
           if (cycle - due > reg_late_max)
             reg_late_max = cycle - due;
           case_register_access(i);
+        end else if (ev_seg[i] == s && ev_kind(i) == EV_CHIP_WRITE) begin
+          chip_write(i);
         end
     end
     reg_done = 1'b1;
   endtask
 
+  // The write starts once sample 8k+3 is on the pins, and its acknowledge
+  // must be back before sample 8k+7 is driven. The request crosses a two-flop
+  // synchronizer, so the write cannot reach the register before sample 8k+3
+  // has been taken, and the acknowledge follows the write.
+  int chip_writes = 0;
+
+  task automatic chip_write(int i);
+    longint k;
+    logic [31:0] data;
+    bit aborted;
+    k = longint'(ev_period(i));
+    wait (stream_seg == ev_seg[i] && t7_known[ev_seg[i]] && longint'(sample_index) >= 8 * k + 4);
+    watch_index = 8 * k + 7;
+    watch_time = 1.0e30;
+    clk_step();
+    reg_access(1'b1, ev_a8(i), ev_data(i), data, aborted);
+    if (aborted || !(reg_ack_time < watch_time))
+      fail($sformatf("write of 0x%02h between the samples of chip %0d: acknowledged after sample %0d was driven",
+                     ev_a8(i), k, 8 * k + 7));
+    watch_index = -1;
+    chip_writes++;
+    reg_writes++;
+  endtask
+
   // Assignments before the stream go one per cycle once the register writes
-  // are done, the others at phase 4 of their period.
+  // are done, the others at the phase of their period that the case gives.
+  // Words due in the same cycle go out in consecutive cycles.
   task automatic assign_process();
     for (int s = 0; s < n_seg; s++) begin
       wait (seg_open[s] && pre_regs_done[s]);
@@ -935,17 +1015,32 @@ module jiujiang_pic_tb;
       for (int i = 0; i < n_ev; i++)
         if (ev_seg[i] == s && ev_period(i) != PRE_STREAM && ev_kind(i) == EV_ASSIGN) begin
           longint due;
-          wait (t7_known[s]);
-          due = pstart(s, longint'(ev_period(i))) + 4;
-          if (due <= cycle)
-            due = cycle + 1;
-          goto_cycle(due);
+          longint phase;
+          if (!t7_known[s]) begin
+            wait (t7_known[s]);
+            clk_step();
+          end
+          due = pstart(s, longint'(ev_period(i))) + longint'(ev_a8(i));
+          if (srch_fa_valid) begin
+            clk_step();
+            srch_fa_valid = 1'b0;
+          end
+          if (due > cycle)
+            goto_cycle(due);
           srch_fa_valid = 1'b1;
           srch_fa_data = ev_data(i);
           assigns_sent++;
-          clk_step();
-          srch_fa_valid = 1'b0;
+
+          // a word that slips past phase 30 would count a period later
+          phase = cycle - pstart(s, longint'(ev_period(i)));
+          if (phase > 35 || (phase >= 31) != (ev_a8(i) >= 8'd31))
+            fail($sformatf("assignment %0d for phase %0d of period %0d went out in phase %0d",
+                           i, ev_a8(i), ev_period(i), phase));
         end
+      if (srch_fa_valid) begin
+        clk_step();
+        srch_fa_valid = 1'b0;
+      end
     end
   endtask
 
@@ -1131,10 +1226,98 @@ module jiujiang_pic_tb;
       end
     end
 
-    summary = $sformatf("segments=%0d symbols=%0d/%0d dropped=%0d ignored=%0d searcher=%0d/%0d reads=%0d writes=%0d assigns=%0d samples=%0d reg_late=%0d",
+    summary = $sformatf("segments=%0d symbols=%0d/%0d dropped=%0d ignored=%0d searcher=%0d/%0d reads=%0d writes=%0d chip_writes=%0d assigns=%0d samples=%0d reg_late=%0d",
                         n_seg, sym_got, n_sym - n_dropped, n_dropped, sym_ignored + srch_ignored,
-                        srch_got, n_srch, reg_reads, reg_writes, assigns_sent, samples_sent, reg_late_max);
+                        srch_got, n_srch, reg_reads, reg_writes, chip_writes, assigns_sent, samples_sent, reg_late_max);
+    if (test_name == "jitter")
+      run_buffer_trials();
     finish_run();
+  endtask
+
+  // BUFFER TRIALS
+  // Beyond the contract only STATUS.wb_overflow is defined. After three
+  // nominal chips, three chips come 8 cycles apart, in every one of 36
+  // trials one cycle later in the period. By the plan's rules (write slots
+  // at phases 24 and 33, two words, a word arriving as a slot frees the
+  // buffer takes the freed place) a chip is lost in a fixed set of the 36
+  // phases. The cycles from a chip's last sample to its word are not
+  // specified, so the pattern must match that set turned by some number of
+  // phases, one that the bench reports.
+  localparam int TRIAL_SEG = MAX_SEG - 1;
+  localparam int TRIALS    = 36;
+
+  function automatic bit buffer_loses(int first);
+    int held;
+    bit lost;
+    held = 0;
+    lost = 1'b0;
+    for (int t = first; t < first + 80; t++) begin
+      bit slot;
+      bit arrive;
+      slot = (t % 36 == 24) || (t % 36 == 33);
+      arrive = (t == first) || (t == first + 8) || (t == first + 16);
+      if (slot && held > 0)
+        held--;
+      if (arrive) begin
+        if (held == 2)
+          lost = 1'b1;
+        else
+          held++;
+      end
+    end
+    return lost;
+  endfunction
+
+  string trial_pattern;
+  int    trial_turn = -1;
+
+  task automatic buffer_trial(int delta, output bit lost);
+    logic [31:0] status;
+    stream_stop = 0;
+    clk_step();
+    rst_n = 1'b0;
+    repeat (3) clk_step();
+    rst_n = 1'b1;
+    stream_stop = NEVER;
+    stream_seg = TRIAL_SEG;
+    t7_known[TRIAL_SEG] = 1'b0;
+    stream_earliest[TRIAL_SEG] = cycle + 4;
+    lfsr_source = 1'b1;
+    lfsr_left = 48;
+    trial_delta = delta;
+    wb_mode = 3;
+    stream_arm[TRIAL_SEG] = 1'b1;
+    wait (t7_known[TRIAL_SEG]);
+    goto_cycle(t7[TRIAL_SEG] + 94 + delta + 24 + 120);
+    reg_read(A_STATUS, status);
+    if (status[31:1] !== '0)
+      fail($sformatf("buffer trial %0d: STATUS reads %h", delta, status));
+    lost = status[0];
+  endtask
+
+  task automatic run_buffer_trials();
+    bit seen [TRIALS];
+    int lost_count;
+    watchdog_limit = cycle + 40_000;
+    lost_count = 0;
+    trial_pattern = "";
+    for (int d = 0; d < TRIALS; d++) begin
+      buffer_trial(d, seen[d]);
+      lost_count += seen[d];
+      trial_pattern = {trial_pattern, seen[d] ? "1" : "0"};
+    end
+    for (int turn = 0; turn < TRIALS && trial_turn < 0; turn++) begin
+      bit same;
+      same = 1'b1;
+      for (int d = 0; d < TRIALS; d++)
+        if (seen[d] != buffer_loses((d + turn) % TRIALS))
+          same = 1'b0;
+      if (same)
+        trial_turn = turn;
+    end
+    if (trial_turn < 0)
+      fail($sformatf("buffer trials: wb_overflow in phases %s, which no turn of the buffer rules gives", trial_pattern));
+    summary = $sformatf("%s buffer_trials=%0d lost=%0d turn=%0d", summary, TRIALS, lost_count, trial_turn);
   endtask
 
   // REGISTER MAP
