@@ -21,7 +21,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from channel import Channel, Path, Stream, Transmission, UserSignal          # noqa: E402
 from jiujiang_model import (                                                    # noqa: E402
-    AGE_STAGE_ONE, AGE_STAGE_TWO, ASSIGN, DPCCH_SF, END, FRAME_CHIPS, READY, READY_HIGH,
+    AGE_SEARCHER, AGE_STAGE_ONE, AGE_STAGE_TWO, ASSIGN, DPCCH_SF, END, FRAME_CHIPS, READY, READY_HIGH,
     READY_LOW, READY_RANDOM, REG_DROP_COUNT, REG_EXT_CTRL, REG_ID, REG_NCO_FREQ, REG_READ,
     REG_STATUS, REG_USER_BASE, REG_WRITE, RESET, SLOT_CHIPS, STATUS_STAGE_BUSY, STATUS_SYM_DROP,
     USER_CODE, USER_COMMIT, USER_CONFIG, USER_SHIFT, USER_WEIGHT, Assignment, Event, run_segment)
@@ -34,6 +34,9 @@ RESET_CYCLES = 3
 RESET_GAP = 8
 WEIGHT_C = round(64 / 3)
 SYMBOL_TARGET = 40
+ASSIGN_PHASE = 4
+ASSIGN_LATE = 31                # words from this phase on count from the period after next
+CHIP_WRITE = 0x07               # register write that lands between samples 8k + 3 and 8k + 7 of chip k
 
 
 # CASE DESCRIPTION
@@ -46,6 +49,8 @@ class UserPlan:
     beta_c: float = 11.0
     beta_d: float = 15.0
     enable: bool = True
+    weight: int = None                          # USER_WEIGHT in place of the one the gains give
+    shift: int = None                           # USER_SHIFT in place of the one the channel gives
 
     @property
     def power(self):
@@ -68,6 +73,7 @@ class Segment:
     target: int                                 # END or RESET goes at the first quiet period from here
     ending: int = END
     overflow: int = None                        # period from which the stream breaks the contract
+    ext_steps: list = None                      # (chip, EXT_CTRL) written between the chip's samples
     switches: list = field(default_factory=lambda: [(0, user) for user in range(4)])  # (chip, user)
 
 
@@ -85,6 +91,8 @@ def user_address(user, offset):
 
 
 def weights(plan):
+    if plan.weight is not None:
+        return plan.weight
     return round(64 / 3 * plan.beta_d / plan.beta_c) | (WEIGHT_C << 8)
 
 
@@ -94,6 +102,8 @@ def shift_for(value):
 
 def shifts(channel, user, plan, delays):
     """Output shifts that put the user's soft symbols near SYMBOL_TARGET."""
+    if plan.shift is not None:
+        return plan.shift
     gain = channel.chip_gain()
     power = 0.0
     for start, paths in channel.users[user].paths[:1]:
@@ -115,8 +125,8 @@ def user_writes(user, plan, weight, shift, period=None, spacing=0):
     return events
 
 
-def assignment(finger, user, delay, enable=True, period=None):
-    return Event(period, ASSIGN, 0, 0, Assignment(finger, enable, user, delay).word())
+def assignment(finger, user, delay, enable=True, period=None, phase=ASSIGN_PHASE):
+    return Event(period, ASSIGN, phase, 0, Assignment(finger, enable, user, delay).word())
 
 
 def read(address, period=None):
@@ -273,14 +283,19 @@ def case_commit(num_fingers):
     plans = [UserPlan(0x700010, sf_log=0), UserPlan(0x700020, sf_log=1),
              UserPlan(0x700030, sf_log=2), UserPlan(0x700040, sf_log=0)]
     delays = [[6, 47], [13, 88], [0, 64], [31, 119]]
-    fingers = [(0, 0, 6), (1, 0, 47), (2, 1, 13), (3, 1, 88), (4, 2, 0), (5, 2, 64), (6, 3, 31), (7, 3, 119)]
+    # finger 8 doubles user 2's path at delay 0, which with the weights below saturates Q
+    fingers = [(0, 0, 6), (1, 0, 47), (2, 1, 13), (3, 1, 88), (4, 2, 0), (5, 2, 64), (6, 3, 31), (7, 3, 119),
+               (8, 2, 0)]
     target = 3584 + AGE_STAGE_TWO + 120
 
-    # new sets: user 3 at period 2006, user 1 at 510, user 2 at 3190, user 0 at 3076
+    # new sets: user 3 at period 2006, user 1 at 510, user 2 at 3190, user 0 at 3076. Users 0
+    # and 2 switch while their fingers are active, with other weights, so chips of both sets
+    # share the history. User 2's full weights drive Q and the residual into saturation, and
+    # user 1 puts its DPDCH symbols out unshifted.
     changes = {3: (UserPlan(0x7EF012, sf_log=2, frame_offset=10), 2000),
                1: (UserPlan(0x7ABCDE, sf_log=0, frame_offset=14), 500),
-               2: (UserPlan(0x7BCDEF, sf_log=3, frame_offset=13), 3180),
-               0: (UserPlan(0x7CDEF0, sf_log=1, frame_offset=12), 3066)}
+               2: (UserPlan(0x7BCDEF, sf_log=3, frame_offset=13, weight=255 | (255 << 8)), 3180),
+               0: (UserPlan(0x7CDEF0, sf_log=1, frame_offset=12, beta_c=13, beta_d=9, weight=15 | (30 << 8)), 3066)}
     switches = [(0, user) for user in range(4)]
     for user, (plan, period) in changes.items():
         switches.append((first_switch(plan.frame_offset, period + 10 + 1 - 8), user))
@@ -293,7 +308,10 @@ def case_commit(num_fingers):
     events = pre_stream_setup(channel, plans, fingers, nco_freq)
     for user, (plan, period) in changes.items():
         own = [delay for finger, owner, delay in fingers if owner == user]
-        events += user_writes(user, plan, weights(plan), shifts(channel, user, plan, own), period, spacing=2)
+        shift = shifts(channel, user, plan, own)
+        if user == 1:
+            shift &= 0x1F00
+        events += user_writes(user, plan, weights(plan), shift, period, spacing=2)
         events[-1].period = period + 10
 
     # staged writes while user 1's set is pending
@@ -396,8 +414,42 @@ def case_reset_clk(num_fingers):
     for index, (finger, user, delay) in enumerate(fingers):
         events.append(assignment(finger, user, delay, period=100 + index))
     events.append(read(REG_STATUS, target - 20))
-    second = Segment(channel, samples, events, target, switches=[(256, user) for user in range(4)])
-    return Case("reset_clk", [first, second])
+    second = Segment(channel, samples, events, target, ending=RESET, switches=[(256, user) for user in range(4)])
+
+    # The carrier extractor alone, with every user disabled, so the searcher words are its chip
+    # words: shifts 0 and 1 on tiny input, then full-scale input that saturates the mixer, with
+    # EXT_CTRL stepped between the two halves of single chips.
+    carrier = [carrier_segment(tiny_samples(709, 1), 0x0D2B4C11, 0),
+               carrier_segment(tiny_samples(710, 3), 0xF3C0FFEE, 1),
+               carrier_segment(full_scale_samples(711), 0x0B3A5F27, 18, ending=END,
+                               ext_steps=[(12, 19), (20, 17), (28, 18), (36, 19), (44, 18)])]
+    return Case("reset_clk", [first, second] + carrier)
+
+
+CARRIER_PERIODS = AGE_SEARCHER + 70
+
+
+def carrier_segment(samples, nco_freq, ext_ctrl, ending=RESET, ext_steps=None):
+    events = [write(REG_NCO_FREQ, nco_freq), write(REG_EXT_CTRL, ext_ctrl), read(REG_EXT_CTRL),
+              read(REG_STATUS, CARRIER_PERIODS - 20)]
+    return Segment(None, samples, events, CARRIER_PERIODS, ending=ending, switches=[], ext_steps=ext_steps)
+
+
+def tiny_samples(seed, amplitude, chips=CARRIER_PERIODS + 40):
+    stream = Stream(seed, 1)
+    values = [int(math.floor(u * (2 * amplitude + 1))) - amplitude for u in stream.uniform(32 * chips)]
+    return [tuple(values[4 * i:4 * i + 4]) for i in range(8 * chips)]
+
+
+def full_scale_samples(seed, chips=CARRIER_PERIODS + 40):
+    """Mostly full-scale values of either sign, some anywhere in range."""
+    stream = Stream(seed, 1)
+    picks = stream.uniform(32 * chips)
+    spread = stream.uniform(32 * chips)
+    signs = stream.signs(32 * chips)
+    values = [int(math.floor(65536 * r)) - 32768 if p < 0.3 else (32767 if sign > 0 else -32768)
+              for p, r, sign in zip(picks, spread, signs)]
+    return [tuple(values[4 * i:4 * i + 4]) for i in range(8 * chips)]
 
 
 def case_reassign(num_fingers):
@@ -424,6 +476,11 @@ def case_reassign(num_fingers):
     events.append(assignment(1, 3, 127, period=5140 + AGE_STAGE_ONE))
     # finger 0 moves from user 0 to user 1 at user 0's boundary 5120
     events.append(assignment(0, 1, 95, period=3834 + AGE_STAGE_ONE))
+    # Period 5185 is the last whose words can reach user 2's boundary 5120 at stage one:
+    # finger 5 arrives at phase 30 and moves there, finger 8 at phase 31 and stays until 7680.
+    cutoff = 5120 + AGE_STAGE_ONE - 1
+    events.append(assignment(5, 2, 34, period=cutoff, phase=ASSIGN_LATE - 1))
+    events.append(assignment(8, 2, 89, period=cutoff, phase=ASSIGN_LATE))
     events.append(read(REG_STATUS, target - 20))
     events.sort(key=lambda event: -1 if event.period is None else event.period)
     segment = Segment(channel, samples, events, target, switches=[(0, 0), (768, 1), (0, 2), (256, 3)])
@@ -447,13 +504,73 @@ class SegmentOutput:
     saturation: float
 
 
+def model_events(events):
+    """The events as the model takes them: a word from phase 31 on counts one period later."""
+    moved = []
+    for event in events:
+        if event.kind == ASSIGN and event.period is not None and event.a8 >= ASSIGN_LATE:
+            event = Event(event.period + 1, ASSIGN, event.a8, event.a16, event.data)
+        moved.append(event)
+    return sorted(moved, key=lambda event: -1 if event.period is None else event.period)
+
+
+def chip_writes(segment):
+    return [Event(chip, CHIP_WRITE, REG_EXT_CTRL, 0, value) for chip, value in segment.ext_steps or []]
+
+
+def run_with_steps(segment, num_fingers, periods):
+    """Model run of a segment whose EXT_CTRL changes between the samples of a chip.
+
+    A value written between samples 8k + 3 and 8k + 7 acts from sample 8k + 4, so o(8k + 3)
+    keeps the old shift and o(8k + 7) takes the new one. The model takes EXT_CTRL only before
+    the stream, so the segment runs once for every value, and each searcher word takes its
+    sample 0 and sample 1 from the runs of the values that apply to them.
+    """
+    initial = [event for event in segment.events if event.period is None and event.kind == REG_WRITE
+               and event.a8 == REG_EXT_CTRL]
+    if len(initial) != 1 or any(event.a8 == REG_EXT_CTRL for event in segment.events if event.period is not None):
+        raise SystemExit("a segment with EXT_CTRL steps sets EXT_CTRL once before the stream and never reads it")
+    chips = [chip for chip, _ in segment.ext_steps]
+    if chips[0] < 3 or any(later - earlier < 5 for earlier, later in zip(chips, chips[1:])):
+        raise SystemExit("EXT_CTRL steps start at chip 3 and lie at least 5 chips apart")
+    for event in segment.events:
+        if event.period is not None and any(chip - 3 <= event.period <= chip + 1 for chip in chips):
+            raise SystemExit(f"event at period {event.period} meets an EXT_CTRL step")
+
+    def value_at(sample):
+        value = initial[0].data
+        for chip, step in segment.ext_steps:
+            if sample >= 8 * chip + 4:
+                value = step
+        return value
+
+    results = {}
+    for value in {initial[0].data} | {step for _, step in segment.ext_steps}:
+        events = [Event(None, REG_WRITE, REG_EXT_CTRL, 0, value) if event is initial[0] else event
+                  for event in segment.events]
+        results[value] = run_segment(segment.samples, model_events(events), num_fingers, periods=periods)
+        if results[value].symbols:
+            raise SystemExit("a segment with EXT_CTRL steps has no symbols")
+
+    result = results[initial[0].data]
+    for index, word in enumerate(result.searcher):
+        chip = word.period - AGE_SEARCHER
+        early = results[value_at(8 * chip + 3)].searcher[index].data
+        late = results[value_at(8 * chip + 7)].searcher[index].data
+        word.data = (early & 0xFFFF0000) | (late & 0xFFFF)
+    return result
+
+
 def run_case_segment(segment, num_fingers):
     probe = segment.target + 24
     timed = [event for event in segment.events if event.period is not None]
     if timed and timed[-1].period >= segment.target - 2:
         raise SystemExit(f"event at period {timed[-1].period} is too close to the end {segment.target}")
-    result = run_segment(segment.samples, segment.events, num_fingers, periods=probe + 1,
-                         overflow_period=segment.overflow)
+    if segment.ext_steps:
+        result = run_with_steps(segment, num_fingers, probe + 1)
+    else:
+        result = run_segment(segment.samples, model_events(segment.events), num_fingers, periods=probe + 1,
+                             overflow_period=segment.overflow)
 
     made = {user: [] for user in range(4)}
     for chip, user, _ in result.receiver.trace.switches:
@@ -493,6 +610,7 @@ def run_case_segment(segment, num_fingers):
         if event.kind == REG_READ:
             event = Event(event.period, REG_READ, event.a8, event.a16, values[id(event)])
         events.append(event)
+    events = sorted(events + chip_writes(segment), key=lambda event: -1 if event.period is None else event.period)
     events.append(end_event)
 
     chips = [value for chip in result.receiver.chips[:final] for word in chip for value in word]
