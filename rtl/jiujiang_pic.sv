@@ -46,7 +46,7 @@ module jiujiang_pic #(
   // RESETS
   logic rst_sync_n;
   logic rst_reg_sync_n;
-  logic rst_main_reg_sync_n;
+  logic rst_ack_sync_n;
 
   reset_sync u_rst_sync (
     .clk       (clk),
@@ -62,13 +62,14 @@ module jiujiang_pic #(
     .rst_n_out (rst_reg_sync_n)
   );
 
-  // The register clock side keeps its acknowledge low during a main reset,
-  // so that reset is also released on the register clock.
-  reset_sync u_rst_main_reg_sync (
+  // The register clock side keeps its acknowledge low while either domain
+  // is in reset. Both pins meet ahead of one synchronizer, so that a single
+  // register clears the acknowledge and releases it on the register clock.
+  reset_sync u_rst_ack_sync (
     .clk       (clk_reg),
-    .rst_n_in  (rst_n),
+    .rst_n_in  (rst_n && rst_reg_n),
     .test_mode (test_mode),
-    .rst_n_out (rst_main_reg_sync_n)
+    .rst_n_out (rst_ack_sync_n)
   );
 
   assign scan_out = 9'd0;
@@ -118,7 +119,7 @@ module jiujiang_pic #(
     .rst_n             (rst_sync_n),
     .clk_reg           (clk_reg),
     .rst_reg_n         (rst_reg_sync_n),
-    .rst_main_reg_n    (rst_main_reg_sync_n),
+    .rst_ack_n         (rst_ack_sync_n),
     .reg_req           (reg_req),
     .reg_we            (reg_we),
     .reg_addr          (reg_addr),

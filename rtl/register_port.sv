@@ -6,7 +6,7 @@ module register_port #(
   input  logic         rst_n,
   input  logic         clk_reg,
   input  logic         rst_reg_n,
-  input  logic         rst_main_reg_n,  // main reset, released on clk_reg
+  input  logic         rst_ack_n,       // either reset, released on clk_reg
 
   input  logic         reg_req,
   input  logic         reg_we,
@@ -49,7 +49,7 @@ module register_port #(
   regport_host u_host (
     .clk_reg        (clk_reg),
     .rst_reg_n      (rst_reg_n),
-    .rst_main_reg_n (rst_main_reg_n),
+    .rst_ack_n      (rst_ack_n),
     .reg_req        (reg_req),
     .reg_we         (reg_we),
     .reg_addr       (reg_addr),

@@ -2,7 +2,7 @@
 module regport_host (
   input  logic        clk_reg,
   input  logic        rst_reg_n,
-  input  logic        rst_main_reg_n,
+  input  logic        rst_ack_n,
 
   input  logic        reg_req,
   input  logic        reg_we,
@@ -27,7 +27,6 @@ module regport_host (
   logic        orphan;
   logic        ack_sync;
   logic        abandoned;
-  logic        ack_rst_n;
 
   // PIN REGISTERS
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
@@ -56,14 +55,12 @@ module regport_host (
   end
 
   // ACKNOWLEDGE SYNCHRONIZER
-  // The main reset also clears the acknowledge at once, so reg_ack is low
-  // while either domain is in reset. It comes through its own synchronizer on
-  // clk_reg and is released on this clock, later than the main domain.
-  assign ack_rst_n = rst_reg_n && rst_main_reg_n;
-
+  // The acknowledge has its own reset, which either domain's reset pin
+  // asserts at once and which is released on clk_reg, later than the main
+  // domain. reg_ack is therefore low while either domain is in reset.
   sync_2ff u_ack_sync (
     .clk   (clk_reg),
-    .rst_n (ack_rst_n),
+    .rst_n (rst_ack_n),
     .d     (ack_flag),
     .q     (ack_sync)
   );
@@ -100,8 +97,8 @@ module regport_host (
     end
   end
 
-  always_ff @(posedge clk_reg or negedge ack_rst_n) begin
-    if (!ack_rst_n) begin
+  always_ff @(posedge clk_reg or negedge rst_ack_n) begin
+    if (!rst_ack_n) begin
       reg_ack <= 1'b0;
     end else if (idle) begin
       reg_ack <= 1'b0;
