@@ -30,6 +30,7 @@ module comb_pilot #(
   endfunction
 
   localparam int INDEX_BITS = index_bits(NUM_FINGERS);
+  localparam int SLOTS      = 1 << INDEX_BITS;
 
   logic in_field;
   logic first;
@@ -78,12 +79,36 @@ module comb_pilot #(
   logic signed [12:0]     new1_im;
   logic                   new_whole;
 
+  // The sums are read through copies that entries past the last finger
+  // fill with 0, so that every finger number reads a defined value.
+  logic signed [12:0] read0_re [SLOTS];
+  logic signed [12:0] read0_im [SLOTS];
+  logic signed [12:0] read1_re [SLOTS];
+  logic signed [12:0] read1_im [SLOTS];
+  logic [SLOTS-1:0]   read_whole;
+
+  for (genvar f = 0; f < SLOTS; f++) begin : g_read
+    if (f < NUM_FINGERS) begin : g_finger
+      assign read0_re[f] = sum0_re[f];
+      assign read0_im[f] = sum0_im[f];
+      assign read1_re[f] = sum1_re[f];
+      assign read1_im[f] = sum1_im[f];
+    end else begin : g_spare
+      assign read0_re[f] = '0;
+      assign read0_im[f] = '0;
+      assign read1_re[f] = '0;
+      assign read1_im[f] = '0;
+    end
+  end
+
+  assign read_whole = SLOTS'(whole);
+
   assign index     = desc_finger[INDEX_BITS-1:0];
-  assign new0_re   = (first ? 13'sd0 : sum0_re[index]) + 13'(t0_re);
-  assign new0_im   = (first ? 13'sd0 : sum0_im[index]) + 13'(t0_im);
-  assign new1_re   = (first ? 13'sd0 : sum1_re[index]) + 13'(t1_re);
-  assign new1_im   = (first ? 13'sd0 : sum1_im[index]) + 13'(t1_im);
-  assign new_whole = counted && (first || whole[index]);
+  assign new0_re   = (first ? 13'sd0 : read0_re[index]) + 13'(t0_re);
+  assign new0_im   = (first ? 13'sd0 : read0_im[index]) + 13'(t0_im);
+  assign new1_re   = (first ? 13'sd0 : read1_re[index]) + 13'(t1_re);
+  assign new1_im   = (first ? 13'sd0 : read1_im[index]) + 13'(t1_im);
+  assign new_whole = counted && (first || read_whole[index]);
 
   for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_finger
     always_ff @(posedge clk or negedge rst_n) begin

@@ -36,6 +36,7 @@ module desp_lane #(
   endfunction
 
   localparam int INDEX_BITS = index_bits(NUM_FINGERS);
+  localparam int SLOTS      = 1 << INDEX_BITS;
 
   // DESCRAMBLING
   logic signed [7:0] vi;
@@ -58,10 +59,12 @@ module desp_lane #(
   // Each finger's four accumulators sit behind their own clock gate, opened
   // only in the finger's slot. They are read in the descrambling cycle and
   // written back one cycle later; the same finger returns a period later.
-  logic signed [17:0] acc_di [NUM_FINGERS];
-  logic signed [17:0] acc_dq [NUM_FINGERS];
-  logic signed [17:0] acc_ci [NUM_FINGERS];
-  logic signed [17:0] acc_cq [NUM_FINGERS];
+  // Entries past the last finger read 0, so that every finger number reads
+  // a defined value.
+  logic signed [17:0] acc_di [SLOTS];
+  logic signed [17:0] acc_dq [SLOTS];
+  logic signed [17:0] acc_ci [SLOTS];
+  logic signed [17:0] acc_cq [SLOTS];
 
   logic              s1_valid;
   logic [4:0]        s1_finger;
@@ -155,6 +158,13 @@ module desp_lane #(
     assign acc_dq[f] = dq_q;
     assign acc_ci[f] = ci_q;
     assign acc_cq[f] = cq_q;
+  end
+
+  for (genvar f = NUM_FINGERS; f < SLOTS; f++) begin : g_spare
+    assign acc_di[f] = '0;
+    assign acc_dq[f] = '0;
+    assign acc_ci[f] = '0;
+    assign acc_cq[f] = '0;
   end
 
   // SYMBOL ACCUMULATOR

@@ -51,6 +51,7 @@ module finger_table #(
   endfunction
 
   localparam int          INDEX_BITS    = index_bits(NUM_FINGERS);
+  localparam int          SLOTS         = 1 << INDEX_BITS;
   localparam logic [5:0]  DECIDE_PHASE  = 6'd32;
   localparam logic [5:0]  LAST_INDEX    = 6'd35;
   localparam logic [5:0]  FIRST_INDEX   = 6'd3;     // finger fetched in phase 0
@@ -229,6 +230,32 @@ module finger_table #(
   assign fetch = seq_run && (index < 6'(NUM_FINGERS));
   assign pick  = index[INDEX_BITS-1:0];
 
+  // The fetch reads copies that entries past the last finger fill with 0,
+  // so that every index between fetches reads a defined value.
+  logic [42:0]      read_cur        [SLOTS];
+  logic [42:0]      read_prev       [SLOTS];
+  logic [15:0]      read_start      [SLOTS];
+  logic [15:0]      read_prev_start [SLOTS];
+  logic [SLOTS-1:0] read_settled;
+  logic [SLOTS-1:0] read_prev_made;
+
+  for (genvar f = 0; f < SLOTS; f++) begin : g_read
+    if (f < NUM_FINGERS) begin : g_finger
+      assign read_cur[f]        = cur[f];
+      assign read_prev[f]       = prev[f];
+      assign read_start[f]      = start[f];
+      assign read_prev_start[f] = prev_start[f];
+    end else begin : g_spare
+      assign read_cur[f]        = '0;
+      assign read_prev[f]       = '0;
+      assign read_start[f]      = '0;
+      assign read_prev_start[f] = '0;
+    end
+  end
+
+  assign read_settled   = SLOTS'(settled);
+  assign read_prev_made = SLOTS'(prev_made);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_valid      <= 1'b0;
@@ -241,11 +268,11 @@ module finger_table #(
     end else begin
       fetch_valid      <= fetch;
       fetch_finger     <= index[4:0];
-      fetch_cur        <= cur[pick];
-      fetch_prev       <= prev[pick];
-      fetch_start      <= start[pick];
-      fetch_prev_start <= prev_start[pick];
-      fetch_check      <= !settled[pick] && prev_made[pick];
+      fetch_cur        <= read_cur[pick];
+      fetch_prev       <= read_prev[pick];
+      fetch_start      <= read_start[pick];
+      fetch_prev_start <= read_prev_start[pick];
+      fetch_check      <= !read_settled[pick] && read_prev_made[pick];
     end
   end
 
