@@ -121,13 +121,23 @@ module port_monitor (
     end
   end
 
+  // REG_ACK IN RESET
+  // Either reset is asserted at once, and reg_ack stays low while either
+  // domain is in reset, so it must be low half a nanosecond after any
+  // clk_reg edge at which a reset pin is low.
+  always @(posedge clk_reg) begin
+    #0.5;
+    if (reg_armed && !rst_reg_n && reg_ack)
+      report("reg_ack high while rst_reg_n is low");
+    if (reg_armed && !rst_n && reg_ack)
+      report("reg_ack high while rst_n is low");
+  end
+
   // REGISTER HANDSHAKE
   logic        req_last;
   logic        we_last;
   logic        ack_last;
   logic [31:0] rdata_last;
-  int          reg_low_edges;                    // clk_reg edges with rst_reg_n low
-  int          clk_low_reg_edges;                // clk_reg edges with rst_n low
   int          reg_since_reset;                  // clk_reg edges since either reset was seen
 
   initial begin
@@ -137,17 +147,10 @@ module port_monitor (
   end
 
   always @(posedge clk_reg) begin
-    reg_low_edges <= rst_reg_n ? 0 : reg_low_edges + 1;
-    clk_low_reg_edges <= rst_n ? 0 : clk_low_reg_edges + 1;
     if (!rst_reg_n || !rst_n)
       reg_since_reset <= 0;
     else if (reg_since_reset < 1000)
       reg_since_reset <= reg_since_reset + 1;
-
-    if (reg_low_edges >= 1 && !rst_reg_n && reg_ack)
-      report("reg_ack high while rst_reg_n is low");
-    if (clk_low_reg_edges >= 3 && !rst_n && reg_ack)
-      report("reg_ack high while rst_n is low");
 
     // rules of the four-phase handshake, outside the reset windows
     if (reg_armed && clk_armed && rst_reg_n && reg_since_reset > 8) begin
