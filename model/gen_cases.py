@@ -288,25 +288,27 @@ def case_commit(num_fingers):
                (8, 2, 0)]
     target = 3584 + AGE_STAGE_TWO + 120
 
-    # new sets: user 3 at period 2006, user 1 at 510, user 2 at 3190, user 0 at 3076. Users 0
-    # and 2 switch while their fingers are active, with other weights, so chips of both sets
-    # share the history. User 2's full weights drive Q and the residual into saturation, and
-    # user 1 puts its DPDCH symbols out unshifted.
-    changes = {3: (UserPlan(0x7EF012, sf_log=2, frame_offset=10), 2000),
-               1: (UserPlan(0x7ABCDE, sf_log=0, frame_offset=14), 500),
-               2: (UserPlan(0x7BCDEF, sf_log=3, frame_offset=13, weight=255 | (255 << 8)), 3180),
-               0: (UserPlan(0x7CDEF0, sf_log=1, frame_offset=12, beta_c=13, beta_d=9, weight=15 | (30 << 8)), 3066)}
+    # New sets: user 3 at period 2006, user 1 at 510, user 2 at 3190, user 0 at 3076, and user 3
+    # disabled at 3592, exactly 1024 chips after its first switch, with its fingers active.
+    # Users 0 and 2 switch while their fingers are active, with other weights, so chips of both
+    # sets share the history. User 2's full weights drive Q and the residual into saturation,
+    # and user 1 puts its DPDCH symbols out unshifted.
+    changes = [(3, UserPlan(0x7EF012, sf_log=2, frame_offset=10), 2000),
+               (1, UserPlan(0x7ABCDE, sf_log=0, frame_offset=14), 500),
+               (2, UserPlan(0x7BCDEF, sf_log=3, frame_offset=13, weight=255 | (255 << 8)), 3180),
+               (0, UserPlan(0x7CDEF0, sf_log=1, frame_offset=12, beta_c=13, beta_d=9, weight=15 | (30 << 8)), 3066),
+               (3, UserPlan(0x7EF012, sf_log=2, frame_offset=14, enable=False), 3300)]
     switches = [(0, user) for user in range(4)]
-    for user, (plan, period) in changes.items():
+    for user, plan, period in changes:
         switches.append((first_switch(plan.frame_offset, period + 10 + 1 - 8), user))
     nco_freq = 0x00000000
     channel = standard_channel(plans, delays, target + 40, seed=404, nco_freq=nco_freq)
-    for chip, user in switches[4:]:
-        channel.users[user].transmissions.append(changes[user][0].transmission(chip))
+    for (chip, user), (_, plan, _) in zip(switches[4:], changes):
+        channel.users[user].transmissions.append(plan.transmission(chip))
     samples = samples_of(channel, target + 40)
 
     events = pre_stream_setup(channel, plans, fingers, nco_freq)
-    for user, (plan, period) in changes.items():
+    for user, plan, period in changes:
         own = [delay for finger, owner, delay in fingers if owner == user]
         shift = shifts(channel, user, plan, own)
         if user == 1:
@@ -476,6 +478,14 @@ def case_reassign(num_fingers):
     events.append(assignment(1, 3, 127, period=5140 + AGE_STAGE_ONE))
     # finger 0 moves from user 0 to user 1 at user 0's boundary 5120
     events.append(assignment(0, 1, 95, period=3834 + AGE_STAGE_ONE))
+    # Finger 4 moves from user 1 to user 0 at user 1's boundary 3328, which is in user 0's
+    # pilot field (symbol 3): that partial field must stage nothing, so the finger stays
+    # inactive through user 0's boundary 5120.
+    events.append(assignment(4, 0, 40, period=3300))
+    # Disabled finger 10 takes user 3 at its boundary 256, then user 1 at its boundary 768,
+    # where the present version has just settled (512 chips).
+    events.append(assignment(10, 3, 20, enable=False, period=100 + AGE_STAGE_ONE))
+    events.append(assignment(10, 1, 66, period=400 + AGE_STAGE_ONE))
     # Period 5185 is the last whose words can reach user 2's boundary 5120 at stage one:
     # finger 5 arrives at phase 30 and moves there, finger 8 at phase 31 and stays until 7680.
     cutoff = 5120 + AGE_STAGE_ONE - 1
