@@ -75,36 +75,42 @@ Cases
 -----
 
 ``python3 model/gen_cases.py`` writes ``tests/cases/<name>/`` for
-``NUM_FINGERS = 16`` (``--fingers N`` for another size, ``--only NAME`` for
+``NUM_FINGERS = 12`` (``--fingers N`` for another size, ``--only NAME`` for
 one case). ``--check`` regenerates every case in a scratch folder and fails
 on any byte that differs from the committed files. The seeds are fixed, and
 NumPy random numbers are drawn only from the PCG64 bit stream, which NumPy
-keeps stable across releases. All cases take about 15 s.
+keeps stable across releases. All cases take about 16 s.
 
 ==============  =========  ======  ======  =====  =====  ==============================================
 case            periods    wb      events  syms   srch   content
 ==============  =========  ======  ======  =====  =====  ==============================================
-workload        4560       36800   43      4172   8218   four users at SF 4, every finger enabled,
+workload        4560       36800   39      4172   8218   four users at SF 4, every finger enabled,
                                                          delays 0 to 127, 1550 chips of active stage two
 sf256_delays    5760       46400   36      2705   10618  SF 256 and SF 4, delays 0 and 127, finger 3
                                                          moved to another user and delay at chip 5120,
                                                          gains of two users changed at chip 3000
 enable_late     5720       46080   35      2308   10538  disabled fingers assigned at chips 300 and
                                                          1500 of slot 0, active from chip 5120
-commit          4156       33552   74      2311   7410   code, SF and frame offset changed for every
+commit          4156       33552   75      2311   7410   code, SF and frame offset changed for every
                                                          user, commits 4 to 3082 periods before the
                                                          switch, writes while pending, a commit that
-                                                         waits for the settle rule
+                                                         waits for the settle rule, weights changed at
+                                                         two switches with fingers active, ``Q`` and
+                                                         the residual saturated, shift 0
 ready           3280       26560   42      1279   5658   random ``sym_ready``, a hold of 120 periods
                                                          (36 symbols dropped), ``DROP_COUNT`` cleared
 jitter          3284       29216   35      1703   5600   worst-phase input timing, bursts from period
                                                          3252 with ``STATUS.wb_overflow`` read as set
-reset_clk       1700+3396  41104   66      2678   8386   ``rst_n`` for 3 cycles, then sets and fingers
-                                                         set up again from writes in the stream
-reassign        5760       46400   42      3468   10618  finger moved from user 0 to user 1, finger
+reset_clk       1700+3396  53680   86      2678   8806   ``rst_n`` for 3 cycles, then sets and fingers
+                +3 x 522                                 set up again from writes in the stream, then
+                                                         three carrier segments with no user:
+                                                         ``EXT_CTRL`` 0 and 1, full-scale input with
+                                                         ``EXT_CTRL`` stepped between chip samples
+reassign        5760       46400   44      3468   10618  finger moved from user 0 to user 1, finger
                                                          disabled and assigned again 20 chips later,
                                                          two assignments in one slot, finger numbers
-                                                         out of range
+                                                         out of range, words at phases 30 and 31 of
+                                                         period 5185
 ==============  =========  ======  ======  =====  =====  ==============================================
 
 A finger becomes active one slot after its version begins, at chip 2560 at
@@ -129,6 +135,20 @@ timing that the case files cannot express:
   before it, nor from two periods before the release to two after it.
 * In ``jitter``, symbols and searcher words are expected only before the burst
   period (``meta[6]``), which is kept free of symbols like END.
+* An assignment event carries the phase of its period in ``a8`` (4 unless a
+  case needs another). A word from phase 31 on counts from the period after
+  next, so the generator hands it to the model one period later, ahead of
+  that period's own words.
+* A register write of event kind 07 lands between samples ``8k+3`` and
+  ``8k+7`` of chip ``k`` (the period field), and the bench shapes the stream
+  so that it does. A new ``EXT_CTRL`` acts from sample ``8k+4``, so
+  ``o(8k+3)`` keeps the old shift and ``o(8k+7)`` takes the new one. The
+  model takes ``EXT_CTRL`` only before the stream, so the generator runs such
+  a segment once for every value and builds each searcher word from sample 0
+  of the run whose value applies to ``o(8k+3)`` and sample 1 of the one for
+  ``o(8k+7)``. Such segments have no user enabled, so the searcher words are
+  the chip words. Steps are at least five chips apart and no other event is
+  placed within the periods around them.
 
 Checks
 ------
@@ -141,7 +161,9 @@ transition matrix, and on a short span), OVSF codes, the scrambling window's
 layout, the pilot pattern's frame synchronization columns (each an
 m-sequence, paired columns inverted and shifted by seven slots), finger
 version and claim rules, user set switching and settling, registers, FIFO
-drops, symbol order, and the case files against their generator. A loaded
+drops, symbol order, the case files against their generator, late
+assignment words, and the chip words of a segment with ``EXT_CTRL`` steps
+against the plan's formulas applied sample by sample. A loaded
 channel must give stage-two symbols at least 1.5 times the stage-one SNR and
 a residual of less than 0.4 of the raw power, and stage two must repeat stage
 one exactly when the weights are zero.

@@ -8,7 +8,8 @@ with its default ``NUM_FINGERS``, reads that value from the ``ID`` register and
 fails a case that was made for another one. Eight runs replay a case from
 ``tests/cases/`` and compare every stage-two symbol and every searcher word
 with the reference model. Three more runs have no case files and check the
-resets and the register port against the rules of the interface.
+resets and the register port against the rules of the interface, and the
+``jitter`` run ends with trials of the input buffer that need no model.
 
 The bench is built with Verilator (``--binary --timing``) and each run is
 started from the project root with ``+test=NAME`` and ``+period_ns``. A run
@@ -30,8 +31,15 @@ event of a case is issued on that count, in the segment that it belongs to.
   four-phase master, in file order, and each waits for the one before. The
   master keeps address, data and ``reg_we`` steady until ``reg_ack``, then
   drives other values on them.
-* Finger assignments go out at phase 4. Those before the stream go one per
-  cycle, after the register writes before the stream have completed.
+* Finger assignments go out at the phase that the event gives (4 unless the
+  case says otherwise), and words due in the same cycle go out in
+  consecutive cycles. Those before the stream go one per cycle, after the
+  register writes before the stream have completed.
+* A register write between the samples of chip ``k`` starts once sample
+  ``8k+3`` is on the pins. The request crosses a two-flop synchronizer, so
+  the write cannot reach the register before that sample has been taken,
+  and its acknowledge must be back before sample ``8k+7`` is driven, or the
+  run fails.
 * A reset holds ``rst_n`` low from phase ``a8`` for ``a16`` cycles. The stream
   then starts again, after the given gap, with the next line of ``wb.hex`` as
   sample 0.
@@ -42,11 +50,19 @@ event of a case is issued on that count, in the segment that it belongs to.
 
 The wideband stream has three timings. Mode 0 sends eight samples in 36
 cycles with spacings 4, 5, 4, 5, 4, 5, 4 and 5. Mode 1 places the last sample
-of chip ``k`` at ``t7 + 36k + e``, where ``e`` steps through 8, 4, 0, -4, -8
-and back to 8. While ``e`` falls every spacing is 4, the densest the contract
-allows, and the jump from -8 to 8 takes up the slack. Both ends of the phase
-bound are therefore met, and the average stays at 36 cycles per chip. Mode 2
-is mode 1 until the period given in the case, then one sample every cycle.
+of chip ``k`` at ``t7 + 36k + e``, where ``e`` steps through 8, 4, 2, -2, -6,
+-7, -8 and back to 8. Where ``e`` falls by 4 every spacing is 4, the densest
+the contract allows, and the jump from -8 to 8 takes up the slack. Both ends
+of the phase bound are therefore met, the average stays at 36 cycles per
+chip, and the offsets 2 and -7 make some chips complete in the cycle of a
+write slot. Mode 2 is mode 1 until the period given in the case, then one
+sample every cycle.
+
+Around a chip ``k`` that takes a register write between its samples, mode 0
+ends chips ``k-2`` and ``k-1`` early (``e`` = -4 and -8) with spacing 4,
+leaves 24 cycles between samples ``8k+3`` and ``8k+4`` so that chip ``k``
+ends at ``e`` = 8, and comes back to the 4/5 pattern through ``e`` = 4 and 0.
+The write then has 36 cycles to land, and the contract holds throughout.
 
 Checks
 ------
@@ -64,6 +80,11 @@ symbols during a hold           of those made in the hold, the first 17 arrive a
                                 the rest are dropped
 searcher words                  every word equals the expected one (sof, antenna, data) and
                                 arrives in period ``chip + 452``
+assignment phase                an assignment goes out in the phase that its event gives, or at
+                                least on the same side of the cut between phases 30 and 31
+write between samples           acknowledged before sample ``8k+7`` is driven
+buffer trials                   the phases at which ``STATUS.wb_overflow`` is set match the
+                                write-slot rules, turned by some number of phases
 register reads                  the full 32 bits equal the case's value
 ``STATUS``                      reads 0 at the end where the case asks for it
 beyond the contract             in mode 2, outputs after the expected ones are not judged
@@ -82,8 +103,22 @@ The port checker runs in every run:
 * ``reg_ack`` rises only while ``reg_req`` is high and falls only after it has
   fallen. ``reg_rdata`` changes only during a read.
 * ``sym_valid`` and ``srch_res_valid`` are low while ``rst_n`` is low and for
-  three cycles after it rises. ``reg_ack`` is low while ``rst_reg_n`` is low, and
-  while ``rst_n`` has been low for three ``clk_reg`` cycles.
+  three cycles after it rises. ``reg_ack`` is low 0.5 ns after every
+  ``clk_reg`` edge at which either reset pin is low, because both resets are
+  asserted at once.
+
+Beyond the contract only ``STATUS.wb_overflow`` is defined, so the buffer
+trials after the ``jitter`` case judge that bit alone. Each trial resets the
+``clk`` domain, sends three chips in mode-0 timing and then three chips of
+samples in consecutive cycles, which complete 8 cycles apart, starting
+``94 + d`` cycles after ``t7`` for ``d`` = 0 to 35. By the plan (write slots
+at phases 24 and 33, two words, a word that arrives as a slot frees the
+buffer takes the freed place, a word is written at the first slot after it
+is complete) the third burst chip is lost in 11 of the 36 phases, which form
+one run. The cycles from a chip's last sample to its word are not specified,
+so the bench accepts that pattern turned by any number of phases and prints
+the turn. A buffer that loses the word arriving in the slot's own cycle
+shows 12.
 
 The workload run prints ``FIGURE cycles_per_chip``. It is the number of cycles
 between the antenna-0 words of the first and the last expected searcher chip,
@@ -114,24 +149,24 @@ Runs
      - R7
    * - commit
      - ``+test=commit``
-     - Code, SF and frame offset changed by commits at several phases, staged writes while pending and ``stage_busy``.
-     - R5, S3
+     - Code, SF and frame offset changed by commits at several phases, staged writes while pending and ``stage_busy``. Users 0 and 2 change their weights at switches while their fingers are active, so both sets share the regenerator's history. User 2's full weights and a doubled finger saturate ``Q`` and the residual, and user 1's DPDCH symbols go out unshifted. User 3 is disabled exactly 1024 chips after its first switch while its fingers stay active.
+     - R5, S3, set switches in the regenerator
    * - ready
      - ``+test=ready``
      - Random ``sym_ready`` with single-cycle pulses, a hold that overflows the FIFO, ``DROP_COUNT`` and ``STATUS``.
      - R2, symbol port
    * - jitter
      - ``+test=jitter``
-     - Worst phase within the input contract with nothing lost, then bursts that set ``STATUS.wb_overflow``.
-     - R3, wideband port
+     - Worst phase within the input contract with nothing lost, then bursts that set ``STATUS.wb_overflow``. Then 36 buffer trials, one per phase of the period.
+     - R3, wideband port, input buffer
    * - reset_clk
      - ``+test=reset_clk``
-     - ``rst_n`` alone for 3 cycles in mid-traffic, then traffic set up again from register writes in the stream.
-     - resets
+     - ``rst_n`` alone for 3 cycles in mid-traffic, then traffic set up again from register writes in the stream. Three more segments with every user disabled, so that the searcher words are the chip words: ``EXT_CTRL`` 0 and 1 on tiny input, then full-scale input that saturates the mixer with ``EXT_CTRL`` stepped five times between the samples of a chip.
+     - resets, carrier extractor, ``EXT_CTRL``
    * - reassign
      - ``+test=reassign``
-     - A finger moved between users, disabled and assigned again 20 chips later, two assignments in one slot, ignored finger numbers.
-     - S1, S2
+     - A finger moved between users, disabled and assigned again 20 chips later, two assignments in one slot, ignored finger numbers. In the last period whose words can reach a slot boundary, one finger is moved by a word at phase 30 and another by a word at phase 31, which must wait for the next boundary. A finger moved into a user's pilot field under way, whose partial field must stage nothing, and a disabled finger that takes a second user 512 chips after the first, the moment its version settles.
+     - S1, S2, assignment timing
    * - reset_reg
      - ``+test=reset_reg``
      - Reset values, register map, ``rst_reg_n`` alone and ``rst_n`` alone in every cycle of a read and a write.
@@ -215,32 +250,36 @@ Results
 
 All eleven runs pass on the RTL. The times below are for one thread, with
 the bench and the RTL built by ``verilator --binary --timing -Wno-fatal``
-(about 45 s) and the kit's SRAM models.
+and the kit's SRAM models, on a loaded machine.
 
 =================  =========  =======  ================================================
 run                cycles     time     counts
 =================  =========  =======  ================================================
-workload           165,073    1.9 s    4172 symbols, 8218 searcher words, 36.00 cycles
+workload           165,064    1.9 s    4172 symbols, 8218 searcher words, 36.00 cycles
                                        per chip
 sf256_delays       208,233    2.2 s    2705 symbols, 10618 words
-enable_late        206,791    2.2 s    2308 symbols, 10538 words
-commit             150,487    1.5 s    2311 symbols, 7410 words, 12 reads
-ready              118,951    1.2 s    1243 symbols (36 dropped as expected), 5658
+enable_late        206,791    2.3 s    2308 symbols, 10538 words
+commit             150,488    2.0 s    2304 symbols, 7410 words, 12 reads
+ready              118,951    1.4 s    1243 symbols (36 dropped as expected), 5658
                                        words
-jitter             119,097    1.2 s    1703 symbols, 5600 words, 91 outputs after the
-                                       bursts not judged
-reset_clk          184,407    2.0 s    2678 symbols, 8386 words in two segments
-reassign           208,233    2.0 s    3468 symbols, 10618 words
+jitter             130,782    1.4 s    1703 symbols, 5600 words, 91 outputs after the
+                                       bursts not judged, 11 of 36 buffer trials lose
+                                       a chip, turn 24
+reset_clk          241,283    2.5 s    2678 symbols, 8806 words in five segments, 5
+                                       writes between chip samples
+reassign           208,233    2.6 s    3468 symbols, 10618 words
 reset_reg          26,134     0.2 s    phases 2/10/2/10/8, 62 ``rst_n`` trials of which
                                        11 in the window
-reset_both         38,216     0.3 s    48 words and 7 symbols, twice
-reset_both seed 2  38,202     0.4 s    as seed 1
+reset_both         38,216     0.6 s    48 words and 7 symbols, twice
+reset_both seed 2  38,202     0.6 s    as seed 1
 =================  =========  =======  ================================================
 
-The whole set takes about 15 s. Many early symbols are zero, because a
-finger joins combining only after a slot boundary and a whole pilot field.
-The cases of ``reset_clk``, ``jitter`` and ``ready`` hold fewer than 120
-symbols that are not zero.
+The sign-off bench check takes 20 s of its 40 s budget. Many early symbols
+are zero, because a finger joins combining only after a slot boundary and a
+whole pilot field. The cases of ``reset_clk``, ``jitter`` and ``ready`` hold
+fewer than 120 symbols that are not zero. The buffer trials' turn of 24
+means that a chip takes its place in the buffer 11 cycles after its last
+sample is at the pins.
 
 Before the RTL was available, the bench was run against a behavioural
 stand-in of the block kept outside the project. It failed, as it should, on
@@ -257,12 +296,79 @@ ignores ``sym_ready`` (``ready``) and hold registers with a reset
 not seen at the ports: the ``clk`` domain drops its acknowledge well within
 the 60 ns of the reset.
 
+The later checks were each seen to fail on hand-made faults of the RTL, and
+all of these faults passed the bench before the checks were added:
+
+======================================================  ======================================
+fault                                                   failing run and check
+======================================================  ======================================
+input buffer loses a word that arrives as a slot        ``jitter``, buffer trials (12 of 36)
+frees it
+packer takes every cycle as a decimator output          ``reset_clk``, searcher word of chip 12
+set marker of the regenerator history stuck at 0        ``commit``, symbols from period 3473
+assignment in the decision cycle not passed on          ``reassign``, symbols from period 5529
+a symbol outside the field no longer breaks it          ``reassign``, symbols from period 5537
+``reg_ack`` not cleared by ``rst_n``                    ``reset_reg``, port checker
+======================================================  ======================================
+
+The new checks also fail on bad stimulus: two words due at phase 30 in one
+period (the second goes out at 31), and a write between chip samples with
+the stream left in its plain 4/5 pattern (acknowledged after sample
+``8k+7``).
+
+Coverage
+--------
+
+``signoff run ... --only coverage`` reaches 99.6% of the RTL's lines (1672
+of 1678) and 99.1% of its branches (653 of 659). None of the points left is
+reachable by a run that the specification defines:
+
+* a user's block below its frame offset in the user timing of the
+  despreader, which happens only after the reference frame wraps at chip
+  38400, that is 1.4 million cycles into a run;
+* a write-back of a chip index with bit 15 set, from chip 32768 on;
+* frame offsets of 150 and above (``USER_CONFIG``), which are reserved;
+* ``test_mode``, which is held low in operation and belongs to scan.
+
+Exclusions with these reasons are proposed for the sign-off configuration.
+
+Mutants
+-------
+
+``signoff run ... --only mutants`` with the default draw catches 28 of 30
+mutants over all modules and 16 of 20 in control logic, against bars of 26
+and 14. That run predates the last three checks above. The RTL engineers
+reworked several units since the previous draw, so the draw itself moved;
+both survivors that it still shares with the previous draw, a lost input
+buffer word and the packer's valid stuck at 1, are now caught. The survivors:
+
+* ``comb_pilot`` bit 12 of a finger's pilot sum inverted. Every finger's
+  DPCCH symbols arrive exactly 9216 cycles apart, so a bit that toggles in
+  every cycle between them is back in place when it is read, and a sum left
+  after a reset is never used without a whole field. No input sequence shows
+  it.
+* ``regen_history`` set marker taken one cycle early. Its chip and switch
+  inputs are stable from phase 31 to 32, so the value is the same.
+* ``regport_user`` settle period stored a period early. The previous set is
+  then dropped 1023 chips after the switch instead of 1024, when no unit
+  uses it any more, and switches fall only on multiples of 256 chips.
+* ``finger_table`` bit 3 of the chip inverted in a version's age. Versions
+  start and are taken only at multiples of 256 chips, where the age changes
+  by 8 without crossing 512, and settling 8 chips early or late leaves the
+  previous version unused either way.
+* a pilot field broken by a symbol outside it, and ``reg_ack`` cleared by
+  ``rst_n``: both now caught by the ``reassign`` finger moved into a pilot
+  field under way and by the port checker.
+
 Not covered
 -----------
 
 * Assignment words sent in the two cycles after ``rst_n`` rises. An ignored
   word would only show in the symbols after a whole pilot field, so
   ``reset_both`` does not send one.
-* ``NCO_FREQ`` and ``EXT_CTRL`` written during the stream, which the case format
-  cannot place exactly.
+* ``NCO_FREQ`` written during the stream. A new step acts from the next
+  sample, and no window of the stream pins a write to one sample gap.
+* The reference frame wrap at chip 38400 (``srch_res_sof`` after chip 0, a
+  long code restarting in mid-run), and chip indices from 32768 on.
+* Reserved values (``sf_log`` 7, frame offsets above 149).
 * Scan and ``test_mode``, which stay low in every run.
