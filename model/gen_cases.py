@@ -398,6 +398,8 @@ def case_reset_clk(num_fingers):
     channel = standard_channel(plans, delays, reset_target + 40, seed=707, nco_freq=nco_freq)
     samples = samples_of(channel, reset_target + 40)
     events = pre_stream_setup(channel, plans, fingers, nco_freq)
+    # still pending at the reset, which must clear it: finger 0 is assigned again after it
+    events.append(assignment(0, 0, 33, period=reset_target - 10))
     first = Segment(channel, samples, events, reset_target, ending=RESET)
 
     # after the reset the sets start again at frame offset 1 (chip 256) from writes in the stream
@@ -459,7 +461,7 @@ def case_reassign(num_fingers):
              UserPlan(0xB00003, sf_log=2), UserPlan(0xB00004, sf_log=0, frame_offset=1)]
     delays = [[5, 40, 72], [10, 66, 95, 120], [0, 33, 88], [20, 51, 127]]
     fingers = [(0, 0, 5), (1, 2, 0), (2, 0, 40), (3, 1, 10), (4, 1, 66), (5, 2, 33), (6, 3, 20),
-               (7, 3, 51), (8, 2, 88), (9, 1, 120)]
+               (7, 3, 51), (8, 2, 88), (9, 1, 120), (11, 1, 95)]
     target = 5120 + AGE_STAGE_TWO + 190
     nco_freq = 0x01000000
     channel = standard_channel(plans, delays, target + 40, seed=808, nco_freq=nco_freq,
@@ -478,10 +480,12 @@ def case_reassign(num_fingers):
     events.append(assignment(1, 3, 127, period=5140 + AGE_STAGE_ONE))
     # finger 0 moves from user 0 to user 1 at user 0's boundary 5120
     events.append(assignment(0, 1, 95, period=3834 + AGE_STAGE_ONE))
-    # Finger 4 moves from user 1 to user 0 at user 1's boundary 3328, which is in user 0's
-    # pilot field (symbol 3): that partial field must stage nothing, so the finger stays
-    # inactive through user 0's boundary 5120.
+    # Fingers 4 and 11 move from user 1 to user 0 at user 1's boundary 3328, which is in user
+    # 0's pilot field (symbol 3), and finger 6 from user 3 to user 2 at 2816 (symbol 1). These
+    # partial fields must stage nothing, so the fingers stay inactive through 5120.
+    events.append(assignment(6, 2, 33, period=2700))
     events.append(assignment(4, 0, 40, period=3300))
+    events.append(assignment(11, 0, 5, period=3300))
     # Disabled finger 10 takes user 3 at its boundary 256, then user 1 at its boundary 768,
     # where the present version has just settled (512 chips).
     events.append(assignment(10, 3, 20, enable=False, period=100 + AGE_STAGE_ONE))
