@@ -398,8 +398,9 @@ def case_reset_clk(num_fingers):
     channel = standard_channel(plans, delays, reset_target + 40, seed=707, nco_freq=nco_freq)
     samples = samples_of(channel, reset_target + 40)
     events = pre_stream_setup(channel, plans, fingers, nco_freq)
-    # still pending at the reset, which must clear it: finger 0 is assigned again after it
-    events.append(assignment(0, 0, 33, period=reset_target - 10))
+    # Every finger still has an assignment pending at the reset, which must clear them, and
+    # every one is assigned again after it.
+    events += [assignment(finger, finger % 4, 33, period=reset_target - 10) for finger in range(num_fingers)]
     first = Segment(channel, samples, events, reset_target, ending=RESET)
 
     # after the reset the sets start again at frame offset 1 (chip 256) from writes in the stream
@@ -407,6 +408,7 @@ def case_reset_clk(num_fingers):
              UserPlan(0xA10003, sf_log=3, frame_offset=1), UserPlan(0xA10004, sf_log=1, frame_offset=1)]
     delays = [[5, 60], [18, 120], [3, 33], [40, 87]]
     fingers = [(0, 0, 5), (1, 0, 60), (2, 1, 18), (3, 1, 120), (4, 2, 3), (5, 2, 33), (6, 3, 40), (7, 3, 87)]
+    fingers += [(finger, finger % 4, delays[finger % 4][0]) for finger in range(8, num_fingers)]
     target = 256 + SLOT_CHIPS + AGE_STAGE_TWO + 130
     channel = standard_channel(again, delays, target + 40, seed=708, starts=[256] * 4)
     samples = samples_of(channel, target + 40)
