@@ -482,12 +482,11 @@ def case_reassign(num_fingers):
     events.append(assignment(1, 3, 127, period=5140 + AGE_STAGE_ONE))
     # finger 0 moves from user 0 to user 1 at user 0's boundary 5120
     events.append(assignment(0, 1, 95, period=3834 + AGE_STAGE_ONE))
-    # Fingers 4 and 11 move from user 1 to user 0 at user 1's boundary 3328, which is in user
-    # 0's pilot field (symbol 3), and finger 6 from user 3 to user 2 at 2816 (symbol 1). These
-    # partial fields must stage nothing, so the fingers stay inactive through 5120.
+    # Fingers 3, 4, 9 and 11 move from user 1 to user 0 at user 1's boundary 3328, which is in
+    # user 0's pilot field (symbol 3), and finger 6 from user 3 to user 2 at 2816 (symbol 1).
+    # These partial fields must stage nothing, so the fingers stay inactive through 5120.
     events.append(assignment(6, 2, 33, period=2700))
-    events.append(assignment(4, 0, 40, period=3300))
-    events.append(assignment(11, 0, 5, period=3300))
+    events += [assignment(finger, 0, delay, period=3300) for finger, delay in ((3, 72), (4, 40), (9, 40), (11, 5))]
     # Disabled finger 10 takes user 3 at its boundary 256, then user 1 at its boundary 768,
     # where the present version has just settled (512 chips).
     events.append(assignment(10, 3, 20, enable=False, period=100 + AGE_STAGE_ONE))
