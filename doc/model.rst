@@ -87,30 +87,33 @@ case            periods    wb      events  syms   srch   content
 workload        4560       36800   39      4172   8218   four users at SF 4, every finger enabled,
                                                          delays 0 to 127, 1550 chips of active stage two
 sf256_delays    5760       46400   36      2705   10618  SF 256 and SF 4, delays 0 and 127, finger 3
-                                                         moved to another user and delay at chip 5120,
+                                                         moved to another user and delay at chip 5120
+                                                         by a word at phase 30 of period 5185,
                                                          gains of two users changed at chip 3000
 enable_late     5720       46080   35      2308   10538  disabled fingers assigned at chips 300 and
                                                          1500 of slot 0, active from chip 5120
-commit          4156       33552   75      2311   7410   code, SF and frame offset changed for every
+commit          4156       33552   80      2304   7410   code, SF and frame offset changed for every
                                                          user, commits 4 to 3082 periods before the
                                                          switch, writes while pending, a commit that
                                                          waits for the settle rule, weights changed at
                                                          two switches with fingers active, ``Q`` and
-                                                         the residual saturated, shift 0
+                                                         the residual saturated, shift 0, a user
+                                                         disabled with its fingers active
 ready           3280       26560   42      1279   5658   random ``sym_ready``, a hold of 120 periods
                                                          (36 symbols dropped), ``DROP_COUNT`` cleared
 jitter          3284       29216   35      1703   5600   worst-phase input timing, bursts from period
                                                          3252 with ``STATUS.wb_overflow`` read as set
-reset_clk       1700+3396  53680   86      2678   8806   ``rst_n`` for 3 cycles, then sets and fingers
+reset_clk       1700+3396  53680   102     2678   8806   ``rst_n`` for 3 cycles, then sets and fingers
                 +3 x 522                                 set up again from writes in the stream, then
                                                          three carrier segments with no user:
                                                          ``EXT_CTRL`` 0 and 1, full-scale input with
                                                          ``EXT_CTRL`` stepped between chip samples
-reassign        5760       46400   44      3468   10618  finger moved from user 0 to user 1, finger
+reassign        5760       46400   53      3468   10618  finger moved from user 0 to user 1, finger
                                                          disabled and assigned again 20 chips later,
                                                          two assignments in one slot, finger numbers
                                                          out of range, words at phases 30 and 31 of
-                                                         period 5185
+                                                         period 5185, fingers moved into pilot fields
+                                                         under way, a version taken as it settles
 ==============  =========  ======  ======  =====  =====  ==============================================
 
 A finger becomes active one slot after its version begins, at chip 2560 at

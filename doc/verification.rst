@@ -141,7 +141,7 @@ Runs
      - R1, R11, throughput
    * - sf256_delays
      - ``+test=sf256_delays``
-     - SF 256 and SF 4, delays 0 and 127, a reassignment and a channel change in mid-traffic.
+     - SF 256 and SF 4, delays 0 and 127, a reassignment by a word at phase 30 of the last period that reaches its boundary, and a channel change in mid-traffic.
      - R1, S4
    * - enable_late
      - ``+test=enable_late``
@@ -161,11 +161,11 @@ Runs
      - R3, wideband port, input buffer
    * - reset_clk
      - ``+test=reset_clk``
-     - ``rst_n`` alone for 3 cycles in mid-traffic, then traffic set up again from register writes in the stream. Three more segments with every user disabled, so that the searcher words are the chip words: ``EXT_CTRL`` 0 and 1 on tiny input, then full-scale input that saturates the mixer with ``EXT_CTRL`` stepped five times between the samples of a chip.
+     - ``rst_n`` alone for 3 cycles in mid-traffic, with an assignment still pending for every finger that the reset must clear, then traffic set up again from register writes in the stream. Three more segments with every user disabled, so that the searcher words are the chip words: ``EXT_CTRL`` 0 and 1 on tiny input, then full-scale input that saturates the mixer with ``EXT_CTRL`` stepped five times between the samples of a chip.
      - resets, carrier extractor, ``EXT_CTRL``
    * - reassign
      - ``+test=reassign``
-     - A finger moved between users, disabled and assigned again 20 chips later, two assignments in one slot, ignored finger numbers. In the last period whose words can reach a slot boundary, one finger is moved by a word at phase 30 and another by a word at phase 31, which must wait for the next boundary. A finger moved into a user's pilot field under way, whose partial field must stage nothing, and a disabled finger that takes a second user 512 chips after the first, the moment its version settles.
+     - A finger moved between users, disabled and assigned again 20 chips later, two assignments in one slot, ignored finger numbers. In the last period whose words can reach a slot boundary, one finger is moved by a word at phase 30 and another by a word at phase 31, which must wait for the next boundary. Four more fingers take their words at phase 30 of the last period before other boundaries. Five fingers moved into a user's pilot field under way, whose partial field must stage nothing, and a disabled finger that takes a second user 512 chips after the first, the moment its version settles.
      - S1, S2, assignment timing
    * - reset_reg
      - ``+test=reset_reg``
@@ -307,7 +307,10 @@ frees it
 packer takes every cycle as a decimator output          ``reset_clk``, searcher word of chip 12
 set marker of the regenerator history stuck at 0        ``commit``, symbols from period 3473
 assignment in the decision cycle not passed on          ``reassign``, symbols from period 5529
-a symbol outside the field no longer breaks it          ``reassign``, symbols from period 5537
+a symbol outside the field no longer breaks it, for     ``reassign``, symbols from period 5513
+finger 11 alone
+pending assignment flag without a reset                 ``reset_clk``, symbols from period 3269
+                                                        of segment 1
 ``reg_ack`` not cleared by ``rst_n``                    ``reset_reg``, port checker
 ======================================================  ======================================
 

@@ -249,8 +249,9 @@ def case_sf256_delays(num_fingers):
     samples = samples_of(channel, target + 40)
 
     events = pre_stream_setup(channel, plans, fingers, nco_freq)
-    # finger 3 leaves user 1 (delay 127) for user 0 (delay 64) at user 1's boundary 5120
-    events.append(assignment(3, 0, 64, period=3804 + AGE_STAGE_ONE))
+    # finger 3 leaves user 1 (delay 127) for user 0 (delay 64) at user 1's boundary 5120, from
+    # the last phase that still reaches it
+    events.append(assignment(3, 0, 64, period=5120 + AGE_STAGE_ONE - 1, phase=ASSIGN_LATE - 1))
     events += [read(REG_STATUS, target - 20)]
     segment = Segment(channel, samples, events, target, switches=[(0, 0), (0, 1), (512, 2), (256, 3)])
     return Case("sf256_delays", [segment])
@@ -471,9 +472,17 @@ def case_reassign(num_fingers):
     samples = samples_of(channel, target + 40)
 
     events = pre_stream_setup(channel, plans, fingers, nco_freq)
+
+    # A word at phase 30 of the period before a boundary's decision still counts for that
+    # boundary. Several fingers get their word there, each in a period of its own.
+    def last_call(boundary):
+        return dict(period=boundary + AGE_STAGE_ONE - 1, phase=ASSIGN_LATE - 1)
+
     # two assignments to finger 2 in user 0's slot 0: the later one (delay 72) wins at 2560
     events.append(assignment(2, 0, 97, period=600 + AGE_STAGE_ONE))
     events.append(assignment(2, 0, 72, period=1800 + AGE_STAGE_ONE))
+    # finger 8 starts again at user 2's boundary 2560 in place of taking its estimate there
+    events.append(assignment(8, 2, 87, **last_call(2560)))
     # finger numbers NUM_FINGERS and 31 are ignored
     events.append(assignment(num_fingers, 1, 3, period=2000))
     events.append(assignment(31, 1, 3, period=2001))
@@ -485,14 +494,16 @@ def case_reassign(num_fingers):
     # Fingers 3, 4, 9 and 11 move from user 1 to user 0 at user 1's boundary 3328, which is in
     # user 0's pilot field (symbol 3), and finger 6 from user 3 to user 2 at 2816 (symbol 1).
     # These partial fields must stage nothing, so the fingers stay inactive through 5120.
-    events.append(assignment(6, 2, 33, period=2700))
-    events += [assignment(finger, 0, delay, period=3300) for finger, delay in ((3, 72), (4, 40), (9, 40), (11, 5))]
+    events.append(assignment(6, 2, 33, **last_call(2816)))
+    events += [assignment(finger, 0, delay, period=3300) for finger, delay in ((3, 72), (4, 40), (9, 40))]
+    events.append(assignment(11, 0, 5, **last_call(3328)))
     # Disabled finger 10 takes user 3 at its boundary 256, then user 1 at its boundary 768,
     # where the present version has just settled (512 chips).
-    events.append(assignment(10, 3, 20, enable=False, period=100 + AGE_STAGE_ONE))
-    events.append(assignment(10, 1, 66, period=400 + AGE_STAGE_ONE))
+    events.append(assignment(10, 3, 20, enable=False, **last_call(256)))
+    events.append(assignment(10, 1, 66, **last_call(768)))
     # Period 5185 is the last whose words can reach user 2's boundary 5120 at stage one:
-    # finger 5 arrives at phase 30 and moves there, finger 8 at phase 31 and stays until 7680.
+    # finger 5 arrives at phase 30 and moves there, finger 8 at phase 31, so it takes its
+    # estimate there and waits for 7680.
     cutoff = 5120 + AGE_STAGE_ONE - 1
     events.append(assignment(5, 2, 34, period=cutoff, phase=ASSIGN_LATE - 1))
     events.append(assignment(8, 2, 89, period=cutoff, phase=ASSIGN_LATE))
