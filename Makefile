@@ -141,8 +141,9 @@ xcheck: FORCE
 skew: $(BUILD)/final.odb
 	@test -f flow/skew.tcl || { echo "skew: flow/skew.tcl is missing"; exit 1; }
 	for corner in slow fast; do \
-	  SKEW_CORNER=$$corner SKEW_INPUT=$(BUILD)/final.def SKEW_REPORT=$(BUILD)/final.skew_$$corner.rpt \
-	    $(call run_check,flow/skew.tcl) || exit 1; \
+	  SKEW_CORNER=$$corner SKEW_INPUT=$(BUILD)/final.def SKEW_SPEF=$(BUILD)/final.spef \
+	  SKEW_REPORT=$(BUILD)/final.skew_$$corner.rpt \
+	    $(call run_check,flow/skew.tcl) || { echo "skew $$corner: FAIL"; exit 1; }; \
 	done
 
 clean:

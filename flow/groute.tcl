@@ -8,7 +8,7 @@ set report $::env(STAGE_OUTPUT)
 
 # GLOBAL ROUTE
 dict for {layer share} $route(adjustment) { set_global_routing_layer_adjustment $layer $share }
-global_route -congestion_report_file $report.congestion.rpt
+global_route -verbose -congestion_report_file $report.congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -4,7 +4,10 @@ set floorplan(aspect) 1.5              ;# die width over height
 set floorplan(core_margin) 15.0        ;# um from die to core on the short sides
 set floorplan(macro_gap) 20.0          ;# um between banks of one row
 set floorplan(north_gap_min) 150.0     ;# um between the residual pairs, for the searcher pins
-set floorplan(halo) 2.0                ;# um of hard keep-out round each macro
+# A cell's n-well reaches up to 0.39 um past its outline and an SRAM's
+# 0.225 um, and rule NW.b1 keeps 1.8 um of p-well between them, also corner to
+# corner, so no row may come nearer than 2.42 um.
+set floorplan(halo) 2.5                ;# um of hard keep-out round each macro
 set floorplan(pin_keepout_depth) 24.0  ;# um of partial keep-out in front of each pin edge
 set floorplan(pin_keepout_density) 50  ;# percent that placement may fill there
 set floorplan(pin_layer_horizontal) Metal3
