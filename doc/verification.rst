@@ -274,7 +274,7 @@ reset_both         38,216     0.6 s    48 words and 7 symbols, twice
 reset_both seed 2  38,202     0.6 s    as seed 1
 =================  =========  =======  ================================================
 
-The sign-off bench check takes 20 s of its 40 s budget. Many early symbols
+The sign-off bench check takes 18 s of its 40 s budget. Many early symbols
 are zero, because a finger joins combining only after a slot boundary and a
 whole pilot field. The cases of ``reset_clk``, ``jitter`` and ``ready`` hold
 fewer than 120 symbols that are not zero. The buffer trials' turn of 24
@@ -299,20 +299,19 @@ the 60 ns of the reset.
 The later checks were each seen to fail on hand-made faults of the RTL, and
 all of these faults passed the bench before the checks were added:
 
-======================================================  ======================================
-fault                                                   failing run and check
-======================================================  ======================================
-input buffer loses a word that arrives as a slot        ``jitter``, buffer trials (12 of 36)
-frees it
-packer takes every cycle as a decimator output          ``reset_clk``, searcher word of chip 12
-set marker of the regenerator history stuck at 0        ``commit``, symbols from period 3473
-assignment in the decision cycle not passed on          ``reassign``, symbols from period 5529
-a symbol outside the field no longer breaks it, for     ``reassign``, symbols from period 5513
-finger 11 alone
-pending assignment flag without a reset                 ``reset_clk``, symbols from period 3269
-                                                        of segment 1
-``reg_ack`` not cleared by ``rst_n``                    ``reset_reg``, port checker
-======================================================  ======================================
+* an input buffer that loses a word arriving as a slot frees it: ``jitter``,
+  buffer trials (12 of 36 lose a chip);
+* a packer that takes every cycle as a decimator output: ``reset_clk``, the
+  searcher word of chip 12 in the last segment;
+* the set marker of the regenerator history stuck at 0: ``commit``, symbols
+  from period 3473;
+* an assignment in the decision cycle not passed on: ``reassign``, symbols
+  from period 5529;
+* a symbol outside the pilot field that no longer breaks it, for finger 11
+  alone: ``reassign``, symbols from period 5513;
+* a pending assignment flag without a reset: ``reset_clk``, symbols from
+  period 3269 of segment 1;
+* ``reg_ack`` not cleared by ``rst_n``: ``reset_reg``, port checker.
 
 The new checks also fail on bad stimulus: two words due at phase 30 in one
 period (the second goes out at 31), and a write between chip samples with
@@ -334,34 +333,54 @@ reachable by a run that the specification defines:
 * ``test_mode``, which is held low in operation and belongs to scan.
 
 Exclusions with these reasons are proposed for the sign-off configuration.
+With them a trial run counts 100% of both, and every exclusion matches
+its points.
 
 Mutants
 -------
 
-``signoff run ... --only mutants`` with the default draw catches 28 of 30
-mutants over all modules and 16 of 20 in control logic, against bars of 26
-and 14. That run predates the last three checks above. The RTL engineers
-reworked several units since the previous draw, so the draw itself moved;
-both survivors that it still shares with the previous draw, a lost input
-buffer word and the packer's valid stuck at 1, are now caught. The survivors:
+``signoff run ... --only mutants`` catches, against bars of 26 of 30 and 14
+of 20:
 
-* ``comb_pilot`` bit 12 of a finger's pilot sum inverted. Every finger's
-  DPCCH symbols arrive exactly 9216 cycles apart, so a bit that toggles in
-  every cycle between them is back in place when it is read, and a sum left
-  after a reset is never used without a whole field. No input sequence shows
-  it.
-* ``regen_history`` set marker taken one cycle early. Its chip and switch
-  inputs are stable from phase 31 to 32, so the value is the same.
-* ``regport_user`` settle period stored a period early. The previous set is
-  then dropped 1023 chips after the switch instead of 1024, when no unit
+===============  ==================  ===================  ============================
+draw             all modules         control logic        survivors
+===============  ==================  ===================  ============================
+default seed     29 of 30 (96.7%)    18 of 20 (90%)       three, below
+``--seed 2``     27 of 30 (90%)      19 of 20 (95%)       four, below
+===============  ==================  ===================  ============================
+
+The RTL was reworked in several units during this work, which moved the
+draw. Both survivors that the first default draw shared with the final one,
+a lost input buffer word and the packer's valid stuck at 1, are caught, and
+so are those found on the way (a pilot field not broken by a symbol outside
+it for finger 11, ``reg_ack`` not cleared by ``rst_n``, a pending flag of
+finger 1 without a reset, the decision-cycle word of finger 8 not passed
+on, an accumulator bit of finger 10). None of the survivors that remain
+changes an output that a run can reach:
+
+* ``finger_table``, bit 3 of the chip inverted in a version's age. Versions
+  start and are decided only at multiples of 256 chips, where the age moves
+  by 8 without crossing 512, and at other chips the age with the bit
+  inverted first reaches 512 at the same chip.
+* ``regen_history``, set marker taken one cycle early. Its chip and switch
+  inputs are stable from phase 31 to 32.
+* ``regport_user``, settle period stored one period early. The previous set
+  is then dropped 1023 chips after the switch instead of 1024, when no unit
   uses it any more, and switches fall only on multiples of 256 chips.
-* ``finger_table`` bit 3 of the chip inverted in a version's age. Versions
-  start and are taken only at multiples of 256 chips, where the age changes
-  by 8 without crossing 512, and settling 8 chips early or late leaves the
-  previous version unused either way.
-* a pilot field broken by a symbol outside it, and ``reg_ack`` cleared by
-  ``rst_n``: both now caught by the ``reassign`` finger moved into a pilot
-  field under way and by the port checker.
+* ``desp_user_info`` of stage two, the frame wrap of the next chip's
+  reference count. It gives block 150 for chip 0, which only the pilot
+  and boundary outputs use, and stage two uses neither.
+* Lost resets of the regenerator's products and of the sequencer start
+  pulse. The products are used only behind their valid bits, and the start
+  pulse is cleared by its own input during any reset of three cycles.
+* ``combiner``, stage-one decision strobe stuck at 1. The queue entry of the
+  symbol just decided is then written in every cycle, and the last write
+  carries the decision before any unit reads that entry.
+
+A finger's pilot sum with bit 12 inverted survived the first draws. Every
+finger's DPCCH symbols arrive exactly 9216 cycles apart, so a bit that
+toggles in every cycle in between is back in place when it is read, and the
+mutant cannot be seen.
 
 Not covered
 -----------
