@@ -147,6 +147,12 @@ module jiujiang_pic_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  // Outputs before the first reset show the start state, which is not judged.
+  bit reset_applied = 1'b0;
+
+  always @(negedge rst_n)
+    reset_applied = 1'b1;
+
   task automatic clk_step();
     @(posedge clk);
     #(clk_skew);
@@ -817,7 +823,7 @@ module jiujiang_pic_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (sym_valid && sym_ready)
+    if (reset_applied && sym_valid && sym_ready)
       take_symbol();
 
     if (case_run && reset_seg == rx_seg && !rst_n) begin
@@ -906,7 +912,7 @@ module jiujiang_pic_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (srch_res_valid)
+    if (reset_applied && srch_res_valid)
       take_word();
 
     if (case_run && reset_seg == srch_seg && !rst_n) begin
