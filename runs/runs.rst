@@ -1,0 +1,22 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. WNS and TNS are
+setup at the slow corner in functional mode and hold WNS is the worst over
+both corners and modes, in ns, from sign-off where the run reached it and
+from the flow's own report otherwise. Overflow is global routing's, in
+tracks. Cell area leaves out the macros, and utilization counts cells and
+macros over the core.
+
+===  ===============  ======================  =======  =====  ========  ========  =====  =========  ===========  ===========================================
+run  commit           stage reached           WNS      TNS    hold WNS  overflow  DRC    cell area  utilization  note
+===  ===============  ======================  =======  =====  ========  ========  =====  =========  ===========  ===========================================
+r01  ``543d9e2``      synthesis               \-       \-     \-        \-        \-     1.554 mm2  \-           12, 16 and 20 fingers; 12 chosen
+r02  ``8358084``      placement               +0.161   0      \-        \-        \-     \-         52.0%        first placement at 12 fingers
+r03  ``8b59d98``      clock tree              +0.309   0      +0.033    \-        \-     \-         62%          tree builder settings, SRAM clock pins
+r04  ``8b59d98`` (1)  sign-off, GDS           +0.662   0      +0.065    0         6      1.849 mm2  62.4%        first whole sign-off; NW.b1 at SRAM corners
+r05  ``896bbfa``      sign-off, GDS           +0.847   0      +0.091    0         0      1.881 mm2  62.7%        halo 2.5 um; only gatesim fails (bench)
+===  ===============  ======================  =======  =====  ========  ========  =====  =========  ===========  ===========================================
+
+(1) With the working copy of ``rtl/despreader.sv`` and ``rtl/finger_table.sv``
+that was committed later in changed form.
