@@ -64,3 +64,17 @@ This is a fault of the bench, listed in ``signoff/pending``.
 
 The supplies are fed over all their TopMetal1 pin shapes, as a block in the
 chip is. The 0.09% drop says little until the chip's own feed points are known.
+
+Checks of the flow seen failing
+-------------------------------
+
+On this build's final database, the flow's own checks were run once on a
+bad input each:
+
+- ``require_sram_clocks`` with a limit of 0.01 ns stops on eight of the nine
+  SRAMs, which lie 11 to 48 ps ahead of their read-data flops.
+- ``require_constrained`` with the output delay of ``sym_valid`` removed
+  stops and names ``sym_valid``; the unloaded reserved inputs alone pass.
+- ``flow/gds.py`` with the 256x16 SRAM's layout left out stops with ``no
+  layout for 1 cells, such as RM_IHPSG13_1P_256x16_c2_bm_bist`` and exit 1,
+  and writes no GDS.
