@@ -8,43 +8,76 @@ subtracts all users' signals, despreads again on the residual and delivers the
 stage-two soft symbols. It is built flat on IHP SG13G2 at 138.24 MHz (36
 cycles per chip) with nine SRAM macros.
 
-The specification is [doc/plan.rst](doc/plan.rst) with
+![Routed layout](doc/layout.png)
+
+The residual windows sit in the north row, the raw windows in the south row
+and the scrambling window on the west edge of the band, each SRAM with its pin
+edge facing the core. The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst); the design review is
 [doc/design_review.rst](doc/design_review.rst), the test plan
-[doc/verification.rst](doc/verification.rst) and the reference model's notes
-[doc/model.rst](doc/model.rst).
+[doc/verification.rst](doc/verification.rst), the reference model's notes
+[doc/model.rst](doc/model.rst) and the scan and sign-off scripts' notes
+[doc/dft.rst](doc/dft.rst).
 
 ## Targets and results
 
-Each figure names the commit and the run that gave it. A row is closed only
-where the run met the target.
+Each figure names the commit and the run that gave it; the runs are in
+[runs/runs.rst](runs/runs.rst).
 
-| target | specification | measured | run | state |
+| target | specification | measured | commit, run | state |
 |---|---|---|---|---|
-| throughput | 36 cycles per chip at most | 36 cycles per chip (`bench_cycles_per_chip`) | `.ci/run` step signoff-function, commit `8358084` | closed |
-| bench on the RTL | every symbol and searcher word equal to the model | 11 of 11 runs pass | same run | closed |
-| mutants | 26 of 30, 14 of 20 in control | both bars passed, 7 survivors | `.ci/run` step signoff-function, commit `8358084` | bars met, survivors open |
-| cell count | about 33,000 (estimate) | 88,705 without buffers and ties at 12 fingers | synthesis, commit `543d9e2`, [runs/r01](runs/r01_first_synthesis.rst) | open: 2.7 times the estimate |
-| setup at slow corner, 5% OCV, 3% uncertainty | 7.2338 ns | placed only: WNS +0.161 ns on functional paths | `.ci/run` step flow-place, commit `8358084` | placement target (-0.36 ns) met; routed timing open |
-| hold at slow and fast corners | 50 ps uncertainty | not yet measured after the clock tree | | open |
-| outline | 3:2, 52% starting utilization | die 2426.76 x 1617.84 um, 52.04% at the floorplan | `.ci/run` step floorplan-check, commit `8358084` | met at the floorplan |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | as set in the flow; Metal5 straps only over the SRAMs | floorplan check | partly open |
-| static IR drop | 2% per rail | not yet measured | | open |
-| ECO on the updated kit | no banned cell, at most 10% changed | not built yet | | open |
+| main clock, setup at slow corner, 5% OCV, 3% uncertainty | 7.2338 ns | +0.847 ns (func), +1.980 ns (shift) | `896bbfa`, r05 whole sign-off | met |
+| hold, slow and fast corners, 50 ps | no negative slack | +0.091 ns fast, +0.293 ns slow | `896bbfa`, r05 | met |
+| register clock 50 MHz, scan shift 25 MHz | both modes timed | func and shift, 39 of 39 slack items | `896bbfa`, r05 | met |
+| port budgets | searcher 4.70, wideband 3.25, symbol 2.90, register 10.0 ns | sdc 23 of 23, clocks 16 of 16 (port register skew 0.052 ns) | `896bbfa`, r05 | met |
+| throughput | 36 cycles per chip at most | 36 (`bench_cycles_per_chip`) | `896bbfa`, r05 | met |
+| outline | 3:2, 52% starting utilization | die 2387.07 x 1591.38 um (3.799 mm2), core 2356.32 x 1561.14 um (3.679 mm2); 52% at the floorplan, 62.7% after the tree and repairs | `896bbfa`, r05 and the floorplan check | met |
+| macro pin edges | facing the core | all nine, keep-outs in front | floorplan check, r05 | met |
+| layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 free | as required; Metal5 straps only over the SRAMs (see below) | r05, floorplan check | met, with the note below |
+| static IR drop | 2% per rail | 0.09% (fed over all TopMetal1 pins) | `896bbfa`, r05 | met on that feed |
+| DRC, LVS, antennas, routing | no marker | 0 DRC, LVS 11 of 11, 0 antenna, 0 router markers | `896bbfa`, r05 | met |
+| gate-level runs | every run from random starts | 6 of 22 (the bench read outputs before reset) | `896bbfa`, r05; fixed in `301516a`, 22 of 22 with `--only gatesim` | fixed, whole run pending |
+| coverage | 90% lines and branches | 99.6% lines, 99.1% branches | `896bbfa`, r05 | met |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (with `--seed 2`: 27 and 19) | `896bbfa`, r05; seed 2 on `572b822` | met |
+| cell count | about 33,000 (estimate) | 82,844 logic cells, 86,833 in all | `896bbfa`, r05 size check | open: 2.5 times the estimate |
+| kit-update ECO | no banned cell, at most 10% changed | not built | | open |
+
+The signed-off figure is only a whole `signoff run` that ends in SIGNOFF PASS.
+The last whole run (r05) ended SIGNOFF FAIL with 28 checks passed and only
+`gatesim` failing, a fault of the bench that `301516a` fixes. A whole run on
+the frozen RTL with that fix is the next step; until it has passed, the block
+is not signed off.
 
 ## What is closed and what is open
 
-Closed: the specification, the RTL at full size, the reference model and the
-bench (every symbol and searcher word bit-exact with the model in all eleven
-runs), the throughput of one chip every 36 cycles, the flow through placement
-on the designed floorplan, equivalence of the placed netlist with the RTL.
+Closed: the specification and its review, the RTL at full size, the bit-exact
+reference model and the self-checking bench (every symbol and searcher word in
+eleven runs), coverage and mutants, the flow from RTL to GDS with scan, clock
+trees, routing and an ECO stage, timing at both corners in both modes, DRC,
+LVS and IR drop, and the project's own scan-shift, four-state and skew
+scripts.
 
-Open: clock trees, routing, GDS and a whole sign-off run; coverage; the
-mutant survivors; the cell count against the estimate; the kit-update ECO
-level. `signoff/pending` lists every sign-off item that is not met, with its
-figure and cause. The block is not signed off.
+Open:
+
+- `signoff/pending` holds the gate-level row until a whole run passes.
+- The cell count is 2.5 times the planned 33,000 (the regenerator alone is
+  about 25,000 cells; see [runs/r01](runs/r01_first_synthesis.rst)). The
+  netlist is inside the size bound of the limits.
+- The grid has Metal5 straps only over the SRAMs: over the standard-cell band
+  they run parallel to the Metal1 rails and the grid generator cannot drop the
+  rail vias (PDN-0179), so the band is fed by TopMetal1 straps down to the
+  rails.
+- The IR figure feeds the grid over every TopMetal1 pin; the chip's real feed
+  points are not known yet.
+- No metal fill is drawn, so density rules are not checked.
+- The kit-update ECO level is not built.
 
 The block is flat, so flat timing across a hierarchy does not apply.
+
+## RTL freeze
+
+The RTL is frozen at commit `1a3e92b`. After it, an RTL change needs a reason
+from a report, a review or a failing test, named in its commit message.
 
 ## How to run
 
@@ -53,19 +86,18 @@ The test command, which `.ci/run` calls, is:
     bash .ci/run
 
 It runs the model's tests, checks that the committed cases are current, runs
-`signoff run signoff/jiujiang_pic.toml --only lock,design,bench,mutants`,
+`signoff run signoff/jiujiang_pic.toml --only lock,design,bench,coverage,mutants`,
 takes the flow through placement (`make place`), proves the placed netlist
 equal to the RTL (`make equiv`), runs `signoff run --early` on the placed DEF
 (`make early`) and holds the placed design to the floorplan and scan targets
-(`make check`).
+(`make check`). It ends with a line giving the passed and failed steps.
+
+`make signoff` rebuilds the level from a clean build folder to GDS and runs
+the whole sign-off and the project's own scripts (`make check`, `make equiv`,
+`make scan-sim`, `make xcheck`, `make skew`). `make gds` stops at the GDS and
+`make picture` draws the layout picture.
 
 The project needs the installed `signoff` command, which is its sign-off.
 The synthesis, layout, simulation and equivalence tools, their versions and
 which one runs each step are listed in [tools/README.rst](tools/README.rst).
-Python 3.11 with numpy and pytest runs the model.
-
-## Layout
-
-The floorplan places the residual windows in the north row, the raw windows
-in the south row and the scrambling window on the west edge of the band, with
-every SRAM's pin edge facing the core.
+Python 3.11 with numpy and pytest runs the model (`model/requirements.txt`).
