@@ -65,7 +65,7 @@ that is chip ``n + d div 2``, sample ``d mod 2``. Stage one therefore reads ages
 Arithmetic
 ----------
 
-Two helpers are used throughout. ``rsh(v, s)`` is ``v`` for ``s = 0`` and
+Two functions are used throughout. ``rsh(v, s)`` is ``v`` for ``s = 0`` and
 ``floor((v + 2^(s-1)) / 2^s)`` otherwise, a right shift rounded half up.
 ``sat_b(v)`` clamps ``v`` to ``[-2^(b-1), 2^(b-1) - 1]``. Complex values are
 pairs of integers, ``conj(a + jb) = a - jb``, and a binary value maps 0 to +1
