@@ -168,7 +168,7 @@ user ``u`` sit at ``0x10 + 8u``.
 ==========  ==============  ======  =============================================  ===========
 address     name            access  fields                                         reset
 ==========  ==============  ======  =============================================  ===========
-0x00        ID              R       31:16 0x4A50, 15:8 0x01, 7:0 NUM_FINGERS      0x4A5001nn
+0x00        ID              R       31:16 0x4A50, 15:8 0x01, 7:0 NUM_FINGERS       0x4A5001nn
 0x01        NCO_FREQ        RW      31:0 carrier phase step per wideband sample    0
 0x02        EXT_CTRL        RW      4:0 extractor output shift                     16
 0x03        STATUS          R/W1C   0 wb_overflow, 1 sym_drop, 2 stage_busy        0
@@ -177,7 +177,7 @@ address     name            access  fields                                      
 0x11+8u     USER_CONFIG     RW      0 enable, 3:1 sf_log, 15:8 frame offset        0
 0x12+8u     USER_WEIGHT     RW      7:0 w_d, 15:8 w_c                              0
 0x13+8u     USER_SHIFT      RW      4:0 shift_d, 12:8 shift_c                      0
-0x14+8u     USER_COMMIT     W, R    write: commit; read: 0 set while pending      0
+0x14+8u     USER_COMMIT     W, R    write: commit; read: 0 set while pending       0
 ==========  ==============  ======  =============================================  ===========
 
 * Reads return only the defined fields, and undefined bits read 0. Any

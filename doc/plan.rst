@@ -262,7 +262,7 @@ read ever sees a stale word.
 
 The tails of a pulse that straddles an estimate change are weighted with the
 estimate of the centre's version. That differs from a per-chip choice only in
-the four tail taps on each side (|g| <= 11 of 64) and by the change of
+the four tail taps on each side (``|g| <= 11`` of 64) and by the change of
 estimate, and it keeps the multipliers at one product per finger sample.
 
 Add-back
