@@ -214,15 +214,15 @@ already taken.
 Resets
 ------
 
-=============  ==========================================================  ===============
+=============  ==========================================================  ====================
 reset          what it clears                                              minimum length
-=============  ==========================================================  ===============
+=============  ==========================================================  ====================
 rst_n          the whole ``clk`` domain: sequencer, windows' pointers,      3 ``clk`` cycles
                fingers, user sets, status, FIFO and the register
                port's ``clk`` side (request synchronizer, acknowledge flag)
 rst_reg_n      the register port's ``clk_reg`` side: request flag, idle      3 ``clk_reg`` cycles
                flag, acknowledge synchronizer, ``reg_ack``
-=============  ==========================================================  ===============
+=============  ==========================================================  ====================
 
 Each reset is asserted at once and released on the third edge of its own
 clock after the pin rises, so a pulse of the minimum length clears every flop
