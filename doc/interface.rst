@@ -219,7 +219,7 @@ reset          what it clears                                              minim
 =============  ==========================================================  ====================
 rst_n          the whole ``clk`` domain: sequencer, windows' pointers,      3 ``clk`` cycles
                fingers, user sets, status, FIFO and the register
-               port's ``clk`` side (request synchronizer, acknowledge flag)
+               port's ``clk`` side (request synchronizer, ack flag)
 rst_reg_n      the register port's ``clk_reg`` side: request flag, idle      3 ``clk_reg`` cycles
                flag, acknowledge synchronizer, ``reg_ack``
 =============  ==========================================================  ====================
