@@ -414,6 +414,23 @@ lane, the decimator history and the regenerator's histories. Scan is full
 scan with eight chains on ``clk`` and one on ``clk_reg``, so no chain mixes
 clocks and none ends on a synchronizer's first stage.
 
+Sizes
+-----
+
+The floorplan is sized from the synthesized netlist, not from an estimate.
+At 12 fingers synthesis gives 1.489 mm2 of standard cells (with scan flops
+after the swap) and the nine macros take 0.424 mm2. At 52% starting
+utilization the core is therefore 3.679 mm2, which at 3:2 is 2356.3 by
+1561.1 um, and the die adds a margin of about 15 um on each side between
+the pins and the first row (2387.1 by 1591.4 um, 3.799 mm2). The clock trees, hold
+buffers and repairs raise the utilization to 62.7% after routing.
+
+The north row holds four 416.6 um residual banks and the south row four raw
+banks, so each row is 1667 um of macros plus its gaps, and the north gap
+left for the searcher pins and the assignment fanout is far wider than the
+150 um the pins need. The keep-out in front of each pin edge and the 2.5 um
+halo round each macro keep cell rows clear of the SRAMs' n-wells.
+
 Floorplan
 ---------
 
