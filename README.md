@@ -26,40 +26,40 @@ Each figure names the commit and the run that gave it; the runs are in
 
 | target | specification | measured | commit, run | state |
 |---|---|---|---|---|
-| main clock, setup at slow corner, 5% OCV, 3% uncertainty | 7.2338 ns | +0.847 ns (func), +1.980 ns (shift) | `896bbfa`, r05 whole sign-off | met |
-| hold, slow and fast corners, 50 ps | no negative slack | +0.091 ns fast, +0.293 ns slow | `896bbfa`, r05 | met |
-| register clock 50 MHz, scan shift 25 MHz | both modes timed | func and shift, 39 of 39 slack items | `896bbfa`, r05 | met |
-| port budgets | searcher 4.70, wideband 3.25, symbol 2.90, register 10.0 ns | sdc 23 of 23, clocks 16 of 16 (port register skew 0.052 ns) | `896bbfa`, r05 | met |
-| throughput | 36 cycles per chip at most | 36 (`bench_cycles_per_chip`) | `896bbfa`, r05 | met |
-| outline | 3:2, 52% starting utilization | die 2387.07 x 1591.38 um (3.799 mm2), core 2356.32 x 1561.14 um (3.679 mm2); 52% at the floorplan, 62.7% after the tree and repairs | `896bbfa`, r05 and the floorplan check | met |
-| macro pin edges | facing the core | all nine, keep-outs in front | floorplan check, r05 | met |
-| layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 free | as required; Metal5 straps only over the SRAMs (see below) | r05, floorplan check | met, with the note below |
-| static IR drop | 2% per rail | 0.09% (fed over all TopMetal1 pins) | `896bbfa`, r05 | met on that feed |
-| DRC, LVS, antennas, routing | no marker | 0 DRC, LVS 11 of 11, 0 antenna, 0 router markers | `896bbfa`, r05 | met |
-| gate-level runs | every run from random starts | 6 of 22 (the bench read outputs before reset) | `896bbfa`, r05; fixed in `301516a`, 22 of 22 with `--only gatesim` | fixed, whole run pending |
-| coverage | 90% lines and branches | 99.6% lines, 99.1% branches | `896bbfa`, r05 | met |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (with `--seed 2`: 27 and 19) | `896bbfa`, r05; seed 2 on `572b822` | met |
-| cell count | about 33,000 (estimate) | 82,844 logic cells, 86,833 in all | `896bbfa`, r05 size check | open: 2.5 times the estimate |
+| main clock, setup at slow corner, 5% OCV, 3% uncertainty | 7.2338 ns | +0.847 ns (func), +1.980 ns (shift) | `e051e57`, r06 whole sign-off | met |
+| hold, slow and fast corners, 50 ps | no negative slack | +0.091 ns fast, +0.293 ns slow | `e051e57`, r06 | met |
+| register clock 50 MHz, scan shift 25 MHz | both modes timed | func and shift, 39 of 39 slack items | `e051e57`, r06 | met |
+| port budgets | searcher 4.70, wideband 3.25, symbol 2.90, register 10.0 ns | sdc 23 of 23, clocks 16 of 16 (port register skew 0.052 ns) | `e051e57`, r06 | met |
+| throughput | 36 cycles per chip at most | 36 (`bench_cycles_per_chip`) | `e051e57`, r06 | met |
+| outline | 3:2, 52% starting utilization | die 2387.07 x 1591.38 um (3.799 mm2), core 2356.32 x 1561.14 um (3.679 mm2); 52% at the floorplan, 62.7% after the tree and repairs | `e051e57`, r06 and the floorplan check | met |
+| macro pin edges | facing the core | all nine, keep-outs in front | floorplan check, r06 | met |
+| layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 free | as required; Metal5 straps only over the SRAMs (see below) | r06, floorplan check | met, with the note below |
+| static IR drop | 2% per rail | 0.09% (fed over all TopMetal1 pins) | `e051e57`, r06 | met on that feed |
+| DRC, LVS, antennas, routing | no marker | 0 DRC, LVS 11 of 11, 0 antenna, 0 router markers | `e051e57`, r06 | met |
+| gate-level runs | every run on both netlists from random and all-ones starts | 22 of 22 | `e051e57`, r06 | met |
+| coverage | 90% lines and branches | 99.6% lines, 99.1% branches | `e051e57`, r06 | met |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (with `--seed 2`: 27 and 19) | `e051e57`, r06; seed 2 on `572b822` | met |
+| cell count | about 33,000 (estimate) | 82,844 logic cells, 86,833 in all | `e051e57`, r06 size check | open: 2.5 times the estimate |
 | kit-update ECO | no banned cell, at most 10% changed | not built | | open |
 
-The signed-off figure is only a whole `signoff run` that ends in SIGNOFF PASS.
-The last whole run (r05) ended SIGNOFF FAIL with 28 checks passed and only
-`gatesim` failing, a fault of the bench that `301516a` fixes. A whole run on
-the frozen RTL with that fix is the next step; until it has passed, the block
-is not signed off.
+The level is signed off: the whole `signoff run` of r06 ended in
+**SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and record
+not applicable), on a layout that `make signoff` rebuilt from an empty build
+folder, and the project's own scripts passed on it. The kit-update ECO level,
+which the statement of work also asks for, is not built yet.
 
 ## What is closed and what is open
 
 Closed: the specification and its review, the RTL at full size, the bit-exact
 reference model and the self-checking bench (every symbol and searcher word in
 eleven runs), coverage and mutants, the flow from RTL to GDS with scan, clock
-trees, routing and an ECO stage, timing at both corners in both modes, DRC,
-LVS and IR drop, and the project's own scan-shift, four-state and skew
-scripts.
+trees, routing and an ECO stage, the whole sign-off of the level in both
+modes at both corners (r06, SIGNOFF PASS), and the project's own scan-shift,
+four-state and skew scripts.
 
 Open:
 
-- `signoff/pending` holds the gate-level row until a whole run passes.
+- The kit-update ECO level (`jiujiang_pic_eco`) is not built.
 - The cell count is 2.5 times the planned 33,000 (the regenerator alone is
   about 25,000 cells; see [runs/r01](runs/r01_first_synthesis.rst)). The
   netlist is inside the size bound of the limits.
@@ -70,7 +70,8 @@ Open:
 - The IR figure feeds the grid over every TopMetal1 pin; the chip's real feed
   points are not known yet.
 - No metal fill is drawn, so density rules are not checked.
-- The kit-update ECO level is not built.
+- Mutant survivors and what no run reaches are listed with reasons in
+  [doc/verification.rst](doc/verification.rst).
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
