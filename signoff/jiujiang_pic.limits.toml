@@ -64,3 +64,9 @@ output_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_cycles_per_chip"   # FIGURE cycles_per_chip from the workload run
 max = 36
+
+# OUTLINE
+# Frozen at RTL freeze: the 3:2 die that 52% starting utilization gives.
+[[goal]]
+figure = "die_area_um2"
+max = 3798800
