@@ -448,3 +448,45 @@ SRAM inputs need (about 0.5 ns on each of about 390 inputs at the slow
 corner). Signals use Metal1 to Metal5. The grid is Metal1 rails, Metal5
 straps across both supply bands of every SRAM, and TopMetal1 straps that carry
 the block's supply pins. TopMetal2 is left to the chip.
+
+Power grid
+----------
+
+The cell rows are fed by their Metal1 rails from TopMetal1 straps, which run
+north to south over the whole core in VDD and VSS pairs every 75.6 um and are
+the block's supply pins. Each crossing of a rail and a strap of its own net
+carries a stacked via from Metal1 to TopMetal1. Over the SRAMs, Metal5 straps
+cross the macros' Metal4 supply stripes and are tied to TopMetal1.
+
+We draw no Metal5 straps over the standard-cell band, because the rails need
+no help there and Metal5 is the layer that the long nets need most. The
+figures below take the whole workload power of r06 (120.7 mW at the typical
+corner, 100.6 mA) as drawn by the 3.255 mm2 of the band alone, which is an
+upper bound, since the SRAMs take part of it.
+
+================================================  ===================
+figure                                            value
+================================================  ===================
+rail segment between straps of one net            75.6 um, 3.78 um of rows
+current into one segment                          8.8 uA
+Metal1 rail resistance (0.135 ohm/sq, 0.44 um)    23.2 ohm per segment
+drop along a segment fed at both ends (I R / 8)   26 uV, 0.002% of 1.2 V
+rail current at a strap, against the EM limit     4.4 uA, 1% of 0.44 mA
+current through one via stack                     8.8 uA, 2% of one cut's 0.4 mA
+static drop reported by sign-off (r06)            0.09%
+================================================  ===================
+
+Metal5 runs east to west like the rails, so band straps would only carry
+rail current in parallel between the same TopMetal1 straps and remove part
+of a drop that is already two thousandths of a percent. A VDD and VSS pair of
+2.2 um straps blocks about 12 of the 180 Metal5 tracks in each 75.6 um of
+height (7%). Metal5 has about half the capacitance per unit length of Metal2
+to Metal4 (0.086 against 0.17 fF/um in the router's layer RC), so the long
+nets of the searcher port, the assignment fanout and the buffer buses are
+placed there, and after the kit update's 15% rise in wire capacitance those
+tracks matter more than the drop.
+
+The drop figure assumes that every TopMetal1 strap is fed along its length,
+which the chip's TopMetal2 straps give when they cross every TopMetal1 strap.
+A strap fed only at its two ends would drop about 6 mV (0.5%) at its middle
+(3.2 mA over 1561 um of 2.2 um TopMetal1 at 0.021 ohm/sq).

@@ -12,8 +12,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Metal1 rails meet the TopMetal1 straps, which are the block's supply pins.
-# Metal5 carries straps only where it crosses the SRAM supplies: in the band it
-# runs along the rails, and pdngen cannot route the rail vias through both.
+# The band gets no Metal5 straps: the rails drop microvolts between the
+# TopMetal1 straps, and Metal5 is kept for the long signal nets.
 # TopMetal2 stays free for the chip.
 define_pdn_grid -name core -voltage_domains CORE -pins $layers(supply_pins)
 add_pdn_stripe -grid core -layer Metal1 -width $grid(rail_width) -followpins

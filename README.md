@@ -63,10 +63,9 @@ Open:
 - The cell count is 2.5 times the planned 33,000 (the regenerator alone is
   about 25,000 cells; see [runs/r01](runs/r01_first_synthesis.rst)). The
   netlist is inside the size bound of the limits.
-- The grid has Metal5 straps only over the SRAMs: over the standard-cell band
-  they run parallel to the Metal1 rails and the grid generator cannot drop the
-  rail vias (PDN-0179), so the band is fed by TopMetal1 straps down to the
-  rails.
+- The grid has Metal5 straps only over the SRAMs. The band needs none (the
+  rails drop 26 uV between TopMetal1 straps) and keeps Metal5 for the long
+  nets. The plan gives the figures under Power grid.
 - The IR figure feeds the grid over every TopMetal1 pin; the chip's real feed
   points are not known yet.
 - No metal fill is drawn, so density rules are not checked.
