@@ -42,3 +42,6 @@ run_check = openroad -exit -no_init $(1)
 # simulation of the RTL
 run_scan_sim = bash tools/scan_sim.sh
 run_xcheck = bash tools/xcheck_sim.sh
+
+# one run of the bench on the RTL
+run_sim = bash tools/bench_sim.sh
