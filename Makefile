@@ -10,7 +10,7 @@ include tools/flow.mk
 export DESIGN_TOP FLOW_SDC
 
 .PHONY: all flow synth floorplan scan pdn place cts groute route eco gds picture check equiv early \
-  signoff signoff-run scan-sim xcheck skew clean FORCE
+  signoff signoff-run scan-sim xcheck sim skew clean FORCE
 all: flow
 flow: place check equiv
 
@@ -137,6 +137,10 @@ scan-sim: $(BUILD)/final.odb
 xcheck: FORCE
 	@test -f $(lastword $(run_xcheck)) || { echo "xcheck: $(lastword $(run_xcheck)) is missing"; exit 1; }
 	$(run_xcheck) $(BUILD)/xcheck
+
+# One run of the bench on the RTL (make sim TEST=name, optional SEED=n)
+sim: FORCE
+	$(run_sim) build/sim/$(TEST) "$(TEST)" "$(SEED)"
 
 skew: $(BUILD)/final.odb
 	@test -f flow/skew.tcl || { echo "skew: flow/skew.tcl is missing"; exit 1; }

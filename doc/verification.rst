@@ -11,9 +11,14 @@ with the reference model. Three more runs have no case files and check the
 resets and the register port against the rules of the interface, and the
 ``jitter`` run ends with trials of the input buffer that need no model.
 
-The bench is built with Verilator (``--binary --timing``) and each run is
-started from the project root with ``+test=NAME`` and ``+period_ns``. A run
-prints one ``SUMMARY`` line and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+The sign-off command builds the bench and the RTL in its own simulator and
+starts each run from the project root with ``+test=NAME`` and ``+period_ns``.
+A run prints one ``SUMMARY`` line and ends with ``BENCH PASS`` or
+``BENCH FAIL``. A designer starts a single run on the RTL with
+``make sim TEST=name`` in the team's simulator. It takes the run's seed from
+``design.json`` unless ``SEED=n`` is given, works in ``build/sim/NAME/`` and
+fails unless the run ends with ``BENCH PASS``. Both command lines are given in
+``tools/README.rst``.
 
 Stimulus
 --------
@@ -248,9 +253,10 @@ the reset were taken, every later chip would move.
 Results
 -------
 
-All eleven runs pass on the RTL. The times below are for one thread, with
-the bench and the RTL built by ``verilator --binary --timing -Wno-fatal``
-and the kit's SRAM models, on a loaded machine.
+All eleven runs pass on the RTL at sign-off and with ``make sim``, with the
+same summary lines in both. The times below were measured in the sign-off's
+simulator, for one thread and with the kit's SRAM models, on a loaded
+machine.
 
 =================  =========  =======  ================================================
 run                cycles     time     counts
@@ -267,7 +273,7 @@ jitter             130,782    1.4 s    1703 symbols, 5600 words, 91 outputs afte
                                        a chip, turn 24
 reset_clk          241,283    2.5 s    2678 symbols, 8806 words in five segments, 5
                                        writes between chip samples
-reassign           208,233    2.6 s    3468 symbols, 10618 words
+reassign           208,234    2.6 s    3468 symbols, 10618 words
 reset_reg          26,134     0.2 s    phases 2/10/2/10/8, 62 ``rst_n`` trials of which
                                        11 in the window
 reset_both         38,216     0.6 s    48 words and 7 symbols, twice
