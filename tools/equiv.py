@@ -45,7 +45,7 @@ def main():
 
     cell_lib = os.environ["CELL_LIB_SLOW"]
     macro_libs = os.environ["MACRO_LIBS_SLOW"].split()
-    libs = [cell_lib] + macro_libs
+    libs = [os.path.realpath(lib) for lib in [cell_lib] + macro_libs]
     lib_words = [word for lib in libs for word in ("--lib", lib)]
     reference = ["gatesyn", "ref", "--top", args.top, *lib_words, "--remove-port", args.scan_outputs,
                  "-o", str(work / "ref" / "ref.v"), "--findings", str(work / "ref" / "findings.txt"),
