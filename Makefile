@@ -10,7 +10,8 @@ include tools/flow.mk
 export DESIGN_TOP FLOW_SDC
 
 .PHONY: all flow synth floorplan scan pdn place cts groute route eco gds picture check equiv early \
-  signoff signoff-run scan-sim xcheck sim skew clean FORCE
+  signoff signoff-run scan-sim xcheck sim skew clean FORCE \
+  kit eco-level eco-gds eco-banned eco-changes eco-equiv eco-scan-sim eco-skew eco-early eco-signoff-run
 all: flow
 flow: place check equiv
 
@@ -110,6 +111,91 @@ equiv: $(BUILD)/equiv.rpt
 early: $(BUILD)/placed.odb
 	signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/placed.def
 
+# KIT UPDATE
+# The foundry's late release, applied by flow/kit_update.py to a copy of the
+# installed platform under the build folder. The tables that it writes are
+# committed in doc/kit_update/, and a copy that differs from them fails.
+KIT_COPY    := build/kit/$(notdir $(PLATFORM_DIR))
+KIT_TABLES  := doc/kit_update
+KIT_SOURCES := $(shell find $(PLATFORM_DIR) -type f | sort)
+
+build/kit.stamp: FORCE
+	$(call stamp,python3 flow/kit_update.py $(PLATFORM_DIR) $(KIT_COPY),flow/kit_update.py $(KIT_SOURCES))
+
+$(KIT_COPY)/dont_use.txt: build/kit.stamp
+	rm -rf build/kit/tables
+	python3 flow/kit_update.py --kit $(PLATFORM_DIR) --out $(KIT_COPY) --tables build/kit/tables \
+	  || { rm -f $@; exit 1; }
+	diff -r build/kit/tables $(KIT_TABLES) || { echo "kit: the committed tables in $(KIT_TABLES) differ"; rm -f $@; exit 1; }
+
+kit: $(KIT_COPY)/dont_use.txt
+
+# ECO LEVEL
+# The frozen routed database, repaired on the updated kit by one scripted
+# stage. Every tool of the level reads the platform copy.
+ECO_TOP   := $(DESIGN_TOP)_eco
+ECO_BUILD := build/$(ECO_TOP)
+ECO_KIT   := $(abspath $(KIT_COPY))
+ECO_VIEWS  = PLATFORM_DIR=$(ECO_KIT) TECH_LEF=$(ECO_KIT)/lef/$(notdir $(TECH_LEF)) \
+  CELL_LEF=$(ECO_KIT)/lef/$(notdir $(CELL_LEF)) CELL_LIB_SLOW=$(ECO_KIT)/lib/$(notdir $(CELL_LIB_SLOW)) \
+  CELL_LIB_FAST=$(ECO_KIT)/lib/$(notdir $(CELL_LIB_FAST)) RC_RULES=$(ECO_KIT)/$(notdir $(RC_RULES)) \
+  LAYER_TECH=$(ECO_KIT)/$(notdir $(LAYER_TECH))
+ECO_KIT_FILES = $(KIT_COPY)/dont_use.txt $(KIT_COPY)/setRC.tcl $(KIT_COPY)/$(notdir $(RC_RULES)) \
+  $(KIT_COPY)/lib/$(notdir $(CELL_LIB_SLOW)) $(KIT_COPY)/lib/$(notdir $(CELL_LIB_FAST))
+
+$(ECO_BUILD)/final.stamp: FORCE $(BUILD)/final.odb $(KIT_COPY)/dont_use.txt
+	$(call stamp,$(call run_layout,flow/kit_eco.tcl) $(TOOL_VERSIONS),$(BUILD)/final.odb flow/kit_eco.tcl \
+	  flow/report_paths.tcl $(LAYOUT_COMMON) $(ECO_KIT_FILES) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST))
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.stamp
+	@mkdir -p $(ECO_BUILD)/logs
+	$(ECO_VIEWS) STAGE_INPUT=$(BUILD)/final.odb STAGE_OUTPUT=$(ECO_BUILD)/final $(call run_layout,flow/kit_eco.tcl) \
+	  > $(ECO_BUILD)/logs/final.log 2>&1 || { rm -f $@; tail -20 $(ECO_BUILD)/logs/final.log; exit 1; }
+	@grep "^kit_eco:" $(ECO_BUILD)/logs/final.log
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/gds.py
+	$(ECO_VIEWS) klayout -zz -r flow/gds.py -rd def_file=$(ECO_BUILD)/final.def -rd out_file=$@ -rd design_top=$(DESIGN_TOP) \
+	  > $(ECO_BUILD)/logs/gds.log 2>&1 || { rm -f $@; tail -20 $(ECO_BUILD)/logs/gds.log; exit 1; }
+	@tail -1 $(ECO_BUILD)/logs/gds.log
+
+eco-level: $(ECO_BUILD)/final.odb
+eco-gds: $(ECO_BUILD)/final.gds
+
+# ECO TARGETS
+# No banned master is left, and the cells changed or added beyond the direct
+# replacements stay within the specification's 10% of the frozen cells.
+eco-banned: $(ECO_BUILD)/final.odb
+	python3 flow/check_eco_banned.py --banned $(KIT_COPY)/dont_use.txt \
+	  --netlist $(ECO_BUILD)/final.v --def $(ECO_BUILD)/final.def
+
+eco-changes: $(ECO_BUILD)/final.odb
+	python3 flow/check_eco_changes.py --banned $(KIT_COPY)/dont_use.txt --frozen $(BUILD)/final.def \
+	  --eco $(ECO_BUILD)/final.def --map $(ECO_BUILD)/final.replaced.tsv --report $(ECO_BUILD)/changes.rpt
+
+$(ECO_BUILD)/equiv.stamp: FORCE $(ECO_BUILD)/final.odb
+	$(call stamp,$(run_equivalence) $(TOOL_VERSIONS),$(ECO_BUILD)/final.v $(RTL_FILES) tools/equiv.py $(ECO_KIT_FILES) $(MACRO_LIBS_SLOW))
+
+$(ECO_BUILD)/equiv.rpt: $(ECO_BUILD)/equiv.stamp
+	$(ECO_VIEWS) $(run_equivalence) --top $(DESIGN_TOP) --netlist $(ECO_BUILD)/final.v --work $(ECO_BUILD)/equiv \
+	  --hints $(BUILD)/stages --rtl $(RTL_FILES) > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
+	mv $@.log $@
+
+eco-equiv: $(ECO_BUILD)/equiv.rpt
+	@tail -3 $<
+
+eco-scan-sim: $(ECO_BUILD)/final.odb
+	$(run_scan_sim) $(ECO_BUILD)/final.v $(ECO_BUILD)/scan_sim
+
+eco-skew: $(ECO_BUILD)/final.odb
+	for corner in slow fast; do \
+	  $(ECO_VIEWS) SKEW_CORNER=$$corner SKEW_INPUT=$(ECO_BUILD)/final.def SKEW_SPEF=$(ECO_BUILD)/final.spef \
+	  SKEW_REPORT=$(ECO_BUILD)/final.skew_$$corner.rpt \
+	    $(call run_check,flow/skew.tcl) || { echo "skew $$corner: FAIL"; exit 1; }; \
+	done
+
+eco-early: $(KIT_COPY)/dont_use.txt $(BUILD)/synth.v
+	signoff run signoff/$(ECO_TOP).toml --early $(BUILD)/synth.v
+
 # SIGN-OFF
 # The whole design is built again from its sources to GDS, then judged by the
 # sign-off command and the project's own scripts. Every part runs even when an
@@ -117,14 +203,18 @@ early: $(BUILD)/placed.odb
 SIGNOFF_OUT ?= build/signoff/$(DESIGN_TOP)
 
 signoff:
-	rm -rf $(BUILD)
-	$(MAKE) gds
+	rm -rf $(BUILD) $(ECO_BUILD) build/kit build/kit.stamp
+	$(MAKE) gds eco-gds
 	status=0; \
-	for target in signoff-run check equiv scan-sim xcheck skew; do $(MAKE) $$target || status=1; done; \
+	for target in signoff-run check equiv scan-sim xcheck skew \
+	  eco-signoff-run eco-banned eco-changes eco-equiv eco-scan-sim eco-skew; do $(MAKE) $$target || status=1; done; \
 	exit $$status
 
 signoff-run: $(BUILD)/final.gds
 	signoff run signoff/$(DESIGN_TOP).toml --out $(SIGNOFF_OUT)
+
+eco-signoff-run: $(ECO_BUILD)/final.gds
+	signoff run signoff/$(ECO_TOP).toml --out build/signoff/$(ECO_TOP)
 
 # PROJECT SCRIPTS
 # The scan shift simulation through every chain runs on the final netlist,
@@ -151,4 +241,4 @@ skew: $(BUILD)/final.odb
 	done
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) build/kit build/kit.stamp

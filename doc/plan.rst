@@ -490,3 +490,34 @@ The drop figure assumes that every TopMetal1 strap is fed along its length,
 which the chip's TopMetal2 straps give when they cross every TopMetal1 strap.
 A strap fed only at its two ends would drop about 6 mV (0.5%) at its middle
 (3.2 mA over 1561 um of 2.2 um TopMetal1 at 0.021 ohm/sq).
+
+Kit update
+----------
+
+After sign-off of the frozen level the foundry's late release bans
+``sg13g2_nand4_1``, ``sg13g2_nor4_1``, ``sg13g2_nor4_2``, ``sg13g2_mux4_1``
+and ``sg13g2_dlygate4sd1_1`` and raises the capacitance per unit length of
+Metal1 to Metal5 by 15%. ``doc/kit_update.rst`` lists exactly what the
+kit-update script changes. The second level, ``jiujiang_pic_eco``, is the
+frozen routed database closed on the updated kit by one scripted stage
+(``flow/kit_eco.tcl``), with no new placement or routing.
+
+* Each banned cell becomes allowed cells of the same function: a four-input
+  NAND an AND2 into a NAND3, a four-input NOR an OR2 into a NOR3 (the
+  two-drive NOR4 the two-drive OR2 and NOR3), a four-input multiplexer three
+  MUX2, and the smallest delay cell the next one, which has the same
+  outline. The two inputs with the most setup slack take the extra level.
+* Setup, hold, slew and capacitance are repaired on wires extracted with
+  the updated rules. Repairs may size cells and add buffers but move no
+  cell, swap no pins and rebuild no logic, and the clock trees are held.
+* Only new and resized cells are legalized, with every other cell locked,
+  and only the nets whose pins changed lose their wires and are routed
+  again. Antennas, fill, extraction, DEF, netlist and GDS follow.
+
+We expect the capacitance rise to cost about 4% of a full path, since about
+a quarter of a long path's delay is in its wires, and a replaced NAND4 or
+NOR4 on a path 0.1 to 0.2 ns more. The frozen level meets setup with
+0.847 ns, so the ECO should need no setup repair. Beyond the direct
+replacements the specification allows 10% of the frozen standard-cell
+instances to change, which is 10,049 of the 100,497 instances that are not
+fill cells or macros.

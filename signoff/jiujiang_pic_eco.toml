@@ -1,0 +1,153 @@
+include = "signoff/jiujiang_pic_eco.limits.toml"
+design = "design.json"
+
+# The layout goes over as DEF, which the sign-off tools read; the flow's own
+# database format is not theirs.
+patience = 3
+
+[vars]
+build = "build/jiujiang_pic_eco"       # -D build=FOLDER judges a copy of the build
+frozen = "build/jiujiang_pic"
+kit = "build/kit/ihp-sg13g2"           # the platform copy with the late release
+
+# The level has no synthesis of its own: the ECO starts from the frozen
+# netlist, which equivalence compares with the ECO netlist.
+[files]
+synth = "$frozen/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
+
+# CORNERS
+# The updated Liberty and extraction rules of the late release.
+[[corner]]
+name = "slow_1p08V_125C"
+lib = ["$kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+rcx = "$kit/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = ["$kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
+rcx = "$kit/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = ["$kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
+rcx = "$kit/IHP_rcx_patterns.rules"
+
+# FROZEN DATABASE
+# The ECO replaces banned cells and repairs timing on the routed frozen
+# layout; the block's ports, pins, outline and clock trees stay as they were.
+[frozen]
+start = "$frozen/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "the ECO level is the frozen layout after the kit update, and chip integration keeps its abstract"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/mode_func.sdc", "constraints/jiujiang_pic.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mode_shift.sdc", "constraints/jiujiang_pic.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement; until then the RTL ties the scan outputs low"
+
+# Scan ports in functional mode, and every port in shift mode, carry the
+# tester's budget of 2 ns.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# CROSSINGS
+# The register port's request and acknowledge each pass a two-flop
+# synchronizer; address, write enable, write data and read data are held
+# stable while the handshake that qualifies them is under way.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.u_host.req_flag"]
+to = ["u_regport.u_access.u_req_sync.meta_q"]
+reason = "request into the main clock through u_regport.u_access.u_req_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.u_access.ack_flag"]
+to = ["u_regport.u_host.u_ack_sync.meta_q"]
+reason = "acknowledge into the register clock through u_regport.u_host.u_ack_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.u_host.hold_we", "u_regport.u_host.hold_addr", "u_regport.u_host.hold_wdata"]
+reason = "loaded only while no request is pending, and read in the main clock only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.u_access.read_data"]
+reason = "held from the acknowledge until the request falls, and taken on the register clock only once the synchronized acknowledge is seen"
+
+# Both resets assert asynchronously and are released through a reset
+# synchronizer in each clock domain they reach.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asynchronous resets at the pins, released through u_rst_sync on clk, and u_rst_reg_sync and u_rst_ack_sync on clk_reg"
+
+# In shift mode test_mode routes each reset pin straight to its flops, past
+# the synchronizers, and the tester holds the resets inactive while it shifts.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in shift mode; the tester holds rst_n and rst_reg_n high while scan_en is high"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["srch_fa_data[15]", "srch_fa_data[16]", "srch_fa_data[17]", "srch_fa_data[18]", "srch_fa_data[19]",
+         "srch_fa_data[20]", "srch_fa_data[21]", "srch_fa_data[22]", "srch_fa_data[23]", "srch_fa_data[24]",
+         "srch_fa_data[25]", "srch_fa_data[26]", "srch_fa_data[27]", "srch_fa_data[28]", "srch_fa_data[29]",
+         "srch_fa_data[30]", "srch_fa_data[31]"]
+reason = "bits 31:15 of a finger assignment word are reserved and ignored (doc/interface.rst), so synthesis keeps no pin register for them"
+
+# POWER
+[power]
+mode = "func"
+workload = "test=workload"
+
+# ECO TARGETS
+# The project's two scripts, each shown failing on a damaged copy of the
+# ECO outputs.
+[[fault]]
+name = "banned_cell_left"
+build = "python3 tests/faults/eco_banned_left.py $build"
+command = "python3 flow/check_eco_banned.py --banned $kit/dont_use.txt --netlist $build/final.v --def $build/final.def"
+says = "eco-banned: FAIL"
+needs = ["$build/final.def", "$build/final.v", "$kit/dont_use.txt"]
+
+[[fault]]
+name = "cells_moved"
+build = "python3 tests/faults/eco_cells_moved.py $build/final.def"
+command = "python3 flow/check_eco_changes.py --banned $kit/dont_use.txt --frozen $frozen/final.def --eco $build/final.def --map $build/final.replaced.tsv"
+says = "is above the limit"
+needs = ["$frozen/final.def", "$build/final.def", "$build/final.replaced.tsv", "$kit/dont_use.txt"]
