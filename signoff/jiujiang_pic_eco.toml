@@ -151,3 +151,12 @@ build = "python3 tests/faults/eco_cells_moved.py $build/final.def"
 command = "python3 flow/check_eco_changes.py --banned $kit/dont_use.txt --frozen $frozen/final.def --eco $build/final.def --map $build/final.replaced.tsv"
 says = "is above the limit"
 needs = ["$frozen/final.def", "$build/final.def", "$build/final.replaced.tsv", "$kit/dont_use.txt"]
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/eco/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/eco/*.lib"
