@@ -11,7 +11,7 @@ export DESIGN_TOP FLOW_SDC
 
 .PHONY: all flow synth floorplan scan pdn place cts groute route eco gds picture check equiv early \
   signoff signoff-run scan-sim xcheck sim skew clean FORCE \
-  views kit eco-level eco-gds eco-banned eco-changes eco-equiv eco-scan-sim eco-skew eco-early eco-signoff-run
+  unit-picture views kit eco-level eco-gds eco-banned eco-changes eco-equiv eco-scan-sim eco-skew eco-early eco-signoff-run
 all: flow
 flow: place check equiv
 
@@ -84,6 +84,15 @@ doc/layout.png: $(BUILD)/final.gds flow/picture.py
 	  || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
 
 picture: doc/layout.png
+
+# The ECO level's placement coloured by unit, for the integration notes.
+doc/units.png: $(ECO_BUILD)/final.odb flow/unit_picture.py
+	$(ECO_VIEWS) klayout -zz -r flow/unit_picture.py -rd def_file=$(ECO_BUILD)/final.def \
+	  -rd netlist=$(ECO_BUILD)/final.v -rd out_file=$@ > $(ECO_BUILD)/logs/unit_picture.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/logs/unit_picture.log; exit 1; }
+	@tail -2 $(ECO_BUILD)/logs/unit_picture.log
+
+unit-picture: doc/units.png
 
 # CHECKS
 $(BUILD)/check.stamp: FORCE $(BUILD)/placed.odb
