@@ -17,6 +17,7 @@ r03  ``8b59d98``      clock tree              +0.309   0      +0.033    \-      
 r04  ``8b59d98`` (1)  sign-off, GDS           +0.662   0      +0.065    0         6      1.849 mm2  62.4%        first whole sign-off; NW.b1 at SRAM corners
 r05  ``896bbfa``      sign-off, GDS           +0.847   0      +0.091    0         0      1.881 mm2  62.7%        halo 2.5 um; only gatesim fails (bench)
 r06  ``e051e57``      sign-off, GDS           +0.847   0      +0.091    0         0      1.881 mm2  62.7%        SIGNOFF PASS; make signoff from empty build
+r07  ``991195e``      sign-off, GDS           +0.847   0      +0.091    0         0      1.881 mm2  62.7%        SIGNOFF PASS with the outline goal
 ===  ===============  ======================  =======  =====  ========  ========  =====  =========  ===========  ===========================================
 
 (1) With the working copy of ``rtl/despreader.sv`` and ``rtl/finger_table.sv``
