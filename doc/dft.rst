@@ -30,6 +30,28 @@ The command lines of the simulator stand in ``tools/scan_sim.sh`` and
 ``tools/xcheck_sim.sh``. The harnesses, the chain trace and the skew script
 (``flow/skew.tcl``) are tool-neutral.
 
+On the ECO level ``eco-scan-sim``, ``eco-skew`` and ``eco-equiv`` run the same
+scripts on the ECO database, and two more judge the ECO targets that the
+sign-off command does not measure:
+
+================  ===========================================  ==============================
+make target       what it checks                               input
+================  ===========================================  ==============================
+``eco-banned``    no banned master in the netlist or the DEF   ECO netlist and DEF, the kit
+                                                               update's list
+``eco-changes``   cells changed or added beyond the direct     frozen and ECO DEF, the ECO
+                  replacements are at most 10% of the frozen   stage's replacement map
+                  standard cells, with counts by kind
+================  ===========================================  ==============================
+
+The change script leaves fill cells out of both counts, because the ECO
+removes and places them again, and checks every line of the replacement map:
+the old cell had that banned master and is gone, and each new cell is new,
+allowed, of the expected count and within 50 um of the old place. Each script
+is a ``[[fault]]`` of the ECO level's configuration, on a copy of the ECO
+outputs with one replacement cell turned back into a NAND4, and with every
+eighth cell moved by one site.
+
 Chain trace
 -----------
 
