@@ -11,7 +11,7 @@ export DESIGN_TOP FLOW_SDC
 
 .PHONY: all flow synth floorplan scan pdn place cts groute route eco gds picture check equiv early \
   signoff signoff-run scan-sim xcheck sim skew clean FORCE \
-  unit-picture views kit eco-level eco-gds eco-banned eco-changes eco-equiv eco-scan-sim eco-skew eco-early eco-signoff-run
+  summaries unit-picture views kit eco-level eco-gds eco-banned eco-changes eco-equiv eco-scan-sim eco-skew eco-early eco-signoff-run
 all: flow
 flow: place check equiv
 
@@ -239,11 +239,21 @@ views: $(VIEWS_FROM)/final.gds
 	! grep -l "^ *source" $(VIEWS_OUT)/*.sdc
 	ls $(VIEWS_OUT)
 
+# TIMING AND IR SUMMARIES
+# Tables for doc/timing_ir.rst, from each level's last whole sign-off run.
+FROZEN_RUN ?= run r07 (commit 991195e)
+ECO_RUN    ?= run r09 (commit ff5b24e)
+
+summaries:
+	python3 flow/timing_summary.py --run build/signoff/$(DESIGN_TOP) --label "$(FROZEN_RUN)" --out doc/summaries/$(DESIGN_TOP).rst
+	python3 flow/timing_summary.py --run build/signoff/$(ECO_TOP) --label "$(ECO_RUN)" --out doc/summaries/$(ECO_TOP).rst
+
 # SIGN-OFF
 # The whole design is built again from its sources to GDS, then judged by the
 # sign-off command and the project's own scripts. Every part runs even when an
 # earlier one fails, and the target fails if any did.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN_TOP)
+SIGNOFF_FLAGS ?=                        # --release for the release bars
 
 signoff:
 	rm -rf $(BUILD) $(ECO_BUILD) build/kit build/kit.stamp
@@ -254,10 +264,10 @@ signoff:
 	exit $$status
 
 signoff-run: $(BUILD)/final.gds
-	signoff run signoff/$(DESIGN_TOP).toml --out $(SIGNOFF_OUT)
+	signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 eco-signoff-run: $(ECO_BUILD)/final.gds
-	signoff run signoff/$(ECO_TOP).toml --out build/signoff/$(ECO_TOP)
+	signoff run signoff/$(ECO_TOP).toml $(SIGNOFF_FLAGS) --out build/signoff/$(ECO_TOP)
 
 # PROJECT SCRIPTS
 # The scan shift simulation through every chain runs on the final netlist,
