@@ -1,0 +1,167 @@
+Integration notes
+=================
+
+Jiujiang-PIC is one flat hard block on IHP SG13G2, clocked at 138.24 MHz, and
+the chip carries six instances, one per sector. These notes are for the chip
+team. The views named here come from ``make views`` (ECO database, on the
+updated kit) or ``make views VIEWS_LEVEL=frozen``, and the figures from the
+whole sign-off runs r07 (frozen) and r08 (ECO) in ``runs/``.
+
+Outline and pins
+----------------
+
+The block is a 3:2 rectangle of 2387.07 by 1591.38 um (3.799 mm2), with the
+core about 15 um inside the die on each side. Every signal pin sits on the die
+edge of its interface, and the macro pin edges face the core.
+
+=====  =========  ==============================================================  ====
+edge   layer      pins                                                            count
+=====  =========  ==============================================================  ====
+west   Metal3     ``wb_*`` (two antennas of 16-bit I/Q, valid), ``clk``,           87
+                  ``rst_n``, ``scan_in``, ``scan_out``, ``scan_en``,
+                  ``test_mode``
+north  Metal2     ``srch_res_*`` (35) and ``srch_fa_*`` (33)                        68
+east   Metal3     ``sym_*`` (21), ``reg_*`` (75), ``clk_reg``, ``rst_reg_n``        98
+=====  =========  ==============================================================  ====
+
+``doc/interface.rst`` gives every port, its width and its protocol.
+
+Signals use Metal1 to Metal5 only. The grid uses Metal5 over the SRAMs and
+TopMetal1 everywhere, and TopMetal2 is left entirely to the chip, which may
+route over the whole block on it.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are TopMetal1 straps that run north to south over the
+core in pairs every 75.6 um (35 shapes of ``VDD``, 36 of ``VSS``). They are
+the block's supply pins. The static drop figure (0.07% on ``VDD``, 0.09% on
+``VSS``, 1.1 mV at most, on the workload) assumes that each strap is fed along
+its whole length, so the chip's TopMetal2 straps must cross every TopMetal1
+strap of the block and be joined to it by TopVia2. A strap fed only at its
+two ends would drop about 6 mV (0.5%) at its middle, as the plan's power grid
+section derives. The specification's 2% per rail is shared between the
+levels, since their drops add, so the chip's own grid may take the rest. The
+drop rests on the SRAMs' abstract supply pins, so it is an estimate inside
+the macros.
+
+The block draws 120.7 mW on the workload at the typical corner on the
+installed kit (r07) and 122.4 mW on the updated kit (r09), of which 26 mW is
+the clock trees, so six instances need about 0.73 W.
+
+Clocks
+------
+
+``clk`` (138.24 MHz) and ``clk_reg`` (50 MHz) are asynchronous to each other
+and meet only in the register port, through two-flop synchronizers. Each has
+its own tree inside the block, and the chip's tree balances to the
+insertion delay below.
+
+Insertion delay over all registers of each clock, from ``make skew`` and
+``make eco-skew`` on the extracted layouts (mean, and the spread from the
+earliest to the latest register, in ns):
+
+=======  ========  ======  ======  ======  ======
+level    clock     slow    skew    fast    skew
+=======  ========  ======  ======  ======  ======
+frozen   clk       1.941   0.171   0.833   0.072
+frozen   clk_reg   0.550   0.007   0.240   0.003
+ECO      clk       2.040   0.157   0.874   0.070
+ECO      clk_reg   0.563   0.007   0.246   0.003
+=======  ========  ======  ======  ======  ======
+
+The ECO level keeps the frozen trees cell for cell, and its clock wires are
+slower only by the kit's higher capacitance. The nine SRAM clock pins lie
+within the register spread at both corners. The mean arrival at the port
+registers, which the port budgets count from, is in ``doc/timing_ir.rst``.
+
+Port budgets
+------------
+
+The block registers every port in a flop next to its pin, and the budgets
+count from the mean clock arrival at those flops. The neighbours' delays are
+the specification's:
+
+================  =========  ===================================================
+port group        budget     meaning for the chip
+================  =========  ===================================================
+``wb_*``          3.25 ns    the chip's source may use 3.25 ns of the period
+``srch_*``        4.70 ns    the searcher registers neither end and may use
+                             4.70 ns in each direction
+``sym_*``         2.90 ns    the consumer of symbols and ``sym_ready`` has
+                             2.90 ns
+``reg_*``         10.0 ns    half the ``clk_reg`` period on each side
+``scan_*``        2.0 ns     the tester's budget, at 25 MHz shift
+================  =========  ===================================================
+
+``rst_n`` and ``rst_reg_n`` are asynchronous and bounded by a 7.2 ns maximum
+delay to their synchronizers. Every budget is met at every corner with the
+slack listed in ``doc/timing_ir.rst``.
+
+Resets and the register port
+----------------------------
+
+Both resets are active low, asserted at once and released through a
+synchronizer in their own domain. The minimum pulse is three cycles of the
+domain's clock (``rst_n``: ``clk``, ``rst_reg_n``: ``clk_reg``). Either may be
+pulsed alone. ``rst_reg_n`` alone leaves the ``clk`` domain running and the
+master repeats the access that was cut. ``rst_n`` alone resets every
+register of the ``clk`` domain, and software writes them again afterwards.
+No port accepts a transfer while the logic behind it is in reset, and
+``doc/interface.rst`` gives the outcome of an access that meets a reset.
+
+Scan
+----
+
+Full scan, with nine chains stitched by location: chains 0 to 7 on ``clk``
+with 2,132 flops each and chain 8 on ``clk_reg`` with 125. ``scan_en`` selects
+shift and opens the clock gates, and ``test_mode`` routes each reset pin past
+its synchronizer. Shift runs at 25 MHz with the resets held high.
+``doc/dft.rst`` gives the chain order and the shift test.
+
+Views
+-----
+
+==============================  ==============================================
+view                            use
+==============================  ==============================================
+``jiujiang_pic.gds``            the block's layout, merged with the kit's cells
+                                and SRAMs
+``jiujiang_pic.lef``            abstract for placement and routing: pins on
+                                their edges and layers, supply pins on
+                                TopMetal1, obstructions up to TopMetal1
+``jiujiang_pic_slow.lib`` etc.  timing model per corner, written with that
+                                corner alone and no driving cell, so the chip
+                                adds its own drivers
+``jiujiang_pic.v``              netlist, with the scan chains stitched
+``jiujiang_pic_CORNER.spef``    parasitics per corner; the kit's rules are
+                                nominal, and the slow and fast files take
+                                their capacitance times 1.12 and 0.88, as
+                                sign-off does
+``jiujiang_pic_func.sdc``,      stand-alone SDC of each mode: clocks,
+``jiujiang_pic_shift.sdc``      uncertainties, port budgets with their
+                                reference pins, derates, exceptions
+==============================  ==============================================
+
+The LEF and the three Liberty files of the ECO level are committed in
+``views/``. The rest is built.
+
+Floorplan and data flow
+-----------------------
+
+.. image:: units.png
+   :width: 960
+
+The picture shows the ECO placement with each cell coloured by unit (by name
+for a fifth of the cells, by the nets they share for most of the rest; the
+grey dots are the scan-enable tree). The residual banks line the north edge
+and the raw banks the south edge, the scrambling window sits on the west
+edge, and every pin edge of a macro has its own strip of buffer flops. The
+carrier extractor is in the west next to the wideband pins, the searcher port
+in the north gap between the residual banks, the stage-two lanes under the
+residual banks and the stage-two combiner and symbol output in the east, so
+the main data flow runs west to east as planned. The placer did not follow
+the plan for three groups, which have no fences: the long-code generators
+lie in the south centre beside the raw banks rather than in the west, the
+register port in the south centre rather than in the east, and the
+regenerator's user histories in the south-east corner.

@@ -21,58 +21,64 @@ edge facing the core. The specification is [doc/plan.rst](doc/plan.rst) with
 
 ## Targets and results
 
-Each figure names the commit and the run that gave it; the runs are in
-[runs/runs.rst](runs/runs.rst).
+The block has two levels. `jiujiang_pic` is the frozen design on the
+installed kit. `jiujiang_pic_eco` is the same routed database closed by ECO
+on the foundry's late release (five cells banned, Metal1 to Metal5
+capacitance 15% higher; see [doc/kit_update.rst](doc/kit_update.rst)), which
+is the acceptance point. Each figure names the commit and the run that gave
+it; the runs are in [runs/runs.rst](runs/runs.rst).
 
-| target | specification | measured | commit, run | state |
+| target | specification | frozen (`991195e`, r07) | ECO on the updated kit (`ff5b24e`, r09) | state |
 |---|---|---|---|---|
-| main clock, setup at slow corner, 5% OCV, 3% uncertainty | 7.2338 ns | +0.847 ns (func), +1.980 ns (shift) | `e051e57`, r06 whole sign-off | met |
-| hold, slow and fast corners, 50 ps | no negative slack | +0.091 ns fast, +0.293 ns slow | `e051e57`, r06 | met |
-| register clock 50 MHz, scan shift 25 MHz | both modes timed | func and shift, 39 of 39 slack items | `e051e57`, r06 | met |
-| port budgets | searcher 4.70, wideband 3.25, symbol 2.90, register 10.0 ns | sdc 23 of 23, clocks 16 of 16 (port register skew 0.052 ns) | `e051e57`, r06 | met |
-| throughput | 36 cycles per chip at most | 36 (`bench_cycles_per_chip`) | `e051e57`, r06 | met |
-| outline | 3:2, 52% starting utilization | die 2387.07 x 1591.38 um (3.799 mm2), core 2356.32 x 1561.14 um (3.679 mm2); 52% at the floorplan, 62.7% after the tree and repairs | `e051e57`, r06 and the floorplan check | met |
-| macro pin edges | facing the core | all nine, keep-outs in front | floorplan check, r06 | met |
-| layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 free | as required; Metal5 straps only over the SRAMs (see below) | r06, floorplan check | met, with the note below |
-| static IR drop | 2% per rail | 0.09% (fed over all TopMetal1 pins) | `e051e57`, r06 | met on that feed |
-| DRC, LVS, antennas, routing | no marker | 0 DRC, LVS 11 of 11, 0 antenna, 0 router markers | `e051e57`, r06 | met |
-| gate-level runs | every run on both netlists from random and all-ones starts | 22 of 22 | `e051e57`, r06 | met |
-| coverage | 90% lines and branches | 99.6% lines, 99.1% branches | `e051e57`, r06 | met |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (with `--seed 2`: 27 and 19) | `e051e57`, r06; seed 2 on `572b822` | met |
-| cell count | about 33,000 (estimate) | 82,844 logic cells, 86,833 in all | `e051e57`, r06 size check | open: 2.5 times the estimate |
-| kit-update ECO | no banned cell, at most 10% changed | not built | | open |
+| main clock, setup at slow corner, 5% OCV, 3% uncertainty | 7.2338 ns | +0.847 ns func, +1.980 ns shift | +0.679 ns func, +1.940 ns shift | met |
+| hold, slow and fast corners, 50 ps | no negative slack | +0.091 ns fast, +0.293 ns slow | +0.092 ns fast, +0.302 ns slow | met |
+| register clock 50 MHz, scan shift 25 MHz | both modes timed | 39 of 39 slack items | 39 of 39 slack items | met |
+| port budgets | searcher 4.70, wideband 3.25, symbol 2.90, register 10.0 ns | sdc 23 of 23, port register skew 0.052 ns | sdc 23 of 23, port register skew 0.057 ns | met |
+| throughput | 36 cycles per chip at most | 36 | 36 | met |
+| outline (goal `die_area_um2`) | 3:2, 52% starting utilization, at most 3,798,800 um2 | die 2387.07 x 1591.38 um, 3,798,735 um2; 62.7% after routing | same outline (frozen check) ; 62.8% | met |
+| macro pin edges | facing the core | all nine, keep-outs in front | unchanged (frozen check) | met |
+| layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 free | as required | as required | met |
+| static IR drop | 2% per rail | 0.09% (fed over all TopMetal1 pins) | 0.12% (same feed) | met on that feed |
+| DRC, LVS, antennas, routing | no marker | 0, 11 of 11, 0, 0 | 0, 11 of 11, 0, 0 | met |
+| gate-level runs, coverage, mutants | every run; 90% lines and branches; 26 of 30 and 14 of 20 | 22 of 22; 99.6% and 99.1%; 29 of 30 and 18 of 20 | the same | met |
+| ECO: banned cells | none left | (924 in the frozen netlist) | 0 in DEF and netlist | met |
+| ECO: changed or added cells beyond direct replacement | at most 10% | | 4 of 100,497 (0.004%); 924 replaced by 1,838 cells | met |
+| power on the workload, typical corner | | 120.7 mW | 122.4 mW | recorded |
+| cell count | about 33,000 (estimate) | 82,844 logic cells, 86,833 in all | the same netlist plus 918 cells | open: 2.5 times the estimate |
 
-The level is signed off: the whole `signoff run` of r06 ended in
-**SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and record
-not applicable), on a layout that `make signoff` rebuilt from an empty build
-folder, and the project's own scripts passed on it. The kit-update ECO level,
-which the statement of work also asks for, is not built yet.
+Both levels are signed off: the whole `signoff run` ended in **SIGNOFF
+PASS** for `jiujiang_pic` in r07 and for `jiujiang_pic_eco` in r09, and the
+project's own scripts passed on the same builds. Timing and IR summaries of
+both databases are in [doc/timing_ir.rst](doc/timing_ir.rst), and the notes
+for chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## What is closed and what is open
 
 Closed: the specification and its review, the RTL at full size, the bit-exact
 reference model and the self-checking bench (every symbol and searcher word in
 eleven runs), coverage and mutants, the flow from RTL to GDS with scan, clock
-trees, routing and an ECO stage, the whole sign-off of the level in both
-modes at both corners (r06, SIGNOFF PASS), and the project's own scan-shift,
-four-state and skew scripts.
+trees, routing and an ECO stage, the kit update and the ECO level, the hand-off
+views, and the whole sign-off of both levels in both modes at all three
+corners, with the project's own scan-shift, four-state, skew, equivalence and
+ECO scripts.
 
 Open:
 
-- The kit-update ECO level (`jiujiang_pic_eco`) is not built.
 - The cell count is 2.5 times the planned 33,000 (the regenerator alone is
   about 25,000 cells; see [runs/r01](runs/r01_first_synthesis.rst)). The
   netlist is inside the size bound of the limits.
-- The grid has Metal5 straps only over the SRAMs. The band needs none (the
-  rails drop 26 uV between TopMetal1 straps) and keeps Metal5 for the long
-  nets. The plan gives the figures under Power grid.
 - The IR figure feeds the grid over every TopMetal1 pin; the chip's real feed
   points are not known yet.
 - No metal fill is drawn, so density rules are not checked.
+- The floorplan fences no unit, and three groups sit away from the plan's
+  regions ([doc/integration.rst](doc/integration.rst)).
 - Mutant survivors and what no run reaches are listed with reasons in
   [doc/verification.rst](doc/verification.rst).
 
-The block is flat, so flat timing across a hierarchy does not apply.
+The grid has Metal5 straps only over the SRAMs. The band needs none (the
+rails drop 26 uV between TopMetal1 straps) and keeps Metal5 for the long
+nets; the plan gives the figures under Power grid. The block is flat, so flat
+timing across a hierarchy does not apply.
 
 ## RTL freeze
 
