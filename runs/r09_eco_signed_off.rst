@@ -55,8 +55,8 @@ clk             ``u_regen.u_shaper.odd_q[0][2]`` to              +0.847  +0.679 
                 ``shp_u_q[26]``, 26 levels
 path delay      ``u_regport.u_host.hold_addr`` to the user       +1.980  +1.757   +1.939
                 code registers, 8 to 9 levels
-asynchronous    ``u_rst_sync`` to the symbol FIFO resets          +3.096  +3.009   +3.011
-clk_reg         ``u_regport.u_host.reg_rdata[18]`` to its pin     +8.151  +8.058   +8.060
+asynchronous    ``u_rst_sync`` to the symbol FIFO resets         +3.096  +3.009   +3.011
+clk_reg         ``u_regport.u_host.reg_rdata[18]`` to its pin    +8.151  +8.058   +8.060
 ==============  ===============================================  ======  =======  ======
 
 The worst path lost 0.168 ns, 2.3% of the period, from wire capacitance
