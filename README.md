@@ -95,13 +95,21 @@ It runs the model's tests, checks that the committed cases are current, runs
 `signoff run signoff/jiujiang_pic.toml --only lock,design,bench,coverage,mutants`,
 takes the flow through placement (`make place`), proves the placed netlist
 equal to the RTL (`make equiv`), runs `signoff run --early` on the placed DEF
-(`make early`) and holds the placed design to the floorplan and scan targets
-(`make check`). It ends with a line giving the passed and failed steps.
+(`make early`), holds the placed design to the floorplan and scan targets
+(`make check`), applies the kit update (`make kit`), and runs the ECO level's
+lock and design checks and `signoff run --early` on its synthesized netlist
+with the updated views (`make eco-early`). It ends with a line giving the
+passed and failed steps.
 
-`make signoff` rebuilds the level from a clean build folder to GDS and runs
-the whole sign-off and the project's own scripts (`make check`, `make equiv`,
-`make scan-sim`, `make xcheck`, `make skew`). `make gds` stops at the GDS and
-`make picture` draws the layout picture.
+`make signoff` rebuilds both levels from a clean build folder (frozen to GDS,
+kit update, ECO to GDS, hand-off views), runs the whole sign-off of each level
+and every project script: `check`, `equiv`, `scan-sim`, `xcheck` and `skew`
+on the frozen level, and `eco-banned`, `eco-changes`, `eco-equiv`,
+`eco-scan-sim` and `eco-skew` on the ECO level. `make signoff
+SIGNOFF_FLAGS=--release` applies the release bars. `make views` builds the
+hand-off views ([views/README.rst](views/README.rst)), `make sim TEST=name`
+one bench run on the RTL, `make picture` and `make unit-picture` the two
+pictures.
 
 The project needs the installed `signoff` command, which is its sign-off.
 The synthesis, layout, simulation and equivalence tools, their versions and
