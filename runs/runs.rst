@@ -20,6 +20,7 @@ r06  ``e051e57``      sign-off, GDS           +0.847   0      +0.091    0       
 r07  ``991195e``      sign-off, GDS           +0.847   0      +0.091    0         0      1.881 mm2  62.7%        SIGNOFF PASS with the outline goal
 r08  ``ff655ae``      ECO sign-off, GDS       +0.679   0      +0.092    0         0      1.888 mm2  62.8%        ECO level; faults build and record row fail
 r09  ``ff5b24e``      ECO sign-off, GDS       +0.679   0      +0.092    0         0      1.887 mm2  62.8%        ECO level SIGNOFF PASS, recorded
+r10  ``8532f62``      release, both levels    +0.679   0      +0.092    0         0      1.887 mm2  62.8%        clean clone; SIGNOFF PASS at both levels
 ===  ===============  ======================  =======  =====  ========  ========  =====  =========  ===========  ===========================================
 
 (1) With the working copy of ``rtl/despreader.sv`` and ``rtl/finger_table.sv``

@@ -48,7 +48,11 @@ it; the runs are in [runs/runs.rst](runs/runs.rst).
 
 Both levels are signed off: the whole `signoff run` ended in **SIGNOFF
 PASS** for `jiujiang_pic` in r07 and for `jiujiang_pic_eco` in r09, and the
-project's own scripts passed on the same builds. Timing and IR summaries of
+project's own scripts passed on the same builds. For release 1.0 (tag
+`v1.0`), `make signoff SIGNOFF_FLAGS=--release` in a clean clone of
+`8532f62` rebuilt both levels and gave SIGNOFF PASS at both with every
+script passing (r10; the release leaves out the DRC deck's extra rules,
+which r07 and r09 ran on the same layouts). Timing and IR summaries of
 both databases are in [doc/timing_ir.rst](doc/timing_ir.rst), and the notes
 for chip integration in [doc/integration.rst](doc/integration.rst).
 
