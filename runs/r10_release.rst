@@ -5,7 +5,7 @@ Release run
 beside the project's lock, with an empty build folder. It rebuilt the frozen
 level to GDS, applied the kit update, built the ECO level to GDS and the
 views, and ran the sign-off of both levels with the release bars and every
-project script. It took 51 minutes.
+project script. It took 40 minutes.
 
 .. code-block:: text
 
