@@ -22,7 +22,16 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
+# SYNTH_PARAMETERS (name=value ...) sizes a measurement run, as NUM_FINGERS=20.
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+  foreach parameter $::env(SYNTH_PARAMETERS) { read_rtl -parameter $parameter }
+}
 read_rtl -top $top {*}$::env(RTL_FILES)
+
+# SYNTH_KEEP_HIERARCHY=1 keeps every module, for counts by unit only.
+if {[info exists ::env(SYNTH_KEEP_HIERARCHY)]} {
+  set_keep_hierarchy -all
+}
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC_MODE)
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC_COMMON)
 
@@ -38,6 +47,10 @@ synthesize -stages $out/stages
 report_results > $out/synth_results.rpt
 report_estimate -path_count 4 > $out/synth_estimate.rpt
 report_cell_usage -flat > $out/synth_cells.rpt
+if {[info exists ::env(SYNTH_KEEP_HIERARCHY)]} {
+  report_cell_usage > $out/synth_cells_by_module.rpt
+  write_netlist -flat -paths $out/synth_by_path.v
+}
 report_checks -path_count 20 > $out/synth_paths.rpt
 write_netlist -flat $out/synth.v
 
