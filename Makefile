@@ -26,7 +26,7 @@ endef
 
 # SYNTHESIS
 $(BUILD)/synth.stamp: FORCE
-	$(call stamp,$(run_synthesis) $(DESIGN_TOP) $(TOOL_VERSIONS),$(RTL_FILES) tools/synth.tcl $(FLOW_SDC) $(KIT_VIEWS))
+	$(call stamp,$(run_synthesis) $(DESIGN_TOP) $(SYNTH_PARAMETERS) $(SYNTH_KEEP_HIERARCHY) $(TOOL_VERSIONS),$(RTL_FILES) tools/synth.tcl $(FLOW_SDC) $(KIT_VIEWS))
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	@mkdir -p $(BUILD)/logs
@@ -283,7 +283,7 @@ xcheck: FORCE
 
 # One run of the bench on the RTL (make sim TEST=name, optional SEED=n)
 sim: FORCE
-	$(run_sim) build/sim/$(TEST) "$(TEST)" "$(SEED)"
+	BENCH_FINGERS=$(FINGERS) $(run_sim) build/sim/$(TEST)$(if $(FINGERS),_$(FINGERS)) "$(TEST)" "$(SEED)"
 
 skew: $(BUILD)/final.odb
 	@test -f flow/skew.tcl || { echo "skew: flow/skew.tcl is missing"; exit 1; }
