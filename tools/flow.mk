@@ -37,8 +37,8 @@ run_layout = laypnr -exit $(1)
 # equivalence of the last netlist of the flow with the RTL
 run_equivalence = python3 tools/equiv.py
 
-# floorplan and scan check, on the open OpenROAD
-run_check = openroad -exit -no_init $(1)
+# floorplan, scan and skew checks, in the layout tool
+run_check = laypnr -exit $(1)
 
 # project scripts: scan shift simulation of a netlist, four-state reset
 # simulation of the RTL
