@@ -10,13 +10,17 @@ proc verdict {name ok detail} {
   if {!$ok} { incr failures }
 }
 
+# One design at a time: the floorplan is measured and dropped before the
+# placed design is read.
 proc load_design {def} {
-  set db [odb::dbDatabase_create]
-  odb::read_lef $db $::env(TECH_LEF)
-  odb::read_lef $db $::env(CELL_LEF)
-  foreach lef $::env(MACRO_LEFS) { odb::read_lef $db $lef }
-  if {[odb::read_def [$db getTech] $def] eq "NULL"} { error "cannot read $def" }
-  return [[$db getChip] getBlock]
+  if {[ord::db_has_tech]} { ord::clear }
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(CELL_LEF)
+  foreach lef $::env(MACRO_LEFS) { read_lef $lef }
+  read_def $def
+  set block [ord::get_db_block]
+  if {$block eq "NULL" || $block eq ""} { error "cannot read $def" }
+  return $block
 }
 
 proc um {block value} { expr {double($value) / [$block getDbUnitsPerMicron]} }
