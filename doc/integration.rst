@@ -5,7 +5,7 @@ Jiujiang-PIC is one flat hard block on IHP SG13G2, clocked at 138.24 MHz, and
 the chip carries six instances, one per sector. These notes are for the chip
 team. The views named here come from ``make views`` (ECO database, on the
 updated kit) or ``make views VIEWS_LEVEL=frozen``, and the figures from the
-whole sign-off runs r07 (frozen) and r08 (ECO) in ``runs/``.
+whole sign-off runs r07 (frozen) and r09 (ECO) in ``runs/``.
 
 Outline and pins
 ----------------

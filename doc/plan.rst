@@ -414,6 +414,21 @@ lane, the decimator history and the regenerator's histories. Scan is full
 scan with eight chains on ``clk`` and one on ``clk_reg``, so no chain mixes
 clocks and none ends on a synchronizer's first stage.
 
+The kit's flow lists ``sg13g2_slgcp_1`` as don't-use, and we use it all the
+same. A latch and an AND gate built from separate cells would leave the
+latch's timing against the clock edge to placement and to a clock-gating
+check that we would have to constrain by hand, while the integrated cell
+carries its own setup and hold on ``GATE`` and its test enable in one
+characterized cell. The cell is instantiated only by hand, inside
+``clock_gate``: synthesis may not use it (``set_dont_use``), so none is
+inferred, and the 56 instances are kept by ``set_dont_touch``, also where an
+enable holds a gate open. Sign-off times all 56 ``GATE`` pins as setup and
+hold checks at the slow and fast corners in both modes, and the registers
+behind the gates are clock sinks of the same propagated trees, read by
+sign-off and by the skew script at both corners. In the frozen layout signed
+off in r07 the worst gate enable had +3.718 ns of setup (slow) and +0.410 ns
+of hold (fast), and on the ECO level in r09 +3.476 ns and +0.423 ns.
+
 Sizes
 -----
 

@@ -6,6 +6,12 @@ installed kit, and the same block closed by ECO on the foundry's late
 release. Both are signed off by the sign-off command and the project's own
 scripts, and the runs are recorded in ``runs/``.
 
+Release 1.0 is commit ``7391ac8``, the last commit of its documents. Its
+design files (RTL, bench, constraints, flow, sign-off configuration and
+tools) are those of commit ``8532f62``, which the release run r10 rebuilt from
+a clean clone to SIGNOFF PASS at both levels. ``git checkout 7391ac8`` gives
+the release; nothing depends on a tag.
+
 Deliverables
 ------------
 

@@ -48,8 +48,9 @@ it; the runs are in [runs/runs.rst](runs/runs.rst).
 
 Both levels are signed off: the whole `signoff run` ended in **SIGNOFF
 PASS** for `jiujiang_pic` in r07 and for `jiujiang_pic_eco` in r09, and the
-project's own scripts passed on the same builds. For release 1.0 (tag
-`v1.0`), `make signoff SIGNOFF_FLAGS=--release` in a clean clone of
+project's own scripts passed on the same builds. Release 1.0 is commit
+`7391ac8`, the last commit of its documents, whose design files are those of
+`8532f62`; `make signoff SIGNOFF_FLAGS=--release` in a clean clone of
 `8532f62` rebuilt both levels and gave SIGNOFF PASS at both with every
 script passing (r10; the release leaves out the DRC deck's extra rules,
 which r07 and r09 ran on the same layouts). Timing and IR summaries of
