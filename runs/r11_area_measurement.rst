@@ -78,4 +78,4 @@ What the large groups are made of, from the RTL:
 The regenerator and the non-scaling parts of the despreader and the
 combiner are where the area is. Synthesis effort alone does not reach the
 goal: the same RTL at the next effort level gave 80,757 logic cells (2.5%
-fewer) with the clock met by the estimate, for five times the run time.
+fewer) with the clock met by the estimate.
