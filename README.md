@@ -19,6 +19,14 @@ edge facing the core. The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/model.rst](doc/model.rst) and the scan and sign-off scripts' notes
 [doc/dft.rst](doc/dft.rst).
 
+## Releases
+
+Release 1.0, commit `7391ac8`, is the signed-off release, and the table
+below is its own. Main holds the work towards release 1.1, which recovers
+area in the RTL with the function unchanged (the measurement is
+[runs/r11](runs/r11_area_measurement.rst)); it is not signed off yet, and
+until it is, its layouts and figures are not those of the table.
+
 ## Targets and results
 
 The block has two levels. `jiujiang_pic` is the frozen design on the
