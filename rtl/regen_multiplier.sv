@@ -4,12 +4,14 @@ module regen_multiplier (
   input  logic               rst_n,
   input  logic               shp_valid,
   input  logic [1:0]         shp_user,
+  input  logic               shp_sample,
   input  logic [15:0]        shp_e0,
   input  logic [15:0]        shp_e1,
   input  logic signed [13:0] shp_u_i,
   input  logic signed [13:0] shp_u_q,
   output logic               mul_valid,
   output logic [1:0]         mul_user,
+  output logic               mul_sample,
   output logic [175:0]       mul_products   // antenna a at [88a+87:88a], {eq*ui, ei*uq, eq*uq, ei*ui}
 );
 
@@ -28,10 +30,12 @@ module regen_multiplier (
     if (!rst_n) begin
       mul_valid    <= 1'b0;
       mul_user     <= '0;
+      mul_sample   <= 1'b0;
       mul_products <= '0;
     end else begin
-      mul_valid <= shp_valid;
-      mul_user  <= shp_user;
+      mul_valid  <= shp_valid;
+      mul_user   <= shp_user;
+      mul_sample <= shp_sample;
       for (int a = 0; a < 2; a++) begin
         mul_products[88 * a +: 22]      <= 22'(est_i[a] * shp_u_i);
         mul_products[88 * a + 22 +: 22] <= 22'(est_q[a] * shp_u_q);

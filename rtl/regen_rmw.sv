@@ -6,7 +6,8 @@ module regen_rmw (
   input  logic [5:0]   seq_phase,
   input  logic [15:0]  seq_period,
   input  logic [15:0]  x_chip,
-  input  logic [319:0] sub_values,
+  input  logic [159:0] sub_values,     // the user pair of this cycle
+  output logic         pair_sel,
   input  logic [31:0]  res_rdata0,
   input  logic [31:0]  res_rdata1,
   output logic         regen_rd_req,
@@ -25,12 +26,10 @@ module regen_rmw (
   logic        wait_data;
   logic        first_half;
   logic        second_half;
-  logic [31:0] half_word0;
-  logic [31:0] half_word1;
   logic [63:0] read_words;
-  logic [63:0] half_words;
-  logic [63:0] half_next;
-  logic [63:0] write_next;
+  logic [63:0] kept_words;
+  logic [63:0] chain_in;
+  logic [63:0] chain_out;
 
   // SCHEDULE
   // Read request in phase 26, data in 28, users 0 and 1 subtracted in 28,
@@ -75,40 +74,32 @@ module regen_rmw (
     end
   endfunction
 
-  // Field f = 2s + c of a word is sample s, component c
+  // Field f = 2s + c of a word is sample s, component c. One chain per
+  // field takes users 0 and 1 on the word read, then users 2 and 3 on the
+  // half word it made, which waits in the write data register.
+  assign pair_sel   = second_half;
   assign read_words = {res_rdata1, res_rdata0};
-  assign half_words = {half_word1, half_word0};
+  assign kept_words = {regen_wr_data1, regen_wr_data0};
+  assign chain_in   = second_half ? kept_words : read_words;
 
   for (genvar a = 0; a < 2; a++) begin : g_antenna
     for (genvar f = 0; f < 4; f++) begin : g_field
       localparam int BIT = 32 * a + 24 - 8 * f;
 
-      logic [7:0] after_user0;
-      logic [7:0] after_user2;
+      logic [7:0] after_first;
 
-      assign after_user0 = sub_sat(read_words[BIT +: 8], sub_values[10 * (4 * a + f) +: 10]);
-      assign half_next[BIT +: 8] = sub_sat(after_user0, sub_values[10 * (8 + 4 * a + f) +: 10]);
-
-      assign after_user2 = sub_sat(half_words[BIT +: 8], sub_values[10 * (16 + 4 * a + f) +: 10]);
-      assign write_next[BIT +: 8] = sub_sat(after_user2, sub_values[10 * (24 + 4 * a + f) +: 10]);
+      assign after_first = sub_sat(chain_in[BIT +: 8], sub_values[10 * (4 * a + f) +: 10]);
+      assign chain_out[BIT +: 8] = sub_sat(after_first, sub_values[10 * (8 + 4 * a + f) +: 10]);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      half_word0     <= '0;
-      half_word1     <= '0;
       regen_wr_data0 <= '0;
       regen_wr_data1 <= '0;
-    end else begin
-      if (first_half) begin
-        half_word0 <= half_next[31:0];
-        half_word1 <= half_next[63:32];
-      end
-      if (second_half) begin
-        regen_wr_data0 <= write_next[31:0];
-        regen_wr_data1 <= write_next[63:32];
-      end
+    end else if (first_half || second_half) begin
+      regen_wr_data0 <= chain_out[31:0];
+      regen_wr_data1 <= chain_out[63:32];
     end
   end
 

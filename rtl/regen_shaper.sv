@@ -42,13 +42,6 @@ module regen_shaper (
   logic signed [9:0]     value_i [TAPS];
   logic signed [9:0]     value_q [TAPS];
 
-  logic [1:0]            pair_valid;
-  logic [1:0]            pair_user;
-  logic                  pair_odd_delay;
-  logic [31:0]           pair_e0;
-  logic [31:0]           pair_e1;
-  logic signed [9:0]     centre_i;
-  logic signed [9:0]     centre_q;
   logic signed [10:0]    even_i [4];
   logic signed [10:0]    even_q [4];
   logic signed [10:0]    odd_i [4];
@@ -112,42 +105,16 @@ module regen_shaper (
   // PAIR SUMS
   // The sample with an even centre has it on tap 4. The other one is
   // centred between taps 3 and 4 for an even delay, or 4 and 5 for an odd
-  // one. Taps at equal distance from a centre share a coefficient.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pair_valid     <= '0;
-      pair_user      <= '0;
-      pair_odd_delay <= 1'b0;
-      pair_e0        <= '0;
-      pair_e1        <= '0;
-      centre_i       <= '0;
-      centre_q       <= '0;
-      for (int p = 0; p < 4; p++) begin
-        even_i[p] <= '0;
-        even_q[p] <= '0;
-        odd_i[p]  <= '0;
-        odd_q[p]  <= '0;
-      end
-    end else begin
-      pair_valid     <= win_valid;
-      pair_user      <= win_user;
-      pair_odd_delay <= win_odd_delay;
-      pair_e0        <= win_e0;
-      pair_e1        <= win_e1;
-      centre_i       <= value_i[4];
-      centre_q       <= value_q[4];
-      for (int p = 0; p < 4; p++) begin
-        even_i[p] <= 11'(value_i[5 + p]) + 11'(value_i[3 - p]);
-        even_q[p] <= 11'(value_q[5 + p]) + 11'(value_q[3 - p]);
-        if (win_odd_delay) begin
-          odd_i[p] <= 11'(value_i[5 + p]) + 11'(value_i[4 - p]);
-          odd_q[p] <= 11'(value_q[5 + p]) + 11'(value_q[4 - p]);
-        end else begin
-          odd_i[p] <= 11'(value_i[4 + p]) + 11'(value_i[3 - p]);
-          odd_q[p] <= 11'(value_q[4 + p]) + 11'(value_q[3 - p]);
-        end
-      end
-    end
+  // one. Taps at equal distance from a centre share a coefficient. Values,
+  // pairs and pulses form one stage, so that a single multiplier lane can
+  // take both samples of 12 fingers before the sums are read.
+  for (genvar p = 0; p < 4; p++) begin : g_pair
+    assign even_i[p] = 11'(value_i[5 + p]) + 11'(value_i[3 - p]);
+    assign even_q[p] = 11'(value_q[5 + p]) + 11'(value_q[3 - p]);
+    assign odd_i[p]  = win_odd_delay ? 11'(value_i[5 + p]) + 11'(value_i[4 - p])
+                                     : 11'(value_i[4 + p]) + 11'(value_i[3 - p]);
+    assign odd_q[p]  = win_odd_delay ? 11'(value_q[5 + p]) + 11'(value_q[4 - p])
+                                     : 11'(value_q[4 + p]) + 11'(value_q[3 - p]);
   end
 
   // PULSE SUMS
@@ -172,8 +139,8 @@ module regen_shaper (
     return 14'(total >>> 4);
   endfunction
 
-  assign pulse_even_i = pulse_even(centre_i, even_i[0], even_i[1], even_i[2], even_i[3]);
-  assign pulse_even_q = pulse_even(centre_q, even_q[0], even_q[1], even_q[2], even_q[3]);
+  assign pulse_even_i = pulse_even(value_i[4], even_i[0], even_i[1], even_i[2], even_i[3]);
+  assign pulse_even_q = pulse_even(value_q[4], even_q[0], even_q[1], even_q[2], even_q[3]);
   assign pulse_odd_i  = pulse_odd(odd_i[0], odd_i[1], odd_i[2], odd_i[3]);
   assign pulse_odd_q  = pulse_odd(odd_q[0], odd_q[1], odd_q[2], odd_q[3]);
 
@@ -187,11 +154,11 @@ module regen_shaper (
       shp_u_i   <= '0;
       shp_u_q   <= '0;
     end else begin
-      shp_valid <= pair_valid;
-      shp_user  <= pair_user;
-      shp_e0    <= pair_e0;
-      shp_e1    <= pair_e1;
-      if (pair_odd_delay) begin
+      shp_valid <= win_valid;
+      shp_user  <= win_user;
+      shp_e0    <= win_e0;
+      shp_e1    <= win_e1;
+      if (win_odd_delay) begin
         shp_u_i <= {pulse_even_i, pulse_odd_i};
         shp_u_q <= {pulse_even_q, pulse_odd_q};
       end else begin

@@ -53,6 +53,11 @@ module regenerator #(
   localparam logic [15:0] HIST_AGE       = 16'd347;
   localparam logic [15:0] FRAME_LAST     = 16'd38399;
 
+  // One multiplier lane takes both samples of every finger while the last of
+  // them, in lane slot 2F - 1, is weighted by phase 27 and summed before the
+  // read-modify-write takes users 0 and 1 in phase 28.
+  localparam int          LANES          = (2 * NUM_FINGERS + 3 <= 27) ? 1 : 2;
+
   logic [15:0]   x_chip;
   logic [15:0]   hist_ref;
   logic          code_load;
@@ -74,11 +79,21 @@ module regenerator #(
   logic [27:0]   shp_u_i;
   logic [27:0]   shp_u_q;
 
-  logic [1:0]    mul_valid;
-  logic [3:0]    mul_user;
-  logic [351:0]  mul_products;
+  logic [LANES-1:0]     lane_valid;
+  logic [2*LANES-1:0]   lane_user;
+  logic [LANES-1:0]     lane_sample;
+  logic [16*LANES-1:0]  lane_e0;
+  logic [16*LANES-1:0]  lane_e1;
+  logic [14*LANES-1:0]  lane_u_i;
+  logic [14*LANES-1:0]  lane_u_q;
 
-  logic [319:0]  sub_values;
+  logic [LANES-1:0]     mul_valid;
+  logic [2*LANES-1:0]   mul_user;
+  logic [LANES-1:0]     mul_sample;
+  logic [176*LANES-1:0] mul_products;
+
+  logic [159:0]         sub_values;
+  logic                 pair_sel;
 
   // CHIP OF THE READ-MODIFY-WRITE
   // x = P - 352 is set up in the last phase of period P - 1, because the
@@ -175,26 +190,83 @@ module regenerator #(
     .shp_u_q       (shp_u_q)
   );
 
+  // MULTIPLIER LANES
+  // A shaped sample reaches its lane in phase f + 3. With one lane, sample 1
+  // of finger f follows in phase F + f + 3, after the fingers have passed.
+  if (LANES == 1) begin : g_one_lane
+    localparam int LATE_W = 63;
+
+    logic [LATE_W-1:0] late [NUM_FINGERS];
+    logic              late_valid;
+    logic [1:0]        late_user;
+    logic [15:0]       late_e0;
+    logic [15:0]       late_e1;
+    logic [13:0]       late_u_i;
+    logic [13:0]       late_u_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int k = 0; k < NUM_FINGERS; k++) begin
+          late[k] <= '0;
+        end
+      end else begin
+        late[0] <= {shp_valid[1], shp_user, shp_e0[31:16], shp_e1[31:16], shp_u_i[27:14], shp_u_q[27:14]};
+        for (int k = 1; k < NUM_FINGERS; k++) begin
+          late[k] <= late[k - 1];
+        end
+      end
+    end
+
+    assign {late_valid, late_user, late_e0, late_e1, late_u_i, late_u_q} = late[NUM_FINGERS - 1];
+
+    assign lane_valid  = late_valid || shp_valid[0];
+    assign lane_sample = late_valid;
+    assign lane_user   = late_valid ? late_user : shp_user;
+    assign lane_e0     = late_valid ? late_e0 : shp_e0[15:0];
+    assign lane_e1     = late_valid ? late_e1 : shp_e1[15:0];
+    assign lane_u_i    = late_valid ? late_u_i : shp_u_i[13:0];
+    assign lane_u_q    = late_valid ? late_u_q : shp_u_q[13:0];
+
+    // Only a known fault fails, so nothing is reported before reset acts
+    always_ff @(posedge clk) begin
+      assert ((late_valid && shp_valid[0]) !== 1'b1)
+        else $error("regenerator sample 1 meets a sample 0 in the multiplier lane");
+    end
+  end else begin : g_two_lanes
+    assign lane_valid  = shp_valid;
+    assign lane_sample = 2'b10;
+    for (genvar s = 0; s < 2; s++) begin : g_sample
+      assign lane_user[2 * s +: 2] = shp_user;
+    end
+    assign lane_e0     = shp_e0;
+    assign lane_e1     = shp_e1;
+    assign lane_u_i    = shp_u_i;
+    assign lane_u_q    = shp_u_q;
+  end
+
   // CHANNEL WEIGHTING
-  for (genvar s = 0; s < 2; s++) begin : g_sample
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
     regen_multiplier u_multiplier (
       .clk          (clk),
       .rst_n        (rst_n),
-      .shp_valid    (shp_valid[s]),
-      .shp_user     (shp_user),
-      .shp_e0       (shp_e0[16 * s +: 16]),
-      .shp_e1       (shp_e1[16 * s +: 16]),
-      .shp_u_i      (shp_u_i[14 * s +: 14]),
-      .shp_u_q      (shp_u_q[14 * s +: 14]),
-      .mul_valid    (mul_valid[s]),
-      .mul_user     (mul_user[2 * s +: 2]),
-      .mul_products (mul_products[176 * s +: 176])
+      .shp_valid    (lane_valid[l]),
+      .shp_user     (lane_user[2 * l +: 2]),
+      .shp_sample   (lane_sample[l]),
+      .shp_e0       (lane_e0[16 * l +: 16]),
+      .shp_e1       (lane_e1[16 * l +: 16]),
+      .shp_u_i      (lane_u_i[14 * l +: 14]),
+      .shp_u_q      (lane_u_q[14 * l +: 14]),
+      .mul_valid    (mul_valid[l]),
+      .mul_user     (mul_user[2 * l +: 2]),
+      .mul_sample   (mul_sample[l]),
+      .mul_products (mul_products[176 * l +: 176])
     );
   end
 
   // USER SUMS
   regen_sums #(
-    .NUM_FINGERS (NUM_FINGERS)
+    .NUM_FINGERS (NUM_FINGERS),
+    .LANES       (LANES)
   ) u_sums (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -202,7 +274,9 @@ module regenerator #(
     .seq_phase    (seq_phase),
     .mul_valid    (mul_valid),
     .mul_user     (mul_user),
+    .mul_sample   (mul_sample),
     .mul_products (mul_products),
+    .pair_sel     (pair_sel),
     .sub_values   (sub_values)
   );
 
@@ -215,6 +289,7 @@ module regenerator #(
     .seq_period     (seq_period),
     .x_chip         (x_chip),
     .sub_values     (sub_values),
+    .pair_sel       (pair_sel),
     .res_rdata0     (res_rdata0),
     .res_rdata1     (res_rdata1),
     .regen_rd_req   (regen_rd_req),
