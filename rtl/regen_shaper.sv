@@ -29,7 +29,6 @@ module regen_shaper (
   localparam int E_NEG_Q  = 3;
 
   logic [SPAN-1:0]       user_history;
-  logic [SPAN-1:0]       shift_stage [7];
 
   logic [1:0]            win_valid;
   logic [1:0]            win_user;
@@ -39,13 +38,10 @@ module regen_shaper (
   logic [TAPS*ENTRY-1:0] win_taps;
   logic [39:0]           win_weights;
 
-  logic signed [9:0]     value_i [TAPS];
-  logic signed [9:0]     value_q [TAPS];
-
-  logic signed [10:0]    even_i [4];
-  logic signed [10:0]    even_q [4];
-  logic signed [10:0]    odd_i [4];
-  logic signed [10:0]    odd_q [4];
+  logic [9:0]            flip_i [TAPS];     // value, less 1 where negative
+  logic [9:0]            flip_q [TAPS];
+  logic [TAPS-1:0]       neg_i;
+  logic [TAPS-1:0]       neg_q;
 
   logic signed [13:0]    pulse_even_i;
   logic signed [13:0]    pulse_even_q;
@@ -55,11 +51,21 @@ module regen_shaper (
   // WINDOW
   // Tap k is history entry offset + k, chip x + 4 - offset - k. With
   // offset = delay div 2 the nine taps cover the pulses of both samples.
-  assign user_history   = history[SPAN * sel_user +: SPAN];
-  assign shift_stage[0] = user_history;
+  // The largest step comes first, so that each stage keeps only the entries
+  // that the steps after it can still reach.
+  assign user_history = history[SPAN * sel_user +: SPAN];
 
-  for (genvar b = 0; b < 6; b++) begin : g_shift
-    assign shift_stage[b + 1] = sel_offset[b] ? (shift_stage[b] >> (ENTRY * (1 << b))) : shift_stage[b];
+  for (genvar b = 5; b >= 0; b--) begin : g_shift
+    localparam int KEEP = ENTRY * (TAPS + (1 << b) - 1);
+    localparam int STEP = ENTRY * (1 << b);
+
+    logic [KEEP-1:0] stage;
+
+    if (b == 5) begin : g_first
+      assign stage = sel_offset[b] ? user_history[STEP +: KEEP] : user_history[KEEP-1:0];
+    end else begin : g_next
+      assign stage = sel_offset[b] ? g_shift[b + 1].stage[STEP +: KEEP] : g_shift[b + 1].stage[KEEP-1:0];
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -77,19 +83,22 @@ module regen_shaper (
       win_odd_delay <= sel_odd_delay;
       win_e0        <= sel_e0;
       win_e1        <= sel_e1;
-      win_taps      <= shift_stage[6][TAPS*ENTRY-1:0];
+      win_taps      <= g_shift[0].stage;
       win_weights   <= weights[40 * sel_user +: 40];
     end
   end
 
   // CHIP VALUES
+  // A negative value is taken as its ones' complement, and the pulse sums
+  // add the missing 1 for each negative tap, to keep an incrementer per tap
+  // off the path through the pulse stage.
   for (genvar k = 0; k < TAPS; k++) begin : g_tap
-    logic [3:0]        tap;
-    logic [19:0]       epoch_weights;
-    logic signed [9:0] weight_sum;
-    logic signed [9:0] weight_diff;
-    logic signed [9:0] mag_i;
-    logic signed [9:0] mag_q;
+    logic [3:0]  tap;
+    logic [19:0] epoch_weights;
+    logic [9:0]  weight_sum;
+    logic [9:0]  weight_diff;
+    logic [9:0]  mag_i;
+    logic [9:0]  mag_q;
 
     assign tap           = win_taps[ENTRY * k +: ENTRY];
     assign epoch_weights = tap[E_MARKER] ? win_weights[39:20] : win_weights[19:0];
@@ -98,51 +107,60 @@ module regen_shaper (
     assign mag_i         = tap[E_SWAP] ? weight_sum : weight_diff;
     assign mag_q         = tap[E_SWAP] ? weight_diff : weight_sum;
 
-    assign value_i[k] = tap[E_NEG_I] ? -mag_i : mag_i;
-    assign value_q[k] = tap[E_NEG_Q] ? -mag_q : mag_q;
-  end
-
-  // PAIR SUMS
-  // The sample with an even centre has it on tap 4. The other one is
-  // centred between taps 3 and 4 for an even delay, or 4 and 5 for an odd
-  // one. Taps at equal distance from a centre share a coefficient. Values,
-  // pairs and pulses form one stage, so that a single multiplier lane can
-  // take both samples of 12 fingers before the sums are read.
-  for (genvar p = 0; p < 4; p++) begin : g_pair
-    assign even_i[p] = 11'(value_i[5 + p]) + 11'(value_i[3 - p]);
-    assign even_q[p] = 11'(value_q[5 + p]) + 11'(value_q[3 - p]);
-    assign odd_i[p]  = win_odd_delay ? 11'(value_i[5 + p]) + 11'(value_i[4 - p])
-                                     : 11'(value_i[4 + p]) + 11'(value_i[3 - p]);
-    assign odd_q[p]  = win_odd_delay ? 11'(value_q[5 + p]) + 11'(value_q[4 - p])
-                                     : 11'(value_q[4 + p]) + 11'(value_q[3 - p]);
+    assign neg_i[k]  = tap[E_NEG_I];
+    assign neg_q[k]  = tap[E_NEG_Q];
+    assign flip_i[k] = mag_i ^ {10{tap[E_NEG_I]}};
+    assign flip_q[k] = mag_q ^ {10{tap[E_NEG_Q]}};
   end
 
   // PULSE SUMS
-  // Even centre: taps 64, -3, 3, -2, 2 from the centre out. Odd centre:
-  // 38, -11, 5, -2. The rounding constant of the shift by 4 is added here.
-  function automatic logic signed [13:0] pulse_even(input logic signed [9:0] centre,
-                                                    input logic signed [10:0] p1,
-                                                    input logic signed [10:0] p2,
-                                                    input logic signed [10:0] p3,
-                                                    input logic signed [10:0] p4);
+  // The sample with an even centre has it on tap 4, with coefficients 64,
+  // -3, 3, -2, 2 from the centre out. The other one is centred between taps
+  // 3 and 4 for an even delay, or 4 and 5 for an odd one, with 38, -11, 5,
+  // -2. Values and pulses form one stage, so that a single multiplier lane
+  // can take both samples of 12 fingers before the sums are read. The
+  // rounding constant of the shift by 4 is added here.
+  function automatic logic signed [13:0] pulse_even(input logic [9:0] v [TAPS], input logic [TAPS-1:0] n);
     logic signed [17:0] total;
-    total = 18'sd64 * centre - 18'sd3 * p1 + 18'sd3 * p2 - 18'sd2 * p3 + 18'sd2 * p4 + 18'sd8;
+    total = 18'sd64 * 18'(signed'(v[4]))
+            - 18'sd3 * (18'(signed'(v[3])) + 18'(signed'(v[5])))
+            + 18'sd3 * (18'(signed'(v[2])) + 18'(signed'(v[6])))
+            - 18'sd2 * (18'(signed'(v[1])) + 18'(signed'(v[7])))
+            + 18'sd2 * (18'(signed'(v[0])) + 18'(signed'(v[8])))
+            + 18'sd64 * 18'(n[4])
+            - 18'sd3 * (18'(n[3]) + 18'(n[5]))
+            + 18'sd3 * (18'(n[2]) + 18'(n[6]))
+            - 18'sd2 * (18'(n[1]) + 18'(n[7]))
+            + 18'sd2 * (18'(n[0]) + 18'(n[8]))
+            + 18'sd8;
     return 14'(total >>> 4);
   endfunction
 
-  function automatic logic signed [13:0] pulse_odd(input logic signed [10:0] p1,
-                                                   input logic signed [10:0] p2,
-                                                   input logic signed [10:0] p3,
-                                                   input logic signed [10:0] p4);
+  function automatic logic signed [13:0] pulse_odd(input logic [9:0] v [TAPS], input logic [TAPS-1:0] n,
+                                                   input logic shifted);
     logic signed [17:0] total;
-    total = 18'sd38 * p1 - 18'sd11 * p2 + 18'sd5 * p3 - 18'sd2 * p4 + 18'sd8;
+    logic [9:0]         w [8];
+    logic [7:0]         m;
+    for (int j = 0; j < 8; j++) begin
+      w[j] = shifted ? v[j + 1] : v[j];
+      m[j] = shifted ? n[j + 1] : n[j];
+    end
+    total = 18'sd38 * (18'(signed'(w[3])) + 18'(signed'(w[4])))
+            - 18'sd11 * (18'(signed'(w[2])) + 18'(signed'(w[5])))
+            + 18'sd5 * (18'(signed'(w[1])) + 18'(signed'(w[6])))
+            - 18'sd2 * (18'(signed'(w[0])) + 18'(signed'(w[7])))
+            + 18'sd38 * (18'(m[3]) + 18'(m[4]))
+            - 18'sd11 * (18'(m[2]) + 18'(m[5]))
+            + 18'sd5 * (18'(m[1]) + 18'(m[6]))
+            - 18'sd2 * (18'(m[0]) + 18'(m[7]))
+            + 18'sd8;
     return 14'(total >>> 4);
   endfunction
 
-  assign pulse_even_i = pulse_even(value_i[4], even_i[0], even_i[1], even_i[2], even_i[3]);
-  assign pulse_even_q = pulse_even(value_q[4], even_q[0], even_q[1], even_q[2], even_q[3]);
-  assign pulse_odd_i  = pulse_odd(odd_i[0], odd_i[1], odd_i[2], odd_i[3]);
-  assign pulse_odd_q  = pulse_odd(odd_q[0], odd_q[1], odd_q[2], odd_q[3]);
+  assign pulse_even_i = pulse_even(flip_i, neg_i);
+  assign pulse_even_q = pulse_even(flip_q, neg_q);
+  assign pulse_odd_i  = pulse_odd(flip_i, neg_i, win_odd_delay);
+  assign pulse_odd_q  = pulse_odd(flip_q, neg_q, win_odd_delay);
 
   // Sample s is centred on a chip when s equals the delay's parity
   always_ff @(posedge clk or negedge rst_n) begin
