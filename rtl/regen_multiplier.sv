@@ -12,12 +12,11 @@ module regen_multiplier (
   output logic               mul_valid,
   output logic [1:0]         mul_user,
   output logic               mul_sample,
-  output logic [175:0]       mul_products   // antenna a at [88a+87:88a], {eq*ui, ei*uq, eq*uq, ei*ui}
+  output logic [83:0]        mul_products   // antenna a at [42a+41:42a], {Im, Re} of E * U'
 );
 
   // PRODUCTS
-  // The four real products of each antenna are registered here and combined
-  // into E * U' in the sum stage.
+  // E * U' stays within 21 bits per component, whatever the weights.
   logic signed [7:0] est_i [2];
   logic signed [7:0] est_q [2];
 
@@ -37,10 +36,8 @@ module regen_multiplier (
       mul_user   <= shp_user;
       mul_sample <= shp_sample;
       for (int a = 0; a < 2; a++) begin
-        mul_products[88 * a +: 22]      <= 22'(est_i[a] * shp_u_i);
-        mul_products[88 * a + 22 +: 22] <= 22'(est_q[a] * shp_u_q);
-        mul_products[88 * a + 44 +: 22] <= 22'(est_i[a] * shp_u_q);
-        mul_products[88 * a + 66 +: 22] <= 22'(est_q[a] * shp_u_i);
+        mul_products[42 * a +: 21]      <= 21'(22'(est_i[a] * shp_u_i) - 22'(est_q[a] * shp_u_q));
+        mul_products[42 * a + 21 +: 21] <= 21'(22'(est_i[a] * shp_u_q) + 22'(est_q[a] * shp_u_i));
       end
     end
   end

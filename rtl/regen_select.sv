@@ -30,6 +30,8 @@ module regen_select (
   logic [1:0]  claim_prev;
   logic [1:0]  use_cur;
   logic [1:0]  use_prev;
+  logic [1:0]  take_cur;
+  logic [1:0]  take_prev;
   logic        window_cur;
   logic [6:0]  delay;
   logic [1:0]  user;
@@ -72,6 +74,12 @@ module regen_select (
   assign delay      = window_cur ? delay_cur : delay_prev;
   assign user       = window_cur ? bus_cur[V_USER +: 2] : bus_prev[V_USER +: 2];
 
+  // A sample without a version carries zero estimates, and a finger
+  // without one a zero user, so that a single multiplier lane can merge its
+  // two sample streams with an OR.
+  assign take_cur  = {2{bus_valid}} & use_cur;
+  assign take_prev = {2{bus_valid}} & use_prev;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sel_valid     <= '0;
@@ -81,13 +89,13 @@ module regen_select (
       sel_e0        <= '0;
       sel_e1        <= '0;
     end else begin
-      sel_valid     <= {2{bus_valid}} & (use_cur | use_prev);
-      sel_user      <= user;
+      sel_valid     <= take_cur | take_prev;
+      sel_user      <= (|(take_cur | take_prev)) ? user : 2'd0;
       sel_offset    <= delay[6:1];
       sel_odd_delay <= delay[0];
       for (int s = 0; s < 2; s++) begin
-        sel_e0[16 * s +: 16] <= use_cur[s] ? bus_cur[V_E0 +: 16] : bus_prev[V_E0 +: 16];
-        sel_e1[16 * s +: 16] <= use_cur[s] ? bus_cur[V_E1 +: 16] : bus_prev[V_E1 +: 16];
+        sel_e0[16 * s +: 16] <= ({16{take_cur[s]}} & bus_cur[V_E0 +: 16]) | ({16{take_prev[s]}} & bus_prev[V_E0 +: 16]);
+        sel_e1[16 * s +: 16] <= ({16{take_cur[s]}} & bus_cur[V_E1 +: 16]) | ({16{take_prev[s]}} & bus_prev[V_E1 +: 16]);
       end
     end
   end

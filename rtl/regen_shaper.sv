@@ -28,7 +28,10 @@ module regen_shaper (
   localparam int E_NEG_I  = 2;
   localparam int E_NEG_Q  = 3;
 
-  logic [SPAN-1:0]       user_history;
+  localparam int FIRST_KEEP = ENTRY * (TAPS + 31);
+  localparam int FIRST_STEP = ENTRY * 32;
+
+  logic [FIRST_KEEP-1:0] first_stage;
 
   logic [1:0]            win_valid;
   logic [1:0]            win_user;
@@ -47,22 +50,35 @@ module regen_shaper (
   logic signed [13:0]    pulse_even_q;
   logic signed [13:0]    pulse_odd_i;
   logic signed [13:0]    pulse_odd_q;
+  logic [27:0]           shaped_i;
+  logic [27:0]           shaped_q;
+  logic [27:0]           present;
 
   // WINDOW
   // Tap k is history entry offset + k, chip x + 4 - offset - k. With
   // offset = delay div 2 the nine taps cover the pulses of both samples.
-  // The largest step comes first, so that each stage keeps only the entries
-  // that the steps after it can still reach.
-  assign user_history = history[SPAN * sel_user +: SPAN];
+  // The largest step comes first, chosen together with the user from eight
+  // sources, so that each stage keeps only the entries that the steps after
+  // it can still reach.
+  always_comb begin
+    first_stage = '0;
+    for (int u = 0; u < 4; u++) begin
+      for (int b = 0; b < 2; b++) begin
+        if ((sel_user == 2'(u)) && (sel_offset[5] == 1'(b))) begin
+          first_stage = first_stage | history[SPAN * u + FIRST_STEP * b +: FIRST_KEEP];
+        end
+      end
+    end
+  end
 
-  for (genvar b = 5; b >= 0; b--) begin : g_shift
+  for (genvar b = 4; b >= 0; b--) begin : g_shift
     localparam int KEEP = ENTRY * (TAPS + (1 << b) - 1);
     localparam int STEP = ENTRY * (1 << b);
 
     logic [KEEP-1:0] stage;
 
-    if (b == 5) begin : g_first
-      assign stage = sel_offset[b] ? user_history[STEP +: KEEP] : user_history[KEEP-1:0];
+    if (b == 4) begin : g_first
+      assign stage = sel_offset[b] ? first_stage[STEP +: KEEP] : first_stage[KEEP-1:0];
     end else begin : g_next
       assign stage = sel_offset[b] ? g_shift[b + 1].stage[STEP +: KEEP] : g_shift[b + 1].stage[KEEP-1:0];
     end
@@ -121,18 +137,14 @@ module regen_shaper (
   // can take both samples of 12 fingers before the sums are read. The
   // rounding constant of the shift by 4 is added here.
   function automatic logic signed [13:0] pulse_even(input logic [9:0] v [TAPS], input logic [TAPS-1:0] n);
+    logic signed [17:0] inner;
+    logic signed [17:0] outer;
     logic signed [17:0] total;
-    total = 18'sd64 * 18'(signed'(v[4]))
-            - 18'sd3 * (18'(signed'(v[3])) + 18'(signed'(v[5])))
-            + 18'sd3 * (18'(signed'(v[2])) + 18'(signed'(v[6])))
-            - 18'sd2 * (18'(signed'(v[1])) + 18'(signed'(v[7])))
-            + 18'sd2 * (18'(signed'(v[0])) + 18'(signed'(v[8])))
-            + 18'sd64 * 18'(n[4])
-            - 18'sd3 * (18'(n[3]) + 18'(n[5]))
-            + 18'sd3 * (18'(n[2]) + 18'(n[6]))
-            - 18'sd2 * (18'(n[1]) + 18'(n[7]))
-            + 18'sd2 * (18'(n[0]) + 18'(n[8]))
-            + 18'sd8;
+    inner = 18'(signed'(v[2])) + 18'(signed'(v[6])) - 18'(signed'(v[3])) - 18'(signed'(v[5]))
+            + 18'(n[2]) + 18'(n[6]) - 18'(n[3]) - 18'(n[5]);
+    outer = 18'(signed'(v[0])) + 18'(signed'(v[8])) - 18'(signed'(v[1])) - 18'(signed'(v[7]))
+            + 18'(n[0]) + 18'(n[8]) - 18'(n[1]) - 18'(n[7]);
+    total = 18'sd64 * (18'(signed'(v[4])) + 18'(n[4])) + 18'sd3 * inner + 18'sd2 * outer + 18'sd8;
     return 14'(total >>> 4);
   endfunction
 
@@ -162,7 +174,12 @@ module regen_shaper (
   assign pulse_odd_i  = pulse_odd(flip_i, neg_i, win_odd_delay);
   assign pulse_odd_q  = pulse_odd(flip_q, neg_q, win_odd_delay);
 
-  // Sample s is centred on a chip when s equals the delay's parity
+  // Sample s is centred on a chip when s equals the delay's parity. A
+  // sample without a version leaves with a zero value.
+  assign shaped_i = win_odd_delay ? {pulse_even_i, pulse_odd_i} : {pulse_odd_i, pulse_even_i};
+  assign shaped_q = win_odd_delay ? {pulse_even_q, pulse_odd_q} : {pulse_odd_q, pulse_even_q};
+  assign present  = {{14{win_valid[1]}}, {14{win_valid[0]}}};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shp_valid <= '0;
@@ -176,13 +193,8 @@ module regen_shaper (
       shp_user  <= win_user;
       shp_e0    <= win_e0;
       shp_e1    <= win_e1;
-      if (win_odd_delay) begin
-        shp_u_i <= {pulse_even_i, pulse_odd_i};
-        shp_u_q <= {pulse_even_q, pulse_odd_q};
-      end else begin
-        shp_u_i <= {pulse_odd_i, pulse_even_i};
-        shp_u_q <= {pulse_odd_q, pulse_even_q};
-      end
+      shp_u_i   <= shaped_i & present;
+      shp_u_q   <= shaped_q & present;
     end
   end
 

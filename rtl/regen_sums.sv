@@ -10,7 +10,7 @@ module regen_sums #(
   input  logic [LANES-1:0]     mul_valid,
   input  logic [2*LANES-1:0]   mul_user,       // lane l at [2l+1:2l]
   input  logic [LANES-1:0]     mul_sample,
-  input  logic [176*LANES-1:0] mul_products,   // lane l at [176l+175:176l]
+  input  logic [84*LANES-1:0]  mul_products,   // lane l at [84l+83:84l]
   input  logic                 pair_sel,       // users 2 and 3 instead of 0 and 1
   output logic [159:0]         sub_values      // Q(2 pair_sel + v, a, s) component c at [10(8v+4a+2s+c)+9 : ...]
 );
@@ -68,24 +68,20 @@ module regen_sums #(
     end
 
     for (genvar a = 0; a < 2; a++) begin : g_antenna
-      logic signed [21:0]      ei_ui;
-      logic signed [21:0]      eq_uq;
-      logic signed [21:0]      ei_uq;
-      logic signed [21:0]      eq_ui;
+      logic signed [20:0]      product_i;
+      logic signed [20:0]      product_q;
       logic signed [ACC_W-1:0] base_i;
       logic signed [ACC_W-1:0] base_q;
       logic signed [ACC_W-1:0] next_i;
       logic signed [ACC_W-1:0] next_q;
 
-      assign ei_ui = mul_products[176 * l + 88 * a +: 22];
-      assign eq_uq = mul_products[176 * l + 88 * a + 22 +: 22];
-      assign ei_uq = mul_products[176 * l + 88 * a + 44 +: 22];
-      assign eq_ui = mul_products[176 * l + 88 * a + 66 +: 22];
+      assign product_i = mul_products[84 * l + 42 * a +: 21];
+      assign product_q = mul_products[84 * l + 42 * a + 21 +: 21];
 
       assign base_i = fresh[4 * sample + user] ? ROUNDING : acc_i[a][sample][user];
       assign base_q = fresh[4 * sample + user] ? ROUNDING : acc_q[a][sample][user];
-      assign next_i = base_i + ACC_W'(ei_ui) - ACC_W'(eq_uq);
-      assign next_q = base_q + ACC_W'(ei_uq) + ACC_W'(eq_ui);
+      assign next_i = base_i + ACC_W'(product_i);
+      assign next_q = base_q + ACC_W'(product_q);
 
       for (genvar k = 0; k < 8; k++) begin : g_sum
         if ((LANES == 1) || (k / 4 == l)) begin : g_used

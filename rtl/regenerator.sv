@@ -90,7 +90,7 @@ module regenerator #(
   logic [LANES-1:0]     mul_valid;
   logic [2*LANES-1:0]   mul_user;
   logic [LANES-1:0]     mul_sample;
-  logic [176*LANES-1:0] mul_products;
+  logic [84*LANES-1:0]  mul_products;
 
   logic [159:0]         sub_values;
   logic                 pair_sel;
@@ -219,13 +219,14 @@ module regenerator #(
 
     assign {late_valid, late_user, late_e0, late_e1, late_u_i, late_u_q} = late[NUM_FINGERS - 1];
 
+    // The two streams never meet, and an empty or unused sample is all zero
     assign lane_valid  = late_valid || shp_valid[0];
     assign lane_sample = late_valid;
-    assign lane_user   = late_valid ? late_user : shp_user;
-    assign lane_e0     = late_valid ? late_e0 : shp_e0[15:0];
-    assign lane_e1     = late_valid ? late_e1 : shp_e1[15:0];
-    assign lane_u_i    = late_valid ? late_u_i : shp_u_i[13:0];
-    assign lane_u_q    = late_valid ? late_u_q : shp_u_q[13:0];
+    assign lane_user   = late_user | shp_user;
+    assign lane_e0     = late_e0 | shp_e0[15:0];
+    assign lane_e1     = late_e1 | shp_e1[15:0];
+    assign lane_u_i    = late_u_i | shp_u_i[13:0];
+    assign lane_u_q    = late_u_q | shp_u_q[13:0];
 
     // Only a known fault fails, so nothing is reported before reset acts
     always_ff @(posedge clk) begin
@@ -259,7 +260,7 @@ module regenerator #(
       .mul_valid    (mul_valid[l]),
       .mul_user     (mul_user[2 * l +: 2]),
       .mul_sample   (mul_sample[l]),
-      .mul_products (mul_products[176 * l +: 176])
+      .mul_products (mul_products[84 * l +: 84])
     );
   end
 
