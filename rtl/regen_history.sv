@@ -66,7 +66,7 @@ module regen_history #(
   logic        marker;
   logic [3:0]  entry;
 
-  logic        epoch;
+  logic        epoch;         // marker of the newest entry
   logic [19:0] epoch_weights [2];
 
   // PHASE STROBES
@@ -146,16 +146,15 @@ module regen_history #(
   // chips of an epoch share their set, so the pair is loaded at every entry.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      epoch            <= 1'b0;
       epoch_weights[0] <= '0;
       epoch_weights[1] <= '0;
     end else if (take) begin
-      epoch                 <= marker;
       epoch_weights[marker] <= {ent_diff, ent_sum};
     end
   end
 
   assign weights = {epoch_weights[1], epoch_weights[0]};
+  assign epoch   = history[E_MARKER];
 
   // SYMBOL COUNTERS
   always_ff @(posedge clk or negedge rst_n) begin

@@ -45,7 +45,6 @@ module regen_rmw (
       first_half    <= 1'b0;
       second_half   <= 1'b0;
       regen_wr_req  <= 1'b0;
-      regen_rd_chip <= '0;
     end else begin
       live          <= live || request;
       regen_rd_req  <= request;
@@ -53,13 +52,12 @@ module regen_rmw (
       first_half    <= wait_data;
       second_half   <= first_half;
       regen_wr_req  <= second_half;
-      if (request) begin
-        regen_rd_chip <= x_chip;
-      end
     end
   end
 
-  assign regen_wr_chip = regen_rd_chip;
+  // Chip x only changes in the last phase, so it is the chip of both requests
+  assign regen_rd_chip = x_chip;
+  assign regen_wr_chip = x_chip;
 
   // SUBTRACTION
   function automatic logic [7:0] sub_sat(input logic [7:0] sample, input logic [9:0] value);
