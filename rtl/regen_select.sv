@@ -32,6 +32,7 @@ module regen_select (
   logic [1:0]  use_prev;
   logic [1:0]  take_cur;
   logic [1:0]  take_prev;
+  logic        used;
   logic        window_cur;
   logic [6:0]  delay;
   logic [1:0]  user;
@@ -75,10 +76,11 @@ module regen_select (
   assign user       = window_cur ? bus_cur[V_USER +: 2] : bus_prev[V_USER +: 2];
 
   // A sample without a version carries zero estimates, and a finger
-  // without one a zero user, so that a single multiplier lane can merge its
-  // two sample streams with an OR.
+  // without one a zero window, so that with a single lane the records of
+  // sample 0 and of the delayed sample 1 can merge with an OR.
   assign take_cur  = {2{bus_valid}} & use_cur;
   assign take_prev = {2{bus_valid}} & use_prev;
+  assign used      = |(take_cur | take_prev);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -90,9 +92,9 @@ module regen_select (
       sel_e1        <= '0;
     end else begin
       sel_valid     <= take_cur | take_prev;
-      sel_user      <= (|(take_cur | take_prev)) ? user : 2'd0;
-      sel_offset    <= delay[6:1];
-      sel_odd_delay <= delay[0];
+      sel_user      <= used ? user : 2'd0;
+      sel_offset    <= used ? delay[6:1] : 6'd0;
+      sel_odd_delay <= used && delay[0];
       for (int s = 0; s < 2; s++) begin
         sel_e0[16 * s +: 16] <= ({16{take_cur[s]}} & bus_cur[V_E0 +: 16]) | ({16{take_prev[s]}} & bus_prev[V_E0 +: 16]);
         sel_e1[16 * s +: 16] <= ({16{take_cur[s]}} & bus_cur[V_E1 +: 16]) | ({16{take_prev[s]}} & bus_prev[V_E1 +: 16]);

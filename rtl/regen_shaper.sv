@@ -1,21 +1,25 @@
-// Root-raised-cosine shaping of both residual samples of a finger from its user's history.
-module regen_shaper (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic [1:0]   sel_valid,
-  input  logic [1:0]   sel_user,
-  input  logic [5:0]   sel_offset,
-  input  logic         sel_odd_delay,
-  input  logic [31:0]  sel_e0,
-  input  logic [31:0]  sel_e1,
-  input  logic [1151:0] history,    // user u at [288u+287:288u]
-  input  logic [159:0] weights,     // user u at [40u+39:40u]
-  output logic [1:0]   shp_valid,
-  output logic [1:0]   shp_user,
-  output logic [31:0]  shp_e0,
-  output logic [31:0]  shp_e1,
-  output logic [27:0]  shp_u_i,     // sample s at [14s+13:14s]
-  output logic [27:0]  shp_u_q
+// Root-raised-cosine shaping of the residual samples of a finger from its user's history.
+module regen_shaper #(
+  parameter int LANES = 2
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic [LANES-1:0]    sel_valid,
+  input  logic                sel_sample,    // sample of the record, with one lane
+  input  logic [1:0]          sel_user,
+  input  logic [5:0]          sel_offset,
+  input  logic                sel_odd_delay,
+  input  logic [16*LANES-1:0] sel_e0,        // lane l at [16l+15:16l]
+  input  logic [16*LANES-1:0] sel_e1,
+  input  logic [1151:0]       history,       // user u at [288u+287:288u]
+  input  logic [159:0]        weights,       // user u at [40u+39:40u]
+  output logic [LANES-1:0]    shp_valid,
+  output logic                shp_sample,
+  output logic [1:0]          shp_user,
+  output logic [16*LANES-1:0] shp_e0,
+  output logic [16*LANES-1:0] shp_e1,
+  output logic [14*LANES-1:0] shp_u_i,       // lane l at [14l+13:14l]
+  output logic [14*LANES-1:0] shp_u_q
 );
 
   localparam int TAPS  = 9;
@@ -33,11 +37,12 @@ module regen_shaper (
 
   logic [FIRST_KEEP-1:0] first_stage;
 
-  logic [1:0]            win_valid;
+  logic [LANES-1:0]      win_valid;
+  logic                  win_sample;
   logic [1:0]            win_user;
   logic                  win_odd_delay;
-  logic [31:0]           win_e0;
-  logic [31:0]           win_e1;
+  logic [16*LANES-1:0]   win_e0;
+  logic [16*LANES-1:0]   win_e1;
   logic [TAPS*ENTRY-1:0] win_taps;
   logic [39:0]           win_weights;
 
@@ -50,9 +55,6 @@ module regen_shaper (
   logic signed [13:0]    pulse_even_q;
   logic signed [13:0]    pulse_odd_i;
   logic signed [13:0]    pulse_odd_q;
-  logic [27:0]           shaped_i;
-  logic [27:0]           shaped_q;
-  logic [27:0]           present;
 
   // WINDOW
   // Tap k is history entry offset + k, chip x + 4 - offset - k. With
@@ -87,6 +89,7 @@ module regen_shaper (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       win_valid     <= '0;
+      win_sample    <= 1'b0;
       win_user      <= '0;
       win_odd_delay <= 1'b0;
       win_e0        <= '0;
@@ -95,6 +98,7 @@ module regen_shaper (
       win_weights   <= '0;
     end else begin
       win_valid     <= sel_valid;
+      win_sample    <= sel_sample;
       win_user      <= sel_user;
       win_odd_delay <= sel_odd_delay;
       win_e0        <= sel_e0;
@@ -174,27 +178,40 @@ module regen_shaper (
   assign pulse_odd_i  = pulse_odd(flip_i, neg_i, win_odd_delay);
   assign pulse_odd_q  = pulse_odd(flip_q, neg_q, win_odd_delay);
 
-  // Sample s is centred on a chip when s equals the delay's parity. A
-  // sample without a version leaves with a zero value.
-  assign shaped_i = win_odd_delay ? {pulse_even_i, pulse_odd_i} : {pulse_odd_i, pulse_even_i};
-  assign shaped_q = win_odd_delay ? {pulse_even_q, pulse_odd_q} : {pulse_odd_q, pulse_even_q};
-  assign present  = {{14{win_valid[1]}}, {14{win_valid[0]}}};
+  // Sample s is centred on a chip when s equals the delay's parity. With one
+  // lane each record is one sample, else lane l takes sample l.
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic sample;
+
+    assign sample = (LANES == 1) ? win_sample : 1'(l);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        shp_u_i[14 * l +: 14] <= '0;
+        shp_u_q[14 * l +: 14] <= '0;
+      end else if (sample == win_odd_delay) begin
+        shp_u_i[14 * l +: 14] <= pulse_even_i;
+        shp_u_q[14 * l +: 14] <= pulse_even_q;
+      end else begin
+        shp_u_i[14 * l +: 14] <= pulse_odd_i;
+        shp_u_q[14 * l +: 14] <= pulse_odd_q;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      shp_valid <= '0;
-      shp_user  <= '0;
-      shp_e0    <= '0;
-      shp_e1    <= '0;
-      shp_u_i   <= '0;
-      shp_u_q   <= '0;
+      shp_valid  <= '0;
+      shp_sample <= 1'b0;
+      shp_user   <= '0;
+      shp_e0     <= '0;
+      shp_e1     <= '0;
     end else begin
-      shp_valid <= win_valid;
-      shp_user  <= win_user;
-      shp_e0    <= win_e0;
-      shp_e1    <= win_e1;
-      shp_u_i   <= shaped_i & present;
-      shp_u_q   <= shaped_q & present;
+      shp_valid  <= win_valid;
+      shp_sample <= win_sample;
+      shp_user   <= win_user;
+      shp_e0     <= win_e0;
+      shp_e1     <= win_e1;
     end
   end
 

@@ -72,20 +72,21 @@ module regenerator #(
   logic [31:0]   sel_e0;
   logic [31:0]   sel_e1;
 
-  logic [1:0]    shp_valid;
-  logic [1:0]    shp_user;
-  logic [31:0]   shp_e0;
-  logic [31:0]   shp_e1;
-  logic [27:0]   shp_u_i;
-  logic [27:0]   shp_u_q;
+  logic [LANES-1:0]     rec_valid;
+  logic                 rec_sample;
+  logic [1:0]           rec_user;
+  logic [5:0]           rec_offset;
+  logic                 rec_odd_delay;
+  logic [16*LANES-1:0]  rec_e0;
+  logic [16*LANES-1:0]  rec_e1;
 
-  logic [LANES-1:0]     lane_valid;
-  logic [2*LANES-1:0]   lane_user;
-  logic [LANES-1:0]     lane_sample;
-  logic [16*LANES-1:0]  lane_e0;
-  logic [16*LANES-1:0]  lane_e1;
-  logic [14*LANES-1:0]  lane_u_i;
-  logic [14*LANES-1:0]  lane_u_q;
+  logic [LANES-1:0]     shp_valid;
+  logic                 shp_sample;
+  logic [1:0]           shp_user;
+  logic [16*LANES-1:0]  shp_e0;
+  logic [16*LANES-1:0]  shp_e1;
+  logic [14*LANES-1:0]  shp_u_i;
+  logic [14*LANES-1:0]  shp_u_q;
 
   logic [LANES-1:0]     mul_valid;
   logic [2*LANES-1:0]   mul_user;
@@ -152,7 +153,7 @@ module regenerator #(
     );
   end
 
-  // VERSION CHOICE AND SHAPING
+  // VERSION CHOICE
   // One finger per cycle. Both samples of chip x share the window of taps.
   regen_select u_select (
     .clk            (clk),
@@ -171,38 +172,21 @@ module regenerator #(
     .sel_e1         (sel_e1)
   );
 
-  regen_shaper u_shaper (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .sel_valid     (sel_valid),
-    .sel_user      (sel_user),
-    .sel_offset    (sel_offset),
-    .sel_odd_delay (sel_odd_delay),
-    .sel_e0        (sel_e0),
-    .sel_e1        (sel_e1),
-    .history       (history),
-    .weights       (weights),
-    .shp_valid     (shp_valid),
-    .shp_user      (shp_user),
-    .shp_e0        (shp_e0),
-    .shp_e1        (shp_e1),
-    .shp_u_i       (shp_u_i),
-    .shp_u_q       (shp_u_q)
-  );
-
   // MULTIPLIER LANES
-  // A shaped sample reaches its lane in phase f + 3. With one lane, sample 1
-  // of finger f follows in phase F + f + 3, after the fingers have passed.
+  // A chosen sample reaches the shaper in phase f + 1 and its lane's product
+  // register in f + 4. With one lane, the record of sample 1 of finger f
+  // follows F cycles later, after the fingers have passed.
   if (LANES == 1) begin : g_one_lane
-    localparam int LATE_W = 63;
+    localparam int LATE_W = 42;
 
     logic [LATE_W-1:0] late [NUM_FINGERS];
     logic              late_valid;
     logic [1:0]        late_user;
+    logic [5:0]        late_offset;
+    logic              late_odd_delay;
     logic [15:0]       late_e0;
     logic [15:0]       late_e1;
-    logic [13:0]       late_u_i;
-    logic [13:0]       late_u_q;
+    logic              early;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -210,53 +194,77 @@ module regenerator #(
           late[k] <= '0;
         end
       end else begin
-        late[0] <= {shp_valid[1], shp_user, shp_e0[31:16], shp_e1[31:16], shp_u_i[27:14], shp_u_q[27:14]};
+        late[0] <= {sel_valid[1], sel_user, sel_offset, sel_odd_delay, sel_e0[31:16], sel_e1[31:16]};
         for (int k = 1; k < NUM_FINGERS; k++) begin
           late[k] <= late[k - 1];
         end
       end
     end
 
-    assign {late_valid, late_user, late_e0, late_e1, late_u_i, late_u_q} = late[NUM_FINGERS - 1];
+    assign {late_valid, late_user, late_offset, late_odd_delay, late_e0, late_e1} = late[NUM_FINGERS - 1];
 
-    // The two streams never meet, and an empty or unused sample is all zero
-    assign lane_valid  = late_valid || shp_valid[0];
-    assign lane_sample = late_valid;
-    assign lane_user   = late_user | shp_user;
-    assign lane_e0     = late_e0 | shp_e0[15:0];
-    assign lane_e1     = late_e1 | shp_e1[15:0];
-    assign lane_u_i    = late_u_i | shp_u_i[13:0];
-    assign lane_u_q    = late_u_q | shp_u_q[13:0];
+    // The two streams never meet, and a record without a finger is all zero
+    assign rec_valid     = late_valid || sel_valid[0];
+    assign rec_sample    = late_valid;
+    assign rec_user      = late_user | sel_user;
+    assign rec_offset    = late_offset | sel_offset;
+    assign rec_odd_delay = late_odd_delay | sel_odd_delay;
+    assign rec_e0        = late_e0 | sel_e0[15:0];
+    assign rec_e1        = late_e1 | sel_e1[15:0];
+
+    assign early = (|sel_valid) || (sel_user != 2'd0) || (sel_offset != 6'd0) || sel_odd_delay;
 
     // Only a known fault fails, so nothing is reported before reset acts
     always_ff @(posedge clk) begin
-      assert ((late_valid && shp_valid[0]) !== 1'b1)
-        else $error("regenerator sample 1 meets a sample 0 in the multiplier lane");
+      assert (((late[NUM_FINGERS - 1] != '0) && early) !== 1'b1)
+        else $error("regenerator record of sample 1 meets a finger in the single lane");
     end
   end else begin : g_two_lanes
-    assign lane_valid  = shp_valid;
-    assign lane_sample = 2'b10;
-    for (genvar s = 0; s < 2; s++) begin : g_sample
-      assign lane_user[2 * s +: 2] = shp_user;
-    end
-    assign lane_e0     = shp_e0;
-    assign lane_e1     = shp_e1;
-    assign lane_u_i    = shp_u_i;
-    assign lane_u_q    = shp_u_q;
+    assign rec_valid     = sel_valid;
+    assign rec_sample    = 1'b0;
+    assign rec_user      = sel_user;
+    assign rec_offset    = sel_offset;
+    assign rec_odd_delay = sel_odd_delay;
+    assign rec_e0        = sel_e0;
+    assign rec_e1        = sel_e1;
   end
+
+  // SHAPING
+  regen_shaper #(
+    .LANES (LANES)
+  ) u_shaper (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .sel_valid     (rec_valid),
+    .sel_sample    (rec_sample),
+    .sel_user      (rec_user),
+    .sel_offset    (rec_offset),
+    .sel_odd_delay (rec_odd_delay),
+    .sel_e0        (rec_e0),
+    .sel_e1        (rec_e1),
+    .history       (history),
+    .weights       (weights),
+    .shp_valid     (shp_valid),
+    .shp_sample    (shp_sample),
+    .shp_user      (shp_user),
+    .shp_e0        (shp_e0),
+    .shp_e1        (shp_e1),
+    .shp_u_i       (shp_u_i),
+    .shp_u_q       (shp_u_q)
+  );
 
   // CHANNEL WEIGHTING
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     regen_multiplier u_multiplier (
       .clk          (clk),
       .rst_n        (rst_n),
-      .shp_valid    (lane_valid[l]),
-      .shp_user     (lane_user[2 * l +: 2]),
-      .shp_sample   (lane_sample[l]),
-      .shp_e0       (lane_e0[16 * l +: 16]),
-      .shp_e1       (lane_e1[16 * l +: 16]),
-      .shp_u_i      (lane_u_i[14 * l +: 14]),
-      .shp_u_q      (lane_u_q[14 * l +: 14]),
+      .shp_valid    (shp_valid[l]),
+      .shp_user     (shp_user),
+      .shp_sample   ((LANES == 1) ? shp_sample : 1'(l)),
+      .shp_e0       (shp_e0[16 * l +: 16]),
+      .shp_e1       (shp_e1[16 * l +: 16]),
+      .shp_u_i      (shp_u_i[14 * l +: 14]),
+      .shp_u_q      (shp_u_q[14 * l +: 14]),
       .mul_valid    (mul_valid[l]),
       .mul_user     (mul_user[2 * l +: 2]),
       .mul_sample   (mul_sample[l]),
