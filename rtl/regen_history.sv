@@ -18,7 +18,7 @@ module regen_history #(
   output logic [6:0]   dec_didx,
   output logic [1:0]   dec_cidx,
   output logic [287:0] history,       // entry k (chip x + 4 - k) at [4k+3:4k]
-  output logic [39:0]  weights        // {diff 1, sum 1, diff 0, sum 0} of the two set epochs
+  output logic [31:0]  weights        // {w_c 1, w_d 1, w_c 0, w_d 0} of the two set epochs
 );
 
   localparam int DEPTH = 72;
@@ -47,8 +47,6 @@ module regen_history #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   logic [15:0] sf_mask;
-  logic [9:0]  weight_d;
-  logic [9:0]  weight_c;
 
   logic        ent_valid;
   logic        ent_phase;     // bit 1 of the user chip, sign of cd(m)
@@ -57,8 +55,7 @@ module regen_history #(
   logic        ent_switch;
   logic        ent_d;
   logic        ent_c;
-  logic [9:0]  ent_sum;
-  logic [9:0]  ent_diff;
+  logic [15:0] ent_weights;   // {w_c, w_d}, zero for a disabled set
 
   logic        code_sr;
   logic        code_si;
@@ -67,7 +64,7 @@ module regen_history #(
   logic [3:0]  entry;
 
   logic        epoch;         // marker of the newest entry
-  logic [19:0] epoch_weights [2];
+  logic [15:0] epoch_weights [2];
 
   // PHASE STROBES
   // The entry is prepared at phase 32 and taken at phase 33, when the
@@ -98,31 +95,27 @@ module regen_history #(
   );
 
   assign sf_mask  = ~(16'hFFFF << ({1'b0, set_now[3:1]} + 4'd2));
-  assign weight_d = {2'b00, set_now[43:36]};
-  assign weight_c = {2'b00, set_now[51:44]};
 
   // ENTRY PREPARATION
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ent_valid  <= 1'b0;
-      ent_phase  <= 1'b0;
-      ent_end_d  <= 1'b0;
-      ent_end_c  <= 1'b0;
-      ent_switch <= 1'b0;
-      ent_d      <= 1'b0;
-      ent_c      <= 1'b0;
-      ent_sum    <= '0;
-      ent_diff   <= '0;
+      ent_valid   <= 1'b0;
+      ent_phase   <= 1'b0;
+      ent_end_d   <= 1'b0;
+      ent_end_c   <= 1'b0;
+      ent_switch  <= 1'b0;
+      ent_d       <= 1'b0;
+      ent_c       <= 1'b0;
+      ent_weights <= '0;
     end else if (prep) begin
-      ent_valid  <= set_now[0];
-      ent_phase  <= user_chip[1];
-      ent_end_d  <= (user_chip & sf_mask) == sf_mask;
-      ent_end_c  <= user_chip[7:0] == 8'hFF;
-      ent_switch <= hist_chip == switch_chip;
-      ent_d      <= dec_d;
-      ent_c      <= dec_c;
-      ent_sum    <= set_now[0] ? weight_d + weight_c : 10'd0;
-      ent_diff   <= set_now[0] ? weight_d - weight_c : 10'd0;
+      ent_valid   <= set_now[0];
+      ent_phase   <= user_chip[1];
+      ent_end_d   <= (user_chip & sf_mask) == sf_mask;
+      ent_end_c   <= user_chip[7:0] == 8'hFF;
+      ent_switch  <= hist_chip == switch_chip;
+      ent_d       <= dec_d;
+      ent_c       <= dec_c;
+      ent_weights <= set_now[0] ? set_now[51:36] : 16'd0;
     end
   end
 
@@ -149,7 +142,7 @@ module regen_history #(
       epoch_weights[0] <= '0;
       epoch_weights[1] <= '0;
     end else if (take) begin
-      epoch_weights[marker] <= {ent_diff, ent_sum};
+      epoch_weights[marker] <= ent_weights;
     end
   end
 

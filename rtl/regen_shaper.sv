@@ -12,7 +12,7 @@ module regen_shaper #(
   input  logic [16*LANES-1:0] sel_e0,        // lane l at [16l+15:16l]
   input  logic [16*LANES-1:0] sel_e1,
   input  logic [1151:0]       history,       // user u at [288u+287:288u]
-  input  logic [159:0]        weights,       // user u at [40u+39:40u]
+  input  logic [127:0]        weights,       // user u at [32u+31:32u]
   output logic [LANES-1:0]    shp_valid,
   output logic                shp_sample,
   output logic [1:0]          shp_user,
@@ -44,6 +44,7 @@ module regen_shaper #(
   logic [16*LANES-1:0]   win_e0;
   logic [16*LANES-1:0]   win_e1;
   logic [TAPS*ENTRY-1:0] win_taps;
+  logic [31:0]           user_weights;
   logic [39:0]           win_weights;
 
   logic [9:0]            flip_i [TAPS];     // value, less 1 where negative
@@ -86,6 +87,17 @@ module regen_shaper #(
     end
   end
 
+  // Each epoch's weights become {w_d - w_c, w_d + w_c} after the user is chosen
+  assign user_weights = weights[32 * sel_user +: 32];
+
+  function automatic logic [19:0] weight_pair(input logic [15:0] pair);
+    logic [9:0] weight_d;
+    logic [9:0] weight_c;
+    weight_d = {2'b00, pair[7:0]};
+    weight_c = {2'b00, pair[15:8]};
+    return {weight_d - weight_c, weight_d + weight_c};
+  endfunction
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       win_valid     <= '0;
@@ -104,7 +116,7 @@ module regen_shaper #(
       win_e0        <= sel_e0;
       win_e1        <= sel_e1;
       win_taps      <= g_shift[0].stage;
-      win_weights   <= weights[40 * sel_user +: 40];
+      win_weights   <= {weight_pair(user_weights[31:16]), weight_pair(user_weights[15:0])};
     end
   end
 

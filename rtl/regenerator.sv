@@ -63,7 +63,7 @@ module regenerator #(
   logic          code_load;
 
   logic [1151:0] history;
-  logic [159:0]  weights;
+  logic [127:0]  weights;
 
   logic [1:0]    sel_valid;
   logic [1:0]    sel_user;
@@ -149,7 +149,7 @@ module regenerator #(
       .dec_didx    (regen_dec_didx[7 * u +: 7]),
       .dec_cidx    (regen_dec_cidx[2 * u +: 2]),
       .history     (history[288 * u +: 288]),
-      .weights     (weights[40 * u +: 40])
+      .weights     (weights[32 * u +: 32])
     );
   end
 
