@@ -44,6 +44,7 @@ module regen_shaper #(
   logic [16*LANES-1:0]   win_e0;
   logic [16*LANES-1:0]   win_e1;
   logic [TAPS*ENTRY-1:0] win_taps;
+  logic                  one_later;
   logic [31:0]           user_weights;
   logic [39:0]           win_weights;
 
@@ -52,10 +53,6 @@ module regen_shaper #(
   logic [TAPS-1:0]       neg_i;
   logic [TAPS-1:0]       neg_q;
 
-  logic signed [13:0]    pulse_even_i;
-  logic signed [13:0]    pulse_even_q;
-  logic signed [13:0]    pulse_odd_i;
-  logic signed [13:0]    pulse_odd_q;
 
   // WINDOW
   // Tap k is history entry offset + k, chip x + 4 - offset - k. With
@@ -87,6 +84,10 @@ module regen_shaper #(
     end
   end
 
+  // With one lane, a record centred between chips sits between taps 3 and 4,
+  // so sample 0 of an odd delay takes its taps one entry later.
+  assign one_later = (LANES == 1) && sel_odd_delay && !sel_sample;
+
   // Each epoch's weights become {w_d - w_c, w_d + w_c} after the user is chosen
   assign user_weights = weights[32 * sel_user +: 32];
 
@@ -115,7 +116,7 @@ module regen_shaper #(
       win_odd_delay <= sel_odd_delay;
       win_e0        <= sel_e0;
       win_e1        <= sel_e1;
-      win_taps      <= g_shift[0].stage;
+      win_taps      <= one_later ? {{ENTRY{1'b0}}, g_shift[0].stage[TAPS*ENTRY-1:ENTRY]} : g_shift[0].stage;
       win_weights   <= {weight_pair(user_weights[31:16]), weight_pair(user_weights[15:0])};
     end
   end
@@ -185,28 +186,79 @@ module regen_shaper #(
     return 14'(total >>> 4);
   endfunction
 
-  assign pulse_even_i = pulse_even(flip_i, neg_i);
-  assign pulse_even_q = pulse_even(flip_q, neg_q);
-  assign pulse_odd_i  = pulse_odd(flip_i, neg_i, win_odd_delay);
-  assign pulse_odd_q  = pulse_odd(flip_q, neg_q, win_odd_delay);
+  // With one lane a record needs one pulse, so a single sum per component
+  // serves both kinds: the pairs around the centre are formed first, and
+  // each coefficient is built from shifted pairs chosen by the kind. Terms
+  // taken negative are ones' complements, and the missing 1s are added with
+  // those of the negative taps.
+  function automatic logic signed [13:0] pulse_any(input logic [9:0] v [TAPS], input logic [TAPS-1:0] n,
+                                                   input logic centred);
+    logic signed [17:0] pair [5];
+    logic signed [17:0] fix;
+    logic signed [17:0] total;
+    pair[0] = '0;
+    for (int j = 1; j < 5; j++) begin
+      pair[j] = 18'(signed'(v[4 - j])) + 18'(signed'(centred ? v[4 + j] : v[3 + j]));
+    end
+    if (centred) begin
+      fix = 18'sd2 * 18'(n[0]) - 18'sd2 * 18'(n[1]) + 18'sd3 * 18'(n[2]) - 18'sd3 * 18'(n[3]) + 18'sd64 * 18'(n[4])
+            - 18'sd3 * 18'(n[5]) + 18'sd3 * 18'(n[6]) - 18'sd2 * 18'(n[7]) + 18'sd2 * 18'(n[8]) + 18'sd3;
+    end else begin
+      fix = -18'sd2 * 18'(n[0]) + 18'sd5 * 18'(n[1]) - 18'sd11 * 18'(n[2]) + 18'sd38 * 18'(n[3]) + 18'sd38 * 18'(n[4])
+            - 18'sd11 * 18'(n[5]) + 18'sd5 * 18'(n[6]) - 18'sd2 * 18'(n[7]) + 18'sd2;
+    end
+    total = (centred ? ~(pair[1] <<< 2) : (pair[1] <<< 5))
+            + (centred ? pair[1] : (pair[1] <<< 2))
+            + (centred ? 18'sd0 : (pair[1] <<< 1))
+            + (centred ? (pair[2] <<< 2) : ~(pair[2] <<< 4))
+            + (centred ? ~pair[2] : (pair[2] <<< 2))
+            + (centred ? 18'sd0 : pair[2])
+            + (centred ? ~(pair[3] <<< 1) : (pair[3] <<< 2))
+            + (centred ? 18'sd0 : pair[3])
+            + (centred ? (pair[4] <<< 1) : ~(pair[4] <<< 1))
+            + (centred ? (18'(signed'(v[4])) <<< 6) : 18'sd0)
+            + fix + 18'sd8;
+    return 14'(total >>> 4);
+  endfunction
 
-  // Sample s is centred on a chip when s equals the delay's parity. With one
-  // lane each record is one sample, else lane l takes sample l.
-  for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic sample;
+  // Sample s is centred on a chip when s equals the delay's parity
+  if (LANES == 1) begin : g_single
+    logic centred;
 
-    assign sample = (LANES == 1) ? win_sample : 1'(l);
+    assign centred = (win_sample == win_odd_delay);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        shp_u_i[14 * l +: 14] <= '0;
-        shp_u_q[14 * l +: 14] <= '0;
-      end else if (sample == win_odd_delay) begin
-        shp_u_i[14 * l +: 14] <= pulse_even_i;
-        shp_u_q[14 * l +: 14] <= pulse_even_q;
+        shp_u_i <= '0;
+        shp_u_q <= '0;
       end else begin
-        shp_u_i[14 * l +: 14] <= pulse_odd_i;
-        shp_u_q[14 * l +: 14] <= pulse_odd_q;
+        shp_u_i <= pulse_any(flip_i, neg_i, centred);
+        shp_u_q <= pulse_any(flip_q, neg_q, centred);
+      end
+    end
+  end else begin : g_dual
+    logic signed [13:0] pulse_even_i;
+    logic signed [13:0] pulse_even_q;
+    logic signed [13:0] pulse_odd_i;
+    logic signed [13:0] pulse_odd_q;
+
+    assign pulse_even_i = pulse_even(flip_i, neg_i);
+    assign pulse_even_q = pulse_even(flip_q, neg_q);
+    assign pulse_odd_i  = pulse_odd(flip_i, neg_i, win_odd_delay);
+    assign pulse_odd_q  = pulse_odd(flip_q, neg_q, win_odd_delay);
+
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          shp_u_i[14 * l +: 14] <= '0;
+          shp_u_q[14 * l +: 14] <= '0;
+        end else if (1'(l) == win_odd_delay) begin
+          shp_u_i[14 * l +: 14] <= pulse_even_i;
+          shp_u_q[14 * l +: 14] <= pulse_even_q;
+        end else begin
+          shp_u_i[14 * l +: 14] <= pulse_odd_i;
+          shp_u_q[14 * l +: 14] <= pulse_odd_q;
+        end
       end
     end
   end
