@@ -265,6 +265,52 @@ estimate of the centre's version. That differs from a per-chip choice only in
 the four tail taps on each side (``|g| <= 11`` of 64) and by the change of
 estimate, and it keeps the multipliers at one product per finger sample.
 
+Regenerator schedule
+~~~~~~~~~~~~~~~~~~~~
+
+A multiplier lane weights one finger sample per cycle with two 8x14 complex
+products, one per antenna, and adds the two real products of each component
+before the sums. We use one lane while the ``2F`` samples of a chip reach the
+sums before phase 28, which holds up to ``F = 12`` (``2F + 3 <= 27``), and
+two lanes above that, one per sample.
+
+With one lane, sample 0 of finger ``f`` takes the lane as its finger passes,
+and the chosen version of sample 1 (valid, user, window offset, delay parity
+and both estimates, 42 bits) waits ``F`` cycles in a delay line and follows
+after the last finger. Each record is then shaped alone, so one pulse sum per
+component serves both kinds of sample. A sample centred between chips always
+uses taps 0 to 7, which for sample 0 of an odd delay means its window starts
+one entry later (offset up to 64 of the 72 entries).
+
+====================================  ==========================  ===========================
+event                                 one lane (F <= 12)          two lanes (F = 13 to 20)
+====================================  ==========================  ===========================
+sample 0 of finger f: version chosen  phase f + 1                 phase f + 1
+sample 0 of finger f: product         phase f + 4                 phase f + 4
+sample 1 of finger f: version chosen  phase F + f + 1             phase f + 1
+sample 1 of finger f: product         phase F + f + 4             phase f + 4
+last product summed (end of)          phase 2F + 3, at most 27    phase F + 3, at most 23
+lane cycles per chip                  2F (24 at 12 fingers)       F per lane (20 at 20)
+====================================  ==========================  ===========================
+
+The bus carries fingers only in phases 0 to ``F - 1``, so the delayed records
+never meet a finger in the lane. Both streams leave a record without a
+version at zero and merge with an OR, and an assertion checks that they never
+meet.
+
+Each sum starts from the rounding constant of the shift by 8, so rounding
+needs no adder. Instead of loading every sum bit, a flag per sum group marks
+a sum that has no product yet: the adder then reads the constant and the
+subtrahend reads 0. The flags are set in phase 31. With one lane the sample-0
+sums are rounded and saturated into 10-bit held values in phase ``F + 4``,
+when sample 1 starts, and the same sums then collect sample 1. With two
+lanes every sample has its own sums, rounded as they are read.
+
+The read-modify-write requests chip ``x`` in phase 26 and writes it back in
+phase 30. One chain of two saturating subtractions per sample field takes the
+word read and users 0 and 1 in phase 28, and its own half word and users 2
+and 3 in phase 29. The sums of every finger count are final by phase 28.
+
 Add-back
 ~~~~~~~~
 
@@ -390,7 +436,7 @@ resource                        per chip at NUM_FINGERS = 20                    
 ==============================  ===============================================  ============
 despreader lane                 one finger slot per cycle                        20 of 36
 combiner MRC, per lane          one 8x10 complex product per finger slot         20 of 36
-regenerator weighting           four 8x14 complex products per finger            20 of 36
+regenerator weighting           two 8x14 complex products per lane and sample    20 of 36
 residual read-modify-write      read at phase 26, write at 30                    4 of 5
 ==============================  ===============================================  ============
 
