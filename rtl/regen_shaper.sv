@@ -44,7 +44,7 @@ module regen_shaper #(
   logic [16*LANES-1:0]   win_e0;
   logic [16*LANES-1:0]   win_e1;
   logic [TAPS*ENTRY-1:0] win_taps;
-  logic                  one_later;
+  logic [TAPS*ENTRY-1:0] lane_taps;
   logic [31:0]           user_weights;
   logic [39:0]           win_weights;
 
@@ -84,9 +84,25 @@ module regen_shaper #(
     end
   end
 
-  // With one lane, a record centred between chips sits between taps 3 and 4,
-  // so sample 0 of an odd delay takes its taps one entry later.
-  assign one_later = (LANES == 1) && sel_odd_delay && !sel_sample;
+  // With one lane, taps 5 to 8 are the four after the centre for a record
+  // centred on a chip, and taps 0 to 3 and 5 to 8 the four on each side of
+  // the centre for one centred between chips. Sample 0 of an odd delay
+  // therefore starts one entry later.
+  if (LANES == 1) begin : g_single_taps
+    logic [TAPS*ENTRY-1:0] window;
+    logic                  on_chip;
+    logic                  one_later;
+
+    assign window    = g_shift[0].stage;
+    assign on_chip   = (sel_sample == sel_odd_delay);
+    assign one_later = sel_odd_delay && !sel_sample;
+
+    assign lane_taps[4*ENTRY-1:0]       = one_later ? window[5*ENTRY-1:ENTRY] : window[4*ENTRY-1:0];
+    assign lane_taps[5*ENTRY-1:4*ENTRY] = window[5*ENTRY-1:4*ENTRY];
+    assign lane_taps[9*ENTRY-1:5*ENTRY] = (on_chip || one_later) ? window[9*ENTRY-1:5*ENTRY] : window[8*ENTRY-1:4*ENTRY];
+  end else begin : g_dual_taps
+    assign lane_taps = g_shift[0].stage;
+  end
 
   // Each epoch's weights become {w_d - w_c, w_d + w_c} after the user is chosen
   assign user_weights = weights[32 * sel_user +: 32];
@@ -116,7 +132,7 @@ module regen_shaper #(
       win_odd_delay <= sel_odd_delay;
       win_e0        <= sel_e0;
       win_e1        <= sel_e1;
-      win_taps      <= one_later ? {{ENTRY{1'b0}}, g_shift[0].stage[TAPS*ENTRY-1:ENTRY]} : g_shift[0].stage;
+      win_taps      <= lane_taps;
       win_weights   <= {weight_pair(user_weights[31:16]), weight_pair(user_weights[15:0])};
     end
   end
@@ -198,14 +214,14 @@ module regen_shaper #(
     logic signed [17:0] total;
     pair[0] = '0;
     for (int j = 1; j < 5; j++) begin
-      pair[j] = 18'(signed'(v[4 - j])) + 18'(signed'(centred ? v[4 + j] : v[3 + j]));
+      pair[j] = 18'(signed'(v[4 - j])) + 18'(signed'(v[4 + j]));
     end
     if (centred) begin
       fix = 18'sd2 * 18'(n[0]) - 18'sd2 * 18'(n[1]) + 18'sd3 * 18'(n[2]) - 18'sd3 * 18'(n[3]) + 18'sd64 * 18'(n[4])
             - 18'sd3 * 18'(n[5]) + 18'sd3 * 18'(n[6]) - 18'sd2 * 18'(n[7]) + 18'sd2 * 18'(n[8]) + 18'sd3;
     end else begin
-      fix = -18'sd2 * 18'(n[0]) + 18'sd5 * 18'(n[1]) - 18'sd11 * 18'(n[2]) + 18'sd38 * 18'(n[3]) + 18'sd38 * 18'(n[4])
-            - 18'sd11 * 18'(n[5]) + 18'sd5 * 18'(n[6]) - 18'sd2 * 18'(n[7]) + 18'sd2;
+      fix = -18'sd2 * 18'(n[0]) + 18'sd5 * 18'(n[1]) - 18'sd11 * 18'(n[2]) + 18'sd38 * 18'(n[3]) + 18'sd38 * 18'(n[5])
+            - 18'sd11 * 18'(n[6]) + 18'sd5 * 18'(n[7]) - 18'sd2 * 18'(n[8]) + 18'sd2;
     end
     total = (centred ? ~(pair[1] <<< 2) : (pair[1] <<< 5))
             + (centred ? pair[1] : (pair[1] <<< 2))
