@@ -278,9 +278,10 @@ With one lane, sample 0 of finger ``f`` takes the lane as its finger passes,
 and the chosen version of sample 1 (valid, user, window offset, delay parity
 and both estimates, 42 bits) waits ``F`` cycles in a delay line and follows
 after the last finger. Each record is then shaped alone, so one pulse sum per
-component serves both kinds of sample. A sample centred between chips always
-uses taps 0 to 7, which for sample 0 of an odd delay means its window starts
-one entry later (offset up to 64 of the 72 entries).
+component serves both kinds of sample. Its window holds the four chips on
+each side of the pulse centre and, for a sample centred on a chip, the centre
+itself, so sample 0 of an odd delay starts one entry later (an offset of up
+to 64 in the 72 entries).
 
 ====================================  ==========================  ===========================
 event                                 one lane (F <= 12)          two lanes (F = 13 to 20)
