@@ -23,9 +23,12 @@ module comb_mrc #(
 
   output logic               out_valid,
   output logic [1:0]         out_user,
-  output logic signed [18:0] out_re,
+  output logic signed [18:0] out_re,          // stage one: the part its decision needs
   output logic signed [18:0] out_im
 );
+
+  logic               p_valid;
+  logic [1:0]         p_user;
 
   logic               m_valid;
   logic [1:0]         m_user;
@@ -41,14 +44,12 @@ module comb_mrc #(
     logic [3:0]  unused_dec_c;
     logic [31:0] unused_weight_d;
     logic [31:0] unused_weight_c;
-    logic        unused_dpdch;
     /* verilator lint_on UNUSEDSIGNAL */
 
     assign unused_dec_d    = dec_d;
     assign unused_dec_c    = dec_c;
     assign unused_weight_d = weight_d;
     assign unused_weight_c = weight_c;
-    assign unused_dpdch    = desc_dpdch;
 
     assign m_valid = desc_valid && desc_use && sym_valid;
     assign m_user  = desc_user;
@@ -235,44 +236,84 @@ module comb_mrc #(
     assign m_dq    = a5_dq;
   end
 
-  // PARTIAL PRODUCTS
-  logic               p_valid;
-  logic [1:0]         p_user;
-  logic signed [17:0] p_ii;
-  logic signed [17:0] p_qq;
-  logic signed [17:0] p_iq;
-  logic signed [17:0] p_qi;
+  // PARTIAL PRODUCTS AND CONJ(E) TIMES THE SYMBOL
+  if (STAGE == 1) begin : g_one_part
+    // Stage one decides on Re Zd in a DPDCH chip and on Im Zc in a DPCCH
+    // chip, and a chip never holds both types, so only that part is formed.
+    logic               p_dpdch;
+    logic signed [9:0]  take_x;
+    logic signed [9:0]  take_y;
+    logic signed [17:0] p_x;
+    logic signed [17:0] p_y;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      p_valid <= 1'b0;
-      p_user  <= 2'd0;
-      p_ii    <= '0;
-      p_qq    <= '0;
-      p_iq    <= '0;
-      p_qi    <= '0;
-    end else begin
-      p_valid <= m_valid;
-      p_user  <= m_user;
-      p_ii    <= 18'(m_ei) * 18'(m_di);
-      p_qq    <= 18'(m_eq) * 18'(m_dq);
-      p_iq    <= 18'(m_ei) * 18'(m_dq);
-      p_qi    <= 18'(m_eq) * 18'(m_di);
+    assign take_x = desc_dpdch ? m_di : m_dq;
+    assign take_y = desc_dpdch ? m_dq : m_di;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        p_valid <= 1'b0;
+        p_user  <= 2'd0;
+        p_dpdch <= 1'b0;
+        p_x     <= '0;
+        p_y     <= '0;
+      end else begin
+        p_valid <= m_valid;
+        p_user  <= m_user;
+        p_dpdch <= desc_dpdch;
+        p_x     <= 18'(m_ei) * 18'(take_x);
+        p_y     <= 18'(m_eq) * 18'(take_y);
+      end
     end
-  end
 
-  // CONJ(E) TIMES THE SYMBOL
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-      out_user  <= 2'd0;
-      out_re    <= '0;
-      out_im    <= '0;
-    end else begin
-      out_valid <= p_valid;
-      out_user  <= p_user;
-      out_re    <= 19'(p_ii) + 19'(p_qq);
-      out_im    <= 19'(p_iq) - 19'(p_qi);
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        out_valid <= 1'b0;
+        out_user  <= 2'd0;
+        out_re    <= '0;
+      end else begin
+        out_valid <= p_valid;
+        out_user  <= p_user;
+        out_re    <= p_dpdch ? 19'(p_x) + 19'(p_y) : 19'(p_x) - 19'(p_y);
+      end
+    end
+
+    assign out_im = '0;
+  end else begin : g_two_parts
+    logic signed [17:0] p_ii;
+    logic signed [17:0] p_qq;
+    logic signed [17:0] p_iq;
+    logic signed [17:0] p_qi;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        p_valid <= 1'b0;
+        p_user  <= 2'd0;
+        p_ii    <= '0;
+        p_qq    <= '0;
+        p_iq    <= '0;
+        p_qi    <= '0;
+      end else begin
+        p_valid <= m_valid;
+        p_user  <= m_user;
+        p_ii    <= 18'(m_ei) * 18'(m_di);
+        p_qq    <= 18'(m_eq) * 18'(m_dq);
+        p_iq    <= 18'(m_ei) * 18'(m_dq);
+        p_qi    <= 18'(m_eq) * 18'(m_di);
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        out_valid <= 1'b0;
+        out_user  <= 2'd0;
+        out_re    <= '0;
+        out_im    <= '0;
+      end else begin
+        out_valid <= p_valid;
+        out_user  <= p_user;
+        out_re    <= 19'(p_ii) + 19'(p_qq);
+        out_im    <= 19'(p_iq) - 19'(p_qi);
+      end
     end
   end
 

@@ -10,8 +10,7 @@ module comb_queue (
   input  logic [3:0]   s1_sym_dpdch,
   input  logic [3:0]   s1_sym_dpcch,
   input  logic [3:0]   s1_count_dpcch,
-  input  logic [3:0]   s1_re_neg,       // sign of Re Z per user
-  input  logic [3:0]   s1_im_neg,       // sign of Im Z per user
+  input  logic [3:0]   s1_neg,          // sign of Re Zd or Im Zc per user
 
   input  logic [3:0]   s2_sym_dpdch,
   input  logic [3:0]   s2_count_dpcch,
@@ -45,7 +44,7 @@ module comb_queue (
         if (!rst_n) begin
           dpdch[i] <= 1'b0;
         end else if (decide && s1_sym_dpdch[u] && (s1_dpdch_count == 7'(i))) begin
-          dpdch[i] <= s1_re_neg[u];
+          dpdch[i] <= s1_neg[u];
         end
       end
     end
@@ -55,7 +54,7 @@ module comb_queue (
         if (!rst_n) begin
           dpcch[i] <= 1'b0;
         end else if (decide && s1_sym_dpcch[u] && (s1_dpcch_index == 2'(i))) begin
-          dpcch[i] <= s1_im_neg[u];
+          dpcch[i] <= s1_neg[u];
         end
       end
     end

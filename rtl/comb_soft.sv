@@ -1,5 +1,7 @@
 // Stage-two soft symbols of the four users in turn, shifted, rounded and saturated.
-module comb_soft (
+module comb_soft #(
+  parameter int SUM_BITS = 26
+) (
   input  logic         clk,
   input  logic         rst_n,
 
@@ -9,8 +11,8 @@ module comb_soft (
   input  logic [3:0]   sym_dpcch,
   input  logic [19:0]  shift_d,
   input  logic [19:0]  shift_c,
-  input  logic [103:0] sum_re,
-  input  logic [103:0] sum_im,
+  input  logic [4*SUM_BITS-1:0] sum_re,
+  input  logic [4*SUM_BITS-1:0] sum_im,
 
   output logic         push_valid,
   output logic [18:0]  push_data       // {user, chan, sym_i, sym_q}
@@ -38,25 +40,27 @@ module comb_soft (
   logic               dpcch;
   logic               has_symbol;
   logic [4:0]         shift;
-  logic signed [26:0] value_i;
-  logic signed [26:0] value_q;
-  logic signed [25:0] z_re;
-  logic signed [25:0] z_im;
+  localparam int VALUE_BITS = SUM_BITS + 1;
+
+  logic signed [VALUE_BITS-1:0] value_i;
+  logic signed [VALUE_BITS-1:0] value_q;
+  logic signed [SUM_BITS-1:0]   z_re;
+  logic signed [SUM_BITS-1:0]   z_im;
 
   assign dpcch      = sym_dpcch[user];
   assign has_symbol = sym_dpcch[user] || sym_dpdch[user];
   assign shift      = dpcch ? shift_c[5*user+:5] : shift_d[5*user+:5];
-  assign z_re       = sum_re[26*user+:26];
-  assign z_im       = sum_im[26*user+:26];
-  assign value_i    = dpcch ? 27'(z_im) : 27'(z_re);
-  assign value_q    = dpcch ? -27'(z_re) : 27'(z_im);
+  assign z_re       = sum_re[SUM_BITS*user+:SUM_BITS];
+  assign z_im       = sum_im[SUM_BITS*user+:SUM_BITS];
+  assign value_i    = dpcch ? VALUE_BITS'(z_im) : VALUE_BITS'(z_re);
+  assign value_q    = dpcch ? -VALUE_BITS'(z_re) : VALUE_BITS'(z_im);
 
   logic               t_valid;
   logic [1:0]         t_user;
   logic               t_dpdch;
   logic               t_exact;
-  logic signed [26:0] t_i;
-  logic signed [26:0] t_q;
+  logic signed [VALUE_BITS-1:0] t_i;
+  logic signed [VALUE_BITS-1:0] t_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -81,12 +85,12 @@ module comb_soft (
   end
 
   // ROUND AND SATURATE
-  function automatic logic [7:0] soft_value(input logic signed [26:0] scaled, input logic exact);
-    logic signed [26:0] rounded;
-    rounded = exact ? scaled : (scaled + 27'sd1) >>> 1;
-    if (rounded > 27'sd127) begin
+  function automatic logic [7:0] soft_value(input logic signed [VALUE_BITS-1:0] scaled, input logic exact);
+    logic signed [VALUE_BITS-1:0] rounded;
+    rounded = exact ? scaled : (scaled + VALUE_BITS'(1)) >>> 1;
+    if (rounded > VALUE_BITS'(127)) begin
       return 8'h7F;
-    end else if (rounded < -27'sd128) begin
+    end else if (rounded < -VALUE_BITS'(128)) begin
       return 8'h80;
     end
     return rounded[7:0];

@@ -1,51 +1,47 @@
-// Per-user sums of one stage over the fingers and both antennas.
-module comb_sum (
-  input  logic               clk,
-  input  logic               rst_n,
+// Per-user sums of one part of one stage over the fingers and both antennas.
+module comb_sum #(
+  parameter int SUM_BITS = 26
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
 
-  input  logic               clear,
+  input  logic                  clear,
 
-  input  logic               lane0_valid,
-  input  logic [1:0]         lane0_user,
-  input  logic signed [18:0] lane0_re,
-  input  logic signed [18:0] lane0_im,
-  input  logic               lane1_valid,
-  input  logic [1:0]         lane1_user,
-  input  logic signed [18:0] lane1_re,
-  input  logic signed [18:0] lane1_im,
+  input  logic                  lane0_valid,
+  input  logic [1:0]            lane0_user,
+  input  logic signed [18:0]    lane0_value,
+  input  logic                  lane1_valid,
+  input  logic [1:0]            lane1_user,
+  input  logic signed [18:0]    lane1_value,
 
-  output logic [103:0]       sum_re,     // 26 bits per user
-  output logic [103:0]       sum_im
+  output logic [4*SUM_BITS-1:0] sum          // SUM_BITS per user
 );
 
-  // Both antennas of a stage handle the same finger in the same cycle.
-  logic [1:0]         user;
-  logic signed [25:0] add_re;
-  logic signed [25:0] add_im;
+  // Both antennas of a stage handle the same finger in the same cycle, so
+  // one adder serves the four users.
+  logic                       add;
+  logic [1:0]                 user;
+  logic signed [SUM_BITS-1:0] total [4];
+  logic signed [SUM_BITS-1:0] next;
 
-  assign user   = lane0_user;
-  assign add_re = (lane0_valid ? 26'(lane0_re) : 26'sd0) + (lane1_valid ? 26'(lane1_re) : 26'sd0);
-  assign add_im = (lane0_valid ? 26'(lane0_im) : 26'sd0) + (lane1_valid ? 26'(lane1_im) : 26'sd0);
+  assign add  = lane0_valid || lane1_valid;
+  assign user = lane0_user;
+  assign next = total[user]
+              + (lane0_valid ? SUM_BITS'(lane0_value) : '0)
+              + (lane1_valid ? SUM_BITS'(lane1_value) : '0);
 
   for (genvar u = 0; u < 4; u++) begin : g_user
-    logic signed [25:0] total_re;
-    logic signed [25:0] total_im;
-
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        total_re <= '0;
-        total_im <= '0;
+        total[u] <= '0;
       end else if (clear) begin
-        total_re <= '0;
-        total_im <= '0;
-      end else if ((lane0_valid || lane1_valid) && (user == 2'(u))) begin
-        total_re <= total_re + add_re;
-        total_im <= total_im + add_im;
+        total[u] <= '0;
+      end else if (add && (user == 2'(u))) begin
+        total[u] <= next;
       end
     end
 
-    assign sum_re[26*u+:26] = total_re;
-    assign sum_im[26*u+:26] = total_im;
+    assign sum[SUM_BITS*u+:SUM_BITS] = total[u];
   end
 
   always_ff @(posedge clk) begin

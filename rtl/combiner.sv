@@ -74,6 +74,19 @@ module combiner #(
   localparam logic [5:0] COUNT_PHASE  = 6'd32;
   localparam logic [5:0] FETCH_PHASE  = 6'd34;
 
+  // A product is at most 2^17 in magnitude and a chip adds at most two per
+  // finger and user, so these bits hold every sum exactly.
+  function automatic int index_bits(input int count);
+    int bits;
+    bits = 0;
+    while ((1 << bits) < count) begin
+      bits++;
+    end
+    return bits;
+  endfunction
+
+  localparam int SUM_BITS = 19 + index_bits(2 * NUM_FINGERS);
+
   // PHASE STROBES
   logic clear;
   logic decide;
@@ -205,35 +218,41 @@ module combiner #(
     .out_im        (s1_p1_im)
   );
 
-  // Stage one decides on the signs alone
+  // Stage one keeps Re Zd or Im Zc, whichever the chip's decisions need
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [103:0] s1_sum_re;
-  logic [103:0] s1_sum_im;
+  logic signed [18:0]    s1_p0_unused;
+  logic signed [18:0]    s1_p1_unused;
+  logic [4*SUM_BITS-1:0] s1_sum;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  comb_sum u_s1_sum (
+  assign s1_p0_unused = s1_p0_im;
+  assign s1_p1_unused = s1_p1_im;
+
+  comb_sum #(
+    .SUM_BITS (SUM_BITS)
+  ) u_s1_sum (
     .clk         (clk),
     .rst_n       (rst_n),
     .clear       (clear),
     .lane0_valid (s1_p0_valid),
     .lane0_user  (s1_p0_user),
-    .lane0_re    (s1_p0_re),
-    .lane0_im    (s1_p0_im),
+    .lane0_value (s1_p0_re),
     .lane1_valid (s1_p1_valid),
     .lane1_user  (s1_p1_user),
-    .lane1_re    (s1_p1_re),
-    .lane1_im    (s1_p1_im),
-    .sum_re      (s1_sum_re),
-    .sum_im      (s1_sum_im)
+    .lane1_value (s1_p1_re),
+    .sum         (s1_sum)
   );
 
+  always_ff @(posedge clk) begin
+    assert ((d1_valid && ((d1_dpdch && (s1_sym_dpcch != 4'd0)) || (!d1_dpdch && (s1_sym_dpdch != 4'd0)))) !== 1'b1)
+      else $error("combiner: DPDCH and DPCCH symbols in one stage-one chip");
+  end
+
   // DECISION QUEUES
-  logic [3:0] s1_re_neg;
-  logic [3:0] s1_im_neg;
+  logic [3:0] s1_neg;
 
   for (genvar u = 0; u < 4; u++) begin : g_sign
-    assign s1_re_neg[u] = s1_sum_re[26*u+25];
-    assign s1_im_neg[u] = s1_sum_im[26*u+25];
+    assign s1_neg[u] = s1_sum[SUM_BITS*u+SUM_BITS-1];
   end
 
   comb_queue u_queue (
@@ -245,8 +264,7 @@ module combiner #(
     .s1_sym_dpdch   (s1_sym_dpdch),
     .s1_sym_dpcch   (s1_sym_dpcch),
     .s1_count_dpcch (s1_count_dpcch),
-    .s1_re_neg      (s1_re_neg),
-    .s1_im_neg      (s1_im_neg),
+    .s1_neg         (s1_neg),
     .s2_sym_dpdch   (s2_sym_dpdch),
     .s2_count_dpcch (s2_count_dpcch),
     .s2_dec_d       (s2_dec_d),
@@ -313,30 +331,46 @@ module combiner #(
     .out_im        (s2_p1_im)
   );
 
-  logic [103:0] s2_sum_re;
-  logic [103:0] s2_sum_im;
+  logic [4*SUM_BITS-1:0] s2_sum_re;
+  logic [4*SUM_BITS-1:0] s2_sum_im;
 
-  comb_sum u_s2_sum (
+  comb_sum #(
+    .SUM_BITS (SUM_BITS)
+  ) u_s2_sum_re (
     .clk         (clk),
     .rst_n       (rst_n),
     .clear       (clear),
     .lane0_valid (s2_p0_valid),
     .lane0_user  (s2_p0_user),
-    .lane0_re    (s2_p0_re),
-    .lane0_im    (s2_p0_im),
+    .lane0_value (s2_p0_re),
     .lane1_valid (s2_p1_valid),
     .lane1_user  (s2_p1_user),
-    .lane1_re    (s2_p1_re),
-    .lane1_im    (s2_p1_im),
-    .sum_re      (s2_sum_re),
-    .sum_im      (s2_sum_im)
+    .lane1_value (s2_p1_re),
+    .sum         (s2_sum_re)
+  );
+
+  comb_sum #(
+    .SUM_BITS (SUM_BITS)
+  ) u_s2_sum_im (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .clear       (clear),
+    .lane0_valid (s2_p0_valid),
+    .lane0_user  (s2_p0_user),
+    .lane0_value (s2_p0_im),
+    .lane1_valid (s2_p1_valid),
+    .lane1_user  (s2_p1_user),
+    .lane1_value (s2_p1_im),
+    .sum         (s2_sum_im)
   );
 
   // SOFT SYMBOLS
   logic        push_valid;
   logic [18:0] push_data;
 
-  comb_soft u_soft (
+  comb_soft #(
+    .SUM_BITS (SUM_BITS)
+  ) u_soft (
     .clk        (clk),
     .rst_n      (rst_n),
     .start      (soft_start),
