@@ -20,18 +20,6 @@ module comb_pilot #(
   output logic [31:0]       est_value
 );
 
-  function automatic int index_bits(input int count);
-    int bits;
-    bits = 0;
-    while ((1 << bits) < count) begin
-      bits++;
-    end
-    return bits;
-  endfunction
-
-  localparam int INDEX_BITS = index_bits(NUM_FINGERS);
-  localparam int SLOTS      = 1 << INDEX_BITS;
-
   logic in_field;
   logic first;
   logic last;
@@ -66,67 +54,64 @@ module comb_pilot #(
   assign t1_im = pilot_neg ? 11'(c1_i)  : -11'(c1_i);
 
   // FIELD SUMS
-  logic signed [12:0]     sum0_re [NUM_FINGERS];
-  logic signed [12:0]     sum0_im [NUM_FINGERS];
-  logic signed [12:0]     sum1_re [NUM_FINGERS];
-  logic signed [12:0]     sum1_im [NUM_FINGERS];
-  logic [NUM_FINGERS-1:0] whole;
+  // DPCCH descriptors come in finger order, all F of them in a DPCCH chip,
+  // so the sums sit in a ring that moves by one entry per descriptor. The
+  // head is the descriptor's finger, and it goes to the tail updated.
+  logic signed [12:0]     ring0_re [NUM_FINGERS];
+  logic signed [12:0]     ring0_im [NUM_FINGERS];
+  logic signed [12:0]     ring1_re [NUM_FINGERS];
+  logic signed [12:0]     ring1_im [NUM_FINGERS];
+  logic [NUM_FINGERS-1:0] ring_whole;
 
-  logic [INDEX_BITS-1:0]  index;
   logic signed [12:0]     new0_re;
   logic signed [12:0]     new0_im;
   logic signed [12:0]     new1_re;
   logic signed [12:0]     new1_im;
   logic                   new_whole;
 
-  // The sums are read through copies that entries past the last finger
-  // fill with 0, so that every finger number reads a defined value.
-  logic signed [12:0] read0_re [SLOTS];
-  logic signed [12:0] read0_im [SLOTS];
-  logic signed [12:0] read1_re [SLOTS];
-  logic signed [12:0] read1_im [SLOTS];
-  logic [SLOTS-1:0]   read_whole;
+  assign new0_re   = (first ? 13'sd0 : ring0_re[0]) + 13'(t0_re);
+  assign new0_im   = (first ? 13'sd0 : ring0_im[0]) + 13'(t0_im);
+  assign new1_re   = (first ? 13'sd0 : ring1_re[0]) + 13'(t1_re);
+  assign new1_im   = (first ? 13'sd0 : ring1_im[0]) + 13'(t1_im);
+  assign new_whole = counted && (first || ring_whole[0]);
 
-  for (genvar f = 0; f < SLOTS; f++) begin : g_read
-    if (f < NUM_FINGERS) begin : g_finger
-      assign read0_re[f] = sum0_re[f];
-      assign read0_im[f] = sum0_im[f];
-      assign read1_re[f] = sum1_re[f];
-      assign read1_im[f] = sum1_im[f];
-    end else begin : g_spare
-      assign read0_re[f] = '0;
-      assign read0_im[f] = '0;
-      assign read1_re[f] = '0;
-      assign read1_im[f] = '0;
+  for (genvar f = 0; f < NUM_FINGERS - 1; f++) begin : g_ring
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ring0_re[f]   <= '0;
+        ring0_im[f]   <= '0;
+        ring1_re[f]   <= '0;
+        ring1_im[f]   <= '0;
+        ring_whole[f] <= 1'b0;
+      end else if (dpcch) begin
+        ring0_re[f]   <= ring0_re[f+1];
+        ring0_im[f]   <= ring0_im[f+1];
+        ring1_re[f]   <= ring1_re[f+1];
+        ring1_im[f]   <= ring1_im[f+1];
+        ring_whole[f] <= ring_whole[f+1];
+      end
     end
   end
 
-  assign read_whole = SLOTS'(whole);
-
-  assign index     = desc_finger[INDEX_BITS-1:0];
-  assign new0_re   = (first ? 13'sd0 : read0_re[index]) + 13'(t0_re);
-  assign new0_im   = (first ? 13'sd0 : read0_im[index]) + 13'(t0_im);
-  assign new1_re   = (first ? 13'sd0 : read1_re[index]) + 13'(t1_re);
-  assign new1_im   = (first ? 13'sd0 : read1_im[index]) + 13'(t1_im);
-  assign new_whole = counted && (first || read_whole[index]);
-
-  for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_finger
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        sum0_re[f] <= '0;
-        sum0_im[f] <= '0;
-        sum1_re[f] <= '0;
-        sum1_im[f] <= '0;
-        whole[f]   <= 1'b0;
-      end else if (take && (desc_finger == 5'(f))) begin
-        sum0_re[f] <= new0_re;
-        sum0_im[f] <= new0_im;
-        sum1_re[f] <= new1_re;
-        sum1_im[f] <= new1_im;
-        whole[f]   <= new_whole;
-      end else if (lose && (desc_finger == 5'(f))) begin
-        whole[f] <= 1'b0;
-      end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring0_re[NUM_FINGERS-1]   <= '0;
+      ring0_im[NUM_FINGERS-1]   <= '0;
+      ring1_re[NUM_FINGERS-1]   <= '0;
+      ring1_im[NUM_FINGERS-1]   <= '0;
+      ring_whole[NUM_FINGERS-1] <= 1'b0;
+    end else if (take) begin
+      ring0_re[NUM_FINGERS-1]   <= new0_re;
+      ring0_im[NUM_FINGERS-1]   <= new0_im;
+      ring1_re[NUM_FINGERS-1]   <= new1_re;
+      ring1_im[NUM_FINGERS-1]   <= new1_im;
+      ring_whole[NUM_FINGERS-1] <= new_whole;
+    end else if (dpcch) begin
+      ring0_re[NUM_FINGERS-1]   <= ring0_re[0];
+      ring0_im[NUM_FINGERS-1]   <= ring0_im[0];
+      ring1_re[NUM_FINGERS-1]   <= ring1_re[0];
+      ring1_im[NUM_FINGERS-1]   <= ring1_im[0];
+      ring_whole[NUM_FINGERS-1] <= ring_whole[0] && !lose;
     end
   end
 
@@ -155,6 +140,24 @@ module comb_pilot #(
       e1_re    <= new1_re;
       e1_im    <= new1_im;
     end
+  end
+
+  // RING ORDER
+  logic last_dpcch;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_dpcch <= 1'b0;
+    end else begin
+      last_dpcch <= dpcch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    assert ((dpcch && (desc_finger != 5'd0) && !(last_dpcch && (e_finger == desc_finger - 5'd1))) !== 1'b1)
+      else $error("comb_pilot: DPCCH descriptor out of finger order");
+    assert ((last_dpcch && (e_finger != 5'(NUM_FINGERS - 1)) && !(dpcch && (desc_finger == e_finger + 5'd1))) !== 1'b1)
+      else $error("comb_pilot: DPCCH descriptors stopped before the last finger");
   end
 
   function automatic logic [7:0] estimate_of(input logic signed [12:0] total);
