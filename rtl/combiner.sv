@@ -72,7 +72,6 @@ module combiner #(
   localparam logic [5:0] DECIDE_PHASE = 6'd27;
   localparam logic [5:0] SOFT_PHASE   = 6'd27;
   localparam logic [5:0] COUNT_PHASE  = 6'd32;
-  localparam logic [5:0] FETCH_PHASE  = 6'd34;
 
   // A product is at most 2^17 in magnitude and a chip adds at most two per
   // finger and user, so these bits hold every sum exactly.
@@ -92,7 +91,6 @@ module combiner #(
   logic decide;
   logic soft_start;
   logic count;
-  logic fetch;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -100,13 +98,11 @@ module combiner #(
       decide <= 1'b0;
       soft_start <= 1'b0;
       count  <= 1'b0;
-      fetch  <= 1'b0;
     end else begin
       clear  <= seq_run && (seq_phase == CLEAR_PHASE - 6'd1);
       decide <= seq_run && (seq_phase == DECIDE_PHASE - 6'd1);
       soft_start <= seq_run && (seq_phase == SOFT_PHASE - 6'd1);
       count  <= seq_run && (seq_phase == COUNT_PHASE - 6'd1);
-      fetch  <= seq_run && (seq_phase == FETCH_PHASE - 6'd1);
     end
   end
 
@@ -258,9 +254,10 @@ module combiner #(
   comb_queue u_queue (
     .clk            (clk),
     .rst_n          (rst_n),
+    .seq_run        (seq_run),
+    .seq_phase      (seq_phase),
     .decide         (decide),
     .count          (count),
-    .fetch          (fetch),
     .s1_sym_dpdch   (s1_sym_dpdch),
     .s1_sym_dpcch   (s1_sym_dpcch),
     .s1_count_dpcch (s1_count_dpcch),
@@ -276,6 +273,13 @@ module combiner #(
   );
 
   // STAGE TWO
+  // The queue changes the stage-two decisions one user a cycle in phases
+  // 33 to 0, and the first descriptor comes in phase 1.
+  always_ff @(posedge clk) begin
+    assert ((seq_run && s2_desc_valid && ((seq_phase >= 6'd34) || (seq_phase == 6'd0))) !== 1'b1)
+      else $error("combiner: stage-two descriptor while its decisions change");
+  end
+
   logic               s2_p0_valid;
   logic [1:0]         s2_p0_user;
   logic signed [18:0] s2_p0_re;
