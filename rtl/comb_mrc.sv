@@ -91,79 +91,49 @@ module comb_mrc #(
       end
     end
 
-    // WEIGHTED ESTIMATE
-    logic               a2_valid;
-    logic               a2_dpdch;
-    logic [1:0]         a2_user;
-    logic               a2_negate;
-    logic signed [7:0]  a2_ei;
-    logic signed [7:0]  a2_eq;
-    logic signed [16:0] a2_pi;
-    logic signed [16:0] a2_pq;
-    logic signed [8:0]  weight;
+    // The weight waits two cycles, so that only the finished terms meet the
+    // lane's symbol and the wide products are never held.
+    localparam int WAIT_BITS = 1 + 1 + 2 + 1 + 8 + 16;
 
-    assign weight = {1'b0, a1_weight};
+    logic [WAIT_BITS-1:0] wait_line [2];
+    logic                 a3_valid;
+    logic                 a3_dpdch;
+    logic [1:0]           a3_user;
+    logic                 a3_negate;
+    logic [7:0]           a3_weight;
+    logic signed [7:0]    a3_ei;
+    logic signed [7:0]    a3_eq;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        a2_valid  <= 1'b0;
-        a2_dpdch  <= 1'b0;
-        a2_user   <= 2'd0;
-        a2_negate <= 1'b0;
-        a2_ei     <= '0;
-        a2_eq     <= '0;
-        a2_pi     <= '0;
-        a2_pq     <= '0;
+        wait_line[0] <= '0;
+        wait_line[1] <= '0;
       end else begin
-        a2_valid  <= a1_valid;
-        a2_dpdch  <= a1_dpdch;
-        a2_user   <= a1_user;
-        a2_negate <= a1_negate;
-        a2_ei     <= a1_ei;
-        a2_eq     <= a1_eq;
-        a2_pi     <= 17'(a1_ei) * 17'(weight);
-        a2_pq     <= 17'(a1_eq) * 17'(weight);
+        wait_line[0] <= {a1_valid, a1_dpdch, a1_user, a1_negate, a1_weight, a1_eq, a1_ei};
+        wait_line[1] <= wait_line[0];
       end
     end
 
+    assign {a3_valid, a3_dpdch, a3_user, a3_negate, a3_weight, a3_eq, a3_ei} = wait_line[1];
+
     // ADD-BACK TERM
     // DPDCH adds d (Ei w + j Eq w), DPCCH adds c (-Eq w + j Ei w), each rounded.
+    logic signed [8:0]  weight;
+    logic signed [16:0] product_i;
+    logic signed [16:0] product_q;
     logic signed [12:0] round_i;
     logic signed [12:0] round_q;
     logic signed [12:0] term_i;
     logic signed [12:0] term_q;
 
-    assign round_i = 13'((a2_pi + 17'sd8) >>> 4);
-    assign round_q = 13'((a2_pq + 17'sd8) >>> 4);
-    assign term_i  = a2_dpdch ? round_i : -round_q;
-    assign term_q  = a2_dpdch ? round_q : round_i;
+    assign weight    = {1'b0, a3_weight};
+    assign product_i = 17'(a3_ei) * 17'(weight);
+    assign product_q = 17'(a3_eq) * 17'(weight);
+    assign round_i   = 13'((product_i + 17'sd8) >>> 4);
+    assign round_q   = 13'((product_q + 17'sd8) >>> 4);
+    assign term_i    = a3_dpdch ? round_i : -round_q;
+    assign term_q    = a3_dpdch ? round_q : round_i;
 
-    logic               a3_valid;
-    logic [1:0]         a3_user;
-    logic signed [7:0]  a3_ei;
-    logic signed [7:0]  a3_eq;
-    logic signed [12:0] a3_ti;
-    logic signed [12:0] a3_tq;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        a3_valid <= 1'b0;
-        a3_user  <= 2'd0;
-        a3_ei    <= '0;
-        a3_eq    <= '0;
-        a3_ti    <= '0;
-        a3_tq    <= '0;
-      end else begin
-        a3_valid <= a2_valid;
-        a3_user  <= a2_user;
-        a3_ei    <= a2_ei;
-        a3_eq    <= a2_eq;
-        a3_ti    <= a2_negate ? -term_i : term_i;
-        a3_tq    <= a2_negate ? -term_q : term_q;
-      end
-    end
-
-    // The lane's symbol arrives one cycle after the term is ready.
     logic               a4_valid;
     logic [1:0]         a4_user;
     logic signed [7:0]  a4_ei;
@@ -184,8 +154,8 @@ module comb_mrc #(
         a4_user  <= a3_user;
         a4_ei    <= a3_ei;
         a4_eq    <= a3_eq;
-        a4_ti    <= a3_ti;
-        a4_tq    <= a3_tq;
+        a4_ti    <= a3_negate ? -term_i : term_i;
+        a4_tq    <= a3_negate ? -term_q : term_q;
       end
     end
 
