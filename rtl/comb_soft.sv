@@ -59,8 +59,19 @@ module comb_soft #(
   logic [1:0]         t_user;
   logic               t_dpdch;
   logic               t_exact;
-  logic signed [VALUE_BITS-1:0] t_i;
-  logic signed [VALUE_BITS-1:0] t_q;
+  logic signed [9:0]  t_i;
+  logic signed [9:0]  t_q;
+
+  // Every value past 10 bits rounds to past 8 bits, so the shifted value
+  // is held clamped to 10 bits.
+  function automatic logic signed [9:0] clamp10(input logic signed [VALUE_BITS-1:0] scaled);
+    if (scaled > VALUE_BITS'(511)) begin
+      return 10'sd511;
+    end else if (scaled < -VALUE_BITS'(512)) begin
+      return -10'sd512;
+    end
+    return scaled[9:0];
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -75,8 +86,8 @@ module comb_soft #(
       t_user  <= user;
       t_dpdch <= !dpcch;
       t_exact <= (shift == 5'd0);
-      t_i     <= (shift == 5'd0) ? value_i : value_i >>> (shift - 5'd1);
-      t_q     <= (shift == 5'd0) ? value_q : value_q >>> (shift - 5'd1);
+      t_i     <= clamp10((shift == 5'd0) ? value_i : value_i >>> (shift - 5'd1));
+      t_q     <= clamp10((shift == 5'd0) ? value_q : value_q >>> (shift - 5'd1));
     end
   end
 
@@ -85,12 +96,12 @@ module comb_soft #(
   end
 
   // ROUND AND SATURATE
-  function automatic logic [7:0] soft_value(input logic signed [VALUE_BITS-1:0] scaled, input logic exact);
-    logic signed [VALUE_BITS-1:0] rounded;
-    rounded = exact ? scaled : (scaled + VALUE_BITS'(1)) >>> 1;
-    if (rounded > VALUE_BITS'(127)) begin
+  function automatic logic [7:0] soft_value(input logic signed [9:0] scaled, input logic exact);
+    logic signed [10:0] rounded;
+    rounded = exact ? 11'(scaled) : (11'(scaled) + 11'sd1) >>> 1;
+    if (rounded > 11'sd127) begin
       return 8'h7F;
-    end else if (rounded < -VALUE_BITS'(128)) begin
+    end else if (rounded < -11'sd128) begin
       return 8'h80;
     end
     return rounded[7:0];
