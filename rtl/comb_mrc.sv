@@ -27,9 +27,6 @@ module comb_mrc #(
   output logic signed [18:0] out_im
 );
 
-  logic               p_valid;
-  logic [1:0]         p_user;
-
   logic               m_valid;
   logic [1:0]         m_user;
   logic signed [7:0]  m_ei;
@@ -206,10 +203,14 @@ module comb_mrc #(
     assign m_dq    = a5_dq;
   end
 
-  // PARTIAL PRODUCTS AND CONJ(E) TIMES THE SYMBOL
+  // CONJ(E) TIMES THE SYMBOL
   if (STAGE == 1) begin : g_one_part
     // Stage one decides on Re Zd in a DPDCH chip and on Im Zc in a DPCCH
     // chip, and a chip never holds both types, so only that part is formed.
+    // The products are registered because the swap of the symbol's parts
+    // lies on the path from the lanes.
+    logic               p_valid;
+    logic [1:0]         p_user;
     logic               p_dpdch;
     logic signed [9:0]  take_x;
     logic signed [9:0]  take_y;
@@ -249,29 +250,9 @@ module comb_mrc #(
 
     assign out_im = '0;
   end else begin : g_two_parts
-    logic signed [17:0] p_ii;
-    logic signed [17:0] p_qq;
-    logic signed [17:0] p_iq;
-    logic signed [17:0] p_qi;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        p_valid <= 1'b0;
-        p_user  <= 2'd0;
-        p_ii    <= '0;
-        p_qq    <= '0;
-        p_iq    <= '0;
-        p_qi    <= '0;
-      end else begin
-        p_valid <= m_valid;
-        p_user  <= m_user;
-        p_ii    <= 18'(m_ei) * 18'(m_di);
-        p_qq    <= 18'(m_eq) * 18'(m_dq);
-        p_iq    <= 18'(m_ei) * 18'(m_dq);
-        p_qi    <= 18'(m_eq) * 18'(m_di);
-      end
-    end
-
+    // The symbol comes from the add-back register, so each part is one sum
+    // of two products formed in a single stage, a cycle earlier than in
+    // stage one.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         out_valid <= 1'b0;
@@ -279,10 +260,10 @@ module comb_mrc #(
         out_re    <= '0;
         out_im    <= '0;
       end else begin
-        out_valid <= p_valid;
-        out_user  <= p_user;
-        out_re    <= 19'(p_ii) + 19'(p_qq);
-        out_im    <= 19'(p_iq) - 19'(p_qi);
+        out_valid <= m_valid;
+        out_user  <= m_user;
+        out_re    <= 19'(m_ei) * 19'(m_di) + 19'(m_eq) * 19'(m_dq);
+        out_im    <= 19'(m_ei) * 19'(m_dq) - 19'(m_eq) * 19'(m_di);
       end
     end
   end
