@@ -114,22 +114,20 @@ module comb_mrc #(
     assign {a3_valid, a3_dpdch, a3_user, a3_negate, a3_weight, a3_eq, a3_ei} = wait_line[1];
 
     // ADD-BACK TERM
-    // DPDCH adds d (Ei w + j Eq w), DPCCH adds c (-Eq w + j Ei w), each rounded.
+    // DPDCH adds d (Ei w + j Eq w), DPCCH adds c (-Eq w + j Ei w), each
+    // rounded. The signs are applied with the symbol's addition, to keep the
+    // negation off the path through the products.
     logic signed [8:0]  weight;
     logic signed [16:0] product_i;
     logic signed [16:0] product_q;
     logic signed [12:0] round_i;
     logic signed [12:0] round_q;
-    logic signed [12:0] term_i;
-    logic signed [12:0] term_q;
 
     assign weight    = {1'b0, a3_weight};
     assign product_i = 17'(a3_ei) * 17'(weight);
     assign product_q = 17'(a3_eq) * 17'(weight);
     assign round_i   = 13'((product_i + 17'sd8) >>> 4);
     assign round_q   = 13'((product_q + 17'sd8) >>> 4);
-    assign term_i    = a3_dpdch ? round_i : -round_q;
-    assign term_q    = a3_dpdch ? round_q : round_i;
 
     logic               a4_valid;
     logic [1:0]         a4_user;
@@ -137,22 +135,28 @@ module comb_mrc #(
     logic signed [7:0]  a4_eq;
     logic signed [12:0] a4_ti;
     logic signed [12:0] a4_tq;
+    logic               a4_flip_i;
+    logic               a4_flip_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        a4_valid <= 1'b0;
-        a4_user  <= 2'd0;
-        a4_ei    <= '0;
-        a4_eq    <= '0;
-        a4_ti    <= '0;
-        a4_tq    <= '0;
+        a4_valid  <= 1'b0;
+        a4_user   <= 2'd0;
+        a4_ei     <= '0;
+        a4_eq     <= '0;
+        a4_ti     <= '0;
+        a4_tq     <= '0;
+        a4_flip_i <= 1'b0;
+        a4_flip_q <= 1'b0;
       end else begin
-        a4_valid <= a3_valid;
-        a4_user  <= a3_user;
-        a4_ei    <= a3_ei;
-        a4_eq    <= a3_eq;
-        a4_ti    <= a3_negate ? -term_i : term_i;
-        a4_tq    <= a3_negate ? -term_q : term_q;
+        a4_valid  <= a3_valid;
+        a4_user   <= a3_user;
+        a4_ei     <= a3_ei;
+        a4_eq     <= a3_eq;
+        a4_ti     <= a3_dpdch ? round_i : round_q;
+        a4_tq     <= a3_dpdch ? round_q : round_i;
+        a4_flip_i <= a3_dpdch ? a3_negate : !a3_negate;
+        a4_flip_q <= a3_negate;
       end
     end
 
@@ -186,8 +190,8 @@ module comb_mrc #(
         a5_user  <= a4_user;
         a5_ei    <= a4_ei;
         a5_eq    <= a4_eq;
-        a5_di    <= sat10(14'(sym_i) + 14'(a4_ti));
-        a5_dq    <= sat10(14'(sym_q) + 14'(a4_tq));
+        a5_di    <= sat10(a4_flip_i ? 14'(sym_i) - 14'(a4_ti) : 14'(sym_i) + 14'(a4_ti));
+        a5_dq    <= sat10(a4_flip_q ? 14'(sym_q) - 14'(a4_tq) : 14'(sym_q) + 14'(a4_tq));
       end
     end
 
