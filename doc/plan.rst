@@ -177,6 +177,15 @@ version, and dropped when an assignment makes one.
 A valid ``E_next`` enters the finger at its next version (below). ``E`` is an
 8-bit complex value per finger and antenna.
 
+The combiner keeps the field sums of the fingers in a ring of ``F`` entries
+rather than in a store addressed by finger number. In a DPCCH chip every finger
+sends its descriptor in finger order, one per cycle, so the ring moves by one
+entry per DPCCH descriptor. The head is always the entry of the descriptor's
+finger, and it goes to the tail updated, cleared or unchanged. After the ``F``
+descriptors of a chip the ring is back in its starting place. The RTL asserts
+that a DPCCH descriptor of finger ``f > 0`` follows that of ``f - 1`` in the
+cycle before, and that the one of ``f < F - 1`` is followed by that of ``f + 1``.
+
 Combining and decisions
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -188,8 +197,11 @@ are summed over fingers and both antennas::
     Zc = sum of conj(E) * C'       (DPCCH symbols completed at this chip)
 
 ``D'`` and ``C'`` are ``D`` and ``C`` in stage one, and include the add-back in
-stage two. The sums are exact (26 bits). A user whose set is enabled gives a
-symbol at every symbol end, whether or not any finger is active.
+stage two. The sums are exact. A product part is at most
+``2 * 128 * 512 = 2^17`` in magnitude and a chip adds at most two products per
+finger and user, so ``19 + clog2(2F)`` bits hold every sum (24 bits at 12 and
+16 fingers, 25 at 20). A user whose set is enabled gives a symbol at every
+symbol end, whether or not any finger is active.
 
 * Stage one makes hard decisions ``d = +1`` if ``Re Zd >= 0`` else -1, and
   ``c = +1`` if ``Im Zc >= 0`` else -1, and writes them to the user's decision
@@ -198,6 +210,18 @@ symbol at every symbol end, whether or not any finger is active.
   ``sym_q = sat8(rsh(Im Zd, shift_d))``. DPCCH: ``sym_i = sat8(rsh(Im Zc,
   shift_c))``, ``sym_q = sat8(rsh(-Re Zc, shift_c))``. The shifts are those of
   the set of the symbol's last chip.
+
+Frame offsets are multiples of 256 chips, so a DPDCH end (``m mod 4 = 3``) and a
+completed DPCCH symbol (``m mod 256 = 0``) never fall in one chip, and every
+descriptor of a stage in one chip has the same type. Stage one therefore forms
+only the part that the chip's decisions need, ``Ei Di + Eq Dq`` in a DPDCH chip
+and ``Ei Dq - Eq Di`` in a DPCCH chip, with two products per lane and one sum
+per user. The RTL asserts that no stage-one descriptor has the other type than
+the chip's symbols. Each stage adds both antennas' products of a finger in one
+cycle, so one adder per part serves the four users.
+
+The shifted soft value is held clamped to 10 bits before rounding, because
+every value beyond that range rounds beyond 8 bits and saturates alike.
 
 Decision queues
 ~~~~~~~~~~~~~~~
@@ -212,6 +236,28 @@ counters name the same symbol. Stage one writes each decision at its symbol's
 index (the DPCCH one at the counter minus 1, since it is completed late).
 Stage two trails stage one by 384 chips, which is 96 SF-4 symbols, so the
 queue of 128 is never overrun.
+
+Each DPDCH queue is a shift register that takes a decision at every stage-one
+DPDCH end, so the decision of symbol ``i`` sits at position ``c - 1 - i``
+(mod 128), with ``c`` the stage-one DPDCH counter, which moves with the shift
+in phase 27. One read port serves the eight DPDCH reads of a period, one user
+per cycle:
+
+==========  ===============================  ==================================
+phase       reader                           result
+==========  ===============================  ==================================
+28 to 31    regenerator, users 0 to 3        held for the regenerator's take
+33 to 35    stage two, users 0 to 2          that user's stage-two decisions
+0           stage two, user 3                that user's stage-two decisions
+==========  ===============================  ==================================
+
+The regenerator takes its decisions in phase 32 and moves its counters at the
+end of phase 33, so the reads in phases 28 to 31 see what phase 32 would
+see. Stage two's counters move at the end of phase 32 and its first
+descriptor comes in phase 1. The DPCCH decisions of stage two are taken in
+the same cycles, and the regenerator's DPCCH decisions are read directly. The
+RTL asserts that no stage-two descriptor arrives in phases 34, 35 and 0,
+while the stage-two decisions change.
 
 Regeneration
 ~~~~~~~~~~~~
@@ -278,6 +324,13 @@ This is the on-time tap of the regenerated chips despread over the symbol
 (``g[0] = 64``, a factor 2 from ``|S|^2``, ``SF / 2`` from the output shift),
 the term that stage two would have seen without cancellation. An inactive
 finger adds nothing, as it subtracted nothing.
+
+The descriptor of stage two comes four cycles before its symbol. The weight and
+sign wait two cycles, and the rounded terms are formed in the cycle before the
+symbol arrives, so no 17-bit product is held. The term's sign is applied as an
+add or subtract with the symbol. The add-back register feeds the complex
+product directly, which forms each part as one sum of two products in a
+single stage.
 
 Finger versions
 ---------------
@@ -389,7 +442,9 @@ Budgets
 resource                        per chip at NUM_FINGERS = 20                     cycles
 ==============================  ===============================================  ============
 despreader lane                 one finger slot per cycle                        20 of 36
-combiner MRC, per lane          one 8x10 complex product per finger slot         20 of 36
+combiner stage one, per lane    two 8x10 products (one part) per finger slot     20 of 36
+combiner stage two, per lane    one 8x10 complex product per finger slot         20 of 36
+combiner decision queue read    one user and reader per cycle, eight reads       8 of 36
 regenerator weighting           four 8x14 complex products per finger            20 of 36
 residual read-modify-write      read at phase 26, write at 30                    4 of 5
 ==============================  ===============================================  ============
