@@ -1,10 +1,9 @@
-// Sixteen-entry symbol FIFO; an entry is written before the output register decides to keep it.
+// Sixteen-entry symbol FIFO for the symbols that the output register cannot take at once.
 module comb_fifo (
   input  logic        clk,
   input  logic        rst_n,
 
-  input  logic        wr_en,          // store at the tail
-  input  logic        wr_commit,      // keep the stored entry
+  input  logic        wr_commit,      // store at the tail
   input  logic        rd_en,
 
   input  logic [18:0] wr_data,
@@ -13,39 +12,36 @@ module comb_fifo (
   output logic        full
 );
 
+  // Entries shift in at 0, so the oldest sits at level - 1. A symbol that
+  // the output register takes from an empty FIFO is not stored.
   logic [18:0] entry [16];
-  logic [3:0]  wr_ptr;
-  logic [3:0]  rd_ptr;
   logic [4:0]  level;
+  logic [3:0]  oldest;
 
   assign empty   = (level == 5'd0);
   assign full    = level[4];
-  assign rd_data = entry[rd_ptr];
+  assign oldest  = 4'(level - 5'd1);
+  assign rd_data = entry[oldest];
 
   // STORAGE
-  for (genvar i = 0; i < 16; i++) begin : g_entry
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 16; i++) begin
         entry[i] <= '0;
-      end else if (wr_en && (wr_ptr == 4'(i))) begin
-        entry[i] <= wr_data;
+      end
+    end else if (wr_commit) begin
+      entry[0] <= wr_data;
+      for (int i = 1; i < 16; i++) begin
+        entry[i] <= entry[i-1];
       end
     end
   end
 
-  // POINTERS
+  // LEVEL
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wr_ptr <= 4'd0;
-      rd_ptr <= 4'd0;
-      level  <= 5'd0;
+      level <= 5'd0;
     end else begin
-      if (wr_commit) begin
-        wr_ptr <= wr_ptr + 4'd1;
-      end
-      if (rd_en) begin
-        rd_ptr <= rd_ptr + 4'd1;
-      end
       level <= level + 5'(wr_commit) - 5'(rd_en);
     end
   end

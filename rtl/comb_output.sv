@@ -6,7 +6,6 @@ module comb_output (
   input  logic        push_valid,
   input  logic [18:0] push_data,
 
-  output logic        fifo_wr_en,
   output logic        fifo_wr_commit,
   output logic        fifo_rd_en,
   input  logic [18:0] fifo_rd_data,
@@ -27,6 +26,7 @@ module comb_output (
   // moves in the same cycle, so that sym_ready stays out of the drop logic.
   logic load;
   logic bypass;
+  logic fifo_wr_en;
   logic next_valid;
 
   assign load           = !sym_valid || sym_ready;

@@ -389,7 +389,6 @@ module combiner #(
   );
 
   // SYMBOL FIFO AND OUTPUT
-  logic        fifo_wr_en;
   logic        fifo_wr_commit;
   logic        fifo_rd_en;
   logic [18:0] fifo_rd_data;
@@ -399,7 +398,6 @@ module combiner #(
   comb_fifo u_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
-    .wr_en     (fifo_wr_en),
     .wr_commit (fifo_wr_commit),
     .rd_en     (fifo_rd_en),
     .wr_data   (push_data),
@@ -413,7 +411,6 @@ module combiner #(
     .rst_n          (rst_n),
     .push_valid     (push_valid),
     .push_data      (push_data),
-    .fifo_wr_en     (fifo_wr_en),
     .fifo_wr_commit (fifo_wr_commit),
     .fifo_rd_en     (fifo_rd_en),
     .fifo_rd_data   (fifo_rd_data),
