@@ -12,10 +12,8 @@ module comb_mrc #(
   input  logic               desc_use,
   input  logic [15:0]        desc_estimate,   // {Eq, Ei} of this lane's antenna
 
-  input  logic [3:0]         dec_d,           // stage-two decisions, 1 for -1
-  input  logic [3:0]         dec_c,
-  input  logic [31:0]        weight_d,
-  input  logic [31:0]        weight_c,
+  input  logic               desc_negate,     // stage two: decision of the symbol, 1 for -1
+  input  logic [7:0]         desc_weight,     // stage two: weight of the user and channel
 
   input  logic               sym_valid,
   input  logic signed [9:0]  sym_i,
@@ -37,16 +35,12 @@ module comb_mrc #(
   if (STAGE == 1) begin : g_direct
     // Only the symbols of active fingers of enabled users are combined
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [3:0]  unused_dec_d;
-    logic [3:0]  unused_dec_c;
-    logic [31:0] unused_weight_d;
-    logic [31:0] unused_weight_c;
+    logic       unused_negate;
+    logic [7:0] unused_weight;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign unused_dec_d    = dec_d;
-    assign unused_dec_c    = dec_c;
-    assign unused_weight_d = weight_d;
-    assign unused_weight_c = weight_c;
+    assign unused_negate = desc_negate;
+    assign unused_weight = desc_weight;
 
     assign m_valid = desc_valid && desc_use && sym_valid;
     assign m_user  = desc_user;
@@ -81,8 +75,8 @@ module comb_mrc #(
         a1_valid  <= desc_valid && desc_use;
         a1_dpdch  <= desc_dpdch;
         a1_user   <= desc_user;
-        a1_negate <= desc_dpdch ? dec_d[desc_user] : dec_c[desc_user];
-        a1_weight <= desc_dpdch ? weight_d[8*desc_user+:8] : weight_c[8*desc_user+:8];
+        a1_negate <= desc_negate;
+        a1_weight <= desc_weight;
         a1_ei     <= desc_estimate[7:0];
         a1_eq     <= desc_estimate[15:8];
       end

@@ -178,10 +178,8 @@ module combiner #(
     .desc_user     (d1_user),
     .desc_use      (d1_use),
     .desc_estimate (d1_estimate[15:0]),
-    .dec_d         (s2_dec_d),
-    .dec_c         (s2_dec_c),
-    .weight_d      (s2_weight_d),
-    .weight_c      (s2_weight_c),
+    .desc_negate   (1'b0),
+    .desc_weight   (8'd0),
     .sym_valid     (s1_lane0_valid),
     .sym_i         (s1_lane0_i),
     .sym_q         (s1_lane0_q),
@@ -201,10 +199,8 @@ module combiner #(
     .desc_user     (d1_user),
     .desc_use      (d1_use),
     .desc_estimate (d1_estimate[31:16]),
-    .dec_d         (s2_dec_d),
-    .dec_c         (s2_dec_c),
-    .weight_d      (s2_weight_d),
-    .weight_c      (s2_weight_c),
+    .desc_negate   (1'b0),
+    .desc_weight   (8'd0),
     .sym_valid     (s1_lane1_valid),
     .sym_i         (s1_lane1_i),
     .sym_q         (s1_lane1_q),
@@ -273,6 +269,13 @@ module combiner #(
   );
 
   // STAGE TWO
+  // Both antennas take the decision and weight of the descriptor's user.
+  logic       s2_desc_negate;
+  logic [7:0] s2_desc_weight;
+
+  assign s2_desc_negate = s2_desc_dpdch ? s2_dec_d[s2_desc_user] : s2_dec_c[s2_desc_user];
+  assign s2_desc_weight = s2_desc_dpdch ? s2_weight_d[8*s2_desc_user+:8] : s2_weight_c[8*s2_desc_user+:8];
+
   // The queue changes the stage-two decisions one user a cycle in phases
   // 33 to 0, and the first descriptor comes in phase 1.
   always_ff @(posedge clk) begin
@@ -299,10 +302,8 @@ module combiner #(
     .desc_user     (s2_desc_user),
     .desc_use      (s2_desc_use),
     .desc_estimate (s2_desc_estimate[15:0]),
-    .dec_d         (s2_dec_d),
-    .dec_c         (s2_dec_c),
-    .weight_d      (s2_weight_d),
-    .weight_c      (s2_weight_c),
+    .desc_negate   (s2_desc_negate),
+    .desc_weight   (s2_desc_weight),
     .sym_valid     (s2_lane0_valid),
     .sym_i         (s2_lane0_i),
     .sym_q         (s2_lane0_q),
@@ -322,10 +323,8 @@ module combiner #(
     .desc_user     (s2_desc_user),
     .desc_use      (s2_desc_use),
     .desc_estimate (s2_desc_estimate[31:16]),
-    .dec_d         (s2_dec_d),
-    .dec_c         (s2_dec_c),
-    .weight_d      (s2_weight_d),
-    .weight_c      (s2_weight_c),
+    .desc_negate   (s2_desc_negate),
+    .desc_weight   (s2_desc_weight),
     .sym_valid     (s2_lane1_valid),
     .sym_i         (s2_lane1_i),
     .sym_q         (s2_lane1_q),
