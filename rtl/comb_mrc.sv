@@ -12,10 +12,8 @@ module comb_mrc #(
   input  logic               desc_use,
   input  logic [15:0]        desc_estimate,   // {Eq, Ei} of this lane's antenna
 
-  input  logic [3:0]         dec_d,           // stage-two decisions, 1 for -1
-  input  logic [3:0]         dec_c,
-  input  logic [31:0]        weight_d,
-  input  logic [31:0]        weight_c,
+  input  logic               desc_negate,     // stage two: decision of the symbol, 1 for -1
+  input  logic [7:0]         desc_weight,     // stage two: weight of the user and channel
 
   input  logic               sym_valid,
   input  logic signed [9:0]  sym_i,
@@ -23,7 +21,7 @@ module comb_mrc #(
 
   output logic               out_valid,
   output logic [1:0]         out_user,
-  output logic signed [18:0] out_re,
+  output logic signed [18:0] out_re,          // stage one: the part its decision needs
   output logic signed [18:0] out_im
 );
 
@@ -37,18 +35,12 @@ module comb_mrc #(
   if (STAGE == 1) begin : g_direct
     // Only the symbols of active fingers of enabled users are combined
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [3:0]  unused_dec_d;
-    logic [3:0]  unused_dec_c;
-    logic [31:0] unused_weight_d;
-    logic [31:0] unused_weight_c;
-    logic        unused_dpdch;
+    logic       unused_negate;
+    logic [7:0] unused_weight;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign unused_dec_d    = dec_d;
-    assign unused_dec_c    = dec_c;
-    assign unused_weight_d = weight_d;
-    assign unused_weight_c = weight_c;
-    assign unused_dpdch    = desc_dpdch;
+    assign unused_negate = desc_negate;
+    assign unused_weight = desc_weight;
 
     assign m_valid = desc_valid && desc_use && sym_valid;
     assign m_user  = desc_user;
@@ -83,108 +75,82 @@ module comb_mrc #(
         a1_valid  <= desc_valid && desc_use;
         a1_dpdch  <= desc_dpdch;
         a1_user   <= desc_user;
-        a1_negate <= desc_dpdch ? dec_d[desc_user] : dec_c[desc_user];
-        a1_weight <= desc_dpdch ? weight_d[8*desc_user+:8] : weight_c[8*desc_user+:8];
+        a1_negate <= desc_negate;
+        a1_weight <= desc_weight;
         a1_ei     <= desc_estimate[7:0];
         a1_eq     <= desc_estimate[15:8];
       end
     end
 
-    // WEIGHTED ESTIMATE
-    logic               a2_valid;
-    logic               a2_dpdch;
-    logic [1:0]         a2_user;
-    logic               a2_negate;
-    logic signed [7:0]  a2_ei;
-    logic signed [7:0]  a2_eq;
-    logic signed [16:0] a2_pi;
-    logic signed [16:0] a2_pq;
-    logic signed [8:0]  weight;
+    // The weight waits two cycles, so that only the finished terms meet the
+    // lane's symbol and the wide products are never held.
+    localparam int WAIT_BITS = 1 + 1 + 2 + 1 + 8 + 16;
 
-    assign weight = {1'b0, a1_weight};
+    logic [WAIT_BITS-1:0] wait_line [2];
+    logic                 a3_valid;
+    logic                 a3_dpdch;
+    logic [1:0]           a3_user;
+    logic                 a3_negate;
+    logic [7:0]           a3_weight;
+    logic signed [7:0]    a3_ei;
+    logic signed [7:0]    a3_eq;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        a2_valid  <= 1'b0;
-        a2_dpdch  <= 1'b0;
-        a2_user   <= 2'd0;
-        a2_negate <= 1'b0;
-        a2_ei     <= '0;
-        a2_eq     <= '0;
-        a2_pi     <= '0;
-        a2_pq     <= '0;
+        wait_line[0] <= '0;
+        wait_line[1] <= '0;
       end else begin
-        a2_valid  <= a1_valid;
-        a2_dpdch  <= a1_dpdch;
-        a2_user   <= a1_user;
-        a2_negate <= a1_negate;
-        a2_ei     <= a1_ei;
-        a2_eq     <= a1_eq;
-        a2_pi     <= 17'(a1_ei) * 17'(weight);
-        a2_pq     <= 17'(a1_eq) * 17'(weight);
+        wait_line[0] <= {a1_valid, a1_dpdch, a1_user, a1_negate, a1_weight, a1_eq, a1_ei};
+        wait_line[1] <= wait_line[0];
       end
     end
+
+    assign {a3_valid, a3_dpdch, a3_user, a3_negate, a3_weight, a3_eq, a3_ei} = wait_line[1];
 
     // ADD-BACK TERM
-    // DPDCH adds d (Ei w + j Eq w), DPCCH adds c (-Eq w + j Ei w), each rounded.
+    // DPDCH adds d (Ei w + j Eq w), DPCCH adds c (-Eq w + j Ei w), each
+    // rounded. The signs are applied with the symbol's addition, to keep the
+    // negation off the path through the products.
+    logic signed [8:0]  weight;
+    logic signed [16:0] product_i;
+    logic signed [16:0] product_q;
     logic signed [12:0] round_i;
     logic signed [12:0] round_q;
-    logic signed [12:0] term_i;
-    logic signed [12:0] term_q;
 
-    assign round_i = 13'((a2_pi + 17'sd8) >>> 4);
-    assign round_q = 13'((a2_pq + 17'sd8) >>> 4);
-    assign term_i  = a2_dpdch ? round_i : -round_q;
-    assign term_q  = a2_dpdch ? round_q : round_i;
+    assign weight    = {1'b0, a3_weight};
+    assign product_i = 17'(a3_ei) * 17'(weight);
+    assign product_q = 17'(a3_eq) * 17'(weight);
+    assign round_i   = 13'((product_i + 17'sd8) >>> 4);
+    assign round_q   = 13'((product_q + 17'sd8) >>> 4);
 
-    logic               a3_valid;
-    logic [1:0]         a3_user;
-    logic signed [7:0]  a3_ei;
-    logic signed [7:0]  a3_eq;
-    logic signed [12:0] a3_ti;
-    logic signed [12:0] a3_tq;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        a3_valid <= 1'b0;
-        a3_user  <= 2'd0;
-        a3_ei    <= '0;
-        a3_eq    <= '0;
-        a3_ti    <= '0;
-        a3_tq    <= '0;
-      end else begin
-        a3_valid <= a2_valid;
-        a3_user  <= a2_user;
-        a3_ei    <= a2_ei;
-        a3_eq    <= a2_eq;
-        a3_ti    <= a2_negate ? -term_i : term_i;
-        a3_tq    <= a2_negate ? -term_q : term_q;
-      end
-    end
-
-    // The lane's symbol arrives one cycle after the term is ready.
     logic               a4_valid;
     logic [1:0]         a4_user;
     logic signed [7:0]  a4_ei;
     logic signed [7:0]  a4_eq;
     logic signed [12:0] a4_ti;
     logic signed [12:0] a4_tq;
+    logic               a4_flip_i;
+    logic               a4_flip_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        a4_valid <= 1'b0;
-        a4_user  <= 2'd0;
-        a4_ei    <= '0;
-        a4_eq    <= '0;
-        a4_ti    <= '0;
-        a4_tq    <= '0;
+        a4_valid  <= 1'b0;
+        a4_user   <= 2'd0;
+        a4_ei     <= '0;
+        a4_eq     <= '0;
+        a4_ti     <= '0;
+        a4_tq     <= '0;
+        a4_flip_i <= 1'b0;
+        a4_flip_q <= 1'b0;
       end else begin
-        a4_valid <= a3_valid;
-        a4_user  <= a3_user;
-        a4_ei    <= a3_ei;
-        a4_eq    <= a3_eq;
-        a4_ti    <= a3_ti;
-        a4_tq    <= a3_tq;
+        a4_valid  <= a3_valid;
+        a4_user   <= a3_user;
+        a4_ei     <= a3_ei;
+        a4_eq     <= a3_eq;
+        a4_ti     <= a3_dpdch ? round_i : round_q;
+        a4_tq     <= a3_dpdch ? round_q : round_i;
+        a4_flip_i <= a3_dpdch ? a3_negate : !a3_negate;
+        a4_flip_q <= a3_negate;
       end
     end
 
@@ -218,8 +184,8 @@ module comb_mrc #(
         a5_user  <= a4_user;
         a5_ei    <= a4_ei;
         a5_eq    <= a4_eq;
-        a5_di    <= sat10(14'(sym_i) + 14'(a4_ti));
-        a5_dq    <= sat10(14'(sym_q) + 14'(a4_tq));
+        a5_di    <= sat10(a4_flip_i ? 14'(sym_i) - 14'(a4_ti) : 14'(sym_i) + 14'(a4_ti));
+        a5_dq    <= sat10(a4_flip_q ? 14'(sym_q) - 14'(a4_tq) : 14'(sym_q) + 14'(a4_tq));
       end
     end
 
@@ -235,44 +201,68 @@ module comb_mrc #(
     assign m_dq    = a5_dq;
   end
 
-  // PARTIAL PRODUCTS
-  logic               p_valid;
-  logic [1:0]         p_user;
-  logic signed [17:0] p_ii;
-  logic signed [17:0] p_qq;
-  logic signed [17:0] p_iq;
-  logic signed [17:0] p_qi;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      p_valid <= 1'b0;
-      p_user  <= 2'd0;
-      p_ii    <= '0;
-      p_qq    <= '0;
-      p_iq    <= '0;
-      p_qi    <= '0;
-    end else begin
-      p_valid <= m_valid;
-      p_user  <= m_user;
-      p_ii    <= 18'(m_ei) * 18'(m_di);
-      p_qq    <= 18'(m_eq) * 18'(m_dq);
-      p_iq    <= 18'(m_ei) * 18'(m_dq);
-      p_qi    <= 18'(m_eq) * 18'(m_di);
-    end
-  end
-
   // CONJ(E) TIMES THE SYMBOL
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-      out_user  <= 2'd0;
-      out_re    <= '0;
-      out_im    <= '0;
-    end else begin
-      out_valid <= p_valid;
-      out_user  <= p_user;
-      out_re    <= 19'(p_ii) + 19'(p_qq);
-      out_im    <= 19'(p_iq) - 19'(p_qi);
+  if (STAGE == 1) begin : g_one_part
+    // Stage one decides on Re Zd in a DPDCH chip and on Im Zc in a DPCCH
+    // chip, and a chip never holds both types, so only that part is formed.
+    // The products are registered because the swap of the symbol's parts
+    // lies on the path from the lanes.
+    logic               p_valid;
+    logic [1:0]         p_user;
+    logic               p_dpdch;
+    logic signed [9:0]  take_x;
+    logic signed [9:0]  take_y;
+    logic signed [17:0] p_x;
+    logic signed [17:0] p_y;
+
+    assign take_x = desc_dpdch ? m_di : m_dq;
+    assign take_y = desc_dpdch ? m_dq : m_di;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        p_valid <= 1'b0;
+        p_user  <= 2'd0;
+        p_dpdch <= 1'b0;
+        p_x     <= '0;
+        p_y     <= '0;
+      end else begin
+        p_valid <= m_valid;
+        p_user  <= m_user;
+        p_dpdch <= desc_dpdch;
+        p_x     <= 18'(m_ei) * 18'(take_x);
+        p_y     <= 18'(m_eq) * 18'(take_y);
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        out_valid <= 1'b0;
+        out_user  <= 2'd0;
+        out_re    <= '0;
+      end else begin
+        out_valid <= p_valid;
+        out_user  <= p_user;
+        out_re    <= p_dpdch ? 19'(p_x) + 19'(p_y) : 19'(p_x) - 19'(p_y);
+      end
+    end
+
+    assign out_im = '0;
+  end else begin : g_two_parts
+    // The symbol comes from the add-back register, so each part is one sum
+    // of two products formed in a single stage, a cycle earlier than in
+    // stage one.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        out_valid <= 1'b0;
+        out_user  <= 2'd0;
+        out_re    <= '0;
+        out_im    <= '0;
+      end else begin
+        out_valid <= m_valid;
+        out_user  <= m_user;
+        out_re    <= 19'(m_ei) * 19'(m_di) + 19'(m_eq) * 19'(m_dq);
+        out_im    <= 19'(m_ei) * 19'(m_dq) - 19'(m_eq) * 19'(m_di);
+      end
     end
   end
 

@@ -1,5 +1,7 @@
 // Stage-two soft symbols of the four users in turn, shifted, rounded and saturated.
-module comb_soft (
+module comb_soft #(
+  parameter int SUM_BITS = 26
+) (
   input  logic         clk,
   input  logic         rst_n,
 
@@ -9,8 +11,8 @@ module comb_soft (
   input  logic [3:0]   sym_dpcch,
   input  logic [19:0]  shift_d,
   input  logic [19:0]  shift_c,
-  input  logic [103:0] sum_re,
-  input  logic [103:0] sum_im,
+  input  logic [4*SUM_BITS-1:0] sum_re,
+  input  logic [4*SUM_BITS-1:0] sum_im,
 
   output logic         push_valid,
   output logic [18:0]  push_data       // {user, chan, sym_i, sym_q}
@@ -38,25 +40,38 @@ module comb_soft (
   logic               dpcch;
   logic               has_symbol;
   logic [4:0]         shift;
-  logic signed [26:0] value_i;
-  logic signed [26:0] value_q;
-  logic signed [25:0] z_re;
-  logic signed [25:0] z_im;
+  localparam int VALUE_BITS = SUM_BITS + 1;
+
+  logic signed [VALUE_BITS-1:0] value_i;
+  logic signed [VALUE_BITS-1:0] value_q;
+  logic signed [SUM_BITS-1:0]   z_re;
+  logic signed [SUM_BITS-1:0]   z_im;
 
   assign dpcch      = sym_dpcch[user];
   assign has_symbol = sym_dpcch[user] || sym_dpdch[user];
   assign shift      = dpcch ? shift_c[5*user+:5] : shift_d[5*user+:5];
-  assign z_re       = sum_re[26*user+:26];
-  assign z_im       = sum_im[26*user+:26];
-  assign value_i    = dpcch ? 27'(z_im) : 27'(z_re);
-  assign value_q    = dpcch ? -27'(z_re) : 27'(z_im);
+  assign z_re       = sum_re[SUM_BITS*user+:SUM_BITS];
+  assign z_im       = sum_im[SUM_BITS*user+:SUM_BITS];
+  assign value_i    = dpcch ? VALUE_BITS'(z_im) : VALUE_BITS'(z_re);
+  assign value_q    = dpcch ? -VALUE_BITS'(z_re) : VALUE_BITS'(z_im);
 
   logic               t_valid;
   logic [1:0]         t_user;
   logic               t_dpdch;
   logic               t_exact;
-  logic signed [26:0] t_i;
-  logic signed [26:0] t_q;
+  logic signed [9:0]  t_i;
+  logic signed [9:0]  t_q;
+
+  // Every value past 10 bits rounds to past 8 bits, so the shifted value
+  // is held clamped to 10 bits.
+  function automatic logic signed [9:0] clamp10(input logic signed [VALUE_BITS-1:0] scaled);
+    if (scaled > VALUE_BITS'(511)) begin
+      return 10'sd511;
+    end else if (scaled < -VALUE_BITS'(512)) begin
+      return -10'sd512;
+    end
+    return scaled[9:0];
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -71,8 +86,8 @@ module comb_soft (
       t_user  <= user;
       t_dpdch <= !dpcch;
       t_exact <= (shift == 5'd0);
-      t_i     <= (shift == 5'd0) ? value_i : value_i >>> (shift - 5'd1);
-      t_q     <= (shift == 5'd0) ? value_q : value_q >>> (shift - 5'd1);
+      t_i     <= clamp10((shift == 5'd0) ? value_i : value_i >>> (shift - 5'd1));
+      t_q     <= clamp10((shift == 5'd0) ? value_q : value_q >>> (shift - 5'd1));
     end
   end
 
@@ -81,12 +96,12 @@ module comb_soft (
   end
 
   // ROUND AND SATURATE
-  function automatic logic [7:0] soft_value(input logic signed [26:0] scaled, input logic exact);
-    logic signed [26:0] rounded;
-    rounded = exact ? scaled : (scaled + 27'sd1) >>> 1;
-    if (rounded > 27'sd127) begin
+  function automatic logic [7:0] soft_value(input logic signed [9:0] scaled, input logic exact);
+    logic signed [10:0] rounded;
+    rounded = exact ? 11'(scaled) : (11'(scaled) + 11'sd1) >>> 1;
+    if (rounded > 11'sd127) begin
       return 8'h7F;
-    end else if (rounded < -27'sd128) begin
+    end else if (rounded < -11'sd128) begin
       return 8'h80;
     end
     return rounded[7:0];

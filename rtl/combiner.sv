@@ -72,14 +72,25 @@ module combiner #(
   localparam logic [5:0] DECIDE_PHASE = 6'd27;
   localparam logic [5:0] SOFT_PHASE   = 6'd27;
   localparam logic [5:0] COUNT_PHASE  = 6'd32;
-  localparam logic [5:0] FETCH_PHASE  = 6'd34;
+
+  // A product is at most 2^17 in magnitude and a chip adds at most two per
+  // finger and user, so these bits hold every sum exactly.
+  function automatic int index_bits(input int count);
+    int bits;
+    bits = 0;
+    while ((1 << bits) < count) begin
+      bits++;
+    end
+    return bits;
+  endfunction
+
+  localparam int SUM_BITS = 19 + index_bits(2 * NUM_FINGERS);
 
   // PHASE STROBES
   logic clear;
   logic decide;
   logic soft_start;
   logic count;
-  logic fetch;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -87,13 +98,11 @@ module combiner #(
       decide <= 1'b0;
       soft_start <= 1'b0;
       count  <= 1'b0;
-      fetch  <= 1'b0;
     end else begin
       clear  <= seq_run && (seq_phase == CLEAR_PHASE - 6'd1);
       decide <= seq_run && (seq_phase == DECIDE_PHASE - 6'd1);
       soft_start <= seq_run && (seq_phase == SOFT_PHASE - 6'd1);
       count  <= seq_run && (seq_phase == COUNT_PHASE - 6'd1);
-      fetch  <= seq_run && (seq_phase == FETCH_PHASE - 6'd1);
     end
   end
 
@@ -169,10 +178,8 @@ module combiner #(
     .desc_user     (d1_user),
     .desc_use      (d1_use),
     .desc_estimate (d1_estimate[15:0]),
-    .dec_d         (s2_dec_d),
-    .dec_c         (s2_dec_c),
-    .weight_d      (s2_weight_d),
-    .weight_c      (s2_weight_c),
+    .desc_negate   (1'b0),
+    .desc_weight   (8'd0),
     .sym_valid     (s1_lane0_valid),
     .sym_i         (s1_lane0_i),
     .sym_q         (s1_lane0_q),
@@ -192,10 +199,8 @@ module combiner #(
     .desc_user     (d1_user),
     .desc_use      (d1_use),
     .desc_estimate (d1_estimate[31:16]),
-    .dec_d         (s2_dec_d),
-    .dec_c         (s2_dec_c),
-    .weight_d      (s2_weight_d),
-    .weight_c      (s2_weight_c),
+    .desc_negate   (1'b0),
+    .desc_weight   (8'd0),
     .sym_valid     (s1_lane1_valid),
     .sym_i         (s1_lane1_i),
     .sym_q         (s1_lane1_q),
@@ -205,48 +210,54 @@ module combiner #(
     .out_im        (s1_p1_im)
   );
 
-  // Stage one decides on the signs alone
+  // Stage one keeps Re Zd or Im Zc, whichever the chip's decisions need
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [103:0] s1_sum_re;
-  logic [103:0] s1_sum_im;
+  logic signed [18:0]    s1_p0_unused;
+  logic signed [18:0]    s1_p1_unused;
+  logic [4*SUM_BITS-1:0] s1_sum;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  comb_sum u_s1_sum (
+  assign s1_p0_unused = s1_p0_im;
+  assign s1_p1_unused = s1_p1_im;
+
+  comb_sum #(
+    .SUM_BITS (SUM_BITS)
+  ) u_s1_sum (
     .clk         (clk),
     .rst_n       (rst_n),
     .clear       (clear),
     .lane0_valid (s1_p0_valid),
     .lane0_user  (s1_p0_user),
-    .lane0_re    (s1_p0_re),
-    .lane0_im    (s1_p0_im),
+    .lane0_value (s1_p0_re),
     .lane1_valid (s1_p1_valid),
     .lane1_user  (s1_p1_user),
-    .lane1_re    (s1_p1_re),
-    .lane1_im    (s1_p1_im),
-    .sum_re      (s1_sum_re),
-    .sum_im      (s1_sum_im)
+    .lane1_value (s1_p1_re),
+    .sum         (s1_sum)
   );
 
+  always_ff @(posedge clk) begin
+    assert ((d1_valid && ((d1_dpdch && (s1_sym_dpcch != 4'd0)) || (!d1_dpdch && (s1_sym_dpdch != 4'd0)))) !== 1'b1)
+      else $error("combiner: DPDCH and DPCCH symbols in one stage-one chip");
+  end
+
   // DECISION QUEUES
-  logic [3:0] s1_re_neg;
-  logic [3:0] s1_im_neg;
+  logic [3:0] s1_neg;
 
   for (genvar u = 0; u < 4; u++) begin : g_sign
-    assign s1_re_neg[u] = s1_sum_re[26*u+25];
-    assign s1_im_neg[u] = s1_sum_im[26*u+25];
+    assign s1_neg[u] = s1_sum[SUM_BITS*u+SUM_BITS-1];
   end
 
   comb_queue u_queue (
     .clk            (clk),
     .rst_n          (rst_n),
+    .seq_run        (seq_run),
+    .seq_phase      (seq_phase),
     .decide         (decide),
     .count          (count),
-    .fetch          (fetch),
     .s1_sym_dpdch   (s1_sym_dpdch),
     .s1_sym_dpcch   (s1_sym_dpcch),
     .s1_count_dpcch (s1_count_dpcch),
-    .s1_re_neg      (s1_re_neg),
-    .s1_im_neg      (s1_im_neg),
+    .s1_neg         (s1_neg),
     .s2_sym_dpdch   (s2_sym_dpdch),
     .s2_count_dpcch (s2_count_dpcch),
     .s2_dec_d       (s2_dec_d),
@@ -258,6 +269,20 @@ module combiner #(
   );
 
   // STAGE TWO
+  // Both antennas take the decision and weight of the descriptor's user.
+  logic       s2_desc_negate;
+  logic [7:0] s2_desc_weight;
+
+  assign s2_desc_negate = s2_desc_dpdch ? s2_dec_d[s2_desc_user] : s2_dec_c[s2_desc_user];
+  assign s2_desc_weight = s2_desc_dpdch ? s2_weight_d[8*s2_desc_user+:8] : s2_weight_c[8*s2_desc_user+:8];
+
+  // The queue changes the stage-two decisions one user a cycle in phases
+  // 33 to 0, and the first descriptor comes in phase 1.
+  always_ff @(posedge clk) begin
+    assert ((seq_run && s2_desc_valid && ((seq_phase >= 6'd34) || (seq_phase == 6'd0))) !== 1'b1)
+      else $error("combiner: stage-two descriptor while its decisions change");
+  end
+
   logic               s2_p0_valid;
   logic [1:0]         s2_p0_user;
   logic signed [18:0] s2_p0_re;
@@ -277,10 +302,8 @@ module combiner #(
     .desc_user     (s2_desc_user),
     .desc_use      (s2_desc_use),
     .desc_estimate (s2_desc_estimate[15:0]),
-    .dec_d         (s2_dec_d),
-    .dec_c         (s2_dec_c),
-    .weight_d      (s2_weight_d),
-    .weight_c      (s2_weight_c),
+    .desc_negate   (s2_desc_negate),
+    .desc_weight   (s2_desc_weight),
     .sym_valid     (s2_lane0_valid),
     .sym_i         (s2_lane0_i),
     .sym_q         (s2_lane0_q),
@@ -300,10 +323,8 @@ module combiner #(
     .desc_user     (s2_desc_user),
     .desc_use      (s2_desc_use),
     .desc_estimate (s2_desc_estimate[31:16]),
-    .dec_d         (s2_dec_d),
-    .dec_c         (s2_dec_c),
-    .weight_d      (s2_weight_d),
-    .weight_c      (s2_weight_c),
+    .desc_negate   (s2_desc_negate),
+    .desc_weight   (s2_desc_weight),
     .sym_valid     (s2_lane1_valid),
     .sym_i         (s2_lane1_i),
     .sym_q         (s2_lane1_q),
@@ -313,30 +334,46 @@ module combiner #(
     .out_im        (s2_p1_im)
   );
 
-  logic [103:0] s2_sum_re;
-  logic [103:0] s2_sum_im;
+  logic [4*SUM_BITS-1:0] s2_sum_re;
+  logic [4*SUM_BITS-1:0] s2_sum_im;
 
-  comb_sum u_s2_sum (
+  comb_sum #(
+    .SUM_BITS (SUM_BITS)
+  ) u_s2_sum_re (
     .clk         (clk),
     .rst_n       (rst_n),
     .clear       (clear),
     .lane0_valid (s2_p0_valid),
     .lane0_user  (s2_p0_user),
-    .lane0_re    (s2_p0_re),
-    .lane0_im    (s2_p0_im),
+    .lane0_value (s2_p0_re),
     .lane1_valid (s2_p1_valid),
     .lane1_user  (s2_p1_user),
-    .lane1_re    (s2_p1_re),
-    .lane1_im    (s2_p1_im),
-    .sum_re      (s2_sum_re),
-    .sum_im      (s2_sum_im)
+    .lane1_value (s2_p1_re),
+    .sum         (s2_sum_re)
+  );
+
+  comb_sum #(
+    .SUM_BITS (SUM_BITS)
+  ) u_s2_sum_im (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .clear       (clear),
+    .lane0_valid (s2_p0_valid),
+    .lane0_user  (s2_p0_user),
+    .lane0_value (s2_p0_im),
+    .lane1_valid (s2_p1_valid),
+    .lane1_user  (s2_p1_user),
+    .lane1_value (s2_p1_im),
+    .sum         (s2_sum_im)
   );
 
   // SOFT SYMBOLS
   logic        push_valid;
   logic [18:0] push_data;
 
-  comb_soft u_soft (
+  comb_soft #(
+    .SUM_BITS (SUM_BITS)
+  ) u_soft (
     .clk        (clk),
     .rst_n      (rst_n),
     .start      (soft_start),
@@ -351,7 +388,6 @@ module combiner #(
   );
 
   // SYMBOL FIFO AND OUTPUT
-  logic        fifo_wr_en;
   logic        fifo_wr_commit;
   logic        fifo_rd_en;
   logic [18:0] fifo_rd_data;
@@ -361,7 +397,6 @@ module combiner #(
   comb_fifo u_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
-    .wr_en     (fifo_wr_en),
     .wr_commit (fifo_wr_commit),
     .rd_en     (fifo_rd_en),
     .wr_data   (push_data),
@@ -375,7 +410,6 @@ module combiner #(
     .rst_n          (rst_n),
     .push_valid     (push_valid),
     .push_data      (push_data),
-    .fifo_wr_en     (fifo_wr_en),
     .fifo_wr_commit (fifo_wr_commit),
     .fifo_rd_en     (fifo_rd_en),
     .fifo_rd_data   (fifo_rd_data),
