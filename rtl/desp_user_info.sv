@@ -1,6 +1,7 @@
-// Per-user set, symbol and slot timing of one stage's chip, held for a period.
+// Per-user set, symbol and slot timing of both stages' chips, one user of one stage a cycle.
 module desp_user_info #(
-  parameter int AGE = 66
+  parameter int AGE_S1 = 66,
+  parameter int AGE_S2 = 450
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -8,37 +9,50 @@ module desp_user_info #(
   input  logic         seq_run,
   input  logic [5:0]   seq_phase,
   input  logic [15:0]  seq_period,
-  input  logic [15:0]  ref_count,       // r of this stage's chip in the present period
+  input  logic [15:0]  ref_s1,          // r of stage one's chip in the present period
+  input  logic [15:0]  ref_s2,
 
   input  logic [255:0] user_cur,
   input  logic [255:0] user_prev,
   input  logic [63:0]  user_switch,
 
-  output logic [15:0]  chip_next,       // this stage's chip in the next period, from phase 1
-  output logic [3:0]   boundary_next,   // slot boundary at chip_next, from phase 32
+  output logic [15:0]  s1_chip_next,    // stage one's chip in the next period, from phase 1
+  output logic [3:0]   s1_boundary_next, // slot boundary at s1_chip_next, in phase 32 only
+  output logic [15:0]  s1_chip,
+  output logic [3:0]   s1_enable,       // set of chip n
+  output logic [11:0]  s1_sf_log,
+  output logic [3:0]   s1_dpdch_end,
+  output logic [3:0]   s1_dpdch_start,
+  output logic [3:0]   s1_enable_last,  // set of chip n - 1
+  output logic [15:0]  s1_pilot_k,      // DPCCH symbol of chip n - 1 within its slot
+  output logic [3:0]   s1_pilot_bit,
+  output logic         s1_dpcch_done,   // m mod 256 = 0, alike for every user
+  output logic         s1_dpcch_end,    // m mod 256 = 255
+  output logic         s1_ovsf_neg,
 
-  output logic [15:0]  chip,
-  output logic [3:0]   enable,          // set of chip n
-  output logic [11:0]  sf_log,
-  output logic [3:0]   dpdch_end,
-  output logic [3:0]   dpdch_start,
-  output logic [31:0]  weight_d,
-  output logic [19:0]  shift_d,
-  output logic [3:0]   enable_last,     // set of chip n - 1
-  output logic [31:0]  weight_c,
-  output logic [19:0]  shift_c,
-  output logic [15:0]  pilot_k,         // DPCCH symbol of chip n - 1 within its slot
-  output logic [3:0]   pilot_bit,
-  output logic         dpcch_done,      // m mod 256 = 0, alike for every user
-  output logic         dpcch_end,       // m mod 256 = 255
-  output logic         ovsf_neg
+  output logic [15:0]  s2_chip_next,
+  output logic [15:0]  s2_chip,
+  output logic [3:0]   s2_enable,
+  output logic [11:0]  s2_sf_log,
+  output logic [3:0]   s2_dpdch_end,
+  output logic [3:0]   s2_dpdch_start,
+  output logic [31:0]  s2_weight_d,
+  output logic [19:0]  s2_shift_d,
+  output logic [3:0]   s2_enable_last,
+  output logic [31:0]  s2_weight_c,
+  output logic [19:0]  s2_shift_c,
+  output logic         s2_dpcch_done,
+  output logic         s2_dpcch_end,
+  output logic         s2_ovsf_neg
 );
 
-  // The next period's chip and its timing follow from the period's own
-  // counts and sets, which hold all period, through a free-running pipeline
-  // of four registers. They become the stage's chip at the end of phase 32,
-  // one cycle before the first finger fetch.
+  // The chips, the reference counts and the user sets all change in phase 1
+  // and then hold for the rest of the period. One pass a cycle therefore
+  // serves every user of both stages: stage one in phases 22 to 25 and stage
+  // two in 26 to 29. Each pass takes three cycles and leaves its result in a
+  // shift register, which in phase 32 holds the eight results in fixed places.
   localparam logic [5:0]  FRAME_PHASE  = 6'd32;
+  localparam logic [5:0]  FIRST_PASS   = 6'd22;
   localparam logic [15:0] FRAME_LAST   = 16'd38399;
   localparam logic [7:0]  BLOCK_LAST   = 8'd149;
   localparam logic [8:0]  FRAME_BLOCKS = 9'd150;
@@ -47,16 +61,14 @@ module desp_user_info #(
 
   assign frame = seq_run && (seq_phase == FRAME_PHASE);
 
-  // NEXT CHIP
-  logic [15:0] ref_next;
-
+  // NEXT CHIPS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      chip_next <= 16'd0;
-      ref_next  <= 16'd0;
+      s1_chip_next <= 16'd0;
+      s2_chip_next <= 16'd0;
     end else begin
-      chip_next <= seq_period - 16'(AGE - 1);
-      ref_next  <= (ref_count == FRAME_LAST) ? 16'd0 : ref_count + 16'd1;
+      s1_chip_next <= seq_period - 16'(AGE_S1 - 1);
+      s2_chip_next <= seq_period - 16'(AGE_S2 - 1);
     end
   end
 
@@ -80,148 +92,6 @@ module desp_user_info #(
     return 4'(block - base);
   endfunction
 
-  // 3GPP TS 25.211 uplink DPCCH pilot bits, Npilot = 6: bit k of slot s at 6 s + k.
-  // Zeros fill the table up to every value of the 7-bit index, so that no
-  // read falls past its end.
-  localparam logic [127:0] PILOT_BITS = {38'd0, 90'h39e4beedfdd2cf7eb26d65f};
-
-  function automatic logic pilot_value(input logic [3:0] slot, input logic [3:0] k);
-    logic [6:0] place;
-    place = {slot, 2'b00} + {1'b0, slot, 1'b0} + {3'b000, k};
-    return (k < 4'd6) && (slot < 4'd15) && PILOT_BITS[place];
-  endfunction
-
-  // SETS
-  logic [3:0]  cap_enable;
-  logic [11:0] cap_sf_log;
-  logic [31:0] cap_weight_d;
-  logic [19:0] cap_shift_d;
-  logic [31:0] cap_offset;
-  logic [3:0]  cap_enable_last;
-  logic [31:0] cap_weight_c;
-  logic [19:0] cap_shift_c;
-  logic [31:0] cap_offset_last;
-  logic [7:0]  cap_block;
-  logic [7:0]  cap_block_last;
-  logic [7:0]  cap_low;
-
-  for (genvar u = 0; u < 4; u++) begin : g_user
-    // Only the sets are taken; the user chips follow from the blocks below
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [63:0] set_now;
-    logic [63:0] set_last;
-    logic [15:0] user_chip;
-    logic [15:0] user_chip_last;
-    logic        use_cur;
-    logic        use_cur_last;
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    user_timing u_timing (
-      .chip           (chip_next),
-      .ref_count      (ref_next),
-      .set_cur        (user_cur[64*u+:64]),
-      .set_prev       (user_prev[64*u+:64]),
-      .switch_chip    (user_switch[16*u+:16]),
-      .use_cur        (use_cur),
-      .set_now        (set_now),
-      .user_chip      (user_chip),
-      .use_cur_last   (use_cur_last),
-      .set_last       (set_last),
-      .user_chip_last (user_chip_last)
-    );
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        cap_enable[u]           <= 1'b0;
-        cap_sf_log[3*u+:3]      <= 3'd0;
-        cap_weight_d[8*u+:8]    <= 8'd0;
-        cap_shift_d[5*u+:5]     <= 5'd0;
-        cap_offset[8*u+:8]      <= 8'd0;
-        cap_enable_last[u]      <= 1'b0;
-        cap_weight_c[8*u+:8]    <= 8'd0;
-        cap_shift_c[5*u+:5]     <= 5'd0;
-        cap_offset_last[8*u+:8] <= 8'd0;
-      end else begin
-        cap_enable[u]           <= set_now[0];
-        cap_sf_log[3*u+:3]      <= set_now[3:1];
-        cap_weight_d[8*u+:8]    <= set_now[43:36];
-        cap_shift_d[5*u+:5]     <= set_now[56:52];
-        cap_offset[8*u+:8]      <= set_now[11:4];
-        cap_enable_last[u]      <= set_last[0];
-        cap_weight_c[8*u+:8]    <= set_last[51:44];
-        cap_shift_c[5*u+:5]     <= set_last[61:57];
-        cap_offset_last[8*u+:8] <= set_last[11:4];
-      end
-    end
-  end
-
-  // Blocks of 256 chips of the reference count, for chip n and n - 1
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cap_low        <= 8'd0;
-      cap_block      <= 8'd0;
-      cap_block_last <= 8'd0;
-    end else begin
-      cap_low   <= ref_next[7:0];
-      cap_block <= ref_next[15:8];
-      if (ref_next[7:0] != 8'd0) begin
-        cap_block_last <= ref_next[15:8];
-      end else if (ref_next[15:8] == 8'd0) begin
-        cap_block_last <= BLOCK_LAST;
-      end else begin
-        cap_block_last <= ref_next[15:8] - 8'd1;
-      end
-    end
-  end
-
-  // USER BLOCKS
-  // m div 256 is the reference block less the frame offset, modulo 150.
-  function automatic logic [7:0] user_block(input logic [7:0] block, input logic [7:0] offset);
-    logic [8:0] place;
-    place = {1'b0, block} - {1'b0, offset};
-    if (place[8]) begin
-      place = place + FRAME_BLOCKS;
-    end
-    return place[7:0];
-  endfunction
-
-  logic [31:0] blk_now;
-  logic [31:0] blk_last;
-  logic [11:0] blk_sf_log;
-  logic [7:0]  blk_low;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      blk_now    <= 32'd0;
-      blk_last   <= 32'd0;
-      blk_sf_log <= 12'd0;
-      blk_low    <= 8'd0;
-    end else begin
-      for (int u = 0; u < 4; u++) begin
-        blk_now[8*u+:8]  <= user_block(cap_block, cap_offset[8*u+:8]);
-        blk_last[8*u+:8] <= user_block(cap_block_last, cap_offset_last[8*u+:8]);
-      end
-      blk_sf_log <= cap_sf_log;
-      blk_low    <= cap_low;
-    end
-  end
-
-  // SYMBOL TIMING
-  logic [3:0]  der_dpdch_end;
-  logic [3:0]  der_dpdch_start;
-  logic [15:0] der_pilot_k;
-  logic [15:0] der_pilot_slot;
-  logic        der_done;
-  logic        der_end;
-  logic        der_ovsf_neg;
-
-  // SF - 1 with SF = 4 << sf_log
-  function automatic logic [7:0] sf_mask_of(input logic [2:0] log_sf);
-    logic [9:0] sf;
-    sf = 10'd4 << log_sf;
-    return 8'(sf - 10'd1);
-  endfunction
-
   function automatic logic slot_start(input logic [7:0] block);
     logic start;
     start = 1'b0;
@@ -233,71 +103,276 @@ module desp_user_info #(
     return start;
   endfunction
 
+  // 3GPP TS 25.211 uplink DPCCH pilot bits, Npilot = 6: bit k of slot s at 6 s + k.
+  // Zeros fill the table up to every value of the 7-bit index, so that no
+  // read falls past its end.
+  localparam logic [127:0] PILOT_BITS = {38'd0, 90'h39e4beedfdd2cf7eb26d65f};
+
+  function automatic logic pilot_value(input logic [3:0] slot, input logic [3:0] k);
+    logic [6:0] place;
+    place = {slot, 2'b00} + {1'b0, slot, 1'b0} + {3'b000, k};
+    return (k < 4'd6) && (slot < 4'd15) && PILOT_BITS[place];
+  endfunction
+
+  // SF - 1 with SF = 4 << sf_log
+  function automatic logic [7:0] sf_mask_of(input logic [2:0] log_sf);
+    logic [9:0] sf;
+    sf = 10'd4 << log_sf;
+    return 8'(sf - 10'd1);
+  endfunction
+
+  // m div 256 is the reference block less the frame offset, modulo 150.
+  function automatic logic [7:0] user_block(input logic [7:0] block, input logic [7:0] offset);
+    logic [8:0] place;
+    place = {1'b0, block} - {1'b0, offset};
+    if (place[8]) begin
+      place = place + FRAME_BLOCKS;
+    end
+    return place[7:0];
+  endfunction
+
+  // PASS CHOICE
+  // Phase p serves pass (p + 2) mod 8: stage two for 4 to 7, user in the low bits.
+  logic [2:0]  pass;
+  logic        pass_two;
+  logic [1:0]  pass_user;
+  logic [15:0] pass_chip;
+  logic [15:0] pass_ref;
+  logic [15:0] pass_ref_next;
+
+  assign pass          = seq_phase[2:0] + 3'd2;
+  assign pass_two      = pass[2];
+  assign pass_user     = pass[1:0];
+  assign pass_chip     = pass_two ? s2_chip_next : s1_chip_next;
+  assign pass_ref      = pass_two ? ref_s2 : ref_s1;
+  assign pass_ref_next = (pass_ref == FRAME_LAST) ? 16'd0 : pass_ref + 16'd1;
+
+  // SET CHOICE
+  // Only the sets are taken; the user chips follow from the blocks below
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] set_now;
+  logic [63:0] set_last;
+  logic [15:0] user_chip;
+  logic [15:0] user_chip_last;
+  logic        use_cur;
+  logic        use_cur_last;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  user_timing u_timing (
+    .chip           (pass_chip),
+    .ref_count      (pass_ref_next),
+    .set_cur        (user_cur[64*pass_user+:64]),
+    .set_prev       (user_prev[64*pass_user+:64]),
+    .switch_chip    (user_switch[16*pass_user+:16]),
+    .use_cur        (use_cur),
+    .set_now        (set_now),
+    .user_chip      (user_chip),
+    .use_cur_last   (use_cur_last),
+    .set_last       (set_last),
+    .user_chip_last (user_chip_last)
+  );
+
+  logic       cap_two;
+  logic       cap_enable;
+  logic [2:0] cap_sf_log;
+  logic [7:0] cap_weight_d;
+  logic [4:0] cap_shift_d;
+  logic [7:0] cap_offset;
+  logic       cap_enable_last;
+  logic [7:0] cap_weight_c;
+  logic [4:0] cap_shift_c;
+  logic [7:0] cap_offset_last;
+  logic [7:0] cap_low;
+  logic [7:0] cap_block;
+  logic [7:0] cap_block_last;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      der_dpdch_end   <= 4'd0;
-      der_dpdch_start <= 4'd0;
-      der_pilot_k     <= 16'd0;
-      der_pilot_slot  <= 16'd0;
-      boundary_next   <= 4'd0;
-      der_done        <= 1'b0;
-      der_end         <= 1'b0;
-      der_ovsf_neg    <= 1'b0;
+      cap_two         <= 1'b0;
+      cap_enable      <= 1'b0;
+      cap_sf_log      <= 3'd0;
+      cap_weight_d    <= 8'd0;
+      cap_shift_d     <= 5'd0;
+      cap_offset      <= 8'd0;
+      cap_enable_last <= 1'b0;
+      cap_weight_c    <= 8'd0;
+      cap_shift_c     <= 5'd0;
+      cap_offset_last <= 8'd0;
+      cap_low         <= 8'd0;
+      cap_block       <= 8'd0;
+      cap_block_last  <= 8'd0;
     end else begin
-      for (int u = 0; u < 4; u++) begin
-        der_dpdch_end[u]       <= ((blk_low & sf_mask_of(blk_sf_log[3*u+:3])) == sf_mask_of(blk_sf_log[3*u+:3]));
-        der_dpdch_start[u]     <= ((blk_low & sf_mask_of(blk_sf_log[3*u+:3])) == 8'd0);
-        der_pilot_k[4*u+:4]    <= symbol_of(blk_last[8*u+:8]);
-        der_pilot_slot[4*u+:4] <= slot_of(blk_last[8*u+:8]);
-        boundary_next[u]       <= (blk_low == 8'd0) && slot_start(blk_now[8*u+:8]);
+      cap_two         <= pass_two;
+      cap_enable      <= set_now[0];
+      cap_sf_log      <= set_now[3:1];
+      cap_weight_d    <= set_now[43:36];
+      cap_shift_d     <= set_now[56:52];
+      cap_offset      <= set_now[11:4];
+      cap_enable_last <= set_last[0];
+      cap_weight_c    <= set_last[51:44];
+      cap_shift_c     <= set_last[61:57];
+      cap_offset_last <= set_last[11:4];
+      cap_low         <= pass_ref_next[7:0];
+      cap_block       <= pass_ref_next[15:8];
+      if (pass_ref_next[7:0] != 8'd0) begin
+        cap_block_last <= pass_ref_next[15:8];
+      end else if (pass_ref_next[15:8] == 8'd0) begin
+        cap_block_last <= BLOCK_LAST;
+      end else begin
+        cap_block_last <= pass_ref_next[15:8] - 8'd1;
       end
-      der_done     <= (blk_low == 8'd0);
-      der_end      <= (blk_low == 8'hFF);
-      der_ovsf_neg <= blk_low[1];
     end
+  end
+
+  // USER BLOCKS
+  logic       blk_two;
+  logic       blk_enable;
+  logic [2:0] blk_sf_log;
+  logic       blk_enable_last;
+  logic [7:0] blk_low;
+  logic [7:0] blk_now;
+  logic [7:0] blk_last;
+  logic [25:0] blk_weights;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blk_two         <= 1'b0;
+      blk_enable      <= 1'b0;
+      blk_sf_log      <= 3'd0;
+      blk_enable_last <= 1'b0;
+      blk_low         <= 8'd0;
+      blk_now         <= 8'd0;
+      blk_last        <= 8'd0;
+      blk_weights     <= '0;
+    end else begin
+      blk_two         <= cap_two;
+      blk_enable      <= cap_enable;
+      blk_sf_log      <= cap_sf_log;
+      blk_enable_last <= cap_enable_last;
+      blk_low         <= cap_low;
+      blk_now         <= user_block(cap_block, cap_offset);
+      blk_last        <= user_block(cap_block_last, cap_offset_last);
+      blk_weights     <= {cap_shift_c, cap_weight_c, cap_shift_d, cap_weight_d};
+    end
+  end
+
+  // SYMBOL TIMING
+  // A result is {wide, dpdch start, dpdch end, enable last, sf_log, enable}.
+  // The wide part holds the weights and shifts for stage two, and for stage
+  // one the boundary, slot and symbol, which become boundary, pilot bit and
+  // symbol when the result moves to the older half.
+  logic [6:0]  result_common;
+  logic [25:0] result_wide;
+  logic [7:0]  result_mask;
+
+  assign result_mask   = sf_mask_of(blk_sf_log);
+  assign result_common = {(blk_low & result_mask) == 8'd0, (blk_low & result_mask) == result_mask,
+                          blk_enable_last, blk_sf_log, blk_enable};
+  assign result_wide   = blk_two ? blk_weights
+                                 : {17'd0, (blk_low == 8'd0) && slot_start(blk_now), slot_of(blk_last), symbol_of(blk_last)};
+
+  logic [32:0] recent [4];    // stage two, user 3 - i, in phase 32
+  logic [12:0] older  [4];    // stage one, user 3 - i, in phase 32
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 4; i++) begin
+        recent[i] <= '0;
+        older[i]  <= '0;
+      end
+    end else begin
+      recent[0] <= {result_wide, result_common};
+      for (int i = 1; i < 4; i++) begin
+        recent[i] <= recent[i-1];
+        older[i]  <= older[i-1];
+      end
+      older[0] <= {recent[3][15], pilot_value(recent[3][14:11], recent[3][10:7]), recent[3][10:0]};
+    end
+  end
+
+  for (genvar u = 0; u < 4; u++) begin : g_boundary
+    assign s1_boundary_next[u] = older[3-u][12];
   end
 
   // PERIOD REGISTERS
-  logic [3:0] new_pilot_bit;
+  // The flags alike for every user follow from the low byte of the next
+  // reference count, which is the present one plus 1 even at the frame wrap.
+  logic [7:0] s1_low_next;
+  logic [7:0] s2_low_next;
 
-  for (genvar u = 0; u < 4; u++) begin : g_pilot
-    assign new_pilot_bit[u] = pilot_value(der_pilot_slot[4*u+:4], der_pilot_k[4*u+:4]);
-  end
+  assign s1_low_next = ref_s1[7:0] + 8'd1;
+  assign s2_low_next = ref_s2[7:0] + 8'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      chip        <= 16'd0;
-      enable      <= 4'd0;
-      sf_log      <= 12'd0;
-      dpdch_end   <= 4'd0;
-      dpdch_start <= 4'd0;
-      weight_d    <= 32'd0;
-      shift_d     <= 20'd0;
-      enable_last <= 4'd0;
-      weight_c    <= 32'd0;
-      shift_c     <= 20'd0;
-      pilot_k     <= 16'd0;
-      pilot_bit   <= 4'd0;
-      dpcch_done  <= 1'b0;
-      dpcch_end   <= 1'b0;
-      ovsf_neg    <= 1'b0;
+      s1_chip        <= 16'd0;
+      s1_enable      <= 4'd0;
+      s1_sf_log      <= 12'd0;
+      s1_dpdch_end   <= 4'd0;
+      s1_dpdch_start <= 4'd0;
+      s1_enable_last <= 4'd0;
+      s1_pilot_k     <= 16'd0;
+      s1_pilot_bit   <= 4'd0;
+      s1_dpcch_done  <= 1'b0;
+      s1_dpcch_end   <= 1'b0;
+      s1_ovsf_neg    <= 1'b0;
+      s2_chip        <= 16'd0;
+      s2_enable      <= 4'd0;
+      s2_sf_log      <= 12'd0;
+      s2_dpdch_end   <= 4'd0;
+      s2_dpdch_start <= 4'd0;
+      s2_weight_d    <= 32'd0;
+      s2_shift_d     <= 20'd0;
+      s2_enable_last <= 4'd0;
+      s2_weight_c    <= 32'd0;
+      s2_shift_c     <= 20'd0;
+      s2_dpcch_done  <= 1'b0;
+      s2_dpcch_end   <= 1'b0;
+      s2_ovsf_neg    <= 1'b0;
     end else if (frame) begin
-      chip        <= chip_next;
-      enable      <= cap_enable;
-      sf_log      <= cap_sf_log;
-      dpdch_end   <= der_dpdch_end;
-      dpdch_start <= der_dpdch_start;
-      weight_d    <= cap_weight_d;
-      shift_d     <= cap_shift_d;
-      enable_last <= cap_enable_last;
-      weight_c    <= cap_weight_c;
-      shift_c     <= cap_shift_c;
-      pilot_k     <= der_pilot_k;
-      pilot_bit   <= new_pilot_bit;
-      dpcch_done  <= der_done;
-      dpcch_end   <= der_end;
-      ovsf_neg    <= der_ovsf_neg;
+      s1_chip       <= s1_chip_next;
+      s1_dpcch_done <= (s1_low_next == 8'h00);
+      s1_dpcch_end  <= (s1_low_next == 8'hFF);
+      s1_ovsf_neg   <= s1_low_next[1];
+      s2_chip       <= s2_chip_next;
+      s2_dpcch_done <= (s2_low_next == 8'h00);
+      s2_dpcch_end  <= (s2_low_next == 8'hFF);
+      s2_ovsf_neg   <= s2_low_next[1];
+      for (int u = 0; u < 4; u++) begin
+        s1_enable[u]          <= older[3-u][0];
+        s1_sf_log[3*u+:3]     <= older[3-u][3:1];
+        s1_enable_last[u]     <= older[3-u][4];
+        s1_dpdch_end[u]       <= older[3-u][5];
+        s1_dpdch_start[u]     <= older[3-u][6];
+        s1_pilot_k[4*u+:4]    <= older[3-u][10:7];
+        s1_pilot_bit[u]       <= older[3-u][11];
+        s2_enable[u]          <= recent[3-u][0];
+        s2_sf_log[3*u+:3]     <= recent[3-u][3:1];
+        s2_enable_last[u]     <= recent[3-u][4];
+        s2_dpdch_end[u]       <= recent[3-u][5];
+        s2_dpdch_start[u]     <= recent[3-u][6];
+        s2_weight_d[8*u+:8]   <= recent[3-u][14:7];
+        s2_shift_d[5*u+:5]    <= recent[3-u][19:15];
+        s2_weight_c[8*u+:8]   <= recent[3-u][27:20];
+        s2_shift_c[5*u+:5]    <= recent[3-u][32:28];
+      end
     end
+  end
+
+  // The passes rely on inputs that hold from the first pass to the load.
+  logic [623:0] pass_inputs;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_inputs <= '0;
+    end else if (seq_run && (seq_phase == FIRST_PASS)) begin
+      pass_inputs <= {user_cur, user_prev, user_switch, seq_period, ref_s1, ref_s2};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    assert ((frame && (pass_inputs != {user_cur, user_prev, user_switch, seq_period, ref_s1, ref_s2})) !== 1'b1)
+      else $error("desp_user_info: pass inputs changed between phase 22 and the load");
   end
 
 endmodule

@@ -114,45 +114,6 @@ module despreader #(
   logic        s1_dpcch_end;
   logic        s1_ovsf_neg;
 
-  // Weights and shifts are used by stage two alone
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] s1_weight_d;
-  logic [19:0] s1_shift_d;
-  logic [31:0] s1_weight_c;
-  logic [19:0] s1_shift_c;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  desp_user_info #(
-    .AGE (AGE_S1)
-  ) u_s1_info (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .seq_run       (seq_run),
-    .seq_phase     (seq_phase),
-    .seq_period    (seq_period),
-    .ref_count     (ref_s1),
-    .user_cur      (user_cur),
-    .user_prev     (user_prev),
-    .user_switch   (user_switch),
-    .chip_next     (s1_chip_next),
-    .boundary_next (s1_boundary_next),
-    .chip          (s1_chip),
-    .enable        (s1_enable),
-    .sf_log        (s1_sf_log),
-    .dpdch_end     (s1_dpdch_end),
-    .dpdch_start   (s1_dpdch_start),
-    .weight_d      (s1_weight_d),
-    .shift_d       (s1_shift_d),
-    .enable_last   (s1_enable_last),
-    .weight_c      (s1_weight_c),
-    .shift_c       (s1_shift_c),
-    .pilot_k       (s1_pilot_k),
-    .pilot_bit     (s1_pilot_bit),
-    .dpcch_done    (s1_dpcch_done),
-    .dpcch_end     (s1_dpcch_end),
-    .ovsf_neg      (s1_ovsf_neg)
-  );
-
   logic [15:0] s2_chip_next;
   logic [15:0] s2_chip;
   logic [3:0]  s2_enable;
@@ -164,43 +125,52 @@ module despreader #(
   logic        s2_dpcch_end;
   logic        s2_ovsf_neg;
 
-  // Versions and pilots are made by stage one alone
+  // Pilots are made by stage one alone
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [3:0]  s2_boundary_next;
-  logic [15:0] s2_pilot_k;
-  logic [3:0]  s2_pilot_bit;
   logic [4:0]  s2_desc_pilot;
   /* verilator lint_on UNUSEDSIGNAL */
 
   desp_user_info #(
-    .AGE (AGE_S2)
-  ) u_s2_info (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .seq_run       (seq_run),
-    .seq_phase     (seq_phase),
-    .seq_period    (seq_period),
-    .ref_count     (ref_s2),
-    .user_cur      (user_cur),
-    .user_prev     (user_prev),
-    .user_switch   (user_switch),
-    .chip_next     (s2_chip_next),
-    .boundary_next (s2_boundary_next),
-    .chip          (s2_chip),
-    .enable        (s2_enable),
-    .sf_log        (s2_sf_log),
-    .dpdch_end     (s2_dpdch_end),
-    .dpdch_start   (s2_dpdch_start),
-    .weight_d      (s2_weight_d),
-    .shift_d       (s2_shift_d),
-    .enable_last   (s2_enable_last),
-    .weight_c      (s2_weight_c),
-    .shift_c       (s2_shift_c),
-    .pilot_k       (s2_pilot_k),
-    .pilot_bit     (s2_pilot_bit),
-    .dpcch_done    (s2_dpcch_done),
-    .dpcch_end     (s2_dpcch_end),
-    .ovsf_neg      (s2_ovsf_neg)
+    .AGE_S1 (AGE_S1),
+    .AGE_S2 (AGE_S2)
+  ) u_info (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .seq_run          (seq_run),
+    .seq_phase        (seq_phase),
+    .seq_period       (seq_period),
+    .ref_s1           (ref_s1),
+    .ref_s2           (ref_s2),
+    .user_cur         (user_cur),
+    .user_prev        (user_prev),
+    .user_switch      (user_switch),
+    .s1_chip_next     (s1_chip_next),
+    .s1_boundary_next (s1_boundary_next),
+    .s1_chip          (s1_chip),
+    .s1_enable        (s1_enable),
+    .s1_sf_log        (s1_sf_log),
+    .s1_dpdch_end     (s1_dpdch_end),
+    .s1_dpdch_start   (s1_dpdch_start),
+    .s1_enable_last   (s1_enable_last),
+    .s1_pilot_k       (s1_pilot_k),
+    .s1_pilot_bit     (s1_pilot_bit),
+    .s1_dpcch_done    (s1_dpcch_done),
+    .s1_dpcch_end     (s1_dpcch_end),
+    .s1_ovsf_neg      (s1_ovsf_neg),
+    .s2_chip_next     (s2_chip_next),
+    .s2_chip          (s2_chip),
+    .s2_enable        (s2_enable),
+    .s2_sf_log        (s2_sf_log),
+    .s2_dpdch_end     (s2_dpdch_end),
+    .s2_dpdch_start   (s2_dpdch_start),
+    .s2_weight_d      (s2_weight_d),
+    .s2_shift_d       (s2_shift_d),
+    .s2_enable_last   (s2_enable_last),
+    .s2_weight_c      (s2_weight_c),
+    .s2_shift_c       (s2_shift_c),
+    .s2_dpcch_done    (s2_dpcch_done),
+    .s2_dpcch_end     (s2_dpcch_end),
+    .s2_ovsf_neg      (s2_ovsf_neg)
   );
 
   assign s1_sym_dpdch   = s1_enable & s1_dpdch_end;
@@ -366,8 +336,8 @@ module despreader #(
     .dpdch_end       (s2_dpdch_end),
     .dpdch_start     (s2_dpdch_start),
     .enable_last     (s2_enable_last),
-    .pilot_k         (s2_pilot_k),
-    .pilot_bit       (s2_pilot_bit),
+    .pilot_k         (16'd0),
+    .pilot_bit       (4'd0),
     .dpcch_done      (s2_dpcch_done),
     .ovsf_neg        (s2_ovsf_neg),
     .code            (s2_code),
