@@ -7,11 +7,13 @@ module desp_slot #(
 
   input  logic                       fetch_valid,
   input  logic [4:0]                 fetch_finger,
-  input  logic [42:0]                fetch_cur,
-  input  logic [42:0]                fetch_prev,
+  input  logic [10:0]                fetch_cur,
+  input  logic [10:0]                fetch_prev,
   input  logic [15:0]                fetch_start,
   input  logic [15:0]                fetch_prev_start,
   input  logic                       fetch_check,
+  input  logic [31:0]                bus_cur_estimate,  // finger f in phase f
+  input  logic [31:0]                bus_prev_estimate,
 
   input  logic [15:0]                chip,
   input  logic [3:0]                 enable,
@@ -51,21 +53,23 @@ module desp_slot #(
 
   // Finger f is fetched by the finger table in phase f - 3, chosen here in
   // f - 2, requested in phase f and read in f + 2.
-  logic [42:0] ver_now;
+  logic [10:0] ver_now;
+  logic        now_is_cur;
 
   // The window is read at the delay of chip n alone
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [42:0] ver_last;
+  logic [10:0] ver_last;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        last_is_cur;
   logic [1:0]  symbol_user;
   logic        symbol_active;
-  logic [31:0] symbol_estimate;
+  logic        symbol_cur;
 
   // VERSION CHOICE
   if (STAGE == 1) begin : g_stage_one
     // Stage one always works on the newest chip, so only a version made at
     // this very chip sends the late DPCCH symbol of chip n - 1 to prev.
+    assign now_is_cur  = 1'b1;
     assign ver_now     = fetch_cur;
     assign last_is_cur = (fetch_start != chip);
 
@@ -89,7 +93,8 @@ module desp_slot #(
     assign age_now     = chip - fetch_start;
     assign age_last    = age_now - 16'd1;
     assign age_prev    = age_last - (fetch_prev_start - fetch_start);
-    assign ver_now     = age_now[15] ? fetch_prev : fetch_cur;
+    assign now_is_cur  = !age_now[15];
+    assign ver_now     = now_is_cur ? fetch_cur : fetch_prev;
     assign last_is_cur = !age_last[15];
 
     // Two versions suffice: a chip handled with prev is not older than prev.
@@ -102,7 +107,7 @@ module desp_slot #(
   assign ver_last   = last_is_cur ? fetch_cur : fetch_prev;
   assign symbol_user     = dpcch_done ? ver_last[1:0]   : ver_now[1:0];
   assign symbol_active   = dpcch_done ? (ver_last[10] && ver_last[9]) : (ver_now[10] && ver_now[9]);
-  assign symbol_estimate = dpcch_done ? ver_last[42:11] : ver_now[42:11];
+  assign symbol_cur      = dpcch_done ? last_is_cur : now_is_cur;
 
   // RECORD PIPELINE
   logic        r1_valid;
@@ -111,7 +116,7 @@ module desp_slot #(
   logic [1:0]  r1_user;
   logic [1:0]  r1_user_symbol;
   logic        r1_active;
-  logic [31:0] r1_estimate;
+  logic        r1_cur;
   logic        r1_last_is_cur;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -122,7 +127,7 @@ module desp_slot #(
       r1_user        <= 2'd0;
       r1_user_symbol <= 2'd0;
       r1_active      <= 1'b0;
-      r1_estimate    <= 32'd0;
+      r1_cur         <= 1'b0;
       r1_last_is_cur <= 1'b0;
     end else begin
       r1_valid       <= fetch_valid;
@@ -131,7 +136,7 @@ module desp_slot #(
       r1_user        <= ver_now[1:0];
       r1_user_symbol <= symbol_user;
       r1_active      <= symbol_active;
-      r1_estimate    <= symbol_estimate;
+      r1_cur         <= symbol_cur;
       r1_last_is_cur <= last_is_cur;
     end
   end
@@ -153,7 +158,7 @@ module desp_slot #(
   logic [1:0]  r2_user;
   logic [1:0]  r2_user_symbol;
   logic        r2_active;
-  logic [31:0] r2_estimate;
+  logic        r2_cur;
   logic        r2_last_is_cur;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -164,7 +169,7 @@ module desp_slot #(
       r2_user        <= 2'd0;
       r2_user_symbol <= 2'd0;
       r2_active      <= 1'b0;
-      r2_estimate    <= 32'd0;
+      r2_cur         <= 1'b0;
       r2_last_is_cur <= 1'b0;
     end else begin
       r2_valid       <= r1_valid;
@@ -173,7 +178,7 @@ module desp_slot #(
       r2_user        <= r1_user;
       r2_user_symbol <= r1_user_symbol;
       r2_active      <= r1_active;
-      r2_estimate    <= r1_estimate;
+      r2_cur         <= r1_cur;
       r2_last_is_cur <= r1_last_is_cur;
     end
   end
@@ -200,7 +205,7 @@ module desp_slot #(
       desc_finger   <= r2_finger;
       desc_user     <= r2_user_symbol;
       desc_use      <= use_now;
-      desc_estimate <= r2_estimate;
+      desc_estimate <= r2_cur ? bus_cur_estimate : bus_prev_estimate;
       desc_pilot    <= {dpcch_done && (k_symbol < 4'd6), k_symbol == 4'd0, k_symbol == 4'd5,
                         pilot_bit[r2_user_symbol], enable_last[r2_user_symbol] && r2_last_is_cur};
     end

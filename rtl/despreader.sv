@@ -93,8 +93,8 @@ module despreader #(
 
   logic        fetch_valid;
   logic [4:0]  fetch_finger;
-  logic [42:0] fetch_cur;
-  logic [42:0] fetch_prev;
+  logic [10:0] fetch_cur;
+  logic [10:0] fetch_prev;
   logic [15:0] fetch_start;
   logic [15:0] fetch_prev_start;
   logic        fetch_check;
@@ -273,6 +273,8 @@ module despreader #(
     .fetch_start      (fetch_start),
     .fetch_prev_start (fetch_prev_start),
     .fetch_check      (fetch_check),
+    .bus_cur_estimate  (bus_cur[42:11]),
+    .bus_prev_estimate (bus_prev[42:11]),
     .chip            (s1_chip),
     .enable          (s1_enable),
     .sf_log          (s1_sf_log),
@@ -330,6 +332,8 @@ module despreader #(
     .fetch_start      (fetch_start),
     .fetch_prev_start (fetch_prev_start),
     .fetch_check      (fetch_check),
+    .bus_cur_estimate  (bus_cur[42:11]),
+    .bus_prev_estimate (bus_prev[42:11]),
     .chip            (s2_chip),
     .enable          (s2_enable),
     .sf_log          (s2_sf_log),

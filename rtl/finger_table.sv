@@ -22,8 +22,8 @@ module finger_table #(
 
   output logic                       fetch_valid,    // finger f in phase f - 2
   output logic [4:0]                 fetch_finger,
-  output logic [42:0]                fetch_cur,
-  output logic [42:0]                fetch_prev,
+  output logic [10:0]                fetch_cur,      // versions without their estimates
+  output logic [10:0]                fetch_prev,
   output logic [15:0]                fetch_start,
   output logic [15:0]                fetch_prev_start,
   output logic                       fetch_check,    // prev is live and holds an assigned version
@@ -69,6 +69,7 @@ module finger_table #(
   logic [15:0]            start      [NUM_FINGERS];
   logic [15:0]            prev_start [NUM_FINGERS];
   logic [NUM_FINGERS-1:0] settled;
+  logic [NUM_FINGERS-1:0] settle_q;    // settles at the next decision
   logic [NUM_FINGERS-1:0] cur_made;    // for the two-versions check
   logic [NUM_FINGERS-1:0] prev_made;
 
@@ -92,8 +93,6 @@ module finger_table #(
 
   // FINGERS
   for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_finger
-    logic [15:0] age;
-    logic        settle_q;
     logic        settle_now;
     logic        settled_now;
     logic [1:0]  cur_user;
@@ -113,20 +112,8 @@ module finger_table #(
     assign cur_enable = cur[f][9];
     assign fa_hit     = fa_hit_any && (fa_finger == 5'(f));
     assign est_hit    = est_we && (est_finger == 5'(f));
-    assign age        = chip_next - start[f];
 
-    // SETTLING
-    // Start and settled flag change only in the decision phase, so the
-    // comparison can be registered a cycle ahead of it.
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        settle_q <= 1'b0;
-      end else begin
-        settle_q <= !settled[f] && (age == SETTLE_CHIPS);
-      end
-    end
-
-    assign settle_now  = settle_q;
+    assign settle_now  = settle_q[f];
     assign settled_now = settled[f] || settle_now;
 
     // VERSION RULES
@@ -268,22 +255,56 @@ module finger_table #(
     end else begin
       fetch_valid      <= fetch;
       fetch_finger     <= index[4:0];
-      fetch_cur        <= read_cur[pick];
-      fetch_prev       <= read_prev[pick];
+      fetch_cur        <= read_cur[pick][10:0];
+      fetch_prev       <= read_prev[pick][10:0];
       fetch_start      <= read_start[pick];
       fetch_prev_start <= read_prev_start[pick];
       fetch_check      <= !read_settled[pick] && read_prev_made[pick];
     end
   end
 
+  // SETTLE TEST
+  // Start and settled change only in the decision phase, and every finger
+  // is fetched once between two decisions, so one comparison at the fetch
+  // serves them all. It uses the stage-one chip of the next decision, which
+  // is chip_next + 1 until the sequencer moves in phase 0.
+  logic        settle_early;
+  logic [15:0] settle_chip;
+  logic        settle_hit;
+
+  assign settle_early = (seq_phase > DECIDE_PHASE) || (seq_phase == 6'd0);
+  assign settle_chip  = chip_next + {15'd0, settle_early} - SETTLE_CHIPS;
+  assign settle_hit   = !read_settled[pick] && (read_start[pick] == settle_chip);
+
+  for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_settle
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        settle_q[f] <= 1'b0;
+      end else if (fetch && (pick == INDEX_BITS'(f))) begin
+        settle_q[f] <= settle_hit;
+      end
+    end
+
+    // The flag a fetch leaves is the age test at the decision itself.
+    always_ff @(posedge clk) begin
+      assert ((decide_q[f] && (settle_q[f] != (!settled[f] && (16'(chip_next - start[f]) == SETTLE_CHIPS)))) !== 1'b1)
+        else $error("finger_table: settle flag of finger %0d differs from its age", f);
+    end
+  end
+
   // FINGER BUS
-  // The fetch reaches the bus two cycles later, finger f in phase f.
+  // The fetch reaches the bus two cycles later, finger f in phase f. The
+  // estimates are not needed before the bus, so they are selected a second
+  // time in phase f - 1, after the same decision as the fetch.
   logic        hold_valid;
   logic [4:0]  hold_finger;
-  logic [42:0] hold_cur;
-  logic [42:0] hold_prev;
+  logic [10:0] hold_cur;
+  logic [10:0] hold_prev;
   logic [15:0] hold_start;
   logic [15:0] hold_prev_start;
+  logic [INDEX_BITS-1:0] hold_pick;
+
+  assign hold_pick = hold_finger[INDEX_BITS-1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -308,8 +329,8 @@ module finger_table #(
       hold_prev_start <= fetch_prev_start;
       bus_valid       <= hold_valid;
       bus_finger      <= hold_finger;
-      bus_cur         <= hold_cur;
-      bus_prev        <= hold_prev;
+      bus_cur         <= {read_cur[hold_pick][42:11], hold_cur};
+      bus_prev        <= {read_prev[hold_pick][42:11], hold_prev};
       bus_start       <= hold_start;
       bus_prev_start  <= hold_prev_start;
     end
