@@ -68,14 +68,13 @@ module desp_lane #(
 
   logic              s1_valid;
   logic [4:0]        s1_finger;
+  logic              s1_ovsf_neg;
   logic              s1_dpdch_end;
   logic              s1_dpcch_done;
   logic [2:0]        s1_shift;
   logic              s1_use;
   logic signed [9:0] s1_yi;
   logic signed [9:0] s1_yq;
-  logic signed [9:0] s1_di;
-  logic signed [9:0] s1_dq;
   logic signed [17:0] s1_old_di;
   logic signed [17:0] s1_old_dq;
   logic signed [17:0] s1_old_ci;
@@ -85,14 +84,13 @@ module desp_lane #(
     if (!rst_n) begin
       s1_valid      <= 1'b0;
       s1_finger     <= 5'd0;
+      s1_ovsf_neg   <= 1'b0;
       s1_dpdch_end  <= 1'b0;
       s1_dpcch_done <= 1'b0;
       s1_shift      <= 3'd0;
       s1_use        <= 1'b0;
       s1_yi         <= '0;
       s1_yq         <= '0;
-      s1_di         <= '0;
-      s1_dq         <= '0;
       s1_old_di     <= '0;
       s1_old_dq     <= '0;
       s1_old_ci     <= '0;
@@ -100,14 +98,13 @@ module desp_lane #(
     end else begin
       s1_valid      <= ctl_valid;
       s1_finger     <= ctl_finger;
+      s1_ovsf_neg   <= ctl_ovsf_neg;
       s1_dpdch_end  <= ctl_dpdch_end;
       s1_dpcch_done <= ctl_dpcch_done;
       s1_shift      <= ctl_shift;
       s1_use        <= ctl_use;
       s1_yi         <= yi;
       s1_yq         <= yq;
-      s1_di         <= ctl_ovsf_neg ? -yi : yi;
-      s1_dq         <= ctl_ovsf_neg ? -yq : yq;
       s1_old_di     <= ctl_dpdch_start ? 18'sd0 : acc_di[ctl_finger[INDEX_BITS-1:0]];
       s1_old_dq     <= ctl_dpdch_start ? 18'sd0 : acc_dq[ctl_finger[INDEX_BITS-1:0]];
       s1_old_ci     <= acc_ci[ctl_finger[INDEX_BITS-1:0]];
@@ -115,13 +112,17 @@ module desp_lane #(
     end
   end
 
+  logic        [17:0] sign_d;
   logic signed [17:0] new_di;
   logic signed [17:0] new_dq;
   logic signed [17:0] new_ci;
   logic signed [17:0] new_cq;
 
-  assign new_di = s1_old_di + 18'(s1_di);
-  assign new_dq = s1_old_dq + 18'(s1_dq);
+  // The OVSF sign negates through inversion and the carry in. |yv| <= 256,
+  // so this equals the 10-bit negation.
+  assign sign_d = {18{s1_ovsf_neg}};
+  assign new_di = s1_old_di + (18'(s1_yi) ^ sign_d) + {17'd0, s1_ovsf_neg};
+  assign new_dq = s1_old_dq + (18'(s1_yq) ^ sign_d) + {17'd0, s1_ovsf_neg};
   assign new_ci = (s1_dpcch_done ? 18'sd0 : s1_old_ci) + 18'(s1_yi);
   assign new_cq = (s1_dpcch_done ? 18'sd0 : s1_old_cq) + 18'(s1_yq);
 

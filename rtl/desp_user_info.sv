@@ -132,7 +132,9 @@ module desp_user_info #(
   endfunction
 
   // PASS CHOICE
-  // Phase p serves pass (p + 2) mod 8: stage two for 4 to 7, user in the low bits.
+  // Phase p serves pass (p + 2) mod 8: stage two for 4 to 7, user in the low
+  // bits. The pass is registered a cycle ahead to keep the phase decode off
+  // the set multiplexers.
   logic [2:0]  pass;
   logic        pass_two;
   logic [1:0]  pass_user;
@@ -140,7 +142,14 @@ module desp_user_info #(
   logic [15:0] pass_ref;
   logic [15:0] pass_ref_next;
 
-  assign pass          = seq_phase[2:0] + 3'd2;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass <= 3'd0;
+    end else begin
+      pass <= seq_phase[2:0] + 3'd3;
+    end
+  end
+
   assign pass_two      = pass[2];
   assign pass_user     = pass[1:0];
   assign pass_chip     = pass_two ? s2_chip_next : s1_chip_next;
