@@ -74,7 +74,6 @@ module finger_table #(
   logic [NUM_FINGERS-1:0] prev_made;
 
   logic [NUM_FINGERS-1:0] staged_valid;
-  logic [31:0]            staged     [NUM_FINGERS];
 
   logic       fa_hit_any;
   logic [4:0] fa_finger;
@@ -133,7 +132,7 @@ module finger_table #(
       if (take_assign) begin
         made = {32'd0, 1'b0, word_enable, word_delay, word_user};
       end else begin
-        made = {staged[f], 1'b1, 1'b1, cur[f][8:0]};
+        made = {prev[f][42:11], 1'b1, 1'b1, cur[f][8:0]};
       end
     end
 
@@ -155,6 +154,10 @@ module finger_table #(
     end
 
     // VERSIONS
+    // A settled finger's previous version is its present one, so the fetch
+    // reads cur for both and prev holds the staged estimate instead. An
+    // estimate needs a whole pilot field counted under the present version,
+    // which ends at least 1536 chips after the version began.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         cur[f]        <= '0;
@@ -172,11 +175,15 @@ module finger_table #(
         settled[f]    <= 1'b0;
         cur_made[f]   <= 1'b1;
         prev_made[f]  <= cur_made[f];
-      end else if (decide_q[f] && settle_now) begin
-        prev[f]       <= cur[f];
-        prev_start[f] <= start[f];
-        settled[f]    <= 1'b1;
-        prev_made[f]  <= cur_made[f];
+      end else begin
+        if (decide_q[f] && settle_now) begin
+          prev_start[f] <= start[f];
+          settled[f]    <= 1'b1;
+          prev_made[f]  <= cur_made[f];
+        end
+        if (est_hit) begin
+          prev[f][42:11] <= est_value;
+        end
       end
     end
 
@@ -184,13 +191,16 @@ module finger_table #(
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         staged_valid[f] <= 1'b0;
-        staged[f]       <= '0;
       end else if (take_assign || take_estimate) begin
         staged_valid[f] <= 1'b0;
       end else if (est_hit) begin
         staged_valid[f] <= 1'b1;
-        staged[f]       <= est_value;
       end
+    end
+
+    always_ff @(posedge clk) begin
+      assert ((est_hit && !settled[f] && !(decide_q[f] && settle_now)) !== 1'b1)
+        else $error("finger_table: estimate for finger %0d before its version settled", f);
     end
 
   end
@@ -243,6 +253,8 @@ module finger_table #(
   assign read_settled   = SLOTS'(settled);
   assign read_prev_made = SLOTS'(prev_made);
 
+  logic fetch_settled;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_valid      <= 1'b0;
@@ -252,11 +264,13 @@ module finger_table #(
       fetch_start      <= '0;
       fetch_prev_start <= '0;
       fetch_check      <= 1'b0;
+      fetch_settled    <= 1'b0;
     end else begin
       fetch_valid      <= fetch;
       fetch_finger     <= index[4:0];
       fetch_cur        <= read_cur[pick][10:0];
-      fetch_prev       <= read_prev[pick][10:0];
+      fetch_prev       <= read_settled[pick] ? read_cur[pick][10:0] : read_prev[pick][10:0];
+      fetch_settled    <= read_settled[pick];
       fetch_start      <= read_start[pick];
       fetch_prev_start <= read_prev_start[pick];
       fetch_check      <= !read_settled[pick] && read_prev_made[pick];
@@ -302,6 +316,7 @@ module finger_table #(
   logic [10:0] hold_prev;
   logic [15:0] hold_start;
   logic [15:0] hold_prev_start;
+  logic        hold_settled;
   logic [INDEX_BITS-1:0] hold_pick;
 
   assign hold_pick = hold_finger[INDEX_BITS-1:0];
@@ -314,6 +329,7 @@ module finger_table #(
       hold_prev       <= '0;
       hold_start      <= '0;
       hold_prev_start <= '0;
+      hold_settled    <= 1'b0;
       bus_valid       <= 1'b0;
       bus_finger      <= 5'd0;
       bus_cur         <= '0;
@@ -327,10 +343,11 @@ module finger_table #(
       hold_prev       <= fetch_prev;
       hold_start      <= fetch_start;
       hold_prev_start <= fetch_prev_start;
+      hold_settled    <= fetch_settled;
       bus_valid       <= hold_valid;
       bus_finger      <= hold_finger;
       bus_cur         <= {read_cur[hold_pick][42:11], hold_cur};
-      bus_prev        <= {read_prev[hold_pick][42:11], hold_prev};
+      bus_prev        <= {hold_settled ? read_cur[hold_pick][42:11] : read_prev[hold_pick][42:11], hold_prev};
       bus_start       <= hold_start;
       bus_prev_start  <= hold_prev_start;
     end
