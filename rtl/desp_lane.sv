@@ -1,27 +1,24 @@
 // Despreader lane of one stage and antenna: descrambling, accumulators per finger, symbols.
 module desp_lane #(
-  parameter int NUM_FINGERS = 16,
-  parameter int STAGE       = 1
+  parameter int NUM_FINGERS = 16
 ) (
-  input  logic              clk,
-  input  logic              rst_n,
-  input  logic              scan_en,
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
 
-  input  logic              ctl_valid,
-  input  logic [4:0]        ctl_finger,
-  input  logic              ctl_sample,
-  input  logic              ctl_code_r,
-  input  logic              ctl_code_i,
-  input  logic              ctl_ovsf_neg,
-  input  logic              ctl_dpdch_start,
-  input  logic              ctl_dpdch_end,
-  input  logic              ctl_dpcch_done,
-  input  logic [2:0]        ctl_shift,
-  input  logic              ctl_use,
+  input  logic [4:0]             ctl_finger,
+  input  logic                   ctl_sample,
+  input  logic                   ctl_code_r,
+  input  logic                   ctl_code_i,
+  input  logic                   ctl_dpdch_start,
+  input  logic [NUM_FINGERS-1:0] acc_open,
+  input  logic                   acc_ovsf_neg,
+  input  logic                   acc_dpdch_end,
+  input  logic                   acc_dpcch_done,
+  input  logic [2:0]             sum_shift,
 
-  input  logic [31:0]       rdata,
+  input  logic [31:0]            rdata,
 
-  output logic              sym_valid,
   output logic signed [9:0] sym_i,
   output logic signed [9:0] sym_q
 );
@@ -66,13 +63,6 @@ module desp_lane #(
   logic signed [17:0] acc_ci [SLOTS];
   logic signed [17:0] acc_cq [SLOTS];
 
-  logic              s1_valid;
-  logic [4:0]        s1_finger;
-  logic              s1_ovsf_neg;
-  logic              s1_dpdch_end;
-  logic              s1_dpcch_done;
-  logic [2:0]        s1_shift;
-  logic              s1_use;
   logic signed [9:0] s1_yi;
   logic signed [9:0] s1_yq;
   logic signed [17:0] s1_old_di;
@@ -82,13 +72,6 @@ module desp_lane #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s1_valid      <= 1'b0;
-      s1_finger     <= 5'd0;
-      s1_ovsf_neg   <= 1'b0;
-      s1_dpdch_end  <= 1'b0;
-      s1_dpcch_done <= 1'b0;
-      s1_shift      <= 3'd0;
-      s1_use        <= 1'b0;
       s1_yi         <= '0;
       s1_yq         <= '0;
       s1_old_di     <= '0;
@@ -96,13 +79,6 @@ module desp_lane #(
       s1_old_ci     <= '0;
       s1_old_cq     <= '0;
     end else begin
-      s1_valid      <= ctl_valid;
-      s1_finger     <= ctl_finger;
-      s1_ovsf_neg   <= ctl_ovsf_neg;
-      s1_dpdch_end  <= ctl_dpdch_end;
-      s1_dpcch_done <= ctl_dpcch_done;
-      s1_shift      <= ctl_shift;
-      s1_use        <= ctl_use;
       s1_yi         <= yi;
       s1_yq         <= yq;
       s1_old_di     <= ctl_dpdch_start ? 18'sd0 : acc_di[ctl_finger[INDEX_BITS-1:0]];
@@ -120,18 +96,18 @@ module desp_lane #(
 
   // The OVSF sign negates through inversion and the carry in. |yv| <= 256,
   // so this equals the 10-bit negation.
-  assign sign_d = {18{s1_ovsf_neg}};
-  assign new_di = s1_old_di + (18'(s1_yi) ^ sign_d) + {17'd0, s1_ovsf_neg};
-  assign new_dq = s1_old_dq + (18'(s1_yq) ^ sign_d) + {17'd0, s1_ovsf_neg};
-  assign new_ci = (s1_dpcch_done ? 18'sd0 : s1_old_ci) + 18'(s1_yi);
-  assign new_cq = (s1_dpcch_done ? 18'sd0 : s1_old_cq) + 18'(s1_yq);
+  assign sign_d = {18{acc_ovsf_neg}};
+  assign new_di = s1_old_di + (18'(s1_yi) ^ sign_d) + {17'd0, acc_ovsf_neg};
+  assign new_dq = s1_old_dq + (18'(s1_yq) ^ sign_d) + {17'd0, acc_ovsf_neg};
+  assign new_ci = (acc_dpcch_done ? 18'sd0 : s1_old_ci) + 18'(s1_yi);
+  assign new_cq = (acc_dpcch_done ? 18'sd0 : s1_old_cq) + 18'(s1_yq);
 
   for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_finger
     logic gated_clk;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (s1_valid && (s1_finger == 5'(f))),
+      .enable      (acc_open[f]),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
@@ -170,26 +146,17 @@ module desp_lane #(
 
   // SYMBOL ACCUMULATOR
   // A DPCCH symbol is the sum before the restart, a DPDCH symbol the sum
-  // including this chip. Stage two only needs symbols that are combined.
-  logic               s2_valid;
-  logic [2:0]         s2_shift;
+  // including this chip.
   logic signed [17:0] s2_ai;
   logic signed [17:0] s2_aq;
-  logic               s2_take;
-
-  assign s2_take = s1_valid && (s1_dpdch_end || s1_dpcch_done) && ((STAGE == 1) || s1_use);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s2_valid <= 1'b0;
-      s2_shift <= 3'd0;
-      s2_ai    <= '0;
-      s2_aq    <= '0;
+      s2_ai <= '0;
+      s2_aq <= '0;
     end else begin
-      s2_valid <= s2_take;
-      s2_shift <= s1_shift;
-      s2_ai    <= s1_dpdch_end ? new_di : s1_old_ci;
-      s2_aq    <= s1_dpdch_end ? new_dq : s1_old_cq;
+      s2_ai <= acc_dpdch_end ? new_di : s1_old_ci;
+      s2_aq <= acc_dpdch_end ? new_dq : s1_old_cq;
     end
   end
 
@@ -210,13 +177,11 @@ module desp_lane #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sym_valid <= 1'b0;
-      sym_i     <= '0;
-      sym_q     <= '0;
+      sym_i <= '0;
+      sym_q <= '0;
     end else begin
-      sym_valid <= s2_valid;
-      sym_i     <= symbol_value(s2_ai, s2_shift);
-      sym_q     <= symbol_value(s2_aq, s2_shift);
+      sym_i <= symbol_value(s2_ai, sum_shift);
+      sym_q <= symbol_value(s2_aq, sum_shift);
     end
   end
 

@@ -1,6 +1,7 @@
 // Finger slot sequence of one stage: version choice, window request and lane control.
 module desp_slot #(
-  parameter int STAGE = 1
+  parameter int NUM_FINGERS = 16,
+  parameter int STAGE       = 1
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -38,17 +39,17 @@ module desp_slot #(
   output logic [31:0]                desc_estimate,
   output logic [4:0]                 desc_pilot,      // {in field, k = 0, k = 5, pilot bit, counted}
 
-  output logic                       ctl_valid,
-  output logic [4:0]                 ctl_finger,
+  output logic [4:0]                 ctl_finger,     // lane control of finger f in phase f + 2
   output logic                       ctl_sample,
   output logic                       ctl_code_r,
   output logic                       ctl_code_i,
-  output logic                       ctl_ovsf_neg,
   output logic                       ctl_dpdch_start,
-  output logic                       ctl_dpdch_end,
-  output logic                       ctl_dpcch_done,
-  output logic [2:0]                 ctl_shift,
-  output logic                       ctl_use
+  output logic [NUM_FINGERS-1:0]     acc_open,       // accumulator write-back of finger f in f + 3
+  output logic                       acc_ovsf_neg,
+  output logic                       acc_dpdch_end,
+  output logic                       acc_dpcch_done,
+  output logic [2:0]                 sum_shift,      // symbol scaling in f + 4
+  output logic                       sym_valid       // symbol out in f + 5
 );
 
   // Finger f is fetched by the finger table in phase f - 3, chosen here in
@@ -234,7 +235,15 @@ module desp_slot #(
   end
 
   // LANE CONTROL
+  // The lanes of both antennas share this control. Fields are loaded in
+  // every cycle, since every consumer qualifies them with the valid bits.
   logic [3:0] code_place;
+  logic       ctl_valid;
+  logic       ctl_ovsf_neg;
+  logic       ctl_dpdch_end;
+  logic       ctl_dpcch_done;
+  logic [2:0] ctl_shift;
+  logic       ctl_use;
 
   assign code_place = {chip[0], r3_user, 1'b0};
 
@@ -252,19 +261,62 @@ module desp_slot #(
       ctl_shift       <= 3'd0;
       ctl_use         <= 1'b0;
     end else begin
-      ctl_valid <= r3_valid;
-      if (r3_valid) begin
-        ctl_finger      <= r3_finger;
-        ctl_sample      <= r3_sample;
-        ctl_code_r      <= code[code_place];
-        ctl_code_i      <= code[code_place+4'd1];
-        ctl_ovsf_neg    <= ovsf_neg;
-        ctl_dpdch_start <= dpdch_start[r3_user];
-        ctl_dpdch_end   <= dpdch_end[r3_user];
-        ctl_dpcch_done  <= dpcch_done;
-        ctl_shift       <= dpcch_done ? 3'd7 : sf_log[3*r3_user+:3] + 3'd1;
-        ctl_use         <= r3_use;
-      end
+      ctl_valid       <= r3_valid;
+      ctl_finger      <= r3_finger;
+      ctl_sample      <= r3_sample;
+      ctl_code_r      <= code[code_place];
+      ctl_code_i      <= code[code_place+4'd1];
+      ctl_ovsf_neg    <= ovsf_neg;
+      ctl_dpdch_start <= dpdch_start[r3_user];
+      ctl_dpdch_end   <= dpdch_end[r3_user];
+      ctl_dpcch_done  <= dpcch_done;
+      ctl_shift       <= dpcch_done ? 3'd7 : sf_log[3*r3_user+:3] + 3'd1;
+      ctl_use         <= r3_use;
+    end
+  end
+
+  // Accumulator stage, the cycle after the slot
+  logic       acc_valid;
+  logic [4:0] acc_finger;
+  logic [2:0] acc_shift;
+  logic       acc_use;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_valid      <= 1'b0;
+      acc_finger     <= 5'd0;
+      acc_ovsf_neg   <= 1'b0;
+      acc_dpdch_end  <= 1'b0;
+      acc_dpcch_done <= 1'b0;
+      acc_shift      <= 3'd0;
+      acc_use        <= 1'b0;
+    end else begin
+      acc_valid      <= ctl_valid;
+      acc_finger     <= ctl_finger;
+      acc_ovsf_neg   <= ctl_ovsf_neg;
+      acc_dpdch_end  <= ctl_dpdch_end;
+      acc_dpcch_done <= ctl_dpcch_done;
+      acc_shift      <= ctl_shift;
+      acc_use        <= ctl_use;
+    end
+  end
+
+  for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_open
+    assign acc_open[f] = acc_valid && (acc_finger == 5'(f));
+  end
+
+  // Symbol stages. Stage two only needs symbols that are combined.
+  logic sum_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+      sum_shift <= 3'd0;
+      sym_valid <= 1'b0;
+    end else begin
+      sum_valid <= acc_valid && (acc_dpdch_end || acc_dpcch_done) && ((STAGE == 1) || acc_use);
+      sum_shift <= acc_shift;
+      sym_valid <= sum_valid;
     end
   end
 

@@ -249,20 +249,21 @@ module despreader #(
   end
 
   // SLOT SEQUENCES
-  logic       s1_ctl_valid;
-  logic [4:0] s1_ctl_finger;
-  logic       s1_ctl_sample;
-  logic       s1_ctl_code_r;
-  logic       s1_ctl_code_i;
-  logic       s1_ctl_ovsf_neg;
-  logic       s1_ctl_dpdch_start;
-  logic       s1_ctl_dpdch_end;
-  logic       s1_ctl_dpcch_done;
-  logic [2:0] s1_ctl_shift;
-  logic       s1_ctl_use;
+  logic [4:0]             s1_ctl_finger;
+  logic                   s1_ctl_sample;
+  logic                   s1_ctl_code_r;
+  logic                   s1_ctl_code_i;
+  logic                   s1_ctl_dpdch_start;
+  logic [NUM_FINGERS-1:0] s1_acc_open;
+  logic                   s1_acc_ovsf_neg;
+  logic                   s1_acc_dpdch_end;
+  logic                   s1_acc_dpcch_done;
+  logic [2:0]             s1_sum_shift;
+  logic                   s1_sym_valid;
 
   desp_slot #(
-    .STAGE (1)
+    .NUM_FINGERS (NUM_FINGERS),
+    .STAGE       (1)
   ) u_s1_slot (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -295,33 +296,34 @@ module despreader #(
     .desc_use        (s1_desc_use),
     .desc_estimate   (s1_desc_estimate),
     .desc_pilot      (s1_desc_pilot),
-    .ctl_valid       (s1_ctl_valid),
     .ctl_finger      (s1_ctl_finger),
     .ctl_sample      (s1_ctl_sample),
     .ctl_code_r      (s1_ctl_code_r),
     .ctl_code_i      (s1_ctl_code_i),
-    .ctl_ovsf_neg    (s1_ctl_ovsf_neg),
     .ctl_dpdch_start (s1_ctl_dpdch_start),
-    .ctl_dpdch_end   (s1_ctl_dpdch_end),
-    .ctl_dpcch_done  (s1_ctl_dpcch_done),
-    .ctl_shift       (s1_ctl_shift),
-    .ctl_use         (s1_ctl_use)
+    .acc_open        (s1_acc_open),
+    .acc_ovsf_neg    (s1_acc_ovsf_neg),
+    .acc_dpdch_end   (s1_acc_dpdch_end),
+    .acc_dpcch_done  (s1_acc_dpcch_done),
+    .sum_shift       (s1_sum_shift),
+    .sym_valid       (s1_sym_valid)
   );
 
-  logic       s2_ctl_valid;
-  logic [4:0] s2_ctl_finger;
-  logic       s2_ctl_sample;
-  logic       s2_ctl_code_r;
-  logic       s2_ctl_code_i;
-  logic       s2_ctl_ovsf_neg;
-  logic       s2_ctl_dpdch_start;
-  logic       s2_ctl_dpdch_end;
-  logic       s2_ctl_dpcch_done;
-  logic [2:0] s2_ctl_shift;
-  logic       s2_ctl_use;
+  logic [4:0]             s2_ctl_finger;
+  logic                   s2_ctl_sample;
+  logic                   s2_ctl_code_r;
+  logic                   s2_ctl_code_i;
+  logic                   s2_ctl_dpdch_start;
+  logic [NUM_FINGERS-1:0] s2_acc_open;
+  logic                   s2_acc_ovsf_neg;
+  logic                   s2_acc_dpdch_end;
+  logic                   s2_acc_dpcch_done;
+  logic [2:0]             s2_sum_shift;
+  logic                   s2_sym_valid;
 
   desp_slot #(
-    .STAGE (2)
+    .NUM_FINGERS (NUM_FINGERS),
+    .STAGE       (2)
   ) u_s2_slot (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -354,112 +356,107 @@ module despreader #(
     .desc_use        (s2_desc_use),
     .desc_estimate   (s2_desc_estimate),
     .desc_pilot      (s2_desc_pilot),
-    .ctl_valid       (s2_ctl_valid),
     .ctl_finger      (s2_ctl_finger),
     .ctl_sample      (s2_ctl_sample),
     .ctl_code_r      (s2_ctl_code_r),
     .ctl_code_i      (s2_ctl_code_i),
-    .ctl_ovsf_neg    (s2_ctl_ovsf_neg),
     .ctl_dpdch_start (s2_ctl_dpdch_start),
-    .ctl_dpdch_end   (s2_ctl_dpdch_end),
-    .ctl_dpcch_done  (s2_ctl_dpcch_done),
-    .ctl_shift       (s2_ctl_shift),
-    .ctl_use         (s2_ctl_use)
+    .acc_open        (s2_acc_open),
+    .acc_ovsf_neg    (s2_acc_ovsf_neg),
+    .acc_dpdch_end   (s2_acc_dpdch_end),
+    .acc_dpcch_done  (s2_acc_dpcch_done),
+    .sum_shift       (s2_sum_shift),
+    .sym_valid       (s2_sym_valid)
   );
 
   // LANES
+  // Both antennas' lanes of a stage run on one control and give their
+  // symbols together.
+  assign s1_lane0_valid = s1_sym_valid;
+  assign s1_lane1_valid = s1_sym_valid;
+  assign s2_lane0_valid = s2_sym_valid;
+  assign s2_lane1_valid = s2_sym_valid;
+
   desp_lane #(
-    .NUM_FINGERS (NUM_FINGERS),
-    .STAGE       (1)
+    .NUM_FINGERS (NUM_FINGERS)
   ) u_s1_lane0 (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
-    .ctl_valid       (s1_ctl_valid),
     .ctl_finger      (s1_ctl_finger),
     .ctl_sample      (s1_ctl_sample),
     .ctl_code_r      (s1_ctl_code_r),
     .ctl_code_i      (s1_ctl_code_i),
-    .ctl_ovsf_neg    (s1_ctl_ovsf_neg),
     .ctl_dpdch_start (s1_ctl_dpdch_start),
-    .ctl_dpdch_end   (s1_ctl_dpdch_end),
-    .ctl_dpcch_done  (s1_ctl_dpcch_done),
-    .ctl_shift       (s1_ctl_shift),
-    .ctl_use         (s1_ctl_use),
+    .acc_open        (s1_acc_open),
+    .acc_ovsf_neg    (s1_acc_ovsf_neg),
+    .acc_dpdch_end   (s1_acc_dpdch_end),
+    .acc_dpcch_done  (s1_acc_dpcch_done),
+    .sum_shift       (s1_sum_shift),
     .rdata           (raw_rdata0),
-    .sym_valid       (s1_lane0_valid),
     .sym_i           (s1_lane0_i),
     .sym_q           (s1_lane0_q)
   );
 
   desp_lane #(
-    .NUM_FINGERS (NUM_FINGERS),
-    .STAGE       (1)
+    .NUM_FINGERS (NUM_FINGERS)
   ) u_s1_lane1 (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
-    .ctl_valid       (s1_ctl_valid),
     .ctl_finger      (s1_ctl_finger),
     .ctl_sample      (s1_ctl_sample),
     .ctl_code_r      (s1_ctl_code_r),
     .ctl_code_i      (s1_ctl_code_i),
-    .ctl_ovsf_neg    (s1_ctl_ovsf_neg),
     .ctl_dpdch_start (s1_ctl_dpdch_start),
-    .ctl_dpdch_end   (s1_ctl_dpdch_end),
-    .ctl_dpcch_done  (s1_ctl_dpcch_done),
-    .ctl_shift       (s1_ctl_shift),
-    .ctl_use         (s1_ctl_use),
+    .acc_open        (s1_acc_open),
+    .acc_ovsf_neg    (s1_acc_ovsf_neg),
+    .acc_dpdch_end   (s1_acc_dpdch_end),
+    .acc_dpcch_done  (s1_acc_dpcch_done),
+    .sum_shift       (s1_sum_shift),
     .rdata           (raw_rdata1),
-    .sym_valid       (s1_lane1_valid),
     .sym_i           (s1_lane1_i),
     .sym_q           (s1_lane1_q)
   );
 
   desp_lane #(
-    .NUM_FINGERS (NUM_FINGERS),
-    .STAGE       (2)
+    .NUM_FINGERS (NUM_FINGERS)
   ) u_s2_lane0 (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
-    .ctl_valid       (s2_ctl_valid),
     .ctl_finger      (s2_ctl_finger),
     .ctl_sample      (s2_ctl_sample),
     .ctl_code_r      (s2_ctl_code_r),
     .ctl_code_i      (s2_ctl_code_i),
-    .ctl_ovsf_neg    (s2_ctl_ovsf_neg),
     .ctl_dpdch_start (s2_ctl_dpdch_start),
-    .ctl_dpdch_end   (s2_ctl_dpdch_end),
-    .ctl_dpcch_done  (s2_ctl_dpcch_done),
-    .ctl_shift       (s2_ctl_shift),
-    .ctl_use         (s2_ctl_use),
+    .acc_open        (s2_acc_open),
+    .acc_ovsf_neg    (s2_acc_ovsf_neg),
+    .acc_dpdch_end   (s2_acc_dpdch_end),
+    .acc_dpcch_done  (s2_acc_dpcch_done),
+    .sum_shift       (s2_sum_shift),
     .rdata           (res_rdata0),
-    .sym_valid       (s2_lane0_valid),
     .sym_i           (s2_lane0_i),
     .sym_q           (s2_lane0_q)
   );
 
   desp_lane #(
-    .NUM_FINGERS (NUM_FINGERS),
-    .STAGE       (2)
+    .NUM_FINGERS (NUM_FINGERS)
   ) u_s2_lane1 (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
-    .ctl_valid       (s2_ctl_valid),
     .ctl_finger      (s2_ctl_finger),
     .ctl_sample      (s2_ctl_sample),
     .ctl_code_r      (s2_ctl_code_r),
     .ctl_code_i      (s2_ctl_code_i),
-    .ctl_ovsf_neg    (s2_ctl_ovsf_neg),
     .ctl_dpdch_start (s2_ctl_dpdch_start),
-    .ctl_dpdch_end   (s2_ctl_dpdch_end),
-    .ctl_dpcch_done  (s2_ctl_dpcch_done),
-    .ctl_shift       (s2_ctl_shift),
-    .ctl_use         (s2_ctl_use),
+    .acc_open        (s2_acc_open),
+    .acc_ovsf_neg    (s2_acc_ovsf_neg),
+    .acc_dpdch_end   (s2_acc_dpdch_end),
+    .acc_dpcch_done  (s2_acc_dpcch_done),
+    .sum_shift       (s2_sum_shift),
     .rdata           (res_rdata1),
-    .sym_valid       (s2_lane1_valid),
     .sym_i           (s2_lane1_i),
     .sym_q           (s2_lane1_q)
   );

@@ -57,7 +57,7 @@ module finger_table #(
   localparam logic [5:0]  FIRST_INDEX   = 6'd3;     // finger fetched in phase 0
   localparam logic [15:0] SETTLE_CHIPS  = 16'd512;
 
-  logic [NUM_FINGERS-1:0] decide_q;    // one copy per finger
+  logic                   decide_q;
 
   logic [NUM_FINGERS-1:0] pend_valid;
   logic [NUM_FINGERS-1:0] pend_enable;
@@ -84,9 +84,9 @@ module finger_table #(
   // DECISION PHASE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      decide_q <= '0;
+      decide_q <= 1'b0;
     end else begin
-      decide_q <= {NUM_FINGERS{seq_run && (seq_phase == DECIDE_PHASE - 6'd1)}};
+      decide_q <= seq_run && (seq_phase == DECIDE_PHASE - 6'd1);
     end
   end
 
@@ -124,8 +124,8 @@ module finger_table #(
     assign relevant_user = cur_enable ? cur_user : word_user;
 
     // Rule 1 takes a pending assignment, rule 2 only a finger with none pending
-    assign take_assign   = decide_q[f] && settled_now && word_valid && boundary_next[relevant_user];
-    assign take_estimate = decide_q[f] && settled_now && !word_valid && cur_enable
+    assign take_assign   = decide_q && settled_now && word_valid && boundary_next[relevant_user];
+    assign take_estimate = decide_q && settled_now && !word_valid && cur_enable
                            && staged_valid[f] && boundary_next[cur_user];
 
     always_comb begin
@@ -176,7 +176,7 @@ module finger_table #(
         cur_made[f]   <= 1'b1;
         prev_made[f]  <= cur_made[f];
       end else begin
-        if (decide_q[f] && settle_now) begin
+        if (decide_q && settle_now) begin
           prev_start[f] <= start[f];
           settled[f]    <= 1'b1;
           prev_made[f]  <= cur_made[f];
@@ -199,7 +199,7 @@ module finger_table #(
     end
 
     always_ff @(posedge clk) begin
-      assert ((est_hit && !settled[f] && !(decide_q[f] && settle_now)) !== 1'b1)
+      assert ((est_hit && !settled[f] && !(decide_q && settle_now)) !== 1'b1)
         else $error("finger_table: estimate for finger %0d before its version settled", f);
     end
 
@@ -207,7 +207,7 @@ module finger_table #(
 
   // Estimates are written well before the decision phase.
   always_ff @(posedge clk) begin
-    assert ((est_we && decide_q[0]) !== 1'b1) else $error("finger_table: estimate written in the decision phase");
+    assert ((est_we && decide_q) !== 1'b1) else $error("finger_table: estimate written in the decision phase");
   end
 
   // FINGER FETCH
@@ -301,7 +301,7 @@ module finger_table #(
 
     // The flag a fetch leaves is the age test at the decision itself.
     always_ff @(posedge clk) begin
-      assert ((decide_q[f] && (settle_q[f] != (!settled[f] && (16'(chip_next - start[f]) == SETTLE_CHIPS)))) !== 1'b1)
+      assert ((decide_q && (settle_q[f] != (!settled[f] && (16'(chip_next - start[f]) == SETTLE_CHIPS)))) !== 1'b1)
         else $error("finger_table: settle flag of finger %0d differs from its age", f);
     end
   end
