@@ -1,13 +1,14 @@
 // Finger slot sequence of one stage: version choice, window request and lane control.
 module desp_slot #(
-  parameter int NUM_FINGERS = 16,
-  parameter int STAGE       = 1
+  parameter int STAGE = 1
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
 
-  input  logic                       fetch_valid,
-  input  logic [4:0]                 fetch_finger,
+  input  logic                       fetch_valid,    // finger f in phase f - 2
+  input  logic                       hold_valid,     // f - 1
+  input  logic                       bus_valid,      // f
+  input  logic                       acc_valid,      // f + 3
   input  logic [10:0]                fetch_cur,
   input  logic [10:0]                fetch_prev,
   input  logic [15:0]                fetch_start,
@@ -33,19 +34,16 @@ module desp_slot #(
 
   output logic                       desc_valid,
   output logic                       desc_dpdch,
-  output logic [4:0]                 desc_finger,
   output logic [1:0]                 desc_user,
   output logic                       desc_use,
   output logic [31:0]                desc_estimate,
   output logic [4:0]                 desc_pilot,      // {in field, k = 0, k = 5, pilot bit, counted}
 
-  output logic [4:0]                 ctl_finger,     // lane control of finger f in phase f + 2
-  output logic                       ctl_sample,
+  output logic                       ctl_sample,     // lane control of finger f in phase f + 2
   output logic                       ctl_code_r,
   output logic                       ctl_code_i,
   output logic                       ctl_dpdch_start,
-  output logic [NUM_FINGERS-1:0]     acc_open,       // accumulator write-back of finger f in f + 3
-  output logic                       acc_ovsf_neg,
+  output logic                       acc_ovsf_neg,   // accumulator write-back in f + 3
   output logic                       acc_dpdch_end,
   output logic                       acc_dpcch_done,
   output logic [2:0]                 sum_shift,      // symbol scaling in f + 4
@@ -111,8 +109,6 @@ module desp_slot #(
   assign symbol_cur      = dpcch_done ? last_is_cur : now_is_cur;
 
   // RECORD PIPELINE
-  logic        r1_valid;
-  logic [4:0]  r1_finger;
   logic [6:0]  r1_delay;
   logic [1:0]  r1_user;
   logic [1:0]  r1_user_symbol;
@@ -122,8 +118,6 @@ module desp_slot #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      r1_valid       <= 1'b0;
-      r1_finger      <= 5'd0;
       r1_delay       <= 7'd0;
       r1_user        <= 2'd0;
       r1_user_symbol <= 2'd0;
@@ -131,8 +125,6 @@ module desp_slot #(
       r1_cur         <= 1'b0;
       r1_last_is_cur <= 1'b0;
     end else begin
-      r1_valid       <= fetch_valid;
-      r1_finger      <= fetch_finger;
       r1_delay       <= ver_now[8:2];
       r1_user        <= ver_now[1:0];
       r1_user_symbol <= symbol_user;
@@ -148,13 +140,11 @@ module desp_slot #(
       rd_req  <= 1'b0;
       rd_chip <= 16'd0;
     end else begin
-      rd_req  <= r1_valid;
+      rd_req  <= hold_valid;
       rd_chip <= chip + {10'd0, r1_delay[6:1]};
     end
   end
 
-  logic        r2_valid;
-  logic [4:0]  r2_finger;
   logic        r2_sample;
   logic [1:0]  r2_user;
   logic [1:0]  r2_user_symbol;
@@ -164,8 +154,6 @@ module desp_slot #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      r2_valid       <= 1'b0;
-      r2_finger      <= 5'd0;
       r2_sample      <= 1'b0;
       r2_user        <= 2'd0;
       r2_user_symbol <= 2'd0;
@@ -173,8 +161,6 @@ module desp_slot #(
       r2_cur         <= 1'b0;
       r2_last_is_cur <= 1'b0;
     end else begin
-      r2_valid       <= r1_valid;
-      r2_finger      <= r1_finger;
       r2_sample      <= r1_delay[0];
       r2_user        <= r1_user;
       r2_user_symbol <= r1_user_symbol;
@@ -195,15 +181,13 @@ module desp_slot #(
     if (!rst_n) begin
       desc_valid    <= 1'b0;
       desc_dpdch    <= 1'b0;
-      desc_finger   <= 5'd0;
       desc_user     <= 2'd0;
       desc_use      <= 1'b0;
       desc_estimate <= 32'd0;
       desc_pilot    <= 5'd0;
     end else begin
-      desc_valid    <= r2_valid && (dpcch_done || dpdch_end[r2_user]);
+      desc_valid    <= bus_valid && (dpcch_done || dpdch_end[r2_user]);
       desc_dpdch    <= !dpcch_done;
-      desc_finger   <= r2_finger;
       desc_user     <= r2_user_symbol;
       desc_use      <= use_now;
       desc_estimate <= r2_cur ? bus_cur_estimate : bus_prev_estimate;
@@ -212,22 +196,16 @@ module desp_slot #(
     end
   end
 
-  logic       r3_valid;
-  logic [4:0] r3_finger;
   logic       r3_sample;
   logic [1:0] r3_user;
   logic       r3_use;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      r3_valid  <= 1'b0;
-      r3_finger <= 5'd0;
       r3_sample <= 1'b0;
       r3_user   <= 2'd0;
       r3_use    <= 1'b0;
     end else begin
-      r3_valid  <= r2_valid;
-      r3_finger <= r2_finger;
       r3_sample <= r2_sample;
       r3_user   <= r2_user;
       r3_use    <= use_now;
@@ -238,7 +216,6 @@ module desp_slot #(
   // The lanes of both antennas share this control. Fields are loaded in
   // every cycle, since every consumer qualifies them with the valid bits.
   logic [3:0] code_place;
-  logic       ctl_valid;
   logic       ctl_ovsf_neg;
   logic       ctl_dpdch_end;
   logic       ctl_dpcch_done;
@@ -249,8 +226,6 @@ module desp_slot #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ctl_valid       <= 1'b0;
-      ctl_finger      <= 5'd0;
       ctl_sample      <= 1'b0;
       ctl_code_r      <= 1'b0;
       ctl_code_i      <= 1'b0;
@@ -261,8 +236,6 @@ module desp_slot #(
       ctl_shift       <= 3'd0;
       ctl_use         <= 1'b0;
     end else begin
-      ctl_valid       <= r3_valid;
-      ctl_finger      <= r3_finger;
       ctl_sample      <= r3_sample;
       ctl_code_r      <= code[code_place];
       ctl_code_i      <= code[code_place+4'd1];
@@ -276,23 +249,17 @@ module desp_slot #(
   end
 
   // Accumulator stage, the cycle after the slot
-  logic       acc_valid;
-  logic [4:0] acc_finger;
   logic [2:0] acc_shift;
   logic       acc_use;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      acc_valid      <= 1'b0;
-      acc_finger     <= 5'd0;
       acc_ovsf_neg   <= 1'b0;
       acc_dpdch_end  <= 1'b0;
       acc_dpcch_done <= 1'b0;
       acc_shift      <= 3'd0;
       acc_use        <= 1'b0;
     end else begin
-      acc_valid      <= ctl_valid;
-      acc_finger     <= ctl_finger;
       acc_ovsf_neg   <= ctl_ovsf_neg;
       acc_dpdch_end  <= ctl_dpdch_end;
       acc_dpcch_done <= ctl_dpcch_done;
@@ -301,9 +268,6 @@ module desp_slot #(
     end
   end
 
-  for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_open
-    assign acc_open[f] = acc_valid && (acc_finger == 5'(f));
-  end
 
   // Symbol stages. Stage two only needs symbols that are combined.
   logic sum_valid;

@@ -92,12 +92,12 @@ module despreader #(
   localparam logic [5:0] S1_CODE_DATA  = 6'd0;
 
   logic        fetch_valid;
-  logic [4:0]  fetch_finger;
   logic [10:0] fetch_cur;
   logic [10:0] fetch_prev;
   logic [15:0] fetch_start;
   logic [15:0] fetch_prev_start;
   logic        fetch_check;
+  logic        hold_valid;
 
   // STAGE TIMING
   logic [15:0] s1_chip_next;
@@ -196,12 +196,12 @@ module despreader #(
     .est_finger     (est_finger),
     .est_value      (est_value),
     .fetch_valid      (fetch_valid),
-    .fetch_finger     (fetch_finger),
     .fetch_cur        (fetch_cur),
     .fetch_prev       (fetch_prev),
     .fetch_start      (fetch_start),
     .fetch_prev_start (fetch_prev_start),
     .fetch_check      (fetch_check),
+    .hold_valid       (hold_valid),
     .bus_valid      (bus_valid),
     .bus_finger     (bus_finger),
     .bus_cur        (bus_cur),
@@ -248,13 +248,48 @@ module despreader #(
     end
   end
 
+  // FINGER SLOTS
+  // Both stages handle finger f in the same phases, so one valid and finger
+  // pipeline after the bus serves both slot sequences and all four lanes.
+  logic       desc_valid_line;
+  logic [4:0] desc_finger;
+  logic       ctl_valid;
+  logic [4:0] ctl_finger;
+  logic       acc_valid;
+  logic [4:0] acc_finger;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      desc_valid_line <= 1'b0;
+      desc_finger     <= 5'd0;
+      ctl_valid       <= 1'b0;
+      ctl_finger      <= 5'd0;
+      acc_valid       <= 1'b0;
+      acc_finger      <= 5'd0;
+    end else begin
+      desc_valid_line <= bus_valid;
+      desc_finger     <= bus_finger;
+      ctl_valid       <= desc_valid_line;
+      ctl_finger      <= desc_finger;
+      acc_valid       <= ctl_valid;
+      acc_finger      <= ctl_finger;
+    end
+  end
+
+  assign s1_desc_finger = desc_finger;
+  assign s2_desc_finger = desc_finger;
+
+  logic [NUM_FINGERS-1:0] acc_open;
+
+  for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_open
+    assign acc_open[f] = acc_valid && (acc_finger == 5'(f));
+  end
+
   // SLOT SEQUENCES
-  logic [4:0]             s1_ctl_finger;
   logic                   s1_ctl_sample;
   logic                   s1_ctl_code_r;
   logic                   s1_ctl_code_i;
   logic                   s1_ctl_dpdch_start;
-  logic [NUM_FINGERS-1:0] s1_acc_open;
   logic                   s1_acc_ovsf_neg;
   logic                   s1_acc_dpdch_end;
   logic                   s1_acc_dpcch_done;
@@ -262,13 +297,14 @@ module despreader #(
   logic                   s1_sym_valid;
 
   desp_slot #(
-    .NUM_FINGERS (NUM_FINGERS),
-    .STAGE       (1)
+    .STAGE (1)
   ) u_s1_slot (
     .clk              (clk),
     .rst_n            (rst_n),
     .fetch_valid      (fetch_valid),
-    .fetch_finger     (fetch_finger),
+    .hold_valid       (hold_valid),
+    .bus_valid        (bus_valid),
+    .acc_valid        (acc_valid),
     .fetch_cur        (fetch_cur),
     .fetch_prev       (fetch_prev),
     .fetch_start      (fetch_start),
@@ -291,17 +327,14 @@ module despreader #(
     .rd_chip         (s1_rd_chip),
     .desc_valid      (s1_desc_valid),
     .desc_dpdch      (s1_desc_dpdch),
-    .desc_finger     (s1_desc_finger),
     .desc_user       (s1_desc_user),
     .desc_use        (s1_desc_use),
     .desc_estimate   (s1_desc_estimate),
     .desc_pilot      (s1_desc_pilot),
-    .ctl_finger      (s1_ctl_finger),
     .ctl_sample      (s1_ctl_sample),
     .ctl_code_r      (s1_ctl_code_r),
     .ctl_code_i      (s1_ctl_code_i),
     .ctl_dpdch_start (s1_ctl_dpdch_start),
-    .acc_open        (s1_acc_open),
     .acc_ovsf_neg    (s1_acc_ovsf_neg),
     .acc_dpdch_end   (s1_acc_dpdch_end),
     .acc_dpcch_done  (s1_acc_dpcch_done),
@@ -309,12 +342,10 @@ module despreader #(
     .sym_valid       (s1_sym_valid)
   );
 
-  logic [4:0]             s2_ctl_finger;
   logic                   s2_ctl_sample;
   logic                   s2_ctl_code_r;
   logic                   s2_ctl_code_i;
   logic                   s2_ctl_dpdch_start;
-  logic [NUM_FINGERS-1:0] s2_acc_open;
   logic                   s2_acc_ovsf_neg;
   logic                   s2_acc_dpdch_end;
   logic                   s2_acc_dpcch_done;
@@ -322,13 +353,14 @@ module despreader #(
   logic                   s2_sym_valid;
 
   desp_slot #(
-    .NUM_FINGERS (NUM_FINGERS),
-    .STAGE       (2)
+    .STAGE (2)
   ) u_s2_slot (
     .clk              (clk),
     .rst_n            (rst_n),
     .fetch_valid      (fetch_valid),
-    .fetch_finger     (fetch_finger),
+    .hold_valid       (hold_valid),
+    .bus_valid        (bus_valid),
+    .acc_valid        (acc_valid),
     .fetch_cur        (fetch_cur),
     .fetch_prev       (fetch_prev),
     .fetch_start      (fetch_start),
@@ -351,17 +383,14 @@ module despreader #(
     .rd_chip         (s2_rd_chip),
     .desc_valid      (s2_desc_valid),
     .desc_dpdch      (s2_desc_dpdch),
-    .desc_finger     (s2_desc_finger),
     .desc_user       (s2_desc_user),
     .desc_use        (s2_desc_use),
     .desc_estimate   (s2_desc_estimate),
     .desc_pilot      (s2_desc_pilot),
-    .ctl_finger      (s2_ctl_finger),
     .ctl_sample      (s2_ctl_sample),
     .ctl_code_r      (s2_ctl_code_r),
     .ctl_code_i      (s2_ctl_code_i),
     .ctl_dpdch_start (s2_ctl_dpdch_start),
-    .acc_open        (s2_acc_open),
     .acc_ovsf_neg    (s2_acc_ovsf_neg),
     .acc_dpdch_end   (s2_acc_dpdch_end),
     .acc_dpcch_done  (s2_acc_dpcch_done),
@@ -383,12 +412,12 @@ module despreader #(
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
-    .ctl_finger      (s1_ctl_finger),
+    .ctl_finger      (ctl_finger),
     .ctl_sample      (s1_ctl_sample),
     .ctl_code_r      (s1_ctl_code_r),
     .ctl_code_i      (s1_ctl_code_i),
     .ctl_dpdch_start (s1_ctl_dpdch_start),
-    .acc_open        (s1_acc_open),
+    .acc_open        (acc_open),
     .acc_ovsf_neg    (s1_acc_ovsf_neg),
     .acc_dpdch_end   (s1_acc_dpdch_end),
     .acc_dpcch_done  (s1_acc_dpcch_done),
@@ -404,12 +433,12 @@ module despreader #(
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
-    .ctl_finger      (s1_ctl_finger),
+    .ctl_finger      (ctl_finger),
     .ctl_sample      (s1_ctl_sample),
     .ctl_code_r      (s1_ctl_code_r),
     .ctl_code_i      (s1_ctl_code_i),
     .ctl_dpdch_start (s1_ctl_dpdch_start),
-    .acc_open        (s1_acc_open),
+    .acc_open        (acc_open),
     .acc_ovsf_neg    (s1_acc_ovsf_neg),
     .acc_dpdch_end   (s1_acc_dpdch_end),
     .acc_dpcch_done  (s1_acc_dpcch_done),
@@ -425,12 +454,12 @@ module despreader #(
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
-    .ctl_finger      (s2_ctl_finger),
+    .ctl_finger      (ctl_finger),
     .ctl_sample      (s2_ctl_sample),
     .ctl_code_r      (s2_ctl_code_r),
     .ctl_code_i      (s2_ctl_code_i),
     .ctl_dpdch_start (s2_ctl_dpdch_start),
-    .acc_open        (s2_acc_open),
+    .acc_open        (acc_open),
     .acc_ovsf_neg    (s2_acc_ovsf_neg),
     .acc_dpdch_end   (s2_acc_dpdch_end),
     .acc_dpcch_done  (s2_acc_dpcch_done),
@@ -446,12 +475,12 @@ module despreader #(
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
-    .ctl_finger      (s2_ctl_finger),
+    .ctl_finger      (ctl_finger),
     .ctl_sample      (s2_ctl_sample),
     .ctl_code_r      (s2_ctl_code_r),
     .ctl_code_i      (s2_ctl_code_i),
     .ctl_dpdch_start (s2_ctl_dpdch_start),
-    .acc_open        (s2_acc_open),
+    .acc_open        (acc_open),
     .acc_ovsf_neg    (s2_acc_ovsf_neg),
     .acc_dpdch_end   (s2_acc_dpdch_end),
     .acc_dpcch_done  (s2_acc_dpcch_done),

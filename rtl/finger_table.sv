@@ -21,12 +21,12 @@ module finger_table #(
   input  logic [31:0]                est_value,
 
   output logic                       fetch_valid,    // finger f in phase f - 2
-  output logic [4:0]                 fetch_finger,
   output logic [10:0]                fetch_cur,      // versions without their estimates
   output logic [10:0]                fetch_prev,
   output logic [15:0]                fetch_start,
   output logic [15:0]                fetch_prev_start,
   output logic                       fetch_check,    // prev is live and holds an assigned version
+  output logic                       hold_valid,     // finger f in phase f - 1
 
   output logic                       bus_valid,
   output logic [4:0]                 bus_finger,
@@ -253,7 +253,8 @@ module finger_table #(
   assign read_settled   = SLOTS'(settled);
   assign read_prev_made = SLOTS'(prev_made);
 
-  logic fetch_settled;
+  logic [4:0] fetch_finger;
+  logic       fetch_settled;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -310,7 +311,6 @@ module finger_table #(
   // The fetch reaches the bus two cycles later, finger f in phase f. The
   // estimates are not needed before the bus, so they are selected a second
   // time in phase f - 1, after the same decision as the fetch.
-  logic        hold_valid;
   logic [4:0]  hold_finger;
   logic [10:0] hold_cur;
   logic [10:0] hold_prev;
