@@ -38,19 +38,27 @@ module desp_lane #(
   // DESCRAMBLING
   logic signed [7:0] vi;
   logic signed [7:0] vq;
-  logic signed [9:0] ri;
-  logic signed [9:0] rq;
-  logic signed [9:0] yi;
-  logic signed [9:0] yq;
+  logic signed [9:0] total;
+  logic signed [9:0] difference;
+  logic              swapped;
+  logic signed [9:0] mi;
+  logic signed [9:0] mq;
+  logic              neg_i;
+  logic              neg_q;
 
   assign vi = ctl_sample ? rdata[15:8] : rdata[31:24];
   assign vq = ctl_sample ? rdata[7:0]  : rdata[23:16];
 
-  // (vi + j vq)(sr - j si) with sr, si of +1 for a code bit 0
-  assign ri = ctl_code_r ? -10'(vi) : 10'(vi);
-  assign rq = ctl_code_r ? -10'(vq) : 10'(vq);
-  assign yi = ri + (ctl_code_i ? -10'(vq) : 10'(vq));
-  assign yq = rq - (ctl_code_i ? -10'(vi) : 10'(vi));
+  // (vi + j vq)(sr - j si) with sr, si of +1 for a code bit 0. Each part is
+  // vi + vq or vi - vq with a sign, and the sign is applied in the
+  // accumulators' adders.
+  assign total      = 10'(vi) + 10'(vq);
+  assign difference = 10'(vi) - 10'(vq);
+  assign swapped    = ctl_code_r ^ ctl_code_i;
+  assign mi         = swapped ? difference : total;
+  assign mq         = swapped ? total : difference;
+  assign neg_i      = ctl_code_r;
+  assign neg_q      = ctl_code_r ^ !swapped;
 
   // ACCUMULATORS
   // Each finger's four accumulators sit behind their own clock gate, opened
@@ -63,8 +71,10 @@ module desp_lane #(
   logic signed [17:0] acc_ci [SLOTS];
   logic signed [17:0] acc_cq [SLOTS];
 
-  logic signed [9:0] s1_yi;
-  logic signed [9:0] s1_yq;
+  logic signed [9:0] s1_mi;
+  logic signed [9:0] s1_mq;
+  logic              s1_neg_i;
+  logic              s1_neg_q;
   logic signed [17:0] s1_old_di;
   logic signed [17:0] s1_old_dq;
   logic signed [17:0] s1_old_ci;
@@ -72,15 +82,19 @@ module desp_lane #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s1_yi         <= '0;
-      s1_yq         <= '0;
+      s1_mi         <= '0;
+      s1_mq         <= '0;
+      s1_neg_i      <= 1'b0;
+      s1_neg_q      <= 1'b0;
       s1_old_di     <= '0;
       s1_old_dq     <= '0;
       s1_old_ci     <= '0;
       s1_old_cq     <= '0;
     end else begin
-      s1_yi         <= yi;
-      s1_yq         <= yq;
+      s1_mi         <= mi;
+      s1_mq         <= mq;
+      s1_neg_i      <= neg_i;
+      s1_neg_q      <= neg_q;
       s1_old_di     <= ctl_dpdch_start ? 18'sd0 : acc_di[ctl_finger[INDEX_BITS-1:0]];
       s1_old_dq     <= ctl_dpdch_start ? 18'sd0 : acc_dq[ctl_finger[INDEX_BITS-1:0]];
       s1_old_ci     <= acc_ci[ctl_finger[INDEX_BITS-1:0]];
@@ -88,19 +102,26 @@ module desp_lane #(
     end
   end
 
-  logic        [17:0] sign_d;
+  logic               sign_di;
+  logic               sign_dq;
   logic signed [17:0] new_di;
   logic signed [17:0] new_dq;
   logic signed [17:0] new_ci;
   logic signed [17:0] new_cq;
 
-  // The OVSF sign negates through inversion and the carry in. |yv| <= 256,
-  // so this equals the 10-bit negation.
-  assign sign_d = {18{acc_ovsf_neg}};
-  assign new_di = s1_old_di + (18'(s1_yi) ^ sign_d) + {17'd0, acc_ovsf_neg};
-  assign new_dq = s1_old_dq + (18'(s1_yq) ^ sign_d) + {17'd0, acc_ovsf_neg};
-  assign new_ci = (acc_dpcch_done ? 18'sd0 : s1_old_ci) + 18'(s1_yi);
-  assign new_cq = (acc_dpcch_done ? 18'sd0 : s1_old_cq) + 18'(s1_yq);
+  // A sign negates through inversion and the carry in, the DPDCH sign with
+  // the OVSF chip. |yv| <= 256, so this equals the 10-bit negation.
+  function automatic logic signed [17:0] signed_add(input logic signed [17:0] base,
+                                                     input logic signed [9:0] part, input logic negate);
+    return base + (18'(part) ^ {18{negate}}) + {17'd0, negate};
+  endfunction
+
+  assign sign_di = s1_neg_i ^ acc_ovsf_neg;
+  assign sign_dq = s1_neg_q ^ acc_ovsf_neg;
+  assign new_di  = signed_add(s1_old_di, s1_mi, sign_di);
+  assign new_dq  = signed_add(s1_old_dq, s1_mq, sign_dq);
+  assign new_ci  = signed_add(acc_dpcch_done ? 18'sd0 : s1_old_ci, s1_mi, s1_neg_i);
+  assign new_cq  = signed_add(acc_dpcch_done ? 18'sd0 : s1_old_cq, s1_mq, s1_neg_q);
 
   for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_finger
     logic gated_clk;
