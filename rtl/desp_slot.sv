@@ -23,7 +23,9 @@ module desp_slot #(
   input  logic [3:0]                 dpdch_end,
   input  logic [3:0]                 dpdch_start,
   input  logic [3:0]                 enable_last,
-  input  logic [15:0]                pilot_k,
+  input  logic [3:0]                 pilot_field,
+  input  logic [3:0]                 pilot_first,
+  input  logic [3:0]                 pilot_last,
   input  logic [3:0]                 pilot_bit,
   input  logic                       dpcch_done,
   input  logic                       ovsf_neg,
@@ -172,10 +174,8 @@ module desp_slot #(
 
   // SYMBOL DESCRIPTOR
   logic       use_now;
-  logic [3:0] k_symbol;
 
   assign use_now  = r2_active && (dpcch_done ? enable_last[r2_user_symbol] : enable[r2_user]);
-  assign k_symbol = pilot_k[4*r2_user_symbol+:4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -191,7 +191,7 @@ module desp_slot #(
       desc_user     <= r2_user_symbol;
       desc_use      <= use_now;
       desc_estimate <= r2_cur ? bus_cur_estimate : bus_prev_estimate;
-      desc_pilot    <= {dpcch_done && (k_symbol < 4'd6), k_symbol == 4'd0, k_symbol == 4'd5,
+      desc_pilot    <= {dpcch_done && pilot_field[r2_user_symbol], pilot_first[r2_user_symbol], pilot_last[r2_user_symbol],
                         pilot_bit[r2_user_symbol], enable_last[r2_user_symbol] && r2_last_is_cur};
     end
   end

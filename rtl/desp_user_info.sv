@@ -24,7 +24,9 @@ module desp_user_info #(
   output logic [3:0]   s1_dpdch_end,
   output logic [3:0]   s1_dpdch_start,
   output logic [3:0]   s1_enable_last,  // set of chip n - 1
-  output logic [15:0]  s1_pilot_k,      // DPCCH symbol of chip n - 1 within its slot
+  output logic [3:0]   s1_pilot_field,  // DPCCH symbol k of chip n - 1 in its slot has k < 6
+  output logic [3:0]   s1_pilot_first,  // k = 0
+  output logic [3:0]   s1_pilot_last,   // k = 5
   output logic [3:0]   s1_pilot_bit,
   output logic         s1_dpcch_done,   // m mod 256 = 0, alike for every user
   output logic         s1_dpcch_end,    // m mod 256 = 255
@@ -181,15 +183,13 @@ module desp_user_info #(
     .user_chip_last (user_chip_last)
   );
 
+  // The pass keeps only the user, the set choices and the blocks; the set
+  // fields are read again in the last cycle, since the sets still hold.
   logic       cap_two;
-  logic       cap_enable;
-  logic [2:0] cap_sf_log;
-  logic [7:0] cap_weight_d;
-  logic [4:0] cap_shift_d;
+  logic [1:0] cap_user;
+  logic       cap_use_cur;
+  logic       cap_use_cur_last;
   logic [7:0] cap_offset;
-  logic       cap_enable_last;
-  logic [7:0] cap_weight_c;
-  logic [4:0] cap_shift_c;
   logic [7:0] cap_offset_last;
   logic [7:0] cap_low;
   logic [7:0] cap_block;
@@ -197,32 +197,24 @@ module desp_user_info #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cap_two         <= 1'b0;
-      cap_enable      <= 1'b0;
-      cap_sf_log      <= 3'd0;
-      cap_weight_d    <= 8'd0;
-      cap_shift_d     <= 5'd0;
-      cap_offset      <= 8'd0;
-      cap_enable_last <= 1'b0;
-      cap_weight_c    <= 8'd0;
-      cap_shift_c     <= 5'd0;
-      cap_offset_last <= 8'd0;
-      cap_low         <= 8'd0;
-      cap_block       <= 8'd0;
-      cap_block_last  <= 8'd0;
+      cap_two          <= 1'b0;
+      cap_user         <= 2'd0;
+      cap_use_cur      <= 1'b0;
+      cap_use_cur_last <= 1'b0;
+      cap_offset       <= 8'd0;
+      cap_offset_last  <= 8'd0;
+      cap_low          <= 8'd0;
+      cap_block        <= 8'd0;
+      cap_block_last   <= 8'd0;
     end else begin
-      cap_two         <= pass_two;
-      cap_enable      <= set_now[0];
-      cap_sf_log      <= set_now[3:1];
-      cap_weight_d    <= set_now[43:36];
-      cap_shift_d     <= set_now[56:52];
-      cap_offset      <= set_now[11:4];
-      cap_enable_last <= set_last[0];
-      cap_weight_c    <= set_last[51:44];
-      cap_shift_c     <= set_last[61:57];
-      cap_offset_last <= set_last[11:4];
-      cap_low         <= pass_ref_next[7:0];
-      cap_block       <= pass_ref_next[15:8];
+      cap_two          <= pass_two;
+      cap_user         <= pass_user;
+      cap_use_cur      <= use_cur;
+      cap_use_cur_last <= use_cur_last;
+      cap_offset       <= set_now[11:4];
+      cap_offset_last  <= set_last[11:4];
+      cap_low          <= pass_ref_next[7:0];
+      cap_block        <= pass_ref_next[15:8];
       if (pass_ref_next[7:0] != 8'd0) begin
         cap_block_last <= pass_ref_next[15:8];
       end else if (pass_ref_next[15:8] == 8'd0) begin
@@ -235,33 +227,30 @@ module desp_user_info #(
 
   // USER BLOCKS
   logic       blk_two;
-  logic       blk_enable;
-  logic [2:0] blk_sf_log;
-  logic       blk_enable_last;
+  logic [1:0] blk_user;
+  logic       blk_use_cur;
+  logic       blk_use_cur_last;
   logic [7:0] blk_low;
   logic [7:0] blk_now;
   logic [7:0] blk_last;
-  logic [25:0] blk_weights;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      blk_two         <= 1'b0;
-      blk_enable      <= 1'b0;
-      blk_sf_log      <= 3'd0;
-      blk_enable_last <= 1'b0;
-      blk_low         <= 8'd0;
-      blk_now         <= 8'd0;
-      blk_last        <= 8'd0;
-      blk_weights     <= '0;
+      blk_two          <= 1'b0;
+      blk_user         <= 2'd0;
+      blk_use_cur      <= 1'b0;
+      blk_use_cur_last <= 1'b0;
+      blk_low          <= 8'd0;
+      blk_now          <= 8'd0;
+      blk_last         <= 8'd0;
     end else begin
-      blk_two         <= cap_two;
-      blk_enable      <= cap_enable;
-      blk_sf_log      <= cap_sf_log;
-      blk_enable_last <= cap_enable_last;
-      blk_low         <= cap_low;
-      blk_now         <= user_block(cap_block, cap_offset);
-      blk_last        <= user_block(cap_block_last, cap_offset_last);
-      blk_weights     <= {cap_shift_c, cap_weight_c, cap_shift_d, cap_weight_d};
+      blk_two          <= cap_two;
+      blk_user         <= cap_user;
+      blk_use_cur      <= cap_use_cur;
+      blk_use_cur_last <= cap_use_cur_last;
+      blk_low          <= cap_low;
+      blk_now          <= user_block(cap_block, cap_offset);
+      blk_last         <= user_block(cap_block_last, cap_offset_last);
     end
   end
 
@@ -269,19 +258,28 @@ module desp_user_info #(
   // A result is {wide, dpdch start, dpdch end, enable last, sf_log, enable}.
   // The wide part holds the weights and shifts for stage two, and for stage
   // one the boundary, slot and symbol, which become boundary, pilot bit and
-  // symbol when the result moves to the older half.
+  // the symbol's place in the pilot field when the result moves to the
+  // older half.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] late_now;
+  logic [63:0] late_last;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [2:0]  late_sf_log;
   logic [6:0]  result_common;
   logic [25:0] result_wide;
   logic [7:0]  result_mask;
 
-  assign result_mask   = sf_mask_of(blk_sf_log);
+  assign late_now      = blk_use_cur ? user_cur[64*blk_user+:64] : user_prev[64*blk_user+:64];
+  assign late_last     = blk_use_cur_last ? user_cur[64*blk_user+:64] : user_prev[64*blk_user+:64];
+  assign late_sf_log   = late_now[3:1];
+  assign result_mask   = sf_mask_of(late_sf_log);
   assign result_common = {(blk_low & result_mask) == 8'd0, (blk_low & result_mask) == result_mask,
-                          blk_enable_last, blk_sf_log, blk_enable};
-  assign result_wide   = blk_two ? blk_weights
+                          late_last[0], late_sf_log, late_now[0]};
+  assign result_wide   = blk_two ? {late_last[61:57], late_last[51:44], late_now[56:52], late_now[43:36]}
                                  : {17'd0, (blk_low == 8'd0) && slot_start(blk_now), slot_of(blk_last), symbol_of(blk_last)};
 
   logic [32:0] recent [4];    // stage two, user 3 - i, in phase 32
-  logic [12:0] older  [4];    // stage one, user 3 - i, in phase 32
+  logic [11:0] older  [4];    // stage one, user 3 - i, in phase 32
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -295,12 +293,13 @@ module desp_user_info #(
         recent[i] <= recent[i-1];
         older[i]  <= older[i-1];
       end
-      older[0] <= {recent[3][15], pilot_value(recent[3][14:11], recent[3][10:7]), recent[3][10:0]};
+      older[0] <= {recent[3][15], pilot_value(recent[3][14:11], recent[3][10:7]),
+                   recent[3][10:7] == 4'd5, recent[3][10:7] == 4'd0, recent[3][10:7] < 4'd6, recent[3][6:0]};
     end
   end
 
   for (genvar u = 0; u < 4; u++) begin : g_boundary
-    assign s1_boundary_next[u] = older[3-u][12];
+    assign s1_boundary_next[u] = older[3-u][11];
   end
 
   // PERIOD REGISTERS
@@ -320,7 +319,9 @@ module desp_user_info #(
       s1_dpdch_end   <= 4'd0;
       s1_dpdch_start <= 4'd0;
       s1_enable_last <= 4'd0;
-      s1_pilot_k     <= 16'd0;
+      s1_pilot_field <= 4'd0;
+      s1_pilot_first <= 4'd0;
+      s1_pilot_last  <= 4'd0;
       s1_pilot_bit   <= 4'd0;
       s1_dpcch_done  <= 1'b0;
       s1_dpcch_end   <= 1'b0;
@@ -353,8 +354,10 @@ module desp_user_info #(
         s1_enable_last[u]     <= older[3-u][4];
         s1_dpdch_end[u]       <= older[3-u][5];
         s1_dpdch_start[u]     <= older[3-u][6];
-        s1_pilot_k[4*u+:4]    <= older[3-u][10:7];
-        s1_pilot_bit[u]       <= older[3-u][11];
+        s1_pilot_field[u]     <= older[3-u][7];
+        s1_pilot_first[u]     <= older[3-u][8];
+        s1_pilot_last[u]      <= older[3-u][9];
+        s1_pilot_bit[u]       <= older[3-u][10];
         s2_enable[u]          <= recent[3-u][0];
         s2_sf_log[3*u+:3]     <= recent[3-u][3:1];
         s2_enable_last[u]     <= recent[3-u][4];

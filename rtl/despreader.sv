@@ -108,7 +108,9 @@ module despreader #(
   logic [3:0]  s1_dpdch_end;
   logic [3:0]  s1_dpdch_start;
   logic [3:0]  s1_enable_last;
-  logic [15:0] s1_pilot_k;
+  logic [3:0]  s1_pilot_field;
+  logic [3:0]  s1_pilot_first;
+  logic [3:0]  s1_pilot_last;
   logic [3:0]  s1_pilot_bit;
   logic        s1_dpcch_done;
   logic        s1_dpcch_end;
@@ -152,7 +154,9 @@ module despreader #(
     .s1_dpdch_end     (s1_dpdch_end),
     .s1_dpdch_start   (s1_dpdch_start),
     .s1_enable_last   (s1_enable_last),
-    .s1_pilot_k       (s1_pilot_k),
+    .s1_pilot_field   (s1_pilot_field),
+    .s1_pilot_first   (s1_pilot_first),
+    .s1_pilot_last    (s1_pilot_last),
     .s1_pilot_bit     (s1_pilot_bit),
     .s1_dpcch_done    (s1_dpcch_done),
     .s1_dpcch_end     (s1_dpcch_end),
@@ -318,7 +322,9 @@ module despreader #(
     .dpdch_end       (s1_dpdch_end),
     .dpdch_start     (s1_dpdch_start),
     .enable_last     (s1_enable_last),
-    .pilot_k         (s1_pilot_k),
+    .pilot_field     (s1_pilot_field),
+    .pilot_first     (s1_pilot_first),
+    .pilot_last      (s1_pilot_last),
     .pilot_bit       (s1_pilot_bit),
     .dpcch_done      (s1_dpcch_done),
     .ovsf_neg        (s1_ovsf_neg),
@@ -374,7 +380,9 @@ module despreader #(
     .dpdch_end       (s2_dpdch_end),
     .dpdch_start     (s2_dpdch_start),
     .enable_last     (s2_enable_last),
-    .pilot_k         (16'd0),
+    .pilot_field     (4'd0),
+    .pilot_first     (4'd0),
+    .pilot_last      (4'd0),
     .pilot_bit       (4'd0),
     .dpcch_done      (s2_dpcch_done),
     .ovsf_neg        (s2_ovsf_neg),
