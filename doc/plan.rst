@@ -26,7 +26,8 @@ u_carrier   NCO, complex mixer and decimating FIR per antenna, chip word packing
 u_chipbuf   raw and residual windows (eight 256x32 macros), scrambling window
             (one 256x16 macro), long-code generators of four users, the window
             access schedule
-u_desp      four despreader lanes: stage one and stage two of each antenna
+u_desp      finger table, user timing of both stages, four despreader lanes
+            (stage one and stage two of each antenna)
 u_comb      channel estimates, maximal-ratio combining, hard decisions and
             decision queues, stage-two add-back, symbol FIFO and output register
 u_regen     respread-chip histories, pulse shaping, channel weighting, per-user
@@ -322,6 +323,75 @@ present one 1024 chips after the switch at ``n_g``. Every unit picks the set
 of the chip it handles. After reset all three sets are zero (disabled, frame
 offset 0) and settled.
 
+Despreader
+----------
+
+The despreader handles finger ``f`` of both stages in the same phases. The
+finger table fetches the finger in phase ``f - 3`` and presents it on the
+finger bus in phase ``f``. Both slot sequences choose the version in ``f - 2``,
+request the window in ``f`` and drive their lanes in ``f + 2``, and each lane
+writes the finger's accumulators back in ``f + 3``.
+
+========================  ===============  =========================================
+step                      phase            shared by
+========================  ===============  =========================================
+decision, all fingers     32               every finger
+fetch and settle test     f - 3            both stages and the bus
+estimate select           f - 1            bus, both stages' descriptors
+finger bus                f                regenerator
+window request            f                one per stage
+lane read                 f + 2            both antennas of a stage
+lane write-back           f + 3            both antennas of a stage
+user timing pass          22 to 29         every user of both stages
+period registers load     32               both stages
+========================  ===============  =========================================
+
+User timing
+~~~~~~~~~~~
+
+The stage chips, the reference counts and the user sets change in phase 1
+and then hold for the rest of the period. One pass unit therefore serves
+every user of both stages, one (stage, user) pair per cycle: stage one's
+users 0 to 3 in phases 22 to 25 and stage two's in 26 to 29. A pass takes
+three cycles (set choice, user blocks, symbol timing) and its result enters
+an eight-deep shift register that moves every cycle. In phase 32 that
+register holds all eight results in fixed places, the period registers load
+from it, and the finger table reads the slot boundary of each user at the
+stage-one next chip from it. Symbol timing reads the set fields again under
+the set choices of the first cycle, since the sets still hold.
+
+Finger table
+~~~~~~~~~~~~
+
+Start and the settled flag change only in phase 32, and every finger is
+fetched once between two decisions, so the settle test is made at the
+fetch. The fetched start is compared with the stage-one chip of the next
+decision less 512, which is ``chip_next + 1`` for a fetch in phases 33 to 35 or
+0 and ``chip_next`` from phase 1 on, and the result is kept for the decision.
+
+While a finger is settled its previous version equals the present one, so
+the fetch delivers ``cur`` as both and ``prev`` holds the staged estimate. This
+is safe because a version start always breaks a pilot field (the DPCCH symbol
+completed at the first chip belongs to the old version), so an estimate
+arrives at least 1536 chips into a version, long after it settled, and it is
+consumed or dropped by the next version.
+
+The estimates of both versions are selected a second time in phase ``f - 1``,
+straight into the bus. The early and the late select both fall between two
+decisions, so they see the same versions, and the slot sequences take their
+descriptors' estimates from the bus.
+
+Lanes
+~~~~~
+
+Both antennas' lanes of a stage share one lane control and one finger
+decode for their clock gates. Descrambling forms ``vi + vq`` and ``vi - vq``;
+each part of ``yv`` is one of them with a sign, and that sign, with the OVSF
+chip for the DPDCH sums, enters the accumulators' adders as an inversion and
+carry in. Since ``|yv| <= 256``, this equals a 10-bit negation. A DPDCH sum
+runs for at most 511 chips (a finger moved to a user whose symbols start
+later) and a DPCCH sum for 256, so 18-bit accumulators never wrap.
+
 Latency
 -------
 
@@ -389,6 +459,7 @@ Budgets
 resource                        per chip at NUM_FINGERS = 20                     cycles
 ==============================  ===============================================  ============
 despreader lane                 one finger slot per cycle                        20 of 36
+despreader user timing          one user of one stage per cycle                  8 of 36
 combiner MRC, per lane          one 8x10 complex product per finger slot         20 of 36
 regenerator weighting           four 8x14 complex products per finger            20 of 36
 residual read-modify-write      read at phase 26, write at 30                    4 of 5
