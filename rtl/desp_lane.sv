@@ -6,7 +6,10 @@ module desp_lane #(
   input  logic                   rst_n,
   input  logic                   scan_en,
 
+  // Only the index bits are read when there are 16 fingers or fewer
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [4:0]             ctl_finger,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                   ctl_sample,
   input  logic                   ctl_code_r,
   input  logic                   ctl_code_i,

@@ -74,14 +74,16 @@ module desp_slot #(
     assign ver_now     = fetch_cur;
     assign last_is_cur = (fetch_start != chip);
 
-    // Previous starts serve the stage-two check alone
+    // Previous starts and the fetch strobe serve the stage-two check alone
     /* verilator lint_off UNUSEDSIGNAL */
     logic [15:0] unused_prev_start;
     logic        unused_check;
+    logic        unused_valid;
     /* verilator lint_on UNUSEDSIGNAL */
 
     assign unused_prev_start = fetch_prev_start;
     assign unused_check      = fetch_check;
+    assign unused_valid      = fetch_valid;
   end else begin : g_stage_two
     logic [15:0] age_now;
 
