@@ -220,21 +220,18 @@ module despreader #(
   logic [15:0] s1_code;
   logic [15:0] s2_code;
 
+  // The next chips hold from phase 1 to the end of the period, so they go
+  // out as the request chips without a register of their own.
+  assign s1_code_chip = s1_chip_next;
+  assign s2_code_chip = s2_chip_next;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s1_code_req  <= 1'b0;
-      s1_code_chip <= 16'd0;
-      s2_code_req  <= 1'b0;
-      s2_code_chip <= 16'd0;
+      s1_code_req <= 1'b0;
+      s2_code_req <= 1'b0;
     end else begin
       s1_code_req <= seq_run && (seq_phase == S1_CODE_PHASE);
       s2_code_req <= seq_run && (seq_phase == S2_CODE_PHASE);
-      if (seq_run && (seq_phase == S1_CODE_PHASE)) begin
-        s1_code_chip <= s1_chip_next;
-      end
-      if (seq_run && (seq_phase == S2_CODE_PHASE)) begin
-        s2_code_chip <= s2_chip_next;
-      end
     end
   end
 
