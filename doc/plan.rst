@@ -358,7 +358,9 @@ an eight-deep shift register that moves every cycle. In phase 32 that
 register holds all eight results in fixed places, the period registers load
 from it, and the finger table reads the slot boundary of each user at the
 stage-one next chip from it. Symbol timing reads the set fields again under
-the set choices of the first cycle, since the sets still hold.
+the set choices of the first cycle, since the sets still hold. The next
+chips also go out as the scrambling request chips, which the window reads
+only in the request cycle.
 
 Finger table
 ~~~~~~~~~~~~
