@@ -1,27 +1,27 @@
 // Despreader lane of one stage and antenna: descrambling, accumulators per finger, symbols.
 module desp_lane #(
-  parameter int NUM_FINGERS = 16,
-  parameter int STAGE       = 1
+  parameter int NUM_FINGERS = 16
 ) (
-  input  logic              clk,
-  input  logic              rst_n,
-  input  logic              scan_en,
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
 
-  input  logic              ctl_valid,
-  input  logic [4:0]        ctl_finger,
-  input  logic              ctl_sample,
-  input  logic              ctl_code_r,
-  input  logic              ctl_code_i,
-  input  logic              ctl_ovsf_neg,
-  input  logic              ctl_dpdch_start,
-  input  logic              ctl_dpdch_end,
-  input  logic              ctl_dpcch_done,
-  input  logic [2:0]        ctl_shift,
-  input  logic              ctl_use,
+  // Only the index bits are read when there are 16 fingers or fewer
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [4:0]             ctl_finger,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                   ctl_sample,
+  input  logic                   ctl_code_r,
+  input  logic                   ctl_code_i,
+  input  logic                   ctl_dpdch_start,
+  input  logic [NUM_FINGERS-1:0] acc_open,
+  input  logic                   acc_ovsf_neg,
+  input  logic                   acc_dpdch_end,
+  input  logic                   acc_dpcch_done,
+  input  logic [2:0]             sum_shift,
 
-  input  logic [31:0]       rdata,
+  input  logic [31:0]            rdata,
 
-  output logic              sym_valid,
   output logic signed [9:0] sym_i,
   output logic signed [9:0] sym_q
 );
@@ -41,19 +41,27 @@ module desp_lane #(
   // DESCRAMBLING
   logic signed [7:0] vi;
   logic signed [7:0] vq;
-  logic signed [9:0] ri;
-  logic signed [9:0] rq;
-  logic signed [9:0] yi;
-  logic signed [9:0] yq;
+  logic signed [9:0] total;
+  logic signed [9:0] difference;
+  logic              swapped;
+  logic signed [9:0] mi;
+  logic signed [9:0] mq;
+  logic              neg_i;
+  logic              neg_q;
 
   assign vi = ctl_sample ? rdata[15:8] : rdata[31:24];
   assign vq = ctl_sample ? rdata[7:0]  : rdata[23:16];
 
-  // (vi + j vq)(sr - j si) with sr, si of +1 for a code bit 0
-  assign ri = ctl_code_r ? -10'(vi) : 10'(vi);
-  assign rq = ctl_code_r ? -10'(vq) : 10'(vq);
-  assign yi = ri + (ctl_code_i ? -10'(vq) : 10'(vq));
-  assign yq = rq - (ctl_code_i ? -10'(vi) : 10'(vi));
+  // (vi + j vq)(sr - j si) with sr, si of +1 for a code bit 0. Each part is
+  // vi + vq or vi - vq with a sign, and the sign is applied in the
+  // accumulators' adders.
+  assign total      = 10'(vi) + 10'(vq);
+  assign difference = 10'(vi) - 10'(vq);
+  assign swapped    = ctl_code_r ^ ctl_code_i;
+  assign mi         = swapped ? difference : total;
+  assign mq         = swapped ? total : difference;
+  assign neg_i      = ctl_code_r;
+  assign neg_q      = ctl_code_r ^ !swapped;
 
   // ACCUMULATORS
   // Each finger's four accumulators sit behind their own clock gate, opened
@@ -66,16 +74,10 @@ module desp_lane #(
   logic signed [17:0] acc_ci [SLOTS];
   logic signed [17:0] acc_cq [SLOTS];
 
-  logic              s1_valid;
-  logic [4:0]        s1_finger;
-  logic              s1_dpdch_end;
-  logic              s1_dpcch_done;
-  logic [2:0]        s1_shift;
-  logic              s1_use;
-  logic signed [9:0] s1_yi;
-  logic signed [9:0] s1_yq;
-  logic signed [9:0] s1_di;
-  logic signed [9:0] s1_dq;
+  logic signed [9:0] s1_mi;
+  logic signed [9:0] s1_mq;
+  logic              s1_neg_i;
+  logic              s1_neg_q;
   logic signed [17:0] s1_old_di;
   logic signed [17:0] s1_old_dq;
   logic signed [17:0] s1_old_ci;
@@ -83,31 +85,19 @@ module desp_lane #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s1_valid      <= 1'b0;
-      s1_finger     <= 5'd0;
-      s1_dpdch_end  <= 1'b0;
-      s1_dpcch_done <= 1'b0;
-      s1_shift      <= 3'd0;
-      s1_use        <= 1'b0;
-      s1_yi         <= '0;
-      s1_yq         <= '0;
-      s1_di         <= '0;
-      s1_dq         <= '0;
+      s1_mi         <= '0;
+      s1_mq         <= '0;
+      s1_neg_i      <= 1'b0;
+      s1_neg_q      <= 1'b0;
       s1_old_di     <= '0;
       s1_old_dq     <= '0;
       s1_old_ci     <= '0;
       s1_old_cq     <= '0;
     end else begin
-      s1_valid      <= ctl_valid;
-      s1_finger     <= ctl_finger;
-      s1_dpdch_end  <= ctl_dpdch_end;
-      s1_dpcch_done <= ctl_dpcch_done;
-      s1_shift      <= ctl_shift;
-      s1_use        <= ctl_use;
-      s1_yi         <= yi;
-      s1_yq         <= yq;
-      s1_di         <= ctl_ovsf_neg ? -yi : yi;
-      s1_dq         <= ctl_ovsf_neg ? -yq : yq;
+      s1_mi         <= mi;
+      s1_mq         <= mq;
+      s1_neg_i      <= neg_i;
+      s1_neg_q      <= neg_q;
       s1_old_di     <= ctl_dpdch_start ? 18'sd0 : acc_di[ctl_finger[INDEX_BITS-1:0]];
       s1_old_dq     <= ctl_dpdch_start ? 18'sd0 : acc_dq[ctl_finger[INDEX_BITS-1:0]];
       s1_old_ci     <= acc_ci[ctl_finger[INDEX_BITS-1:0]];
@@ -115,22 +105,33 @@ module desp_lane #(
     end
   end
 
+  logic               sign_di;
+  logic               sign_dq;
   logic signed [17:0] new_di;
   logic signed [17:0] new_dq;
   logic signed [17:0] new_ci;
   logic signed [17:0] new_cq;
 
-  assign new_di = s1_old_di + 18'(s1_di);
-  assign new_dq = s1_old_dq + 18'(s1_dq);
-  assign new_ci = (s1_dpcch_done ? 18'sd0 : s1_old_ci) + 18'(s1_yi);
-  assign new_cq = (s1_dpcch_done ? 18'sd0 : s1_old_cq) + 18'(s1_yq);
+  // A sign negates through inversion and the carry in, the DPDCH sign with
+  // the OVSF chip. |yv| <= 256, so this equals the 10-bit negation.
+  function automatic logic signed [17:0] signed_add(input logic signed [17:0] base,
+                                                     input logic signed [9:0] part, input logic negate);
+    return base + (18'(part) ^ {18{negate}}) + {17'd0, negate};
+  endfunction
+
+  assign sign_di = s1_neg_i ^ acc_ovsf_neg;
+  assign sign_dq = s1_neg_q ^ acc_ovsf_neg;
+  assign new_di  = signed_add(s1_old_di, s1_mi, sign_di);
+  assign new_dq  = signed_add(s1_old_dq, s1_mq, sign_dq);
+  assign new_ci  = signed_add(acc_dpcch_done ? 18'sd0 : s1_old_ci, s1_mi, s1_neg_i);
+  assign new_cq  = signed_add(acc_dpcch_done ? 18'sd0 : s1_old_cq, s1_mq, s1_neg_q);
 
   for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_finger
     logic gated_clk;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (s1_valid && (s1_finger == 5'(f))),
+      .enable      (acc_open[f]),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
@@ -169,26 +170,17 @@ module desp_lane #(
 
   // SYMBOL ACCUMULATOR
   // A DPCCH symbol is the sum before the restart, a DPDCH symbol the sum
-  // including this chip. Stage two only needs symbols that are combined.
-  logic               s2_valid;
-  logic [2:0]         s2_shift;
+  // including this chip.
   logic signed [17:0] s2_ai;
   logic signed [17:0] s2_aq;
-  logic               s2_take;
-
-  assign s2_take = s1_valid && (s1_dpdch_end || s1_dpcch_done) && ((STAGE == 1) || s1_use);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s2_valid <= 1'b0;
-      s2_shift <= 3'd0;
-      s2_ai    <= '0;
-      s2_aq    <= '0;
+      s2_ai <= '0;
+      s2_aq <= '0;
     end else begin
-      s2_valid <= s2_take;
-      s2_shift <= s1_shift;
-      s2_ai    <= s1_dpdch_end ? new_di : s1_old_ci;
-      s2_aq    <= s1_dpdch_end ? new_dq : s1_old_cq;
+      s2_ai <= acc_dpdch_end ? new_di : s1_old_ci;
+      s2_aq <= acc_dpdch_end ? new_dq : s1_old_cq;
     end
   end
 
@@ -209,13 +201,11 @@ module desp_lane #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sym_valid <= 1'b0;
-      sym_i     <= '0;
-      sym_q     <= '0;
+      sym_i <= '0;
+      sym_q <= '0;
     end else begin
-      sym_valid <= s2_valid;
-      sym_i     <= symbol_value(s2_ai, s2_shift);
-      sym_q     <= symbol_value(s2_aq, s2_shift);
+      sym_i <= symbol_value(s2_ai, sum_shift);
+      sym_q <= symbol_value(s2_aq, sum_shift);
     end
   end
 

@@ -92,12 +92,12 @@ module despreader #(
   localparam logic [5:0] S1_CODE_DATA  = 6'd0;
 
   logic        fetch_valid;
-  logic [4:0]  fetch_finger;
-  logic [42:0] fetch_cur;
-  logic [42:0] fetch_prev;
+  logic [10:0] fetch_cur;
+  logic [10:0] fetch_prev;
   logic [15:0] fetch_start;
   logic [15:0] fetch_prev_start;
   logic        fetch_check;
+  logic        hold_valid;
 
   // STAGE TIMING
   logic [15:0] s1_chip_next;
@@ -108,50 +108,13 @@ module despreader #(
   logic [3:0]  s1_dpdch_end;
   logic [3:0]  s1_dpdch_start;
   logic [3:0]  s1_enable_last;
-  logic [15:0] s1_pilot_k;
+  logic [3:0]  s1_pilot_field;
+  logic [3:0]  s1_pilot_first;
+  logic [3:0]  s1_pilot_last;
   logic [3:0]  s1_pilot_bit;
   logic        s1_dpcch_done;
   logic        s1_dpcch_end;
   logic        s1_ovsf_neg;
-
-  // Weights and shifts are used by stage two alone
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] s1_weight_d;
-  logic [19:0] s1_shift_d;
-  logic [31:0] s1_weight_c;
-  logic [19:0] s1_shift_c;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  desp_user_info #(
-    .AGE (AGE_S1)
-  ) u_s1_info (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .seq_run       (seq_run),
-    .seq_phase     (seq_phase),
-    .seq_period    (seq_period),
-    .ref_count     (ref_s1),
-    .user_cur      (user_cur),
-    .user_prev     (user_prev),
-    .user_switch   (user_switch),
-    .chip_next     (s1_chip_next),
-    .boundary_next (s1_boundary_next),
-    .chip          (s1_chip),
-    .enable        (s1_enable),
-    .sf_log        (s1_sf_log),
-    .dpdch_end     (s1_dpdch_end),
-    .dpdch_start   (s1_dpdch_start),
-    .weight_d      (s1_weight_d),
-    .shift_d       (s1_shift_d),
-    .enable_last   (s1_enable_last),
-    .weight_c      (s1_weight_c),
-    .shift_c       (s1_shift_c),
-    .pilot_k       (s1_pilot_k),
-    .pilot_bit     (s1_pilot_bit),
-    .dpcch_done    (s1_dpcch_done),
-    .dpcch_end     (s1_dpcch_end),
-    .ovsf_neg      (s1_ovsf_neg)
-  );
 
   logic [15:0] s2_chip_next;
   logic [15:0] s2_chip;
@@ -164,43 +127,54 @@ module despreader #(
   logic        s2_dpcch_end;
   logic        s2_ovsf_neg;
 
-  // Versions and pilots are made by stage one alone
+  // Pilots are made by stage one alone
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [3:0]  s2_boundary_next;
-  logic [15:0] s2_pilot_k;
-  logic [3:0]  s2_pilot_bit;
   logic [4:0]  s2_desc_pilot;
   /* verilator lint_on UNUSEDSIGNAL */
 
   desp_user_info #(
-    .AGE (AGE_S2)
-  ) u_s2_info (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .seq_run       (seq_run),
-    .seq_phase     (seq_phase),
-    .seq_period    (seq_period),
-    .ref_count     (ref_s2),
-    .user_cur      (user_cur),
-    .user_prev     (user_prev),
-    .user_switch   (user_switch),
-    .chip_next     (s2_chip_next),
-    .boundary_next (s2_boundary_next),
-    .chip          (s2_chip),
-    .enable        (s2_enable),
-    .sf_log        (s2_sf_log),
-    .dpdch_end     (s2_dpdch_end),
-    .dpdch_start   (s2_dpdch_start),
-    .weight_d      (s2_weight_d),
-    .shift_d       (s2_shift_d),
-    .enable_last   (s2_enable_last),
-    .weight_c      (s2_weight_c),
-    .shift_c       (s2_shift_c),
-    .pilot_k       (s2_pilot_k),
-    .pilot_bit     (s2_pilot_bit),
-    .dpcch_done    (s2_dpcch_done),
-    .dpcch_end     (s2_dpcch_end),
-    .ovsf_neg      (s2_ovsf_neg)
+    .AGE_S1 (AGE_S1),
+    .AGE_S2 (AGE_S2)
+  ) u_info (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .seq_run          (seq_run),
+    .seq_phase        (seq_phase),
+    .seq_period       (seq_period),
+    .ref_s1           (ref_s1),
+    .ref_s2           (ref_s2),
+    .user_cur         (user_cur),
+    .user_prev        (user_prev),
+    .user_switch      (user_switch),
+    .s1_chip_next     (s1_chip_next),
+    .s1_boundary_next (s1_boundary_next),
+    .s1_chip          (s1_chip),
+    .s1_enable        (s1_enable),
+    .s1_sf_log        (s1_sf_log),
+    .s1_dpdch_end     (s1_dpdch_end),
+    .s1_dpdch_start   (s1_dpdch_start),
+    .s1_enable_last   (s1_enable_last),
+    .s1_pilot_field   (s1_pilot_field),
+    .s1_pilot_first   (s1_pilot_first),
+    .s1_pilot_last    (s1_pilot_last),
+    .s1_pilot_bit     (s1_pilot_bit),
+    .s1_dpcch_done    (s1_dpcch_done),
+    .s1_dpcch_end     (s1_dpcch_end),
+    .s1_ovsf_neg      (s1_ovsf_neg),
+    .s2_chip_next     (s2_chip_next),
+    .s2_chip          (s2_chip),
+    .s2_enable        (s2_enable),
+    .s2_sf_log        (s2_sf_log),
+    .s2_dpdch_end     (s2_dpdch_end),
+    .s2_dpdch_start   (s2_dpdch_start),
+    .s2_weight_d      (s2_weight_d),
+    .s2_shift_d       (s2_shift_d),
+    .s2_enable_last   (s2_enable_last),
+    .s2_weight_c      (s2_weight_c),
+    .s2_shift_c       (s2_shift_c),
+    .s2_dpcch_done    (s2_dpcch_done),
+    .s2_dpcch_end     (s2_dpcch_end),
+    .s2_ovsf_neg      (s2_ovsf_neg)
   );
 
   assign s1_sym_dpdch   = s1_enable & s1_dpdch_end;
@@ -226,12 +200,12 @@ module despreader #(
     .est_finger     (est_finger),
     .est_value      (est_value),
     .fetch_valid      (fetch_valid),
-    .fetch_finger     (fetch_finger),
     .fetch_cur        (fetch_cur),
     .fetch_prev       (fetch_prev),
     .fetch_start      (fetch_start),
     .fetch_prev_start (fetch_prev_start),
     .fetch_check      (fetch_check),
+    .hold_valid       (hold_valid),
     .bus_valid      (bus_valid),
     .bus_finger     (bus_finger),
     .bus_cur        (bus_cur),
@@ -246,21 +220,18 @@ module despreader #(
   logic [15:0] s1_code;
   logic [15:0] s2_code;
 
+  // The next chips hold from phase 1 to the end of the period, so they go
+  // out as the request chips without a register of their own.
+  assign s1_code_chip = s1_chip_next;
+  assign s2_code_chip = s2_chip_next;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s1_code_req  <= 1'b0;
-      s1_code_chip <= 16'd0;
-      s2_code_req  <= 1'b0;
-      s2_code_chip <= 16'd0;
+      s1_code_req <= 1'b0;
+      s2_code_req <= 1'b0;
     end else begin
       s1_code_req <= seq_run && (seq_phase == S1_CODE_PHASE);
       s2_code_req <= seq_run && (seq_phase == S2_CODE_PHASE);
-      if (seq_run && (seq_phase == S1_CODE_PHASE)) begin
-        s1_code_chip <= s1_chip_next;
-      end
-      if (seq_run && (seq_phase == S2_CODE_PHASE)) begin
-        s2_code_chip <= s2_chip_next;
-      end
     end
   end
 
@@ -278,18 +249,53 @@ module despreader #(
     end
   end
 
+  // FINGER SLOTS
+  // Both stages handle finger f in the same phases, so one valid and finger
+  // pipeline after the bus serves both slot sequences and all four lanes.
+  logic       desc_valid_line;
+  logic [4:0] desc_finger;
+  logic       ctl_valid;
+  logic [4:0] ctl_finger;
+  logic       acc_valid;
+  logic [4:0] acc_finger;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      desc_valid_line <= 1'b0;
+      desc_finger     <= 5'd0;
+      ctl_valid       <= 1'b0;
+      ctl_finger      <= 5'd0;
+      acc_valid       <= 1'b0;
+      acc_finger      <= 5'd0;
+    end else begin
+      desc_valid_line <= bus_valid;
+      desc_finger     <= bus_finger;
+      ctl_valid       <= desc_valid_line;
+      ctl_finger      <= desc_finger;
+      acc_valid       <= ctl_valid;
+      acc_finger      <= ctl_finger;
+    end
+  end
+
+  assign s1_desc_finger = desc_finger;
+  assign s2_desc_finger = desc_finger;
+
+  logic [NUM_FINGERS-1:0] acc_open;
+
+  for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_open
+    assign acc_open[f] = acc_valid && (acc_finger == 5'(f));
+  end
+
   // SLOT SEQUENCES
-  logic       s1_ctl_valid;
-  logic [4:0] s1_ctl_finger;
-  logic       s1_ctl_sample;
-  logic       s1_ctl_code_r;
-  logic       s1_ctl_code_i;
-  logic       s1_ctl_ovsf_neg;
-  logic       s1_ctl_dpdch_start;
-  logic       s1_ctl_dpdch_end;
-  logic       s1_ctl_dpcch_done;
-  logic [2:0] s1_ctl_shift;
-  logic       s1_ctl_use;
+  logic                   s1_ctl_sample;
+  logic                   s1_ctl_code_r;
+  logic                   s1_ctl_code_i;
+  logic                   s1_ctl_dpdch_start;
+  logic                   s1_acc_ovsf_neg;
+  logic                   s1_acc_dpdch_end;
+  logic                   s1_acc_dpcch_done;
+  logic [2:0]             s1_sum_shift;
+  logic                   s1_sym_valid;
 
   desp_slot #(
     .STAGE (1)
@@ -297,19 +303,25 @@ module despreader #(
     .clk              (clk),
     .rst_n            (rst_n),
     .fetch_valid      (fetch_valid),
-    .fetch_finger     (fetch_finger),
+    .hold_valid       (hold_valid),
+    .bus_valid        (bus_valid),
+    .acc_valid        (acc_valid),
     .fetch_cur        (fetch_cur),
     .fetch_prev       (fetch_prev),
     .fetch_start      (fetch_start),
     .fetch_prev_start (fetch_prev_start),
     .fetch_check      (fetch_check),
+    .bus_cur_estimate  (bus_cur[42:11]),
+    .bus_prev_estimate (bus_prev[42:11]),
     .chip            (s1_chip),
     .enable          (s1_enable),
     .sf_log          (s1_sf_log),
     .dpdch_end       (s1_dpdch_end),
     .dpdch_start     (s1_dpdch_start),
     .enable_last     (s1_enable_last),
-    .pilot_k         (s1_pilot_k),
+    .pilot_field     (s1_pilot_field),
+    .pilot_first     (s1_pilot_first),
+    .pilot_last      (s1_pilot_last),
     .pilot_bit       (s1_pilot_bit),
     .dpcch_done      (s1_dpcch_done),
     .ovsf_neg        (s1_ovsf_neg),
@@ -318,35 +330,30 @@ module despreader #(
     .rd_chip         (s1_rd_chip),
     .desc_valid      (s1_desc_valid),
     .desc_dpdch      (s1_desc_dpdch),
-    .desc_finger     (s1_desc_finger),
     .desc_user       (s1_desc_user),
     .desc_use        (s1_desc_use),
     .desc_estimate   (s1_desc_estimate),
     .desc_pilot      (s1_desc_pilot),
-    .ctl_valid       (s1_ctl_valid),
-    .ctl_finger      (s1_ctl_finger),
     .ctl_sample      (s1_ctl_sample),
     .ctl_code_r      (s1_ctl_code_r),
     .ctl_code_i      (s1_ctl_code_i),
-    .ctl_ovsf_neg    (s1_ctl_ovsf_neg),
     .ctl_dpdch_start (s1_ctl_dpdch_start),
-    .ctl_dpdch_end   (s1_ctl_dpdch_end),
-    .ctl_dpcch_done  (s1_ctl_dpcch_done),
-    .ctl_shift       (s1_ctl_shift),
-    .ctl_use         (s1_ctl_use)
+    .acc_ovsf_neg    (s1_acc_ovsf_neg),
+    .acc_dpdch_end   (s1_acc_dpdch_end),
+    .acc_dpcch_done  (s1_acc_dpcch_done),
+    .sum_shift       (s1_sum_shift),
+    .sym_valid       (s1_sym_valid)
   );
 
-  logic       s2_ctl_valid;
-  logic [4:0] s2_ctl_finger;
-  logic       s2_ctl_sample;
-  logic       s2_ctl_code_r;
-  logic       s2_ctl_code_i;
-  logic       s2_ctl_ovsf_neg;
-  logic       s2_ctl_dpdch_start;
-  logic       s2_ctl_dpdch_end;
-  logic       s2_ctl_dpcch_done;
-  logic [2:0] s2_ctl_shift;
-  logic       s2_ctl_use;
+  logic                   s2_ctl_sample;
+  logic                   s2_ctl_code_r;
+  logic                   s2_ctl_code_i;
+  logic                   s2_ctl_dpdch_start;
+  logic                   s2_acc_ovsf_neg;
+  logic                   s2_acc_dpdch_end;
+  logic                   s2_acc_dpcch_done;
+  logic [2:0]             s2_sum_shift;
+  logic                   s2_sym_valid;
 
   desp_slot #(
     .STAGE (2)
@@ -354,20 +361,26 @@ module despreader #(
     .clk              (clk),
     .rst_n            (rst_n),
     .fetch_valid      (fetch_valid),
-    .fetch_finger     (fetch_finger),
+    .hold_valid       (hold_valid),
+    .bus_valid        (bus_valid),
+    .acc_valid        (acc_valid),
     .fetch_cur        (fetch_cur),
     .fetch_prev       (fetch_prev),
     .fetch_start      (fetch_start),
     .fetch_prev_start (fetch_prev_start),
     .fetch_check      (fetch_check),
+    .bus_cur_estimate  (bus_cur[42:11]),
+    .bus_prev_estimate (bus_prev[42:11]),
     .chip            (s2_chip),
     .enable          (s2_enable),
     .sf_log          (s2_sf_log),
     .dpdch_end       (s2_dpdch_end),
     .dpdch_start     (s2_dpdch_start),
     .enable_last     (s2_enable_last),
-    .pilot_k         (s2_pilot_k),
-    .pilot_bit       (s2_pilot_bit),
+    .pilot_field     (4'd0),
+    .pilot_first     (4'd0),
+    .pilot_last      (4'd0),
+    .pilot_bit       (4'd0),
     .dpcch_done      (s2_dpcch_done),
     .ovsf_neg        (s2_ovsf_neg),
     .code            (s2_code),
@@ -375,117 +388,109 @@ module despreader #(
     .rd_chip         (s2_rd_chip),
     .desc_valid      (s2_desc_valid),
     .desc_dpdch      (s2_desc_dpdch),
-    .desc_finger     (s2_desc_finger),
     .desc_user       (s2_desc_user),
     .desc_use        (s2_desc_use),
     .desc_estimate   (s2_desc_estimate),
     .desc_pilot      (s2_desc_pilot),
-    .ctl_valid       (s2_ctl_valid),
-    .ctl_finger      (s2_ctl_finger),
     .ctl_sample      (s2_ctl_sample),
     .ctl_code_r      (s2_ctl_code_r),
     .ctl_code_i      (s2_ctl_code_i),
-    .ctl_ovsf_neg    (s2_ctl_ovsf_neg),
     .ctl_dpdch_start (s2_ctl_dpdch_start),
-    .ctl_dpdch_end   (s2_ctl_dpdch_end),
-    .ctl_dpcch_done  (s2_ctl_dpcch_done),
-    .ctl_shift       (s2_ctl_shift),
-    .ctl_use         (s2_ctl_use)
+    .acc_ovsf_neg    (s2_acc_ovsf_neg),
+    .acc_dpdch_end   (s2_acc_dpdch_end),
+    .acc_dpcch_done  (s2_acc_dpcch_done),
+    .sum_shift       (s2_sum_shift),
+    .sym_valid       (s2_sym_valid)
   );
 
   // LANES
+  // Both antennas' lanes of a stage run on one control and give their
+  // symbols together.
+  assign s1_lane0_valid = s1_sym_valid;
+  assign s1_lane1_valid = s1_sym_valid;
+  assign s2_lane0_valid = s2_sym_valid;
+  assign s2_lane1_valid = s2_sym_valid;
+
   desp_lane #(
-    .NUM_FINGERS (NUM_FINGERS),
-    .STAGE       (1)
+    .NUM_FINGERS (NUM_FINGERS)
   ) u_s1_lane0 (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
-    .ctl_valid       (s1_ctl_valid),
-    .ctl_finger      (s1_ctl_finger),
+    .ctl_finger      (ctl_finger),
     .ctl_sample      (s1_ctl_sample),
     .ctl_code_r      (s1_ctl_code_r),
     .ctl_code_i      (s1_ctl_code_i),
-    .ctl_ovsf_neg    (s1_ctl_ovsf_neg),
     .ctl_dpdch_start (s1_ctl_dpdch_start),
-    .ctl_dpdch_end   (s1_ctl_dpdch_end),
-    .ctl_dpcch_done  (s1_ctl_dpcch_done),
-    .ctl_shift       (s1_ctl_shift),
-    .ctl_use         (s1_ctl_use),
+    .acc_open        (acc_open),
+    .acc_ovsf_neg    (s1_acc_ovsf_neg),
+    .acc_dpdch_end   (s1_acc_dpdch_end),
+    .acc_dpcch_done  (s1_acc_dpcch_done),
+    .sum_shift       (s1_sum_shift),
     .rdata           (raw_rdata0),
-    .sym_valid       (s1_lane0_valid),
     .sym_i           (s1_lane0_i),
     .sym_q           (s1_lane0_q)
   );
 
   desp_lane #(
-    .NUM_FINGERS (NUM_FINGERS),
-    .STAGE       (1)
+    .NUM_FINGERS (NUM_FINGERS)
   ) u_s1_lane1 (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
-    .ctl_valid       (s1_ctl_valid),
-    .ctl_finger      (s1_ctl_finger),
+    .ctl_finger      (ctl_finger),
     .ctl_sample      (s1_ctl_sample),
     .ctl_code_r      (s1_ctl_code_r),
     .ctl_code_i      (s1_ctl_code_i),
-    .ctl_ovsf_neg    (s1_ctl_ovsf_neg),
     .ctl_dpdch_start (s1_ctl_dpdch_start),
-    .ctl_dpdch_end   (s1_ctl_dpdch_end),
-    .ctl_dpcch_done  (s1_ctl_dpcch_done),
-    .ctl_shift       (s1_ctl_shift),
-    .ctl_use         (s1_ctl_use),
+    .acc_open        (acc_open),
+    .acc_ovsf_neg    (s1_acc_ovsf_neg),
+    .acc_dpdch_end   (s1_acc_dpdch_end),
+    .acc_dpcch_done  (s1_acc_dpcch_done),
+    .sum_shift       (s1_sum_shift),
     .rdata           (raw_rdata1),
-    .sym_valid       (s1_lane1_valid),
     .sym_i           (s1_lane1_i),
     .sym_q           (s1_lane1_q)
   );
 
   desp_lane #(
-    .NUM_FINGERS (NUM_FINGERS),
-    .STAGE       (2)
+    .NUM_FINGERS (NUM_FINGERS)
   ) u_s2_lane0 (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
-    .ctl_valid       (s2_ctl_valid),
-    .ctl_finger      (s2_ctl_finger),
+    .ctl_finger      (ctl_finger),
     .ctl_sample      (s2_ctl_sample),
     .ctl_code_r      (s2_ctl_code_r),
     .ctl_code_i      (s2_ctl_code_i),
-    .ctl_ovsf_neg    (s2_ctl_ovsf_neg),
     .ctl_dpdch_start (s2_ctl_dpdch_start),
-    .ctl_dpdch_end   (s2_ctl_dpdch_end),
-    .ctl_dpcch_done  (s2_ctl_dpcch_done),
-    .ctl_shift       (s2_ctl_shift),
-    .ctl_use         (s2_ctl_use),
+    .acc_open        (acc_open),
+    .acc_ovsf_neg    (s2_acc_ovsf_neg),
+    .acc_dpdch_end   (s2_acc_dpdch_end),
+    .acc_dpcch_done  (s2_acc_dpcch_done),
+    .sum_shift       (s2_sum_shift),
     .rdata           (res_rdata0),
-    .sym_valid       (s2_lane0_valid),
     .sym_i           (s2_lane0_i),
     .sym_q           (s2_lane0_q)
   );
 
   desp_lane #(
-    .NUM_FINGERS (NUM_FINGERS),
-    .STAGE       (2)
+    .NUM_FINGERS (NUM_FINGERS)
   ) u_s2_lane1 (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
-    .ctl_valid       (s2_ctl_valid),
-    .ctl_finger      (s2_ctl_finger),
+    .ctl_finger      (ctl_finger),
     .ctl_sample      (s2_ctl_sample),
     .ctl_code_r      (s2_ctl_code_r),
     .ctl_code_i      (s2_ctl_code_i),
-    .ctl_ovsf_neg    (s2_ctl_ovsf_neg),
     .ctl_dpdch_start (s2_ctl_dpdch_start),
-    .ctl_dpdch_end   (s2_ctl_dpdch_end),
-    .ctl_dpcch_done  (s2_ctl_dpcch_done),
-    .ctl_shift       (s2_ctl_shift),
-    .ctl_use         (s2_ctl_use),
+    .acc_open        (acc_open),
+    .acc_ovsf_neg    (s2_acc_ovsf_neg),
+    .acc_dpdch_end   (s2_acc_dpdch_end),
+    .acc_dpcch_done  (s2_acc_dpcch_done),
+    .sum_shift       (s2_sum_shift),
     .rdata           (res_rdata1),
-    .sym_valid       (s2_lane1_valid),
     .sym_i           (s2_lane1_i),
     .sym_q           (s2_lane1_q)
   );

@@ -21,12 +21,12 @@ module finger_table #(
   input  logic [31:0]                est_value,
 
   output logic                       fetch_valid,    // finger f in phase f - 2
-  output logic [4:0]                 fetch_finger,
-  output logic [42:0]                fetch_cur,
-  output logic [42:0]                fetch_prev,
+  output logic [10:0]                fetch_cur,      // versions without their estimates
+  output logic [10:0]                fetch_prev,
   output logic [15:0]                fetch_start,
   output logic [15:0]                fetch_prev_start,
   output logic                       fetch_check,    // prev is live and holds an assigned version
+  output logic                       hold_valid,     // finger f in phase f - 1
 
   output logic                       bus_valid,
   output logic [4:0]                 bus_finger,
@@ -57,7 +57,7 @@ module finger_table #(
   localparam logic [5:0]  FIRST_INDEX   = 6'd3;     // finger fetched in phase 0
   localparam logic [15:0] SETTLE_CHIPS  = 16'd512;
 
-  logic [NUM_FINGERS-1:0] decide_q;    // one copy per finger
+  logic                   decide_q;
 
   logic [NUM_FINGERS-1:0] pend_valid;
   logic [NUM_FINGERS-1:0] pend_enable;
@@ -69,11 +69,11 @@ module finger_table #(
   logic [15:0]            start      [NUM_FINGERS];
   logic [15:0]            prev_start [NUM_FINGERS];
   logic [NUM_FINGERS-1:0] settled;
+  logic [NUM_FINGERS-1:0] settle_q;    // settles at the next decision
   logic [NUM_FINGERS-1:0] cur_made;    // for the two-versions check
   logic [NUM_FINGERS-1:0] prev_made;
 
   logic [NUM_FINGERS-1:0] staged_valid;
-  logic [31:0]            staged     [NUM_FINGERS];
 
   logic       fa_hit_any;
   logic [4:0] fa_finger;
@@ -84,16 +84,14 @@ module finger_table #(
   // DECISION PHASE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      decide_q <= '0;
+      decide_q <= 1'b0;
     end else begin
-      decide_q <= {NUM_FINGERS{seq_run && (seq_phase == DECIDE_PHASE - 6'd1)}};
+      decide_q <= seq_run && (seq_phase == DECIDE_PHASE - 6'd1);
     end
   end
 
   // FINGERS
   for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_finger
-    logic [15:0] age;
-    logic        settle_q;
     logic        settle_now;
     logic        settled_now;
     logic [1:0]  cur_user;
@@ -113,20 +111,8 @@ module finger_table #(
     assign cur_enable = cur[f][9];
     assign fa_hit     = fa_hit_any && (fa_finger == 5'(f));
     assign est_hit    = est_we && (est_finger == 5'(f));
-    assign age        = chip_next - start[f];
 
-    // SETTLING
-    // Start and settled flag change only in the decision phase, so the
-    // comparison can be registered a cycle ahead of it.
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        settle_q <= 1'b0;
-      end else begin
-        settle_q <= !settled[f] && (age == SETTLE_CHIPS);
-      end
-    end
-
-    assign settle_now  = settle_q;
+    assign settle_now  = settle_q[f];
     assign settled_now = settled[f] || settle_now;
 
     // VERSION RULES
@@ -138,15 +124,15 @@ module finger_table #(
     assign relevant_user = cur_enable ? cur_user : word_user;
 
     // Rule 1 takes a pending assignment, rule 2 only a finger with none pending
-    assign take_assign   = decide_q[f] && settled_now && word_valid && boundary_next[relevant_user];
-    assign take_estimate = decide_q[f] && settled_now && !word_valid && cur_enable
+    assign take_assign   = decide_q && settled_now && word_valid && boundary_next[relevant_user];
+    assign take_estimate = decide_q && settled_now && !word_valid && cur_enable
                            && staged_valid[f] && boundary_next[cur_user];
 
     always_comb begin
       if (take_assign) begin
         made = {32'd0, 1'b0, word_enable, word_delay, word_user};
       end else begin
-        made = {staged[f], 1'b1, 1'b1, cur[f][8:0]};
+        made = {prev[f][42:11], 1'b1, 1'b1, cur[f][8:0]};
       end
     end
 
@@ -168,6 +154,10 @@ module finger_table #(
     end
 
     // VERSIONS
+    // A settled finger's previous version is its present one, so the fetch
+    // reads cur for both and prev holds the staged estimate instead. An
+    // estimate needs a whole pilot field counted under the present version,
+    // which ends at least 1536 chips after the version began.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         cur[f]        <= '0;
@@ -185,11 +175,15 @@ module finger_table #(
         settled[f]    <= 1'b0;
         cur_made[f]   <= 1'b1;
         prev_made[f]  <= cur_made[f];
-      end else if (decide_q[f] && settle_now) begin
-        prev[f]       <= cur[f];
-        prev_start[f] <= start[f];
-        settled[f]    <= 1'b1;
-        prev_made[f]  <= cur_made[f];
+      end else begin
+        if (decide_q && settle_now) begin
+          prev_start[f] <= start[f];
+          settled[f]    <= 1'b1;
+          prev_made[f]  <= cur_made[f];
+        end
+        if (est_hit) begin
+          prev[f][42:11] <= est_value;
+        end
       end
     end
 
@@ -197,20 +191,23 @@ module finger_table #(
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         staged_valid[f] <= 1'b0;
-        staged[f]       <= '0;
       end else if (take_assign || take_estimate) begin
         staged_valid[f] <= 1'b0;
       end else if (est_hit) begin
         staged_valid[f] <= 1'b1;
-        staged[f]       <= est_value;
       end
+    end
+
+    always_ff @(posedge clk) begin
+      assert ((est_hit && !settled[f] && !(decide_q && settle_now)) !== 1'b1)
+        else $error("finger_table: estimate for finger %0d before its version settled", f);
     end
 
   end
 
   // Estimates are written well before the decision phase.
   always_ff @(posedge clk) begin
-    assert ((est_we && decide_q[0]) !== 1'b1) else $error("finger_table: estimate written in the decision phase");
+    assert ((est_we && decide_q) !== 1'b1) else $error("finger_table: estimate written in the decision phase");
   end
 
   // FINGER FETCH
@@ -256,6 +253,9 @@ module finger_table #(
   assign read_settled   = SLOTS'(settled);
   assign read_prev_made = SLOTS'(prev_made);
 
+  logic [4:0] fetch_finger;
+  logic       fetch_settled;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_valid      <= 1'b0;
@@ -265,25 +265,61 @@ module finger_table #(
       fetch_start      <= '0;
       fetch_prev_start <= '0;
       fetch_check      <= 1'b0;
+      fetch_settled    <= 1'b0;
     end else begin
       fetch_valid      <= fetch;
       fetch_finger     <= index[4:0];
-      fetch_cur        <= read_cur[pick];
-      fetch_prev       <= read_prev[pick];
+      fetch_cur        <= read_cur[pick][10:0];
+      fetch_prev       <= read_settled[pick] ? read_cur[pick][10:0] : read_prev[pick][10:0];
+      fetch_settled    <= read_settled[pick];
       fetch_start      <= read_start[pick];
       fetch_prev_start <= read_prev_start[pick];
       fetch_check      <= !read_settled[pick] && read_prev_made[pick];
     end
   end
 
+  // SETTLE TEST
+  // Start and settled change only in the decision phase, and every finger
+  // is fetched once between two decisions, so one comparison at the fetch
+  // serves them all. It uses the stage-one chip of the next decision, which
+  // is chip_next + 1 until the sequencer moves in phase 0.
+  logic        settle_early;
+  logic [15:0] settle_chip;
+  logic        settle_hit;
+
+  assign settle_early = (seq_phase > DECIDE_PHASE) || (seq_phase == 6'd0);
+  assign settle_chip  = chip_next + {15'd0, settle_early} - SETTLE_CHIPS;
+  assign settle_hit   = !read_settled[pick] && (read_start[pick] == settle_chip);
+
+  for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_settle
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        settle_q[f] <= 1'b0;
+      end else if (fetch && (pick == INDEX_BITS'(f))) begin
+        settle_q[f] <= settle_hit;
+      end
+    end
+
+    // The flag a fetch leaves is the age test at the decision itself.
+    always_ff @(posedge clk) begin
+      assert ((decide_q && (settle_q[f] != (!settled[f] && (16'(chip_next - start[f]) == SETTLE_CHIPS)))) !== 1'b1)
+        else $error("finger_table: settle flag of finger %0d differs from its age", f);
+    end
+  end
+
   // FINGER BUS
-  // The fetch reaches the bus two cycles later, finger f in phase f.
-  logic        hold_valid;
+  // The fetch reaches the bus two cycles later, finger f in phase f. The
+  // estimates are not needed before the bus, so they are selected a second
+  // time in phase f - 1, after the same decision as the fetch.
   logic [4:0]  hold_finger;
-  logic [42:0] hold_cur;
-  logic [42:0] hold_prev;
+  logic [10:0] hold_cur;
+  logic [10:0] hold_prev;
   logic [15:0] hold_start;
   logic [15:0] hold_prev_start;
+  logic        hold_settled;
+  logic [INDEX_BITS-1:0] hold_pick;
+
+  assign hold_pick = hold_finger[INDEX_BITS-1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -293,6 +329,7 @@ module finger_table #(
       hold_prev       <= '0;
       hold_start      <= '0;
       hold_prev_start <= '0;
+      hold_settled    <= 1'b0;
       bus_valid       <= 1'b0;
       bus_finger      <= 5'd0;
       bus_cur         <= '0;
@@ -306,10 +343,11 @@ module finger_table #(
       hold_prev       <= fetch_prev;
       hold_start      <= fetch_start;
       hold_prev_start <= fetch_prev_start;
+      hold_settled    <= fetch_settled;
       bus_valid       <= hold_valid;
       bus_finger      <= hold_finger;
-      bus_cur         <= hold_cur;
-      bus_prev        <= hold_prev;
+      bus_cur         <= {read_cur[hold_pick][42:11], hold_cur};
+      bus_prev        <= {hold_settled ? read_cur[hold_pick][42:11] : read_prev[hold_pick][42:11], hold_prev};
       bus_start       <= hold_start;
       bus_prev_start  <= hold_prev_start;
     end
