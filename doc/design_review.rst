@@ -181,3 +181,88 @@ A row whose covering run does not exist yet, or does not pass yet, says so.
        reset length the ``clk`` side drops its acknowledge well inside the
        reset, so an idle flag that the reset set instead of cleared would
        not show at the ports; that mutant is not caught by any run.
+
+Release 1.1 area changes
+------------------------
+
+The changed plan for release 1.1 (the regenerator's multiplier lanes, sums
+and window, the despreader's shared user timing and finger table, and the
+combiner's one-part stage one, pilot ring and shared queue read port) was
+read in the same way, by the requirements and the changed plan alone, with
+a finger reassigned mid-slot, SF 4 and SF 256 together, 20 fingers at the
+last slot of a chip and a reset in mid-traffic worked through it. The
+reading found the rows below. It also recomputed the regenerator's one-lane
+schedule (last sum in phase 27 at 12 fingers), the read-modify-write (4 of 5
+cycles), the stage-two deadline (35 chips of margin), the one-type-per-chip
+rule of the combiner and the width bounds, and found them right.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - T1
+     - high
+     - The decision queue shifts at the stage-one decision in phase 27 while
+       the stage-one count moved only in phase 32, so the regenerator's
+       reads in phases 28 to 31 took the position one place off (an SF-4
+       user at chip 403 read the decision of symbol 31 for symbol 30).
+     - The stage-one DPDCH count moves together with the shift, in the same
+       cycle, so the position ``c - 1 - i`` holds at every read.
+     - ``workload`` and ``sf256_delays`` (SF 4 and SF 256, searcher words
+       and stage-two symbols compared with the model).
+   * - T2
+     - note
+     - The settle test at the fetch was written as "the finger's flag", which
+       would make a finger settled only at the one decision where its age is
+       512, and an assignment 2560 chips into a version would wait about
+       51 ms.
+     - The test gives an event that sets the sticky settled bit at the
+       decision; the bit is cleared when a version is made. The plan says
+       so, and an RTL assertion compares the event with the age test of
+       release 1.0 at every decision.
+     - ``reassign``, ``enable_late`` and the assertion, in every run.
+   * - T3
+     - note
+     - Read literally, the pass unit's three stages followed by the shift
+       register put stage-one user 0 out of place in phase 32.
+     - The last stage of a pass is the first place of the shift register:
+       the pass issued in phase ``p`` is in place 0 in phase ``p + 3``.
+     - Every bench run (the period registers of both stages feed every
+       symbol); assertion that the inputs hold from phase 22 to the load.
+   * - T4
+     - note
+     - The pilot ring needs exactly ``F`` DPCCH descriptors in finger order in
+       every DPCCH chip; a descriptor withheld for a disabled finger would
+       shift the other fingers' sums.
+     - Every finger sends a valid DPCCH descriptor in every stage-one DPCCH
+       chip, whatever its enable or set; separate bits say whether its entry
+       is updated, cleared or kept.
+     - Assertions on the finger order in the ring; ``enable_late`` and
+       ``reassign`` (disabled fingers beside enabled ones).
+   * - T5
+     - note
+     - A history entry of 4 bits seemed unable to hold the set and valid
+       information of a chip.
+     - No change: the entry keeps the set marker, and a chip of a disabled
+       set is made 0 by its epoch's zero weights, as in release 1.0.
+     - ``commit`` (sets enabled and disabled mid-traffic).
+   * - T6
+     - note
+     - The regenerator's sum width was not derived in the changed plan.
+     - The sums keep ``21 + clog2(F)`` bits, since a weighted sample stays
+       within 21 bits whatever the weights; stated in the plan.
+     - ``workload`` at 12 and 20 fingers.
+   * - T7
+     - note
+     - Figures of the changed plan disagreed: the expected regenerator total,
+       the product phases in the read-modify-write table, the budget row of
+       the regenerator, the residual port count (25 of 36 at 20 fingers, not
+       26) and the stage-one accumulator width.
+     - The plan's figures were replaced by those of the RTL as built and of
+       synthesis (run r12).
+     - Run r12.

@@ -180,8 +180,10 @@ A valid ``E_next`` enters the finger at its next version (below). ``E`` is an
 
 The combiner keeps the field sums of the fingers in a ring of ``F`` entries
 rather than in a store addressed by finger number. In a DPCCH chip every finger
-sends its descriptor in finger order, one per cycle, so the ring moves by one
-entry per DPCCH descriptor. The head is always the entry of the descriptor's
+sends its descriptor in finger order, one per cycle, whatever its enable, its
+activity or its user's set, and a separate bit of the descriptor says whether
+the entry is updated, cleared or kept, so the ring moves by one entry per
+DPCCH descriptor. The head is always the entry of the descriptor's
 finger, and it goes to the tail updated, cleared or unchanged. After the ``F``
 descriptors of a chip the ring is back in its starting place. The RTL asserts
 that a DPCCH descriptor of finger ``f > 0`` follows that of ``f - 1`` in the
@@ -352,7 +354,12 @@ a sum that has no product yet: the adder then reads the constant and the
 subtrahend reads 0. The flags are set in phase 31. With one lane the sample-0
 sums are rounded and saturated into 10-bit held values in phase ``F + 4``,
 when sample 1 starts, and the same sums then collect sample 1. With two
-lanes every sample has its own sums, rounded as they are read.
+lanes every sample has its own sums, rounded as they are read. A real
+product of an 8-bit estimate and a 14-bit pulse value stays within 21 bits
+with the add of its component, so the sums keep ``21 + clog2(F)`` bits, as in
+release 1.0. A history entry keeps 4 bits (set marker, swap and the two
+signs): a chip of a disabled set is made 0 through the zero weights of its
+epoch, so no valid bit is needed.
 
 The read-modify-write requests chip ``x`` in phase 26 and writes it back in
 phase 30. One chain of two saturating subtractions per sample field takes the
@@ -453,8 +460,9 @@ The stage chips, the reference counts and the user sets change in phase 1
 and then hold for the rest of the period. One pass unit therefore serves
 every user of both stages, one (stage, user) pair per cycle: stage one's
 users 0 to 3 in phases 22 to 25 and stage two's in 26 to 29. A pass takes
-three cycles (set choice, user blocks, symbol timing) and its result enters
-an eight-deep shift register that moves every cycle. In phase 32 that
+three cycles (set choice, user blocks, symbol timing), and its last stage is
+the first place of an eight-deep shift register that moves every cycle, so
+the pass issued in phase ``p`` is in place 0 in phase ``p + 3``. In phase 32 that
 register holds all eight results in fixed places, the period registers load
 from it, and the finger table reads the slot boundary of each user at the
 stage-one next chip from it. Symbol timing reads the set fields again under
@@ -470,6 +478,10 @@ fetched once between two decisions, so the settle test is made at the
 fetch. The fetched start is compared with the stage-one chip of the next
 decision less 512, which is ``chip_next + 1`` for a fetch in phases 33 to 35 or
 0 and ``chip_next`` from phase 1 on, and the result is kept for the decision.
+The result is an event: at the decision it sets the finger's settled bit,
+which stays set until the next version is made (reset: settled 1, event 0).
+An assertion compares the event with the age test of release 1.0 at every
+decision.
 
 While a finger is settled its previous version equals the present one, so
 the fetch delivers ``cur`` as both and ``prev`` holds the staged estimate. This
@@ -551,7 +563,7 @@ finds both words full is lost but keeps its index, so later chips keep their
 window positions. Samples closer than four cycles are beyond the contract and
 the words made from them are undefined; only ``STATUS.wb_overflow`` is then
 meaningful. The
-raw pair uses 22 of 36 slots at 20 fingers and the residual pair 26, so the
+raw pair uses 22 of 36 slots at 20 fingers and the residual pair 25, so the
 chip rate holds for every ``NUM_FINGERS`` from 12 to 20.
 
 Budgets
