@@ -383,6 +383,28 @@ changes an output that a run can reach:
   symbol just decided is then written in every cycle, and the last write
   carries the decision before any unit reads that entry.
 
+Release 1.1 reworked the regenerator, the despreader and the combiner, so
+the draw moved again. On the merged RTL (run r12) the locked bench catches 28
+of 30 mutants of all modules (two more proved equivalent) and 18 of 20 in
+control logic. The survivors:
+
+* ``finger_table``, the phase test of the new settle test inverted
+  (``seq_phase > DECIDE_PHASE``). The fetch then compares a finger's start
+  with the chip one off, so a version settles at an age of 511 or 513
+  chips instead of 512. That changes an output only where a finger's
+  assignment waits for a slot boundary of its new user that falls exactly
+  512 chips after its present version began, and no run makes one. This
+  survivor needs a better test, which is not written yet (open).
+* ``regen_multiplier``, valid of lane 0 stuck at 1. A lane cycle without a
+  sample carries zero products, which add nothing to a sum that has already
+  started, and a sum's restart flag is set in phase 31, after the last
+  product. We found no case in which it shows, without a proof.
+* ``regen_history``, the entry preparation taking every cycle but phase 32
+  for the set marker. Its chip and switch inputs are stable from phase 31
+  to 33, as for the survivor of release 1.0 in the same register.
+* ``regport_user``, the decision strobe inverted for the settle period, the
+  register of the release 1.0 survivor above. It was not analysed further.
+
 A finger's pilot sum with bit 12 inverted survived the first draws. Every
 finger's DPCCH symbols arrive exactly 9216 cycles apart, so a bit that
 toggles in every cycle in between is back in place when it is read, and the
