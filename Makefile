@@ -85,15 +85,6 @@ doc/layout.png: $(BUILD)/final.gds flow/picture.py
 
 picture: doc/layout.png
 
-# The ECO level's placement coloured by unit, for the integration notes.
-doc/units.png: $(ECO_BUILD)/final.odb flow/unit_picture.py
-	$(ECO_VIEWS) klayout -zz -r flow/unit_picture.py -rd def_file=$(ECO_BUILD)/final.def \
-	  -rd netlist=$(ECO_BUILD)/final.v -rd out_file=$@ > $(ECO_BUILD)/logs/unit_picture.log 2>&1 \
-	  || { tail -20 $(ECO_BUILD)/logs/unit_picture.log; exit 1; }
-	@tail -2 $(ECO_BUILD)/logs/unit_picture.log
-
-unit-picture: doc/units.png
-
 # CHECKS
 $(BUILD)/check.stamp: FORCE $(BUILD)/placed.odb
 	$(call stamp,$(call run_check,flow/check_floorplan.tcl),$(BUILD)/floorplan.def $(BUILD)/placed.def flow/check_floorplan.tcl flow/settings.tcl flow/pdn.tcl flow/place.tcl)
@@ -152,6 +143,15 @@ ECO_VIEWS  = PLATFORM_DIR=$(ECO_KIT) TECH_LEF=$(ECO_KIT)/lef/$(notdir $(TECH_LEF
   LAYER_TECH=$(ECO_KIT)/$(notdir $(LAYER_TECH))
 ECO_KIT_FILES = $(KIT_COPY)/dont_use.txt $(KIT_COPY)/setRC.tcl $(KIT_COPY)/$(notdir $(RC_RULES)) \
   $(KIT_COPY)/lib/$(notdir $(CELL_LIB_SLOW)) $(KIT_COPY)/lib/$(notdir $(CELL_LIB_FAST))
+
+# The ECO level's placement coloured by unit, for the integration notes.
+doc/units.png: $(ECO_BUILD)/final.odb flow/unit_picture.py
+	$(ECO_VIEWS) klayout -zz -r flow/unit_picture.py -rd def_file=$(ECO_BUILD)/final.def \
+	  -rd netlist=$(ECO_BUILD)/final.v -rd out_file=$@ > $(ECO_BUILD)/logs/unit_picture.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/logs/unit_picture.log; exit 1; }
+	@tail -2 $(ECO_BUILD)/logs/unit_picture.log
+
+unit-picture: doc/units.png
 
 $(ECO_BUILD)/final.stamp: FORCE $(BUILD)/final.odb $(KIT_COPY)/dont_use.txt
 	$(call stamp,$(call run_layout,flow/kit_eco.tcl) $(TOOL_VERSIONS),$(BUILD)/final.odb flow/kit_eco.tcl \
