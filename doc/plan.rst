@@ -620,18 +620,23 @@ Sizes
 -----
 
 The floorplan is sized from the synthesized netlist, not from an estimate.
-At 12 fingers synthesis gives 1.489 mm2 of standard cells (with scan flops
-after the swap) and the nine macros take 0.424 mm2. At 52% starting
-utilization the core is therefore 3.679 mm2, which at 3:2 is 2356.3 by
-1561.1 um, and the die adds a margin of about 15 um on each side between
-the pins and the first row (2387.1 by 1591.4 um, 3.799 mm2). The clock trees, hold
-buffers and repairs raise the utilization to 62.7% after routing.
+At 12 fingers the release 1.1 netlist has 64,929 logic cells and 1.242 mm2
+of standard cells with scan flops after the swap, and the nine macros take
+0.424 mm2. At 52% starting utilization the core is therefore 3.204 mm2,
+which at 3:2 is 2197.4 by 1455.3 um, and the die adds a margin of about 15
+um on each side between the pins and the first row (2228.3 by 1485.5 um,
+3.310 mm2, against 3.799 mm2 in release 1.0). The clock trees, hold buffers
+and repairs raise the utilization to 62.5% after routing (run r12).
 
 The north row holds four 416.6 um residual banks and the south row four raw
-banks, so each row is 1667 um of macros plus its gaps, and the north gap
-left for the searcher pins and the assignment fanout is far wider than the
-150 um the pins need. The keep-out in front of each pin edge and the 2.5 um
-halo round each macro keep cell rows clear of the SRAMs' n-wells.
+banks, so each row is 1667 um of macros plus its gaps. The south row runs
+from 251.0 to 1977.6 um with 20 um gaps inside a core that ends at 2212.8 um,
+and the north gap between the residual pairs is 490.9 um, still far wider
+than the 150 um that the searcher pins and the assignment fanout need. The
+floorplan script stops if the north gap falls under 150 um, which leaves
+room for the south row too, and on any macro placed illegally. The keep-out in front of
+each pin edge and the 2.5 um halo round each macro keep cell rows clear of
+the SRAMs' n-wells.
 
 Floorplan
 ---------
