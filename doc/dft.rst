@@ -154,14 +154,15 @@ clock gates included, and adds the derates and the uncertainty.
 Results
 -------
 
-On the first routed layout at 12 fingers (``final.v``, 17,181 scan flops):
+On the release 1.1 frozen layout at 12 fingers (``final.v``, 15,243 scan
+flops, run r13):
 
-=====  =======  ======  ============  ======
-chain  clock    length  bits checked  result
-=====  =======  ======  ============  ======
-0-7    clk      2,132   2,420 each    pass
-8      clk_reg  125     4,427         pass
-=====  =======  ======  ============  ======
+=====  =======  ===========  ============  ======
+chain  clock    length       bits checked  result
+=====  =======  ===========  ============  ======
+0-7    clk      1,889-1,890  2,178-2,179   pass
+8      clk_reg  125          3,943         pass
+=====  =======  ===========  ============  ======
 
 The trace and the shift simulation take under 10 s together, and the
 four-state run passes in under a second.
@@ -172,12 +173,12 @@ extraction, read at both corners):
 ======  =======  =========  ======  =====  =====  =====  =====
 corner  clock    sinks      count   min    mean   max    skew
 ======  =======  =========  ======  =====  =====  =====  =====
-slow    clk      registers  17,056  1.662  1.740  1.825  0.162
-slow    clk      SRAMs      9       1.664  1.695  1.721  0.056
-slow    clk_reg  registers  125     0.446  0.452  0.457  0.011
-fast    clk      registers  17,056  0.739  0.768  0.797  0.058
-fast    clk      SRAMs      9       0.737  0.745  0.752  0.015
-fast    clk_reg  registers  125     0.192  0.195  0.197  0.005
+slow    clk      registers  15,118  1.670  1.775  1.863  0.192
+slow    clk      SRAMs      9       1.692  1.739  1.789  0.097
+slow    clk_reg  registers  125     0.435  0.436  0.437  0.003
+fast    clk      registers  15,118  0.739  0.773  0.801  0.062
+fast    clk      SRAMs      9       0.746  0.756  0.767  0.021
+fast    clk_reg  registers  125     0.188  0.189  0.190  0.002
 ======  =======  =========  ======  =====  =====  =====  =====
 
 Each check was seen to fail on a bad input:

@@ -5,12 +5,13 @@ Jiujiang-PIC is one flat hard block on IHP SG13G2, clocked at 138.24 MHz, and
 the chip carries six instances, one per sector. These notes are for the chip
 team. The views named here come from ``make views`` (ECO database, on the
 updated kit) or ``make views VIEWS_LEVEL=frozen``, and the figures from the
-whole sign-off runs r07 (frozen) and r09 (ECO) in ``runs/``.
+whole sign-off of release 1.1, run r13 in ``runs/`` (both levels in one
+``make signoff``).
 
 Outline and pins
 ----------------
 
-The block is a 3:2 rectangle of 2387.07 by 1591.38 um (3.799 mm2), with the
+The block is a 3:2 rectangle of 2228.31 by 1485.54 um (3.310 mm2), with the
 core about 15 um inside the die on each side. Every signal pin sits on the die
 edge of its interface, and the macro pin edges face the core.
 
@@ -33,21 +34,22 @@ route over the whole block on it.
 Power
 -----
 
-``VDD`` and ``VSS`` are TopMetal1 straps that run north to south over the
-core in pairs every 75.6 um (35 shapes of ``VDD``, 36 of ``VSS``). They are
-the block's supply pins. The static drop figure (0.07% on ``VDD``, 0.09% on
-``VSS``, 1.1 mV at most, on the workload) assumes that each strap is fed along
-its whole length, so the chip's TopMetal2 straps must cross every TopMetal1
-strap of the block and be joined to it by TopVia2. A strap fed only at its
-two ends would drop about 6 mV (0.5%) at its middle, as the plan's power grid
-section derives. The specification's 2% per rail is shared between the
+``VDD`` and ``VSS`` are TopMetal1 straps that run north to south over the core
+in pairs every 75.6 um (32 shapes of ``VDD``, 35 of ``VSS``). They are the
+block's supply pins. The static drop figure of the ECO level in r13 (0.089% on
+``VDD``, 0.072% on ``VSS``, 1.07 mV at most, on the workload) assumes that
+each strap is fed along its whole length, so the chip's TopMetal2 straps must
+cross every TopMetal1 strap of the block and be joined to it by TopVia2. A
+strap fed only at its two ends would drop about 6 mV (0.5%) at its middle, as
+the plan's power grid section derives for the release 1.0 outline, whose
+straps are 7% longer. The specification's 2% per rail is shared between the
 levels, since their drops add, so the chip's own grid may take the rest. The
-drop rests on the SRAMs' abstract supply pins, so it is an estimate inside
-the macros.
+drop rests on the SRAMs' abstract supply pins, so it is an estimate inside the
+macros.
 
-The block draws 120.7 mW on the workload at the typical corner on the
-installed kit (r07) and 122.4 mW on the updated kit (r09), of which 26 mW is
-the clock trees, so six instances need about 0.73 W.
+The block draws 106.8 mW on the workload at the typical corner on the
+installed kit and 108.2 mW on the updated kit (r13), of which 22 to 23 mW is
+the clock trees, so six instances need about 0.65 W.
 
 Clocks
 ------
@@ -64,10 +66,10 @@ earliest to the latest register, in ns):
 =======  ========  ======  ======  ======  ======
 level    clock     slow    skew    fast    skew
 =======  ========  ======  ======  ======  ======
-frozen   clk       1.941   0.171   0.833   0.072
-frozen   clk_reg   0.550   0.007   0.240   0.003
-ECO      clk       2.040   0.157   0.874   0.070
-ECO      clk_reg   0.563   0.007   0.246   0.003
+frozen   clk       1.775   0.192   0.773   0.062
+frozen   clk_reg   0.436   0.003   0.189   0.002
+ECO      clk       1.864   0.198   0.811   0.063
+ECO      clk_reg   0.442   0.003   0.191   0.002
 =======  ========  ======  ======  ======  ======
 
 The ECO level keeps the frozen trees cell for cell, and its clock wires are
@@ -114,7 +116,7 @@ Scan
 ----
 
 Full scan, with nine chains stitched by location: chains 0 to 7 on ``clk``
-with 2,132 flops each and chain 8 on ``clk_reg`` with 125. ``scan_en`` selects
+with 1,889 or 1,890 flops each and chain 8 on ``clk_reg`` with 125. ``scan_en`` selects
 shift and opens the clock gates, and ``test_mode`` routes each reset pin past
 its synchronizer. Shift runs at 25 MHz with the resets held high.
 ``doc/dft.rst`` gives the chain order and the shift test.

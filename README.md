@@ -21,11 +21,17 @@ edge facing the core. The specification is [doc/plan.rst](doc/plan.rst) with
 
 ## Releases
 
-Release 1.0, commit `7391ac8`, is the signed-off release, and the table
-below is its own. Main holds the work towards release 1.1, which recovers
-area in the RTL with the function unchanged (the measurement is
-[runs/r11](runs/r11_area_measurement.rst)); it is not signed off yet, and
-until it is, its layouts and figures are not those of the table.
+Release 1.0, commit `7391ac8`, is the signed-off release (its design files
+are those of `8532f62`, which run r10 rebuilt); it stays buildable from its
+own checkout. Main holds release 1.1, which recovers area in the RTL with the
+function unchanged: 64,929 logic cells at 12 fingers instead of 82,844, and
+a die of 3.310 mm2 instead of 3.799 mm2
+([runs/r11](runs/r11_area_measurement.rst),
+[runs/r12](runs/r12_area_recovery.rst)). Run r13 at `6f449cb` gave SIGNOFF
+PASS at both levels, and every project script passed but one: the
+equivalence of the ECO netlist with the RTL (`eco-equiv`) ended without an
+answer in its time budget, so release 1.1 is not signed off yet
+([runs/r13](runs/r13_release_1_1_signoff.rst)). The table below is r13's.
 
 ## Targets and results
 
@@ -33,35 +39,32 @@ The block has two levels. `jiujiang_pic` is the frozen design on the
 installed kit. `jiujiang_pic_eco` is the same routed database closed by ECO
 on the foundry's late release (five cells banned, Metal1 to Metal5
 capacitance 15% higher; see [doc/kit_update.rst](doc/kit_update.rst)), which
-is the acceptance point. Each figure names the commit and the run that gave
-it; the runs are in [runs/runs.rst](runs/runs.rst).
+is the acceptance point. Every figure below comes from run r13 at `6f449cb`
+(`make signoff` from an empty build folder); the runs are in
+[runs/runs.rst](runs/runs.rst).
 
-| target | specification | frozen (`991195e`, r07) | ECO on the updated kit (`ff5b24e`, r09) | state |
+| target | specification | frozen (r13) | ECO on the updated kit (r13) | state |
 |---|---|---|---|---|
-| main clock, setup at slow corner, 5% OCV, 3% uncertainty | 7.2338 ns | +0.847 ns func, +1.980 ns shift | +0.679 ns func, +1.940 ns shift | met |
-| hold, slow and fast corners, 50 ps | no negative slack | +0.091 ns fast, +0.293 ns slow | +0.092 ns fast, +0.302 ns slow | met |
+| main clock, setup at slow corner, 5% OCV, 3% uncertainty | 7.2338 ns | +0.268 ns func, +2.864 ns shift | +0.085 ns func, +2.750 ns shift | met |
+| hold, slow and fast corners, 50 ps | no negative slack | +0.062 ns fast, +0.232 ns slow | +0.062 ns fast, +0.233 ns slow | met |
 | register clock 50 MHz, scan shift 25 MHz | both modes timed | 39 of 39 slack items | 39 of 39 slack items | met |
-| port budgets | searcher 4.70, wideband 3.25, symbol 2.90, register 10.0 ns | sdc 23 of 23, port register skew 0.052 ns | sdc 23 of 23, port register skew 0.057 ns | met |
-| throughput | 36 cycles per chip at most | 36 | 36 | met |
-| outline (goal `die_area_um2`) | 3:2, 52% starting utilization, at most 3,798,800 um2 | die 2387.07 x 1591.38 um, 3,798,735 um2; 62.7% after routing | same outline (frozen check) ; 62.8% | met |
+| port budgets | searcher 4.70, wideband 3.25, symbol 2.90, register 10.0 ns | sdc 23 of 23, port register skew 0.051 ns | sdc 23 of 23, port register skew 0.051 ns | met |
+| throughput | 36 cycles per chip at most, 12 to 20 fingers | 36 (36 at 20 fingers in the simulator, r12) | 36 | met |
+| outline (goal `die_area_um2`) | 3:2, 52% starting utilization, at most 3,798,800 um2 | die 2228.31 x 1485.54 um, 3,310,244 um2; 62.5% after routing | same outline (frozen check); 62.6% | met |
 | macro pin edges | facing the core | all nine, keep-outs in front | unchanged (frozen check) | met |
 | layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 free | as required | as required | met |
-| static IR drop | 2% per rail | 0.09% (fed over all TopMetal1 pins) | 0.12% (same feed) | met on that feed |
+| static IR drop | 2% per rail | 0.087% (fed over all TopMetal1 pins) | 0.089% (same feed) | met on that feed |
 | DRC, LVS, antennas, routing | no marker | 0, 11 of 11, 0, 0 | 0, 11 of 11, 0, 0 | met |
-| gate-level runs, coverage, mutants | every run; 90% lines and branches; 26 of 30 and 14 of 20 | 22 of 22; 99.6% and 99.1%; 29 of 30 and 18 of 20 | the same | met |
-| ECO: banned cells | none left | (924 in the frozen netlist) | 0 in DEF and netlist | met |
-| ECO: changed or added cells beyond direct replacement | at most 10% | | 4 of 100,497 (0.004%); 924 replaced by 1,838 cells | met |
-| power on the workload, typical corner | | 120.7 mW | 122.4 mW | recorded |
-| cell count | about 33,000 (estimate) | 82,844 logic cells, 86,833 in all | the same netlist plus 918 cells | open: 2.5 times the estimate |
+| gate-level runs, coverage, mutants | every run; 90% lines and branches; 26 of 30 and 14 of 20 | 22 of 22; 99.7% and 99.1%; 28 of 30 and 18 of 20 | the same | met |
+| ECO: banned cells | none left | (614 in the frozen netlist) | 0 in DEF and netlist | met |
+| ECO: changed or added cells beyond direct replacement | at most 10% | | 1 of 79,782 (0.001%); 614 replaced by 1,219 cells | met |
+| cell count (goal of release 1.1) | at most 66,000 logic cells at 12 fingers (estimate 33,000) | 64,929 logic cells, 15,243 registers | the same netlist plus 606 cells | met; twice the estimate |
+| power on the workload, typical corner | | 106.8 mW | 108.2 mW | recorded |
 
-Both levels are signed off: the whole `signoff run` ended in **SIGNOFF
-PASS** for `jiujiang_pic` in r07 and for `jiujiang_pic_eco` in r09, and the
-project's own scripts passed on the same builds. Release 1.0 is commit
-`7391ac8`, the last commit of its documents, whose design files are those of
-`8532f62`; `make signoff SIGNOFF_FLAGS=--release` in a clean clone of
-`8532f62` rebuilt both levels and gave SIGNOFF PASS at both with every
-script passing (r10; the release leaves out the DRC deck's extra rules,
-which r07 and r09 ran on the same layouts). Timing and IR summaries of
+In r13 the whole `signoff run` ended in **SIGNOFF PASS** for `jiujiang_pic`
+(29 passed) and for `jiujiang_pic_eco` (32 passed), with the DRC deck's extra
+rule sets, and the project's own scripts passed on the same build except
+`eco-equiv`, which is pending (`signoff/pending`). Timing and IR summaries of
 both databases are in [doc/timing_ir.rst](doc/timing_ir.rst), and the notes
 for chip integration in [doc/integration.rst](doc/integration.rst).
 
@@ -77,9 +80,18 @@ ECO scripts.
 
 Open:
 
-- The cell count is 2.5 times the planned 33,000 (the regenerator alone is
-  about 25,000 cells; see [runs/r01](runs/r01_first_synthesis.rst)). The
-  netlist is inside the size bound of the limits.
+- The cell count is twice the planned 33,000 (64,929 logic cells, inside the
+  ceiling of 66,000); the regenerator, the despreader and the combiner
+  still take about 52,000 of them ([runs/r12](runs/r12_area_recovery.rst)).
+- The ECO level keeps 0.085 ns of setup slack, less than the 0.3 ns reserve
+  that the plan aims for; the worst path is the regenerator's merged pulse
+  stage, which the single multiplier lane at 12 fingers needs.
+- One mutant survivor of the release 1.1 draw (the finger table's settle
+  test) needs a better test, not written yet
+  ([doc/verification.rst](doc/verification.rst)).
+- The power grid's derivation in the plan (rail drop, strap spacing) was made
+  for the release 1.0 outline and not redone for the smaller one; the
+  sign-off drop of the new layout is 0.089%.
 - The IR figure feeds the grid over every TopMetal1 pin; the chip's real feed
   points are not known yet.
 - No metal fill is drawn, so density rules are not checked.
@@ -95,8 +107,10 @@ timing across a hierarchy does not apply.
 
 ## RTL freeze
 
-The RTL is frozen at commit `1a3e92b`. After it, an RTL change needs a reason
-from a report, a review or a failing test, named in its commit message.
+The release 1.1 RTL is frozen at commit `a4e35e1`, which the layout and the
+sign-off of r13 needed no change to (release 1.0 was frozen at `1a3e92b`).
+After it, an RTL change needs a reason from a report, a review or a failing
+test, named in its commit message.
 
 ## How to run
 
