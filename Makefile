@@ -182,12 +182,16 @@ eco-changes: $(ECO_BUILD)/final.odb
 	python3 flow/check_eco_changes.py --banned $(KIT_COPY)/dont_use.txt --frozen $(BUILD)/final.def \
 	  --eco $(ECO_BUILD)/final.def --map $(ECO_BUILD)/final.replaced.tsv --report $(ECO_BUILD)/changes.rpt
 
-$(ECO_BUILD)/equiv.stamp: FORCE $(ECO_BUILD)/final.odb
-	$(call stamp,$(run_equivalence) $(TOOL_VERSIONS),$(ECO_BUILD)/final.v $(RTL_FILES) tools/equiv.py $(ECO_KIT_FILES) $(MACRO_LIBS_SLOW))
+# The ECO netlist is compared register by register with the frozen placed
+# netlist, which the frozen level's own comparison proves equal to the RTL.
+# Against the RTL directly, one register bus of the release 1.1 netlist was
+# left undecided after 1800 s.
+$(ECO_BUILD)/equiv.stamp: FORCE $(ECO_BUILD)/final.odb $(BUILD)/equiv.rpt
+	$(call stamp,$(run_equivalence) $(TOOL_VERSIONS),$(ECO_BUILD)/final.v $(BUILD)/placed.v $(BUILD)/equiv.rpt tools/equiv.py $(ECO_KIT_FILES) $(MACRO_LIBS_SLOW))
 
 $(ECO_BUILD)/equiv.rpt: $(ECO_BUILD)/equiv.stamp
 	$(ECO_VIEWS) $(run_equivalence) --top $(DESIGN_TOP) --netlist $(ECO_BUILD)/final.v --work $(ECO_BUILD)/equiv \
-	  --hints $(BUILD)/stages --rtl $(RTL_FILES) > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
+	  --golden-netlist $(BUILD)/placed.v > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
 	mv $@.log $@
 
 eco-equiv: $(ECO_BUILD)/equiv.rpt
