@@ -513,8 +513,43 @@ def case_reassign(num_fingers):
     return Case("reassign", [segment])
 
 
+def case_settle(num_fingers):
+    plans = [UserPlan(0xC00001, sf_log=1), UserPlan(0xC00002, sf_log=1, frame_offset=1),
+             UserPlan(0xC00003, sf_log=0, frame_offset=2), UserPlan(0xC00004, sf_log=0, frame_offset=3)]
+    delays = [[7, 61], [24, 93], [2, 48, 83, 117], [15, 70, 39]]
+    fingers = [(3, 0, 7), (4, 0, 61), (5, 1, 24), (6, 1, 93), (7, 2, 2), (8, 2, 48), (9, 3, 15), (10, 3, 70)]
+    moved = [(0, 2, 83), (2, 2, 117), (1, 3, 39)]
+    target = 768 + SLOT_CHIPS + AGE_STAGE_TWO + 130
+    nco_freq = 0x00777777
+    channel = standard_channel(plans, delays, target + 40, seed=909, nco_freq=nco_freq,
+                               starts=[0, 256, 512, 768])
+    samples = samples_of(channel, target + 40)
+
+    events = pre_stream_setup(channel, plans, fingers + moved, nco_freq)
+    events = [event for event in events if event.kind != ASSIGN or
+              Assignment.from_word(event.data).finger not in (0, 1, 2)]
+
+    def last_call(boundary, early=0):
+        return dict(period=boundary + AGE_STAGE_ONE - 1 - early, phase=ASSIGN_LATE - 1)
+
+    # Fingers 0, 1 and 2 are fetched in phases 33 to 35, where the settle test takes the chip
+    # after the sequencer's. Each is disabled at one user's boundary and takes another user at
+    # that user's boundary exactly 512 chips later, so its path reaches user 2 or 3 from 3072
+    # or 3328 on only if its version settled in time.
+    events.append(assignment(0, 0, 61, enable=False, **last_call(0)))
+    events.append(assignment(2, 0, 7, enable=False, **last_call(0, early=1)))
+    events.append(assignment(1, 1, 24, enable=False, **last_call(256)))
+    events.append(assignment(0, 2, 83, **last_call(512)))
+    events.append(assignment(2, 2, 117, **last_call(512, early=1)))
+    events.append(assignment(1, 3, 39, **last_call(768)))
+    events.append(read(REG_STATUS, target - 20))
+    events.sort(key=lambda event: -1 if event.period is None else event.period)
+    segment = Segment(channel, samples, events, target, switches=[(0, 0), (256, 1), (512, 2), (768, 3)])
+    return Case("settle", [segment])
+
+
 BUILDERS = [case_workload, case_sf256_delays, case_enable_late, case_commit, case_ready, case_jitter,
-            case_reset_clk, case_reassign]
+            case_reset_clk, case_reassign, case_settle]
 NAMES = [builder.__name__[len("case_"):] for builder in BUILDERS]
 
 

@@ -6,7 +6,7 @@ import pytest
 
 MODEL = pathlib.Path(__file__).resolve().parent.parent
 CASES = MODEL.parent / "tests" / "cases"
-NAMES = ["workload", "sf256_delays", "enable_late", "commit", "ready", "jitter", "reset_clk", "reassign"]
+NAMES = ["workload", "sf256_delays", "enable_late", "commit", "ready", "jitter", "reset_clk", "reassign", "settle"]
 WIDTHS = {"meta.hex": 8, "wb.hex": 16, "events.hex": 24, "syms.hex": 14, "srch.hex": 10}
 
 
