@@ -89,6 +89,7 @@
       "+test=jitter",
       "+test=reset_clk",
       "+test=reassign",
+      "+test=settle",
       "+test=reset_reg",
       "+test=reset_both +seed=1",
       "+test=reset_both +seed=2"
