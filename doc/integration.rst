@@ -40,12 +40,11 @@ block's supply pins. The static drop figure of the ECO level in r13 (0.089% on
 ``VDD``, 0.072% on ``VSS``, 1.07 mV at most, on the workload) assumes that
 each strap is fed along its whole length, so the chip's TopMetal2 straps must
 cross every TopMetal1 strap of the block and be joined to it by TopVia2. A
-strap fed only at its two ends would drop about 6 mV (0.5%) at its middle, as
-the plan's power grid section derives for the release 1.0 outline, whose
-straps are 7% longer. The specification's 2% per rail is shared between the
-levels, since their drops add, so the chip's own grid may take the rest. The
-drop rests on the SRAMs' abstract supply pins, so it is an estimate inside the
-macros.
+strap fed only at its two ends would drop about 5.4 mV (0.45%) at its middle,
+as the plan's power grid section derives. The specification's 2% per rail is
+shared between the levels, since their drops add, so the chip's own grid may
+take the rest. The drop rests on the SRAMs' abstract supply pins, so it is an
+estimate inside the macros.
 
 The block draws 106.8 mW on the workload at the typical corner on the
 installed kit and 108.2 mW on the updated kit (r13), of which 22 to 23 mW is

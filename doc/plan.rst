@@ -667,20 +667,21 @@ cross the macros' Metal4 supply stripes and are tied to TopMetal1.
 
 We draw no Metal5 straps over the standard-cell band, because the rails need
 no help there and Metal5 is the layer that the long nets need most. The
-figures below take the whole workload power of r06 (120.7 mW at the typical
-corner, 100.6 mA) as drawn by the 3.255 mm2 of the band alone, which is an
-upper bound, since the SRAMs take part of it.
+figures below take the whole workload power of the ECO level in r13 (108.2 mW
+at the typical corner, 90.2 mA) as drawn by the 2.774 mm2 of the band alone
+(the core of 2197.44 x 1455.30 um less the SRAMs), which is an upper bound,
+since the SRAMs take part of it.
 
 ================================================  ===================
 figure                                            value
 ================================================  ===================
 rail segment between straps of one net            75.6 um, 3.78 um of rows
-current into one segment                          8.8 uA
+current into one segment                          9.3 uA
 Metal1 rail resistance (0.135 ohm/sq, 0.44 um)    23.2 ohm per segment
-drop along a segment fed at both ends (I R / 8)   26 uV, 0.002% of 1.2 V
-rail current at a strap, against the EM limit     4.4 uA, 1% of 0.44 mA
-current through one via stack                     8.8 uA, 2% of one cut's 0.4 mA
-static drop reported by sign-off (r06)            0.09%
+drop along a segment fed at both ends (I R / 8)   27 uV, 0.002% of 1.2 V
+rail current at a strap, against the EM limit     4.6 uA, 1% of 0.44 mA
+current through one via stack                     9.3 uA, 2% of one cut's 0.4 mA
+static drop reported by sign-off (r13, ECO)       0.089%
 ================================================  ===================
 
 Metal5 runs east to west like the rails, so band straps would only carry
@@ -695,8 +696,9 @@ tracks matter more than the drop.
 
 The drop figure assumes that every TopMetal1 strap is fed along its length,
 which the chip's TopMetal2 straps give when they cross every TopMetal1 strap.
-A strap fed only at its two ends would drop about 6 mV (0.5%) at its middle
-(3.2 mA over 1561 um of 2.2 um TopMetal1 at 0.021 ohm/sq).
+A strap fed only at its two ends would drop about 5.4 mV (0.45%) at its
+middle (3.1 mA, a 29th of the current, over 1455 um of 2.2 um TopMetal1 at
+0.021 ohm/sq).
 
 Kit update
 ----------

@@ -172,6 +172,10 @@ Runs
      - ``+test=reassign``
      - A finger moved between users, disabled and assigned again 20 chips later, two assignments in one slot, ignored finger numbers. In the last period whose words can reach a slot boundary, one finger is moved by a word at phase 30 and another by a word at phase 31, which must wait for the next boundary. Four more fingers take their words at phase 30 of the last period before other boundaries. Five fingers moved into a user's pilot field under way, whose partial field must stage nothing, and a disabled finger that takes a second user 512 chips after the first, the moment its version settles.
      - S1, S2, assignment timing
+   * - settle
+     - ``+test=settle``
+     - Fingers 0, 1 and 2, which are fetched in the last three phases of the period, each disabled at one user's slot boundary and assigned to another user whose boundary falls exactly 512 chips later. Each must start there, the moment its version settles, and its path then shows in that user's symbols from chip 3072 or 3328 on.
+     - S1, version settling at every fetch phase
    * - reset_reg
      - ``+test=reset_reg``
      - Reset values, register map, ``rst_reg_n`` alone and ``rst_n`` alone in every cycle of a read and a write.
@@ -253,7 +257,7 @@ the reset were taken, every later chip would move.
 Results
 -------
 
-All eleven runs pass on the RTL at sign-off and with ``make sim``, with the
+All twelve runs pass on the RTL at sign-off and with ``make sim``, with the
 same summary lines in both. The times below were measured in the sign-off's
 simulator, for one thread and with the kit's SRAM models, on a loaded
 machine.
@@ -274,6 +278,7 @@ jitter             130,782    1.4 s    1703 symbols, 5600 words, 91 outputs afte
 reset_clk          241,283    2.5 s    2678 symbols, 8806 words in five segments, 5
                                        writes between chip samples
 reassign           208,234    2.6 s    3468 symbols, 10618 words
+settle             141,559    2.2 s    2286 symbols, 6914 words
 reset_reg          26,134     0.2 s    phases 2/10/2/10/8, 62 ``rst_n`` trials of which
                                        11 in the window
 reset_both         38,216     0.6 s    48 words and 7 symbols, twice
@@ -390,11 +395,19 @@ control logic. The survivors:
 
 * ``finger_table``, the phase test of the new settle test inverted
   (``seq_phase > DECIDE_PHASE``). The fetch then compares a finger's start
-  with the chip one off, so a version settles at an age of 511 or 513
-  chips instead of 512. That changes an output only where a finger's
-  assignment waits for a slot boundary of its new user that falls exactly
-  512 chips after its present version began, and no run makes one. This
-  survivor needs a better test, which is not written yet (open).
+  with the chip one off, so a version settles at an age of 511 chips for
+  fingers fetched in phases 1 to 32, and of 513 for fingers 0 to 2, which
+  are fetched in phases 33 to 35. Only the late case changes an output,
+  where a disabled finger's assignment waits for a slot boundary of its new
+  user that falls exactly 512 chips after its present version began.
+  ``reassign`` makes that boundary only for finger 10, which settles early
+  under the mutant, so the mutant survived. The ``settle`` run was added for
+  it and makes the boundary for fingers 0, 1 and 2. With the mutant in a
+  copy of the RTL and assertions off, as in the mutant runs, ``settle``
+  fails with 944 wrong symbols from period 3505 on while ``reassign``
+  passes, and a mutant that is late in only one of the three phases fails
+  it too (332 to 944 wrong symbols). With assertions on, the RTL's own
+  check of the settle flag against the version's age stops every run.
 * ``regen_multiplier``, valid of lane 0 stuck at 1. A lane cycle without a
   sample carries zero products, which add nothing to a sum that has already
   started, and a sum's restart flag is set in phase 31, after the last

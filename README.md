@@ -89,9 +89,6 @@ Open:
 - One mutant survivor of the release 1.1 draw (the finger table's settle
   test) needs a better test, not written yet
   ([doc/verification.rst](doc/verification.rst)).
-- The power grid's derivation in the plan (rail drop, strap spacing) was made
-  for the release 1.0 outline and not redone for the smaller one; the
-  sign-off drop of the new layout is 0.089%.
 - The IR figure feeds the grid over every TopMetal1 pin; the chip's real feed
   points are not known yet.
 - No metal fill is drawn, so density rules are not checked.
