@@ -72,7 +72,7 @@ for chip integration in [doc/integration.rst](doc/integration.rst).
 
 Closed: the specification and its review, the RTL at full size, the bit-exact
 reference model and the self-checking bench (every symbol and searcher word in
-eleven runs), coverage and mutants, the flow from RTL to GDS with scan, clock
+twelve runs), coverage and mutants, the flow from RTL to GDS with scan, clock
 trees, routing and an ECO stage, the kit update and the ECO level, the hand-off
 views, and the whole sign-off of both levels in both modes at all three
 corners, with the project's own scan-shift, four-state, skew, equivalence and
@@ -98,7 +98,7 @@ Open:
   [doc/verification.rst](doc/verification.rst).
 
 The grid has Metal5 straps only over the SRAMs. The band needs none (the
-rails drop 26 uV between TopMetal1 straps) and keeps Metal5 for the long
+rails drop 27 uV between TopMetal1 straps) and keeps Metal5 for the long
 nets; the plan gives the figures under Power grid. The block is flat, so flat
 timing across a hierarchy does not apply.
 
@@ -128,8 +128,9 @@ passed and failed steps.
 `make signoff` rebuilds both levels from a clean build folder (frozen to GDS,
 kit update, ECO to GDS, hand-off views), runs the whole sign-off of each level
 and every project script: `check`, `equiv`, `scan-sim`, `xcheck` and `skew`
-on the frozen level, and `eco-banned`, `eco-changes`, `eco-equiv`,
-`eco-scan-sim` and `eco-skew` on the ECO level. `make signoff
+on the frozen level, and `eco-banned`, `eco-changes`, `eco-equiv` (the ECO
+netlist against the frozen placed netlist, register by register, once `equiv`
+has passed), `eco-scan-sim` and `eco-skew` on the ECO level. `make signoff
 SIGNOFF_FLAGS=--release` applies the release bars. `make views` builds the
 hand-off views ([views/README.rst](views/README.rst)), `make sim TEST=name`
 one bench run on the RTL, `make picture` and `make unit-picture` the two
