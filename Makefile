@@ -245,8 +245,8 @@ views: $(VIEWS_FROM)/final.gds
 
 # TIMING AND IR SUMMARIES
 # Tables for doc/timing_ir.rst, from each level's last whole sign-off run.
-FROZEN_RUN ?= run r07 (commit 991195e)
-ECO_RUN    ?= run r09 (commit ff5b24e)
+FROZEN_RUN ?= run r14 (commit e9c4971)
+ECO_RUN    ?= run r14 (commit e9c4971)
 
 summaries:
 	python3 flow/timing_summary.py --run build/signoff/$(DESIGN_TOP) --label "$(FROZEN_RUN)" --out doc/summaries/$(DESIGN_TOP).rst

@@ -1,67 +1,67 @@
-From run r07 (commit 991195e), verdict PASS.
+From run r14 (commit e9c4971), verdict PASS.
 
 Setup and hold slack (ns), register and output checks together:
 
 =====  ===============  =========  =========  ========
 mode   corner           setup WNS  setup TNS  hold WNS
 =====  ===============  =========  =========  ========
-func   slow_1p08V_125C  +0.847     0          +0.293
-func   typ_1p20V_25C    +1.579     0          +0.168
-func   fast_1p32V_m40C  +1.836     0          +0.091
-shift  slow_1p08V_125C  +1.980     0          +0.293
-shift  typ_1p20V_25C    +4.026     0          +0.168
-shift  fast_1p32V_m40C  +5.184     0          +0.091
+func   slow_1p08V_125C  +0.268     0          +0.232
+func   typ_1p20V_25C    +1.683     0          +0.125
+func   fast_1p32V_m40C  +1.913     0          +0.062
+shift  slow_1p08V_125C  +3.015     0          +0.232
+shift  typ_1p20V_25C    +4.665     0          +0.125
+shift  fast_1p32V_m40C  +5.573     0          +0.062
 =====  ===============  =========  =========  ========
 
 Worst setup path of each group, functional mode, slow corner:
 
-============  ============================================  ===================================================  ======  ============  ==================
-group         start                                         end                                                  slack   logic levels  bound by
-============  ============================================  ===================================================  ======  ============  ==================
-asynchronous  ``u_rst_sync.sync_q$_DFF_PN0_``               ``u_comb.u_fifo.entry[5][5]$_DFFE_PP0P_``            +3.096  1             logic depth
-clk           ``u_regen.u_shaper.odd_q[0][2]$_DFF_PP0_``    ``u_regen.u_shaper.shp_u_q[26]$_DFF_PP0_``           +0.847  26            logic depth
-clk_reg       ``u_regport.u_host.reg_rdata[18]$_DFFE_PP_``  ``reg_rdata[18]``                                    +8.151  0             output port budget
-path delay    ``u_regport.u_host.hold_addr[4]$_DFFE_PP_``   ``u_regport.g_user[0].u_user.code[14]$_DFFE_PP0P_``  +1.980  8             logic depth
-============  ============================================  ===================================================  ======  ============  ==================
+============  ============================================  ==========================================================  ======  ============  ==================
+group         start                                         end                                                         slack   logic levels  bound by
+============  ============================================  ==========================================================  ======  ============  ==================
+asynchronous  ``u_rst_sync.sync_q$_DFF_PN0_``               ``u_desp.u_s2_lane1.g_finger[3].cq_q[3]$_DFF_PP0_``         +2.715  1             logic depth
+clk           ``u_regen.u_shaper.win_taps[28]$_DFF_PP0_``   ``u_regen.u_shaper.shp_u_i[12]$_DFF_PP0_``                  +0.268  30            logic depth
+clk_reg       ``u_regport.u_host.reg_rdata[23]$_DFFE_PP_``  ``reg_rdata[23]``                                           +8.657  0             output port budget
+path delay    ``u_regport.u_host.hold_addr[0]$_DFFE_PP_``   ``u_regport.g_user[2].u_user.frame_offset[4]$_DFFE_PP0P_``  +3.015  7             logic depth
+============  ============================================  ==========================================================  ======  ============  ==================
 
 Slew, capacitance and fanout, functional mode (shift reads the same):
 
-===========  ===============  =========  ===========================================  =========================
-limit        corner           pins over  worst pin                                    worst value
-===========  ===============  =========  ===========================================  =========================
-slew         slow_1p08V_125C  0          ``u_chipbuf.u_res0_even.u_macro/A_ADDR[3]``  0.277 ns (at most 0.5952)
-slew         typ_1p20V_25C    0          ``u_chipbuf.u_res0_odd.u_macro/A_ADDR[1]``   0.1623 ns (at most 0.476)
-slew         fast_1p32V_m40C  0          ``u_chipbuf.u_res1_even.u_macro/A_DIN[15]``  0.09733 ns (at most 0.38)
-capacitance  slow_1p08V_125C  0          ``u_chipbuf.u_raw1_odd.u_macro/A_DOUT[20]``  44.92 fF (at most 64)
-capacitance  typ_1p20V_25C    0          ``u_chipbuf.u_raw1_odd.u_macro/A_DOUT[20]``  40.48 fF (at most 64)
-capacitance  fast_1p32V_m40C  0          ``u_chipbuf.u_raw1_odd.u_macro/A_DOUT[20]``  36.07 fF (at most 64)
-fanout       slow_1p08V_125C  0          ``_070088_/Y``                               8 (at most 8)
-fanout       typ_1p20V_25C    0          ``_070088_/Y``                               8 (at most 8)
-fanout       fast_1p32V_m40C  0          ``_070088_/Y``                               8 (at most 8)
-===========  ===============  =========  ===========================================  =========================
+===========  ===============  =========  ============================================  ==========================
+limit        corner           pins over  worst pin                                     worst value
+===========  ===============  =========  ============================================  ==========================
+slew         slow_1p08V_125C  0          ``u_chipbuf.u_raw1_even.u_macro/A_ADDR[0]``   0.2867 ns (at most 0.5952)
+slew         typ_1p20V_25C    0          ``u_chipbuf.u_raw1_even.u_macro/A_ADDR[0]``   0.1623 ns (at most 0.476)
+slew         fast_1p32V_m40C  0          ``u_chipbuf.u_raw1_even.u_macro/A_ADDR[0]``   0.09673 ns (at most 0.38)
+capacitance  slow_1p08V_125C  0          ``u_chipbuf.u_res0_even.u_macro/A_DOUT[26]``  36.5 fF (at most 64)
+capacitance  typ_1p20V_25C    0          ``u_chipbuf.u_res0_even.u_macro/A_DOUT[26]``  33.05 fF (at most 64)
+capacitance  fast_1p32V_m40C  0          ``u_chipbuf.u_res0_even.u_macro/A_DOUT[26]``  29.63 fF (at most 64)
+fanout       slow_1p08V_125C  0          ``_053236_/Y``                                8 (at most 8)
+fanout       typ_1p20V_25C    0          ``_053236_/Y``                                8 (at most 8)
+fanout       fast_1p32V_m40C  0          ``_053236_/Y``                                8 (at most 8)
+===========  ===============  =========  ============================================  ==========================
 
 Clock latency at the port registers (mean, ns) and their skew:
 
 ===============  =======  ============  =========  =====
 corner           clock    mean latency  port skew  limit
 ===============  =======  ============  =========  =====
-slow_1p08V_125C  clk      2.056         0.052      0.5
-slow_1p08V_125C  clk_reg  0.5732        0.004      0.6
-typ_1p20V_25C    clk      1.287         0.034      0.5
-typ_1p20V_25C    clk_reg  0.3664        0.003      0.6
-fast_1p32V_m40C  clk      0.8507        0.023      0.5
-fast_1p32V_m40C  clk_reg  0.2517        0.003      0.6
+slow_1p08V_125C  clk      1.888         0.051      0.5
+slow_1p08V_125C  clk_reg  0.4488        0.003      0.6
+typ_1p20V_25C    clk      1.197         0.029      0.5
+typ_1p20V_25C    clk_reg  0.2875        0.004      0.6
+fast_1p32V_m40C  clk      0.8032        0.024      0.5
+fast_1p32V_m40C  clk_reg  0.1964        0.004      0.6
 ===============  =======  ============  =========  =====
 
-Over all registers: latency 2.056 ns and skew 0.153 ns at the slow corner, clock slew 60.4 ps at the typical corner.
+Over all registers: latency 1.888 ns and skew 0.182 ns at the slow corner, clock slew 60.0 ps at the typical corner.
 
 Static IR drop, fed over every TopMetal1 pin shape of the net:
 
-===  ========================================================================
+===  =============================================================================================================
 net  drop
-===  ========================================================================
-VDD  0.071417 % (at most 2), 0.857 mV at _099555_ (682.558, 1017.24)
-VSS  0.09325 % (at most 2), 1.12 mV at clkbuf_leaf_697_clk (2356.68, 823.663)
-===  ========================================================================
+===  =============================================================================================================
+VDD  0.087333 % (at most 2), 1.05 mV at clkbuf_7_25_0_clk (178.32, 880.232)
+VSS  0.071917 % (at most 2), 0.863 mV at u_chipbuf.g_user[3].u_long_code.y_state[15]$_DFFE_PP0P_ (2204.1, 445.737)
+===  =============================================================================================================
 
-Power on the workload run (functional mode, typical corner): 120.7 mW, of which clock 26.2 mW, SRAMs 2.6 mW and leakage 0.024 mW.
+Power on the workload run (functional mode, typical corner): 106.8 mW, of which clock 22.0 mW, SRAMs 2.6 mW and leakage 0.020 mW.
