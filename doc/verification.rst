@@ -285,12 +285,13 @@ reset_both         38,216     0.6 s    48 words and 7 symbols, twice
 reset_both seed 2  38,202     0.6 s    as seed 1
 =================  =========  =======  ================================================
 
-The sign-off bench check takes 18 s of its 40 s budget. Many early symbols
-are zero, because a finger joins combining only after a slot boundary and a
-whole pilot field. The cases of ``reset_clk``, ``jitter`` and ``ready`` hold
-fewer than 120 symbols that are not zero. The buffer trials' turn of 24
-means that a chip takes its place in the buffer 11 cycles after its last
-sample is at the pins.
+In r14 the twelve runs took 36.3 s and 32.2 s together in the sign-off's
+simulator (the two levels' runs, on a loaded machine), close to the bench's
+budget of 40 s. Many early symbols are zero, because a finger joins combining
+only after a slot boundary and a whole pilot field. The cases of
+``reset_clk``, ``jitter`` and ``ready`` hold fewer than 120 symbols that are
+not zero. The buffer trials' turn of 24 means that a chip takes its place in
+the buffer 11 cycles after its last sample is at the pins.
 
 Before the RTL was available, the bench was run against a behavioural
 stand-in of the block kept outside the project. It failed, as it should, on
@@ -389,9 +390,10 @@ changes an output that a run can reach:
   carries the decision before any unit reads that entry.
 
 Release 1.1 reworked the regenerator, the despreader and the combiner, so
-the draw moved again. On the merged RTL (run r12) the locked bench catches 28
-of 30 mutants of all modules (two more proved equivalent) and 18 of 20 in
-control logic. The survivors:
+the draw moved again. On the merged RTL (run r12) the bench caught 28 of 30
+mutants of all modules (two more proved equivalent) and 18 of 20 in control
+logic. With the ``settle`` run (run r14) it catches 29 of 30 and 18 of 20 on
+the same draw. The survivors of r12:
 
 * ``finger_table``, the phase test of the new settle test inverted
   (``seq_phase > DECIDE_PHASE``). The fetch then compares a finger's start

@@ -24,6 +24,7 @@ r10  ``8532f62``      release, both levels    +0.679   0      +0.092    0       
 r11  ``7391ac8``      synthesis               \-       \-     \-        \-        \-     1.492 mm2  \-           cells by unit at 12 and 20 fingers
 r12  ``a4e35e1``      sign-off, GDS (2)       +0.268   0      +0.062    2         0      1.575 mm2  62.5%        release 1.1 RTL, 64,929 logic cells
 r13  ``6f449cb``      sign-off, both levels   +0.085   0      +0.062    2         0      1.579 mm2  62.6%        PASS at both levels, eco-equiv undecided; ECO WNS (frozen +0.268)
+r14  ``e9c4971``      release, both levels    +0.085   0      +0.062    2         0      1.579 mm2  62.6%        SIGNOFF PASS at both levels, every script passing
 ===  ===============  ======================  =======  =====  ========  ========  =====  =========  ===========  ===========================================
 
 (1) With the working copy of ``rtl/despreader.sv`` and ``rtl/finger_table.sv``
@@ -31,6 +32,6 @@ that was committed later in changed form.
 
 (2) r12's sign-off was ``--only`` groups on the first routed layout (slack,
 electrical and clocks at the frozen level, slack at the ECO level, the
-function checks on the RTL); its WNS is the frozen level's. For r12 and r13
+function checks on the RTL); its WNS is the frozen level's. For r12 to r14
 the overflow is the global router's last report (2 tracks on 2 edges, none short of tracks), and the
 detailed router left no violation.
