@@ -1,6 +1,39 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 recovers area in the RTL of three units (the regenerator, the
+despreader with its finger table, and the combiner) with the function, the
+ports, the register map and the throughput of release 1.0 unchanged. At
+twelve fingers synthesis gives 64,929 logic cells instead of 82,844, and the
+outline shrinks from 2387.07 x 1591.38 um to 2228.31 x 1485.54 um
+(3,310,244 um2, 12.9% less). The changes are planned in ``doc/plan.rst``,
+reviewed in ``doc/design_review.rst`` (T1 to T7) and measured in
+``runs/r11_area_measurement.rst`` and ``runs/r12_area_recovery.rst``.
+
+Release 1.1 is commit ``e9c4971``, which the release run r14 rebuilt from an
+empty build folder to SIGNOFF PASS at both levels, with every project script
+passing (``runs/r14_release_1_1.rst``). The commits after it change only
+documents and run records. Beside release 1.0, the release adds the
+``settle`` bench run, which catches a mutant of the new settle test, and
+proves the ECO netlist by steps (the frozen placed netlist against the RTL,
+then the ECO netlist against it register by register).
+
+Known limits of release 1.1:
+
+* The cell count is twice the planned 33,000 (64,929 logic cells at twelve
+  fingers), inside the ceiling of 66,000.
+* The ECO level keeps 0.085 ns of setup slack at the slow corner, less than
+  the plan's reserve of 0.3 ns. The worst path is the regenerator's merged
+  pulse stage.
+* No metal fill is drawn, the drop figure assumes a feed over every
+  TopMetal1 strap, and the floorplan fences no unit, as in release 1.0.
+
+Release 1.0
+-----------
+
 Release 1.0 hands over Jiujiang-PIC at two levels: the frozen block on the
 installed kit, and the same block closed by ECO on the foundry's late
 release. Both are signed off by the sign-off command and the project's own
@@ -38,8 +71,8 @@ RTL, bench and reference model         ``rtl/``, ``tb/``, ``model/``
 kit update, ECO to GDS, views), then runs the sign-off command on both levels
 and every project script.
 
-Known limits
-------------
+Known limits of release 1.0
+---------------------------
 
 * The cell count is 2.5 times the planned 33,000 (82,844 logic cells at
   twelve fingers), inside the size bound of the limits.

@@ -21,17 +21,18 @@ edge facing the core. The specification is [doc/plan.rst](doc/plan.rst) with
 
 ## Releases
 
-Release 1.0, commit `7391ac8`, is the signed-off release (its design files
-are those of `8532f62`, which run r10 rebuilt); it stays buildable from its
-own checkout. Main holds release 1.1, which recovers area in the RTL with the
-function unchanged: 64,929 logic cells at 12 fingers instead of 82,844, and
-a die of 3.310 mm2 instead of 3.799 mm2
+Release 1.1, commit `e9c4971`, is the signed-off release: run r14 rebuilt it
+from an empty build folder to SIGNOFF PASS at both levels, with every
+project script passing ([runs/r14](runs/r14_release_1_1.rst)). The commits
+after it change only documents and run records. It recovers area in the RTL
+with the function unchanged: 64,929 logic cells at 12 fingers instead of
+82,844, and a die of 3.310 mm2 instead of 3.799 mm2
 ([runs/r11](runs/r11_area_measurement.rst),
-[runs/r12](runs/r12_area_recovery.rst)). Run r13 at `6f449cb` gave SIGNOFF
-PASS at both levels, and every project script passed but one: the
-equivalence of the ECO netlist with the RTL (`eco-equiv`) ended without an
-answer in its time budget, so release 1.1 is not signed off yet
-([runs/r13](runs/r13_release_1_1_signoff.rst)). The table below is r13's.
+[runs/r12](runs/r12_area_recovery.rst),
+[runs/r13](runs/r13_release_1_1_signoff.rst)); its notes are in
+[doc/release_notes.rst](doc/release_notes.rst). Release 1.0 is commit
+`7391ac8` (its design files are those of `8532f62`, which run r10 rebuilt);
+it stays buildable from its own checkout.
 
 ## Targets and results
 
@@ -39,11 +40,11 @@ The block has two levels. `jiujiang_pic` is the frozen design on the
 installed kit. `jiujiang_pic_eco` is the same routed database closed by ECO
 on the foundry's late release (five cells banned, Metal1 to Metal5
 capacitance 15% higher; see [doc/kit_update.rst](doc/kit_update.rst)), which
-is the acceptance point. Every figure below comes from run r13 at `6f449cb`
-(`make signoff` from an empty build folder); the runs are in
-[runs/runs.rst](runs/runs.rst).
+is the acceptance point. Every figure below comes from run r14 at `e9c4971`
+(`make signoff` from an empty build folder), which gave the same figures as
+r13 at `6f449cb`; the runs are in [runs/runs.rst](runs/runs.rst).
 
-| target | specification | frozen (r13) | ECO on the updated kit (r13) | state |
+| target | specification | frozen (r14) | ECO on the updated kit (r14) | state |
 |---|---|---|---|---|
 | main clock, setup at slow corner, 5% OCV, 3% uncertainty | 7.2338 ns | +0.268 ns func, +2.864 ns shift | +0.085 ns func, +2.750 ns shift | met |
 | hold, slow and fast corners, 50 ps | no negative slack | +0.062 ns fast, +0.232 ns slow | +0.062 ns fast, +0.233 ns slow | met |
@@ -55,16 +56,16 @@ is the acceptance point. Every figure below comes from run r13 at `6f449cb`
 | layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 free | as required | as required | met |
 | static IR drop | 2% per rail | 0.087% (fed over all TopMetal1 pins) | 0.089% (same feed) | met on that feed |
 | DRC, LVS, antennas, routing | no marker | 0, 11 of 11, 0, 0 | 0, 11 of 11, 0, 0 | met |
-| gate-level runs, coverage, mutants | every run; 90% lines and branches; 26 of 30 and 14 of 20 | 22 of 22; 99.7% and 99.1%; 28 of 30 and 18 of 20 | the same | met |
+| gate-level runs, coverage, mutants | every run; 90% lines and branches; 26 of 30 and 14 of 20 | 24 of 24; 99.7% and 99.1%; 29 of 30 and 18 of 20 | the same | met |
 | ECO: banned cells | none left | (614 in the frozen netlist) | 0 in DEF and netlist | met |
 | ECO: changed or added cells beyond direct replacement | at most 10% | | 1 of 79,782 (0.001%); 614 replaced by 1,219 cells | met |
 | cell count (goal of release 1.1) | at most 66,000 logic cells at 12 fingers (estimate 33,000) | 64,929 logic cells, 15,243 registers | the same netlist plus 606 cells | met; twice the estimate |
 | power on the workload, typical corner | | 106.8 mW | 108.2 mW | recorded |
 
-In r13 the whole `signoff run` ended in **SIGNOFF PASS** for `jiujiang_pic`
-(29 passed) and for `jiujiang_pic_eco` (32 passed), with the DRC deck's extra
-rule sets, and the project's own scripts passed on the same build except
-`eco-equiv`, which is pending (`signoff/pending`). Timing and IR summaries of
+Both levels are signed off: in r14 the whole `signoff run` ended in
+**SIGNOFF PASS** for `jiujiang_pic` (29 passed) and for `jiujiang_pic_eco`
+(32 passed), with the DRC deck's extra rule sets, and every project script
+passed on the same build. Timing and IR summaries of
 both databases are in [doc/timing_ir.rst](doc/timing_ir.rst), and the notes
 for chip integration in [doc/integration.rst](doc/integration.rst).
 
@@ -86,9 +87,11 @@ Open:
 - The ECO level keeps 0.085 ns of setup slack, less than the 0.3 ns reserve
   that the plan aims for; the worst path is the regenerator's merged pulse
   stage, which the single multiplier lane at 12 fingers needs.
-- One mutant survivor of the release 1.1 draw (the finger table's settle
-  test) needs a better test, not written yet
-  ([doc/verification.rst](doc/verification.rst)).
+- The twelve bench runs took 36.3 s in the sign-off's simulator in r14,
+  close to the bench's budget of 40 s.
+- Nothing in the project proves the frozen routed netlist against the placed
+  one (sign-off's own check passed with 270 of 47,166 points on random
+  cycles); the ECO netlist, which is handed over, is proved in full.
 - The IR figure feeds the grid over every TopMetal1 pin; the chip's real feed
   points are not known yet.
 - No metal fill is drawn, so density rules are not checked.
@@ -105,7 +108,7 @@ timing across a hierarchy does not apply.
 ## RTL freeze
 
 The release 1.1 RTL is frozen at commit `a4e35e1`, which the layout and the
-sign-off of r13 needed no change to (release 1.0 was frozen at `1a3e92b`).
+sign-offs of r13 and r14 needed no change to (release 1.0 was frozen at `1a3e92b`).
 After it, an RTL change needs a reason from a report, a review or a failing
 test, named in its commit message.
 
