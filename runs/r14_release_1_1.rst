@@ -75,7 +75,7 @@ Notes
 - The bench's twelve runs took 36.3 s and 32.2 s in the sign-off's
   simulator, close to its budget of 40 s.
 - The sign-off's own comparison of the routed netlist with the RTL (its
-  ``rtl`` check) passed with 270 of 47,166 compare points resting on 20,000
+  ``rtl`` check) passed with 269 (frozen) and 270 (ECO) of 47,166 compare points resting on 20,000
   random cycles rather than a proof (the carrier mixer's products). The
   project's ``equiv`` proves the placed netlist equal to the RTL in full,
   but nothing in the project proves the frozen routed netlist against the

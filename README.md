@@ -90,7 +90,7 @@ Open:
 - The twelve bench runs took 36.3 s in the sign-off's simulator in r14,
   close to the bench's budget of 40 s.
 - Nothing in the project proves the frozen routed netlist against the placed
-  one (sign-off's own check passed with 270 of 47,166 points on random
+  one (sign-off's own check passed with 269 of 47,166 points on random
   cycles); the ECO netlist, which is handed over, is proved in full.
 - The IR figure feeds the grid over every TopMetal1 pin; the chip's real feed
   points are not known yet.
