@@ -154,8 +154,8 @@ Runs
      - R7
    * - commit
      - ``+test=commit``
-     - Code, SF and frame offset changed by commits at several phases, staged writes while pending and ``stage_busy``. Users 0 and 2 change their weights at switches while their fingers are active, so both sets share the regenerator's history. User 2's full weights and a doubled finger saturate ``Q`` and the residual, and user 1's DPDCH symbols go out unshifted. User 3 is disabled exactly 1024 chips after its first switch while its fingers stay active.
-     - R5, S3, set switches in the regenerator
+     - Code, SF and frame offset changed by commits at several phases, staged writes while pending and ``stage_busy``. Users 0 and 2 change their weights at switches while their fingers are active, so both sets share the regenerator's history. User 2's full weights and a doubled finger saturate ``Q`` and the residual, and user 1's DPDCH symbols go out unshifted. User 3 is disabled exactly 1024 chips after its first switch while its fingers stay active. A second segment follows a reset: user 0's first set is committed in the last cycle before its boundary is decided (phase 35 of period 263) and is taken there, and a set committed for a boundary 768 chips later stays pending.
+     - R5, S3, set switches in the regenerator, a commit in the last cycle before a decision
    * - ready
      - ``+test=ready``
      - Random ``sym_ready`` with single-cycle pulses, a hold that overflows the FIFO, ``DROP_COUNT`` and ``STATUS``.
@@ -258,36 +258,37 @@ Results
 -------
 
 All twelve runs pass on the RTL at sign-off and with ``make sim``, with the
-same summary lines in both. The times below were measured in the sign-off's
-simulator, for one thread and with the kit's SRAM models, on a loaded
-machine.
+same summary lines in both. The times below are the wall times of the
+sign-off's simulator in run r15 (one thread, the kit's SRAM models).
 
 =================  =========  =======  ================================================
 run                cycles     time     counts
 =================  =========  =======  ================================================
-workload           165,064    1.9 s    4172 symbols, 8218 searcher words, 36.00 cycles
+workload           165,064    2.5 s    4172 symbols, 8218 searcher words, 36.00 cycles
                                        per chip
-sf256_delays       208,233    2.2 s    2705 symbols, 10618 words
-enable_late        206,791    2.3 s    2308 symbols, 10538 words
-commit             150,488    2.0 s    2304 symbols, 7410 words, 12 reads
-ready              118,951    1.4 s    1243 symbols (36 dropped as expected), 5658
+sf256_delays       208,233    3.0 s    2705 symbols, 10618 words
+enable_late        206,791    3.5 s    2308 symbols, 10538 words
+commit             189,872    2.6 s    2676 symbols, 8658 words, 22 reads in two
+                                       segments
+ready              118,951    2.5 s    1243 symbols (36 dropped as expected), 5658
                                        words
-jitter             130,782    1.4 s    1703 symbols, 5600 words, 91 outputs after the
+jitter             130,782    2.8 s    1703 symbols, 5600 words, 91 outputs after the
                                        bursts not judged, 11 of 36 buffer trials lose
                                        a chip, turn 24
-reset_clk          241,283    2.5 s    2678 symbols, 8806 words in five segments, 5
+reset_clk          241,283    3.9 s    2678 symbols, 8806 words in five segments, 5
                                        writes between chip samples
-reassign           208,234    2.6 s    3468 symbols, 10618 words
-settle             141,559    2.2 s    2286 symbols, 6914 words
-reset_reg          26,134     0.2 s    phases 2/10/2/10/8, 62 ``rst_n`` trials of which
+reassign           208,234    2.9 s    3468 symbols, 10618 words
+settle             141,559    2.0 s    2286 symbols, 6914 words
+reset_reg          26,134     0.3 s    phases 2/10/2/10/8, 62 ``rst_n`` trials of which
                                        11 in the window
 reset_both         38,216     0.6 s    48 words and 7 symbols, twice
-reset_both seed 2  38,202     0.6 s    as seed 1
+reset_both seed 2  38,202     0.8 s    as seed 1
 =================  =========  =======  ================================================
 
-In r14 the twelve runs took 36.3 s and 32.2 s together in the sign-off's
-simulator (the two levels' runs, on a loaded machine), close to the bench's
-budget of 40 s. Many early symbols are zero, because a finger joins combining
+In r15 the twelve runs took 26.7 s together in the sign-off's simulator at
+the frozen level, and 35.1 s at the ECO level, where the bench ran beside
+another level's gate-level runs (r14: 36.3 s and 32.2 s). The budget is
+40 s. Many early symbols are zero, because a finger joins combining
 only after a slot boundary and a whole pilot field. The cases of
 ``reset_clk``, ``jitter`` and ``ready`` hold fewer than 120 symbols that are
 not zero. The buffer trials' turn of 24 means that a chip takes its place in
@@ -352,14 +353,16 @@ Mutants
 -------
 
 ``signoff run ... --only mutants`` catches, against bars of 26 of 30 and 14
-of 20:
+of 20, on the RTL of release 1.1 with the bench of run r15:
 
 ===============  ==================  ===================  ============================
 draw             all modules         control logic        survivors
 ===============  ==================  ===================  ============================
-default seed     29 of 30 (96.7%)    18 of 20 (90%)       three, below
-``--seed 2``     27 of 30 (90%)      19 of 20 (95%)       four, below
+default seed     29 of 30 (96.7%)    19 of 20 (95%)       two, under release 1.1
+``--seed 2``     30 of 30 (100%)     18 of 20 (90%)       two, at the end
 ===============  ==================  ===================  ============================
+
+The sections below follow the draws in order, from release 1.0 on.
 
 The RTL was reworked in several units during this work, which moved the
 draw. Both survivors that the first default draw shared with the final one,
@@ -393,7 +396,8 @@ Release 1.1 reworked the regenerator, the despreader and the combiner, so
 the draw moved again. On the merged RTL (run r12) the bench caught 28 of 30
 mutants of all modules (two more proved equivalent) and 18 of 20 in control
 logic. With the ``settle`` run (run r14) it catches 29 of 30 and 18 of 20 on
-the same draw. The survivors of r12:
+the same draw, and with the second segment of ``commit`` (run r15) 29 of 30
+and 19 of 20. The survivors of r12, two of which remain:
 
 * ``finger_table``, the phase test of the new settle test inverted
   (``seq_phase > DECIDE_PHASE``). The fetch then compares a finger's start
@@ -410,15 +414,55 @@ the same draw. The survivors of r12:
   passes, and a mutant that is late in only one of the three phases fails
   it too (332 to 944 wrong symbols). With assertions on, the RTL's own
   check of the settle flag against the version's age stops every run.
-* ``regen_multiplier``, valid of lane 0 stuck at 1. A lane cycle without a
-  sample carries zero products, which add nothing to a sum that has already
-  started, and a sum's restart flag is set in phase 31, after the last
-  product. We found no case in which it shows, without a proof.
-* ``regen_history``, the entry preparation taking every cycle but phase 32
-  for the set marker. Its chip and switch inputs are stable from phase 31
-  to 33, as for the survivor of release 1.0 in the same register.
-* ``regport_user``, the decision strobe inverted for the settle period, the
-  register of the release 1.0 survivor above. It was not analysed further.
+* ``regen_multiplier``, valid of lane 0 stuck at 1. The sums then also take
+  the products of cycles without a sample, and those products are zero: the
+  finger select clears the estimates of a sample without a version
+  (``sel_e0`` and ``sel_e1`` in ``regen_select.sv``), the single lane merges
+  its two record streams with an OR of all-zero records, and the shaper and
+  the multiplier pass valid and estimates through the same registers. A zero
+  product leaves a started sum as it was. Into a sum whose restart flag is
+  set it loads the rounding constant and clears the flag, and that sum then
+  reads ``128 >> 8 = 0``, as the flag gives, and the next product is added
+  to the same constant that the flag would have started from. Every value
+  that the read-modify-write takes is therefore unchanged, so the mutant is
+  equivalent. This argument is made from the RTL; no tool has proved it.
+* ``regen_history``, the entry preparation loading the set marker's compare
+  in every cycle but phase 32. The marker is read only when the entry is
+  taken in phase 33, and it then holds the compare of phase 31 instead of
+  32. Its inputs cannot change between those two cycles: the history chip
+  loads only in phase 30 (``code_load`` in ``regenerator.sv``) and the
+  user's switch chip only at the decision in phase 0 (``regport_user.sv``).
+  The mutant is equivalent by this argument from the RTL; no tool has proved
+  it.
+* ``regport_user``, the decision strobe inverted for the settle period. The
+  mutant stores the settle period in the cycles before the decision in
+  which the switch is already due, one period early, which no output shows
+  (as for the survivor of release 1.0 in the same register). But when the
+  commit reaches the register file in the last cycle before the decision,
+  no such cycle exists, the settle period keeps its old value and the user
+  does not settle until the period count wraps. ``commit`` gained a second
+  segment for this case (run r15). With the mutant in a copy of the RTL
+  the run fails with ``read of register 0x14 in period 1040: got 00000000,
+  expected 00000001``, because the set for boundary 1024 is taken 768 chips
+  after the switch, and in run r15 the sign-off's draw catches the mutant
+  in ``commit``. The RTL of release 1.1 and that of release 1.0 both pass
+  the new segment.
+
+The ``--seed 2`` draw of r15 leaves two survivors, both in stage one's
+despreader:
+
+* ``desp_user_info``, the DPCCH end flag of stage one loaded in every cycle
+  instead of phase 32. It then turns one period early, so the combiner's
+  DPCCH symbol count moves in phase 32 of the period before a DPCCH symbol's
+  last chip instead of that period itself. The count only indexes the
+  queue write of a stage-one DPCCH decision, which comes at least one period
+  after the symbol's last chip and long before the next symbol ends, and
+  the count is equal by then. No output changes, by this argument from the
+  RTL; no tool has proved it.
+* ``desp_slot``, the accumulator stage's DPDCH end flag without a reset. It
+  loads in every cycle from a register that has one, so the first clock
+  edge inside any reset of the minimum three cycles clears it. The mutant
+  is equivalent from that edge on.
 
 A finger's pilot sum with bit 12 inverted survived the first draws. Every
 finger's DPCCH symbols arrive exactly 9216 cycles apart, so a bit that

@@ -334,7 +334,8 @@ def case_commit(num_fingers):
                read(REG_STATUS, 3713), write(REG_STATUS, STATUS_STAGE_BUSY, 3716), read(REG_STATUS, 3719),
                read(user_address(0, USER_CODE), 3722)]
     events.sort(key=lambda event: -1 if event.period is None else event.period)
-    return Case("commit", [Segment(channel, samples, events, target, switches=switches)])
+    first = Segment(channel, samples, events, target, ending=RESET, switches=switches)
+    return Case("commit", [first, late_commit_segment(*LATE_COMMIT)])
 
 
 def case_ready(num_fingers):
@@ -547,6 +548,41 @@ def case_settle(num_fingers):
     segment = Segment(channel, samples, events, target, switches=[(0, 0), (256, 1), (512, 2), (768, 3)])
     return Case("settle", [segment])
 
+
+def late_commit_segment(chain_period, chain_reads):
+    plans = [UserPlan(0xD00001, sf_log=0, frame_offset=1), UserPlan(0xD00002, sf_log=1),
+             UserPlan(0xD00003, sf_log=2), UserPlan(0xD00004, sf_log=0)]
+    delays = [[9, 77], [30, 104], [3, 58], [44, 121]]
+    fingers = [(0, 0, 9), (1, 0, 77), (2, 1, 30), (3, 1, 104), (4, 2, 3), (5, 2, 58), (6, 3, 44), (7, 3, 121)]
+    target = 1024 + 50
+    nco_freq = 0x00123456
+    channel = standard_channel(plans, delays, target + 40, seed=1010, nco_freq=nco_freq,
+                               starts=[256, 0, 0, 0])
+    samples = samples_of(channel, target + 40)
+
+    events = pre_stream_setup(channel, plans, fingers, nco_freq)
+    events = [event for event in events if event.kind == ASSIGN or
+              not REG_USER_BASE <= event.a8 < REG_USER_BASE + 8]
+
+    # User 0 keeps its reset set until boundary 256. Its set is written in one chain of eleven
+    # accesses from period 255, six reads of ID among them, which puts the commit into phase 35
+    # of period 263 in the simulator, the last cycle before generator chip 256 is decided. A
+    # chain one access shorter or longer moves it to phase 4 of 263 or phase 32 of 264.
+    own = [delay for finger, owner, delay in fingers if owner == 0]
+    chain = user_writes(0, plans[0], weights(plans[0]), shifts(channel, 0, plans[0], own), chain_period)
+    events += chain[:-1] + [read(REG_ID, chain_period) for _ in range(chain_reads)] + chain[-1:]
+    events.append(read(user_address(0, USER_COMMIT), 270))
+
+    # A set for boundary 1024 comes 768 chips after that switch, so it must stay pending
+    second = UserPlan(0xD00011, sf_log=1, frame_offset=4)
+    events += user_writes(0, second, weights(second), shifts(channel, 0, second, own), 296, spacing=2)
+    events += [read(user_address(0, USER_COMMIT), 1040), read(REG_STATUS, 1043)]
+    events.sort(key=lambda event: -1 if event.period is None else event.period)
+    segment = Segment(channel, samples, events, target, switches=[(256, 0), (0, 1), (0, 2), (0, 3)])
+    return segment
+
+
+LATE_COMMIT = (255, 6)
 
 BUILDERS = [case_workload, case_sf256_delays, case_enable_late, case_commit, case_ready, case_jitter,
             case_reset_clk, case_reassign, case_settle]
