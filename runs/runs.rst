@@ -25,6 +25,7 @@ r11  ``7391ac8``      synthesis               \-       \-     \-        \-      
 r12  ``a4e35e1``      sign-off, GDS (2)       +0.268   0      +0.062    2         0      1.575 mm2  62.5%        release 1.1 RTL, 64,929 logic cells
 r13  ``6f449cb``      sign-off, both levels   +0.085   0      +0.062    2         0      1.579 mm2  62.6%        PASS at both levels, eco-equiv undecided; ECO WNS (frozen +0.268)
 r14  ``e9c4971``      release, both levels    +0.085   0      +0.062    2         0      1.579 mm2  62.6%        SIGNOFF PASS at both levels, every script passing
+r15  ``88247b4``      function checks         \-       \-     \-        \-        \-     \-         \-           bench, coverage, mutants, gatesim; settle-period mutant caught
 ===  ===============  ======================  =======  =====  ========  ========  =====  =========  ===========  ===========================================
 
 (1) With the working copy of ``rtl/despreader.sv`` and ``rtl/finger_table.sv``

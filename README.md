@@ -42,7 +42,10 @@ on the foundry's late release (five cells banned, Metal1 to Metal5
 capacitance 15% higher; see [doc/kit_update.rst](doc/kit_update.rst)), which
 is the acceptance point. Every figure below comes from run r14 at `e9c4971`
 (`make signoff` from an empty build folder), which gave the same figures as
-r13 at `6f449cb`; the runs are in [runs/runs.rst](runs/runs.rst).
+r13 at `6f449cb`, except the mutants, which come from run r15 at `88247b4`
+(the function checks after the `commit` run gained a segment,
+[runs/r15](runs/r15_late_commit.rst)); the runs are in
+[runs/runs.rst](runs/runs.rst).
 
 | target | specification | frozen (r14) | ECO on the updated kit (r14) | state |
 |---|---|---|---|---|
@@ -56,7 +59,7 @@ r13 at `6f449cb`; the runs are in [runs/runs.rst](runs/runs.rst).
 | layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 free | as required | as required | met |
 | static IR drop | 2% per rail | 0.087% (fed over all TopMetal1 pins) | 0.089% (same feed) | met on that feed |
 | DRC, LVS, antennas, routing | no marker | 0, 11 of 11, 0, 0 | 0, 11 of 11, 0, 0 | met |
-| gate-level runs, coverage, mutants | every run; 90% lines and branches; 26 of 30 and 14 of 20 | 24 of 24; 99.7% and 99.1%; 29 of 30 and 18 of 20 | the same | met |
+| gate-level runs, coverage, mutants | every run; 90% lines and branches; 26 of 30 and 14 of 20 | 24 of 24; 99.7% and 99.1%; 29 of 30 and 19 of 20 (r15) | the same (r15) | met |
 | ECO: banned cells | none left | (614 in the frozen netlist) | 0 in DEF and netlist | met |
 | ECO: changed or added cells beyond direct replacement | at most 10% | | 1 of 79,782 (0.001%); 614 replaced by 1,219 cells | met |
 | cell count (goal of release 1.1) | at most 66,000 logic cells at 12 fingers (estimate 33,000) | 64,929 logic cells, 15,243 registers | the same netlist plus 606 cells | met; twice the estimate |
@@ -87,8 +90,9 @@ Open:
 - The ECO level keeps 0.085 ns of setup slack, less than the 0.3 ns reserve
   that the plan aims for; the worst path is the regenerator's merged pulse
   stage, which the single multiplier lane at 12 fingers needs.
-- The twelve bench runs took 36.3 s in the sign-off's simulator in r14,
-  close to the bench's budget of 40 s.
+- The twelve bench runs took 26.7 s and 35.1 s at the two levels in the
+  sign-off's simulator in r15 (36.3 s and 32.2 s in r14), against the
+  bench's budget of 40 s.
 - Nothing in the project proves the frozen routed netlist against the placed
   one (sign-off's own check passed with 269 of 47,166 points on random
   cycles); the ECO netlist, which is handed over, is proved in full.
@@ -97,7 +101,8 @@ Open:
 - No metal fill is drawn, so density rules are not checked.
 - The floorplan fences no unit, and three groups sit away from the plan's
   regions ([doc/integration.rst](doc/integration.rst)).
-- Mutant survivors and what no run reaches are listed with reasons in
+- Two mutants survive each draw; each is equivalent by an argument from the
+  RTL that no tool has proved. They and what no run reaches are listed in
   [doc/verification.rst](doc/verification.rst).
 
 The grid has Metal5 straps only over the SRAMs. The band needs none (the
