@@ -92,13 +92,15 @@ sf256_delays    5760       46400   36      2705   10618  SF 256 and SF 4, delays
                                                          gains of two users changed at chip 3000
 enable_late     5720       46080   35      2308   10538  disabled fingers assigned at chips 300 and
                                                          1500 of slot 0, active from chip 5120
-commit          4156       33552   80      2304   7410   code, SF and frame offset changed for every
+commit          4156+1076  42176   126     2676   8658   code, SF and frame offset changed for every
                                                          user, commits 4 to 3082 periods before the
                                                          switch, writes while pending, a commit that
                                                          waits for the settle rule, weights changed at
                                                          two switches with fingers active, ``Q`` and
                                                          the residual saturated, shift 0, a user
-                                                         disabled with its fingers active
+                                                         disabled with its fingers active; after
+                                                         ``rst_n``, a commit in the last cycle before
+                                                         its decision and a set that must wait
 ready           3280       26560   42      1279   5658   random ``sym_ready``, a hold of 120 periods
                                                          (36 symbols dropped), ``DROP_COUNT`` cleared
 jitter          3284       29216   35      1703   5600   worst-phase input timing, bursts from period
@@ -114,6 +116,9 @@ reassign        5760       46400   53      3468   10618  finger moved from user 
                                                          out of range, words at phases 30 and 31 of
                                                          period 5185, fingers moved into pilot fields
                                                          under way, a version taken as it settles
+settle          3908       31584   39      2286   6914   fingers fetched in phases 33 to 35 disabled
+                                                         and assigned to a user whose boundary falls
+                                                         exactly as their versions settle
 ==============  =========  ======  ======  =====  =====  ==============================================
 
 A finger becomes active one slot after its version begins, at chip 2560 at
@@ -125,8 +130,12 @@ timing that the case files cannot express:
 
 * Registers are written before the stream where possible. Writes in the
   stream are at least two periods apart, and every commit is at least four
-  periods before the period of its switch. The generator checks that the
-  model's switch chips are the ones the channel was made with.
+  periods before the period of its switch. The one exception is the second
+  segment of ``commit``, whose chain of eleven accesses puts a commit into
+  the last cycle before its decision on purpose. That timing was measured
+  in the simulator and is not expressed by the case files. The generator
+  checks that the model's switch chips are the ones the channel was made
+  with.
 * END and RESET fall in a period in which, like the two before it, no
   symbol is made.
 * RESET is asserted at phase 22 of period ``Pr``. In nominal timing exactly

@@ -24,7 +24,8 @@ edge facing the core. The specification is [doc/plan.rst](doc/plan.rst) with
 Release 1.1, commit `e9c4971`, is the signed-off release: run r14 rebuilt it
 from an empty build folder to SIGNOFF PASS at both levels, with every
 project script passing ([runs/r14](runs/r14_release_1_1.rst)). The commits
-after it change only documents and run records. It recovers area in the RTL
+after it change documents, run records and the bench's `commit` run, which
+gained a segment (run r15); the design files are unchanged. It recovers area in the RTL
 with the function unchanged: 64,929 logic cells at 12 fingers instead of
 82,844, and a die of 3.310 mm2 instead of 3.799 mm2
 ([runs/r11](runs/r11_area_measurement.rst),
