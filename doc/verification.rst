@@ -446,7 +446,10 @@ and 19 of 20. The survivors of r12, two of which remain:
   expected 00000001``, because the set for boundary 1024 is taken 768 chips
   after the switch, and in run r15 the sign-off's draw catches the mutant
   in ``commit``. The RTL of release 1.1 and that of release 1.0 both pass
-  the new segment.
+  the new segment. The segment does not check its own timing: a register
+  port one cycle faster would move the commit into phase 34 and leave the
+  mutant uncaught, while one cycle slower fails the run (the set is then
+  taken a frame later).
 
 The ``--seed 2`` draw of r15 leaves two survivors, both in stage one's
 despreader:

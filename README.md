@@ -25,7 +25,9 @@ Release 1.1, commit `e9c4971`, is the signed-off release: run r14 rebuilt it
 from an empty build folder to SIGNOFF PASS at both levels, with every
 project script passing ([runs/r14](runs/r14_release_1_1.rst)). The commits
 after it change documents, run records and the bench's `commit` run, which
-gained a segment (run r15); the design files are unchanged. It recovers area in the RTL
+gained a segment ([runs/r15](runs/r15_late_commit.rst)); the design files
+are unchanged, and run r16 signed off both levels again at `88247b4` with
+that bench ([runs/r16](runs/r16_bench_signoff.rst)). It recovers area in the RTL
 with the function unchanged: 64,929 logic cells at 12 fingers instead of
 82,844, and a die of 3.310 mm2 instead of 3.799 mm2
 ([runs/r11](runs/r11_area_measurement.rst),
@@ -41,14 +43,12 @@ The block has two levels. `jiujiang_pic` is the frozen design on the
 installed kit. `jiujiang_pic_eco` is the same routed database closed by ECO
 on the foundry's late release (five cells banned, Metal1 to Metal5
 capacitance 15% higher; see [doc/kit_update.rst](doc/kit_update.rst)), which
-is the acceptance point. Every figure below comes from run r14 at `e9c4971`
-(`make signoff` from an empty build folder), which gave the same figures as
-r13 at `6f449cb`, except the mutants, which come from run r15 at `88247b4`
-(the function checks after the `commit` run gained a segment,
-[runs/r15](runs/r15_late_commit.rst)); the runs are in
-[runs/runs.rst](runs/runs.rst).
+is the acceptance point. Every figure below comes from run r16 at `88247b4`
+(`make signoff` in a clean clone from an empty build folder), which gave the
+same layout and timing figures as r14 at `e9c4971` and r13 at `6f449cb`;
+the runs are in [runs/runs.rst](runs/runs.rst).
 
-| target | specification | frozen (r14) | ECO on the updated kit (r14) | state |
+| target | specification | frozen (r16) | ECO on the updated kit (r16) | state |
 |---|---|---|---|---|
 | main clock, setup at slow corner, 5% OCV, 3% uncertainty | 7.2338 ns | +0.268 ns func, +2.864 ns shift | +0.085 ns func, +2.750 ns shift | met |
 | hold, slow and fast corners, 50 ps | no negative slack | +0.062 ns fast, +0.232 ns slow | +0.062 ns fast, +0.233 ns slow | met |
@@ -60,16 +60,16 @@ r13 at `6f449cb`, except the mutants, which come from run r15 at `88247b4`
 | layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 free | as required | as required | met |
 | static IR drop | 2% per rail | 0.087% (fed over all TopMetal1 pins) | 0.089% (same feed) | met on that feed |
 | DRC, LVS, antennas, routing | no marker | 0, 11 of 11, 0, 0 | 0, 11 of 11, 0, 0 | met |
-| gate-level runs, coverage, mutants | every run; 90% lines and branches; 26 of 30 and 14 of 20 | 24 of 24; 99.7% and 99.1%; 29 of 30 and 19 of 20 (r15) | the same (r15) | met |
+| gate-level runs, coverage, mutants | every run; 90% lines and branches; 26 of 30 and 14 of 20 | 24 of 24; 99.7% and 99.1%; 29 of 30 and 19 of 20 | the same | met |
 | ECO: banned cells | none left | (614 in the frozen netlist) | 0 in DEF and netlist | met |
 | ECO: changed or added cells beyond direct replacement | at most 10% | | 1 of 79,782 (0.001%); 614 replaced by 1,219 cells | met |
 | cell count (goal of release 1.1) | at most 66,000 logic cells at 12 fingers (estimate 33,000) | 64,929 logic cells, 15,243 registers | the same netlist plus 606 cells | met; twice the estimate |
 | power on the workload, typical corner | | 106.8 mW | 108.2 mW | recorded |
 
-Both levels are signed off: in r14 the whole `signoff run` ended in
-**SIGNOFF PASS** for `jiujiang_pic` (29 passed) and for `jiujiang_pic_eco`
-(32 passed), with the DRC deck's extra rule sets, and every project script
-passed on the same build. Timing and IR summaries of
+Both levels are signed off: in r16, as in r14, the whole `signoff run`
+ended in **SIGNOFF PASS** for `jiujiang_pic` (29 passed) and for
+`jiujiang_pic_eco` (32 passed), with the DRC deck's extra rule sets, and
+every project script passed on the same build. Timing and IR summaries of
 both databases are in [doc/timing_ir.rst](doc/timing_ir.rst), and the notes
 for chip integration in [doc/integration.rst](doc/integration.rst).
 
@@ -91,8 +91,8 @@ Open:
 - The ECO level keeps 0.085 ns of setup slack, less than the 0.3 ns reserve
   that the plan aims for; the worst path is the regenerator's merged pulse
   stage, which the single multiplier lane at 12 fingers needs.
-- The twelve bench runs took 26.7 s and 35.1 s at the two levels in the
-  sign-off's simulator in r15 (36.3 s and 32.2 s in r14), against the
+- The twelve bench runs took 29.9 s and 33.5 s at the two levels in the
+  sign-off's simulator in r16 (36.3 s and 32.2 s in r14), against the
   bench's budget of 40 s.
 - Nothing in the project proves the frozen routed netlist against the placed
   one (sign-off's own check passed with 269 of 47,166 points on random
@@ -114,7 +114,7 @@ timing across a hierarchy does not apply.
 ## RTL freeze
 
 The release 1.1 RTL is frozen at commit `a4e35e1`, which the layout and the
-sign-offs of r13 and r14 needed no change to (release 1.0 was frozen at `1a3e92b`).
+sign-offs of r13, r14 and r16 needed no change to (release 1.0 was frozen at `1a3e92b`).
 After it, an RTL change needs a reason from a report, a review or a failing
 test, named in its commit message.
 
