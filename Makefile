@@ -11,7 +11,7 @@ export DESIGN_TOP FLOW_SDC
 
 .PHONY: all flow synth floorplan scan pdn place cts groute route eco gds picture check equiv early \
   signoff signoff-run scan-sim xcheck sim skew clean FORCE \
-  summaries unit-picture views kit eco-level eco-gds eco-banned eco-changes eco-equiv eco-scan-sim eco-skew eco-early eco-signoff-run
+  summaries unit-picture views routed-equiv kit eco-level eco-gds eco-banned eco-changes eco-equiv eco-scan-sim eco-skew eco-early eco-signoff-run
 all: flow
 flow: place check equiv
 
@@ -106,6 +106,19 @@ $(BUILD)/equiv.rpt: $(BUILD)/equiv.stamp
 	mv $@.log $@
 
 equiv: $(BUILD)/equiv.rpt
+	@tail -3 $<
+
+# The routed netlist is compared register by register with the placed netlist,
+# which equiv proves equal to the RTL.
+$(BUILD)/routed_equiv.stamp: FORCE $(BUILD)/final.odb $(BUILD)/equiv.rpt
+	$(call stamp,$(run_equivalence) $(TOOL_VERSIONS),$(BUILD)/final.v $(BUILD)/placed.v $(BUILD)/equiv.rpt tools/equiv.py $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW))
+
+$(BUILD)/routed_equiv.rpt: $(BUILD)/routed_equiv.stamp
+	$(run_equivalence) --top $(DESIGN_TOP) --netlist $(BUILD)/final.v --work $(BUILD)/routed_equiv \
+	  --golden-netlist $(BUILD)/placed.v > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
+	mv $@.log $@
+
+routed-equiv: $(BUILD)/routed_equiv.rpt
 	@tail -3 $<
 
 early: $(BUILD)/placed.odb
@@ -263,7 +276,7 @@ signoff:
 	rm -rf $(BUILD) $(ECO_BUILD) build/kit build/kit.stamp
 	$(MAKE) gds eco-gds views
 	status=0; \
-	for target in signoff-run check equiv scan-sim xcheck skew \
+	for target in signoff-run check equiv routed-equiv scan-sim xcheck skew \
 	  eco-signoff-run eco-banned eco-changes eco-equiv eco-scan-sim eco-skew; do $(MAKE) $$target || status=1; done; \
 	exit $$status
 
