@@ -11,7 +11,7 @@ export DESIGN_TOP FLOW_SDC
 
 .PHONY: all flow synth floorplan scan pdn place cts groute route eco gds picture check equiv early \
   signoff signoff-run scan-sim xcheck sim skew clean FORCE \
-  summaries unit-picture views routed-equiv kit eco-level eco-gds eco-banned eco-changes eco-equiv eco-scan-sim eco-skew eco-early eco-signoff-run
+  summaries unit-picture views density routed-equiv kit eco-level eco-gds eco-banned eco-changes eco-equiv eco-scan-sim eco-skew eco-early eco-signoff-run
 all: flow
 flow: place check equiv
 
@@ -255,6 +255,24 @@ views: $(VIEWS_FROM)/final.gds
 	! grep -l "generated-by" $(VIEWS_OUT)/*.lef $(VIEWS_OUT)/*.lib
 	! grep -l "^ *source" $(VIEWS_OUT)/*.sdc
 	ls $(VIEWS_OUT)
+
+# DENSITY
+# The kit's density rules on the hand-off GDS, which carries no fill. The
+# minimum densities are met only once the chip is filled, so the figures are
+# printed, not judged; the target fails only when the deck gives no table.
+DENSITY_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+DENSITY_OUT  := build/density
+
+density: $(VIEWS_FROM)/final.gds
+	rm -rf $(DENSITY_OUT)
+	mkdir -p $(DENSITY_OUT)
+	-python3 $(DENSITY_DECK) --path=$(abspath $<) --topcell=$(DESIGN_TOP) --density_only \
+	  --density_thr=$(THREADS) --run_dir=$(abspath $(DENSITY_OUT))/deck > $(DENSITY_OUT)/density.log 2>&1
+	grep -E "Density % =" $(DENSITY_OUT)/density.log | sed 's/.*: //' > $(DENSITY_OUT)/density.rpt
+	grep -E "Violated rules" $(DENSITY_OUT)/density.log | sed 's/.*| //' >> $(DENSITY_OUT)/density.rpt || true
+	@test $$(grep -c "Density % =" $(DENSITY_OUT)/density.rpt) -eq 10 \
+	  || { tail -20 $(DENSITY_OUT)/density.log; echo "density: the deck gave no density table"; exit 1; }
+	@cat $(DENSITY_OUT)/density.rpt
 
 # TIMING AND IR SUMMARIES
 # Tables for doc/timing_ir.rst, from each level's last whole sign-off run.
