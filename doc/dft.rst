@@ -30,6 +30,10 @@ The command lines of the simulator stand in ``tools/scan_sim.sh`` and
 ``tools/xcheck_sim.sh``. The harnesses, the chain trace and the skew script
 (``flow/skew.tcl``) are tool-neutral.
 
+The netlists are proved by steps, with ``scan_en`` held at 0. ``equiv``
+proves the placed netlist equal to the RTL, and ``routed-equiv`` proves the
+routed netlist equal to that placed netlist register by register.
+
 On the ECO level ``eco-scan-sim``, ``eco-skew`` and ``eco-equiv`` run the same
 scripts on the ECO database, and two more judge the ECO targets that the
 sign-off command does not measure:

@@ -50,6 +50,34 @@ The block draws 106.8 mW on the workload at the typical corner on the
 installed kit and 108.2 mW on the updated kit (r13), of which 22 to 23 mW is
 the clock trees, so six instances need about 0.65 W.
 
+Fill and density
+----------------
+
+The block carries no fill, so the chip is filled with the block in it. ``make
+density`` runs the kit's density rules on the hand-off GDS. In run r17 it gave:
+
+==========  =======  ===========
+layer       density  kit's range
+==========  =======  ===========
+Activ       34.27%   35 to 55%
+GatPoly     21.34%   15% or more
+Metal1      29.57%   35 to 60%
+Metal2      12.92%   35 to 60%
+Metal3      14.05%   35 to 60%
+Metal4      11.12%   35 to 60%
+Metal5       6.43%   35 to 60%
+TopMetal1    5.69%   25 to 70%
+TopMetal2    0.00%   25 to 70%
+==========  =======  ===========
+
+No maximum is exceeded, over the block or in any window. The minimums of
+Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 over the whole block (rules
+AFil.g, M1.j to M5.j, TM1.c and TM2.c) and of Metal2 to Metal5 in 800 um
+windows (M2Fil.h to M5Fil.h, 15 markers each) are left to the chip's fill.
+Fill beside the block's wires adds coupling that the sign-off's extraction did
+not include, and the ECO level has +0.085 ns of setup slack at the slow corner
+to absorb it.
+
 Clocks
 ------
 

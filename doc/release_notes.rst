@@ -17,8 +17,9 @@ Release 1.1 is commit ``e9c4971``, which the release run r14 rebuilt from an
 empty build folder to SIGNOFF PASS at both levels, with every project script
 passing (``runs/r14_release_1_1.rst``). The commits after it change
 documents, run records and the bench's ``commit`` run, which gained a second
-segment for a commit in the last cycle before its decision (run r15); the
-design files are unchanged. Beside release 1.0, the release adds the
+segment for a commit in the last cycle before its decision (run r15), and
+the Makefile, which gained ``routed-equiv`` (the routed netlist against the
+placed one) and ``density`` (run r17); the design files are unchanged. Beside release 1.0, the release adds the
 ``settle`` bench run, which catches a mutant of the new settle test, and
 proves the ECO netlist by steps (the frozen placed netlist against the RTL,
 then the ECO netlist against it register by register).

@@ -27,7 +27,9 @@ project script passing ([runs/r14](runs/r14_release_1_1.rst)). The commits
 after it change documents, run records and the bench's `commit` run, which
 gained a segment ([runs/r15](runs/r15_late_commit.rst)); the design files
 are unchanged, and run r16 signed off both levels again at `88247b4` with
-that bench ([runs/r16](runs/r16_bench_signoff.rst)). It recovers area in the RTL
+that bench ([runs/r16](runs/r16_bench_signoff.rst)). Run r17 did so at
+`54a3730`, where `make signoff` also proves the routed netlist against the
+placed one ([runs/r17](runs/r17_routed_equiv.rst)). It recovers area in the RTL
 with the function unchanged: 64,929 logic cells at 12 fingers instead of
 82,844, and a die of 3.310 mm2 instead of 3.799 mm2
 ([runs/r11](runs/r11_area_measurement.rst),
@@ -43,12 +45,13 @@ The block has two levels. `jiujiang_pic` is the frozen design on the
 installed kit. `jiujiang_pic_eco` is the same routed database closed by ECO
 on the foundry's late release (five cells banned, Metal1 to Metal5
 capacitance 15% higher; see [doc/kit_update.rst](doc/kit_update.rst)), which
-is the acceptance point. Every figure below comes from run r16 at `88247b4`
+is the acceptance point. Every figure below comes from run r17 at `54a3730`
 (`make signoff` in a clean clone from an empty build folder), which gave the
-same layout and timing figures as r14 at `e9c4971` and r13 at `6f449cb`;
+same layout and timing figures as r16 at `88247b4`, r14 at `e9c4971` and r13
+at `6f449cb`;
 the runs are in [runs/runs.rst](runs/runs.rst).
 
-| target | specification | frozen (r16) | ECO on the updated kit (r16) | state |
+| target | specification | frozen (r17) | ECO on the updated kit (r17) | state |
 |---|---|---|---|---|
 | main clock, setup at slow corner, 5% OCV, 3% uncertainty | 7.2338 ns | +0.268 ns func, +2.864 ns shift | +0.085 ns func, +2.750 ns shift | met |
 | hold, slow and fast corners, 50 ps | no negative slack | +0.062 ns fast, +0.232 ns slow | +0.062 ns fast, +0.233 ns slow | met |
@@ -66,7 +69,7 @@ the runs are in [runs/runs.rst](runs/runs.rst).
 | cell count (goal of release 1.1) | at most 66,000 logic cells at 12 fingers (estimate 33,000) | 64,929 logic cells, 15,243 registers | the same netlist plus 606 cells | met; twice the estimate |
 | power on the workload, typical corner | | 106.8 mW | 108.2 mW | recorded |
 
-Both levels are signed off: in r16, as in r14, the whole `signoff run`
+Both levels are signed off: in r17, as in r16 and r14, the whole `signoff run`
 ended in **SIGNOFF PASS** for `jiujiang_pic` (29 passed) and for
 `jiujiang_pic_eco` (32 passed), with the DRC deck's extra rule sets, and
 every project script passed on the same build. Timing and IR summaries of
@@ -91,15 +94,15 @@ Open:
 - The ECO level keeps 0.085 ns of setup slack, less than the 0.3 ns reserve
   that the plan aims for; the worst path is the regenerator's merged pulse
   stage, which the single multiplier lane at 12 fingers needs.
-- The twelve bench runs took 29.9 s and 33.5 s at the two levels in the
-  sign-off's simulator in r16 (36.3 s and 32.2 s in r14), against the
-  bench's budget of 40 s.
-- Nothing in the project proves the frozen routed netlist against the placed
-  one (sign-off's own check passed with 269 of 47,166 points on random
-  cycles); the ECO netlist, which is handed over, is proved in full.
+- The twelve bench runs took 42.5 s and 37.5 s at the two levels in the
+  sign-off's simulator in r17 (29.9 s and 33.5 s in r16), where the frozen
+  level's bench shared the machine with a density run; the sign-off notes
+  that over 40 s makes its gate-level and mutant runs slow.
 - The IR figure feeds the grid over every TopMetal1 pin; the chip's real feed
   points are not known yet.
-- No metal fill is drawn, so density rules are not checked.
+- No fill is drawn. `make density` shows every layer under the kit's
+  minimum density apart from GatPoly, and none over a maximum; the chip's fill
+  must make up the rest ([doc/integration.rst](doc/integration.rst)).
 - The floorplan fences no unit, and three groups sit away from the plan's
   regions ([doc/integration.rst](doc/integration.rst)).
 - Two mutants survive each draw; each is equivalent by an argument from the
@@ -114,7 +117,7 @@ timing across a hierarchy does not apply.
 ## RTL freeze
 
 The release 1.1 RTL is frozen at commit `a4e35e1`, which the layout and the
-sign-offs of r13, r14 and r16 needed no change to (release 1.0 was frozen at `1a3e92b`).
+sign-offs of r13, r14, r16 and r17 needed no change to (release 1.0 was frozen at `1a3e92b`).
 After it, an RTL change needs a reason from a report, a review or a failing
 test, named in its commit message.
 
@@ -136,13 +139,15 @@ passed and failed steps.
 
 `make signoff` rebuilds both levels from a clean build folder (frozen to GDS,
 kit update, ECO to GDS, hand-off views), runs the whole sign-off of each level
-and every project script: `check`, `equiv`, `scan-sim`, `xcheck` and `skew`
-on the frozen level, and `eco-banned`, `eco-changes`, `eco-equiv` (the ECO
+and every project script: `check`, `equiv`, `routed-equiv` (the routed
+netlist against the placed netlist, register by register), `scan-sim`,
+`xcheck` and `skew` on the frozen level, and `eco-banned`, `eco-changes`, `eco-equiv` (the ECO
 netlist against the frozen placed netlist, register by register, once `equiv`
 has passed), `eco-scan-sim` and `eco-skew` on the ECO level. `make signoff
 SIGNOFF_FLAGS=--release` applies the release bars. `make views` builds the
 hand-off views ([views/README.rst](views/README.rst)), `make sim TEST=name`
-one bench run on the RTL, `make picture` and `make unit-picture` the two
+one bench run on the RTL, `make density` the kit's density rules on the
+hand-off GDS, `make picture` and `make unit-picture` the two
 pictures.
 
 The project needs the installed `signoff` command, which is its sign-off.
