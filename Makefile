@@ -10,7 +10,7 @@ include tools/flow.mk
 export DESIGN_TOP FLOW_SDC
 
 .PHONY: all flow synth floorplan scan pdn place cts groute route eco gds picture check equiv early \
-  signoff signoff-run scan-sim xcheck sim skew clean FORCE \
+  signoff signoff-run scan-sim xcheck sim skew prove clean FORCE \
   summaries unit-picture views density routed-equiv kit eco-level eco-gds eco-banned eco-changes eco-equiv eco-scan-sim eco-skew eco-early eco-signoff-run
 all: flow
 flow: place check equiv
@@ -294,7 +294,7 @@ signoff:
 	rm -rf $(BUILD) $(ECO_BUILD) build/kit build/kit.stamp
 	$(MAKE) gds eco-gds views
 	status=0; \
-	for target in signoff-run check equiv routed-equiv scan-sim xcheck skew \
+	for target in signoff-run check equiv routed-equiv scan-sim xcheck skew prove \
 	  eco-signoff-run eco-banned eco-changes eco-equiv eco-scan-sim eco-skew; do $(MAKE) $$target || status=1; done; \
 	exit $$status
 
@@ -315,6 +315,11 @@ scan-sim: $(BUILD)/final.odb
 xcheck: FORCE
 	@test -f $(lastword $(run_xcheck)) || { echo "xcheck: $(lastword $(run_xcheck)) is missing"; exit 1; }
 	$(run_xcheck) $(BUILD)/xcheck
+
+# Proofs that the mutants surviving the sign-off's draw are equivalent to the
+# RTL, with the facts about the block that they assume proved on the block
+prove: FORCE
+	python3 formal/prove.py --build build/formal
 
 # One run of the bench on the RTL (make sim TEST=name, optional SEED=n)
 sim: FORCE

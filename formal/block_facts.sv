@@ -1,0 +1,149 @@
+// Facts about the block's own nets that the mutant proofs take as assumptions.
+module block_facts (
+  input  logic        rst_n,
+  input  logic        clk_reg,
+  input  logic        rst_reg_n,
+  input  logic        wb_valid,
+  input  logic [15:0] wb_ant0_i,
+  input  logic [15:0] wb_ant0_q,
+  input  logic [15:0] wb_ant1_i,
+  input  logic [15:0] wb_ant1_q,
+  input  logic        srch_fa_valid,
+  input  logic [31:0] srch_fa_data,
+  input  logic        sym_ready,
+  input  logic        reg_req,
+  input  logic        reg_we,
+  input  logic [7:0]  reg_addr,
+  input  logic [31:0] reg_wdata,
+  input  logic [8:0]  scan_in
+);
+
+  logic        clk;
+  logic        started = 1'b0;
+
+  logic        past_valid = 1'b0;
+  logic        past_prep;
+  logic        past_run;
+  logic [15:0] past_hist_chip;
+  logic [15:0] past_switch_chip;
+
+  logic [63:0] step_now;
+  logic [63:0] step_before;
+  logic        clk_rise;
+  logic        step_after_reset;
+
+  // CLOCK AND RESET
+  // The register clock and every port but scan enable and test mode are
+  // free. Both resets are held in the first step.
+  step_clock u_clock (
+    .clk (clk)
+  );
+
+  always_ff @(posedge clk) begin
+    started <= 1'b1;
+  end
+
+  always_comb begin
+    if (!started) begin
+      assume (!rst_n && !rst_reg_n);
+    end
+  end
+
+  // BLOCK
+  // Functional mode: scan enable and test mode low.
+  jiujiang_pic u_block (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .clk_reg        (clk_reg),
+    .rst_reg_n      (rst_reg_n),
+    .wb_valid       (wb_valid),
+    .wb_ant0_i      (wb_ant0_i),
+    .wb_ant0_q      (wb_ant0_q),
+    .wb_ant1_i      (wb_ant1_i),
+    .wb_ant1_q      (wb_ant1_q),
+    .srch_res_valid (),
+    .srch_res_ant   (),
+    .srch_res_sof   (),
+    .srch_res_data  (),
+    .srch_fa_valid  (srch_fa_valid),
+    .srch_fa_data   (srch_fa_data),
+    .sym_valid      (),
+    .sym_i          (),
+    .sym_q          (),
+    .sym_user       (),
+    .sym_chan       (),
+    .sym_ready      (sym_ready),
+    .reg_req        (reg_req),
+    .reg_we         (reg_we),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_ack        (),
+    .reg_rdata      (),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (scan_in),
+    .scan_out       ()
+  );
+
+  // HISTORY OF USER 0: PREPARATION PHASE
+  always_ff @(posedge clk) begin
+    past_valid       <= 1'b1;
+    past_prep        <= u_block.u_regen.g_user[0].u_history.prep;
+    past_run         <= u_block.u_regen.g_user[0].u_history.seq_run;
+    past_hist_chip   <= u_block.u_regen.g_user[0].u_history.hist_chip;
+    past_switch_chip <= u_block.u_regen.g_user[0].u_history.switch_chip;
+  end
+
+  always_comb begin
+    if (past_valid && u_block.u_regen.g_user[0].u_history.prep) begin
+      assert (!past_prep);
+      assert (past_run);
+      assert (u_block.u_regen.g_user[0].u_history.hist_chip == past_hist_chip);
+      assert (u_block.u_regen.g_user[0].u_history.switch_chip == past_switch_chip);
+    end
+  end
+
+  // HISTORY OF USER 0: CHANGES ONLY AT A CLOCK EDGE OR IN RESET
+  // The mutant's proof takes the run flag, phase, chip and switch chip as
+  // registers on clk with the run flag cleared by the history's reset, and
+  // that reset released at a clock edge.
+  assign step_now = {23'd0,
+                      clk,
+                      u_block.u_regen.g_user[0].u_history.rst_n,
+                      u_block.u_regen.g_user[0].u_history.seq_run,
+                      u_block.u_regen.g_user[0].u_history.seq_phase,
+                      u_block.u_regen.g_user[0].u_history.hist_chip,
+                      u_block.u_regen.g_user[0].u_history.switch_chip};
+
+  step_sample u_step (
+    .d (step_now),
+    .q (step_before)
+  );
+
+  assign clk_rise         = clk && !step_before[40];
+  assign step_after_reset = u_block.u_regen.g_user[0].u_history.rst_n && step_before[39];
+
+  always_comb begin
+    if (!started) begin
+      assert (!u_block.u_regen.g_user[0].u_history.rst_n);
+    end
+    if (started && !clk_rise && step_after_reset) begin
+      assert (step_now[38:0] == step_before[38:0]);
+    end
+    if (started && !clk_rise) begin
+      assert (!(u_block.u_regen.g_user[0].u_history.rst_n && !step_before[39]));
+    end
+    if (!u_block.u_regen.g_user[0].u_history.rst_n) begin
+      assert (!u_block.u_regen.g_user[0].u_history.seq_run);
+    end
+  end
+
+  // SHAPED SAMPLES: NO ESTIMATE WITHOUT VALID
+  always_comb begin
+    if (!u_block.u_regen.shp_valid[0]) begin
+      assert (u_block.u_regen.shp_e0[15:0] == 16'd0);
+      assert (u_block.u_regen.shp_e1[15:0] == 16'd0);
+    end
+  end
+
+endmodule
