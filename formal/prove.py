@@ -77,6 +77,7 @@ def write_sby(proof, work, sources, depth=None):
         f"hierarchy -top {proof['top']}",
         "cutpoint -blackbox",
         f"prep -top {proof['top']}",
+        "check -assert",
         "flatten",
         "techmap t:$shiftx t:$shift",
         "setundef -anyseq",
