@@ -425,15 +425,14 @@ and 19 of 20. The survivors of r12, two of which remain:
   reads ``128 >> 8 = 0``, as the flag gives, and the next product is added
   to the same constant that the flag would have started from. Every value
   that the read-modify-write takes is therefore unchanged, so the mutant is
-  equivalent. This argument is made from the RTL; no tool has proved it.
+  equivalent. ``make prove`` proves it (see below).
 * ``regen_history``, the entry preparation loading the set marker's compare
   in every cycle but phase 32. The marker is read only when the entry is
   taken in phase 33, and it then holds the compare of phase 31 instead of
   32. Its inputs cannot change between those two cycles: the history chip
   loads only in phase 30 (``code_load`` in ``regenerator.sv``) and the
   user's switch chip only at the decision in phase 0 (``regport_user.sv``).
-  The mutant is equivalent by this argument from the RTL; no tool has proved
-  it.
+  The mutant is equivalent, and ``make prove`` proves it (see below).
 * ``regport_user``, the decision strobe inverted for the settle period. The
   mutant stores the settle period in the cycles before the decision in
   which the switch is already due, one period early, which no output shows
@@ -471,6 +470,74 @@ A finger's pilot sum with bit 12 inverted survived the first draws. Every
 finger's DPCCH symbols arrive exactly 9216 cycles apart, so a bit that
 toggles in every cycle in between is back in place when it is read, and the
 mutant cannot be seen.
+
+Proofs of the surviving mutants
+-------------------------------
+
+``make prove`` (``formal/prove.py``) proves the two survivors of the default
+draw equivalent to the RTL with SymbiYosys. Each survivor is a patch
+(``formal/*.patch``) that turns a copy of its RTL module into a mutant
+module. A harness runs the RTL module and the mutant side by side on the
+same inputs, each from reset, and asserts that their outputs are equal in
+every solver step. Where the argument needs more than the module, the
+harness assumes facts about the module's inputs, and ``block_facts`` proves
+each of these facts on the whole RTL.
+
+==========================  =====================  ==============================================
+proof                       engine                 proves
+==========================  =====================  ==============================================
+``block_facts``             PDR (ABC)              the facts below, on the whole RTL
+``regen_history_prep``      k-induction (Yices)    equal history, weights and symbol counts
+``regen_multiplier_valid``  k-induction (Yices)    equal subtrahends from lane 0's sums
+==========================  =====================  ==============================================
+
+The facts that the two module proofs assume are these:
+
+* User 0's preparation phase follows a cycle of the run that is not a
+  preparation phase, and the history chip and switch chip keep their values
+  from that cycle.
+* The run flag, the phase, the history chip and the switch chip change only
+  at a rising clock edge or in reset. The run flag is low in reset, and the
+  reset is released at a clock edge.
+* A shaped sample without valid carries zero estimates.
+
+The multiplier proof also proves the steps of its induction: equal
+products, zero products without valid, and for each user either equal
+sums, two fresh sums, or a fresh sum in the design where the mutant's sum
+holds the rounding constant.
+
+The proofs work on these terms:
+
+* ``clk`` toggles in every solver step. ``clk_reg`` and every input port
+  change freely. ``scan_en`` and ``test_mode`` are held low, as in every
+  functional run, because in scan shift the chains and not the function
+  load the flops.
+* The SRAM outputs are free in every step, and so is any value that the RTL
+  leaves undefined.
+* The kit's clock gate is modelled as a latch and an AND gate
+  (``formal/cells.sv``), so the gated history takes only the edges that its
+  enable lets through.
+* The RTL's own assertions are not part of the proofs (the bench checks
+  them). The proofs hold at 12 fingers, where the sign-off draws its
+  mutants, and the multiplier proof covers the single lane of that size
+  only.
+
+Each proof was seen to fail on a bad input from ``formal/bad/`` (run r18):
+
+* ``code_phase_31.patch``, the history chip loaded in phase 31:
+  ``block_facts`` gives a counterexample at step 115, the chip changing
+  into the preparation phase.
+* ``shaper_estimate_reset.patch``, an estimate of all ones out of reset:
+  ``block_facts`` gives a counterexample on the estimates.
+* ``regen_history_switch_inverted.patch``: ``regen_history_prep`` gives a
+  counterexample at step 9, the histories differing.
+* ``regen_multiplier_valid_zero.patch``, valid stuck at 0:
+  ``regen_multiplier_valid`` is undecided at its depth of 4, which fails,
+  and with ``--depth 10`` gives a counterexample at step 5.
+
+The survivors of the ``--seed 2`` draw are not proved by a tool. A proof
+of the ``desp_user_info`` survivor would have to follow the combiner over a
+whole symbol.
 
 Not covered
 -----------

@@ -84,7 +84,7 @@ twelve runs), coverage and mutants, the flow from RTL to GDS with scan, clock
 trees, routing and an ECO stage, the kit update and the ECO level, the hand-off
 views, and the whole sign-off of both levels in both modes at all three
 corners, with the project's own scan-shift, four-state, skew, equivalence and
-ECO scripts.
+ECO scripts, and proofs that the sign-off's surviving mutants are equivalent.
 
 Open:
 
@@ -105,8 +105,11 @@ Open:
   must make up the rest ([doc/integration.rst](doc/integration.rst)).
 - The floorplan fences no unit, and three groups sit away from the plan's
   regions ([doc/integration.rst](doc/integration.rst)).
-- Two mutants survive each draw; each is equivalent by an argument from the
-  RTL that no tool has proved. They and what no run reaches are listed in
+- Two mutants survive each draw. `make prove` proves the two of the
+  sign-off's default draw equivalent to the RTL
+  ([runs/r18](runs/r18_mutant_proofs.rst)); the two of the `--seed 2` draw
+  are equivalent by an argument from the RTL that no tool has proved. They
+  and what no run reaches are listed in
   [doc/verification.rst](doc/verification.rst).
 
 The grid has Metal5 straps only over the SRAMs. The band needs none (the
@@ -127,7 +130,8 @@ The test command, which `.ci/run` calls, is:
 
     bash .ci/run
 
-It runs the model's tests, checks that the committed cases are current, runs
+It runs the model's tests, checks that the committed cases are current,
+proves the surviving mutants equivalent (`make prove`), runs
 `signoff run signoff/jiujiang_pic.toml --only lock,design,bench,coverage,mutants`,
 takes the flow through placement (`make place`), proves the placed netlist
 equal to the RTL (`make equiv`), runs `signoff run --early` on the placed DEF
@@ -141,7 +145,7 @@ passed and failed steps.
 kit update, ECO to GDS, hand-off views), runs the whole sign-off of each level
 and every project script: `check`, `equiv`, `routed-equiv` (the routed
 netlist against the placed netlist, register by register), `scan-sim`,
-`xcheck` and `skew` on the frozen level, and `eco-banned`, `eco-changes`, `eco-equiv` (the ECO
+`xcheck`, `skew` and `prove` on the frozen level, and `eco-banned`, `eco-changes`, `eco-equiv` (the ECO
 netlist against the frozen placed netlist, register by register, once `equiv`
 has passed), `eco-scan-sim` and `eco-skew` on the ECO level. `make signoff
 SIGNOFF_FLAGS=--release` applies the release bars. `make views` builds the
