@@ -7,6 +7,13 @@ catch: lane 0's multiplier valid stuck at 1 (``regen_multiplier``), and user
 phase (``regen_history``). Both were equivalent by an argument from the RTL
 only. ``make prove`` (``formal/prove.py``) now proves each with SymbiYosys.
 
+The team's equivalence checker was tried first, on a netlist synthesized
+with the history mutant against the RTL. It gave no answer within 1200 s,
+both as ``make equiv`` runs it and with the resets named, since it found no
+relation between the two designs' registers (``tools/README.rst``). The
+proofs therefore run in SymbiYosys, with the facts that the argument needs
+stated and proved.
+
 Method
 ------
 
@@ -50,6 +57,9 @@ proof                       engine                   time
 ``regen_history_prep``      k-induction, depth 16    2 s
 ``regen_multiplier_valid``  k-induction, depth 4     65 s
 ==========================  =======================  =========
+
+``bash .ci/run`` at ``4c6594d``, in a clean clone with an empty ``HOME``,
+passed all 12 steps in 18 minutes, ``mutant-proofs`` among them (167 s).
 
 Each proof failed on a bad input from ``formal/bad/``:
 
