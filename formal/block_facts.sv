@@ -27,6 +27,9 @@ module block_facts (
   logic [15:0] past_hist_chip;
   logic [15:0] past_switch_chip;
 
+  logic        slot_edge_in_reset = 1'b0;
+  logic [63:0] slot_before;
+
   logic [63:0] step_now;
   logic [63:0] step_before;
   logic        clk_rise;
@@ -144,6 +147,30 @@ module block_facts (
       assert (u_block.u_regen.shp_e0[15:0] == 16'd0);
       assert (u_block.u_regen.shp_e1[15:0] == 16'd0);
     end
+  end
+
+  // STAGE ONE'S SLOT SEQUENCE: RESET
+  // Every reset of the slot sequence lasts over a rising clock edge, and the
+  // lanes that read its end flags share that reset.
+  always_ff @(posedge clk or posedge u_block.u_desp.u_s1_slot.rst_n) begin
+    if (u_block.u_desp.u_s1_slot.rst_n) begin
+      slot_edge_in_reset <= 1'b0;
+    end else begin
+      slot_edge_in_reset <= 1'b1;
+    end
+  end
+
+  step_sample u_slot_step (
+    .d ({62'd0, slot_edge_in_reset, u_block.u_desp.u_s1_slot.rst_n}),
+    .q (slot_before)
+  );
+
+  always_comb begin
+    if (started && u_block.u_desp.u_s1_slot.rst_n && !slot_before[0]) begin
+      assert (slot_before[1]);
+    end
+    assert (u_block.u_desp.u_s1_lane0.rst_n == u_block.u_desp.u_s1_slot.rst_n);
+    assert (u_block.u_desp.u_s1_lane1.rst_n == u_block.u_desp.u_s1_slot.rst_n);
   end
 
 endmodule

@@ -40,6 +40,13 @@ PROOFS = {
         "engine": "smtbmc yices",
         "depth": 4,
     },
+    "desp_slot_end_reset": {
+        "top": "desp_slot_end_reset_shadow",
+        "harness": "desp_slot_end_reset.sv",
+        "rtl": ["desp_slot.sv"],
+        "mutant": ("desp_slot.sv", "desp_slot_end_reset.patch", "desp_slot_mutant.sv"),
+        "engine": "abc pdr",
+    },
 }
 
 
