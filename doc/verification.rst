@@ -464,7 +464,7 @@ despreader:
 * ``desp_slot``, the accumulator stage's DPDCH end flag without a reset. It
   loads in every cycle from a register that has one, so the first clock
   edge inside any reset of the minimum three cycles clears it. The mutant
-  is equivalent from that edge on.
+  is equivalent from that edge on, which ``make prove`` proves (see below).
 
 A finger's pilot sum with bit 12 inverted survived the first draws. Every
 finger's DPCCH symbols arrive exactly 9216 cycles apart, so a bit that
@@ -475,7 +475,8 @@ Proofs of the surviving mutants
 -------------------------------
 
 ``make prove`` (``formal/prove.py``) proves the two survivors of the default
-draw equivalent to the RTL with SymbiYosys. Each survivor is a patch
+draw and the ``desp_slot`` survivor of the ``--seed 2`` draw equivalent to
+the RTL with SymbiYosys. Each survivor is a patch
 (``formal/*.patch``) that turns a copy of its RTL module into a mutant
 module. A harness runs the RTL module and the mutant side by side on the
 same inputs, each from reset, and asserts that their outputs are equal in
@@ -489,6 +490,8 @@ proof                       engine                 proves
 ``block_facts``             PDR (ABC)              the facts below, on the whole RTL
 ``regen_history_prep``      k-induction (Yices)    equal history, weights and symbol counts
 ``regen_multiplier_valid``  k-induction (Yices)    equal subtrahends from lane 0's sums
+``desp_slot_end_reset``     PDR (ABC)              equal outputs of stage one's slot sequence,
+                                                   the end flag from its reset's first edge on
 ==========================  =====================  ==============================================
 
 The facts that the two module proofs assume are these:
@@ -500,6 +503,8 @@ The facts that the two module proofs assume are these:
   at a rising clock edge or in reset. The run flag is low in reset, and the
   reset is released at a clock edge.
 * A shaped sample without valid carries zero estimates.
+* Every reset of stage one's slot sequence lasts over a rising clock edge,
+  and its two lanes share that reset.
 
 The multiplier proof also proves the steps of its induction: equal
 products, zero products without valid, and for each user either equal
@@ -534,10 +539,20 @@ Each proof was seen to fail on a bad input from ``formal/bad/`` (run r18):
 * ``regen_multiplier_valid_zero.patch``, valid stuck at 0:
   ``regen_multiplier_valid`` is undecided at its depth of 4, which fails,
   and with ``--depth 10`` gives a counterexample at step 5.
+* ``reset_sync_bypass.patch``, the reset synchronizer bypassed:
+  ``block_facts`` gives a counterexample at step 1, a reset of the slot
+  sequence without a clock edge.
+* ``desp_slot_end_inverted.patch``, the flag without reset and inverted:
+  ``desp_slot_end_reset`` gives a counterexample at step 1.
 
-The survivors of the ``--seed 2`` draw are not proved by a tool. A proof
-of the ``desp_user_info`` survivor would have to follow the combiner over a
-whole symbol.
+The ``desp_slot`` flag may differ in a reset before its first clock edge.
+Outside the module only the symbol accumulators of both stage-one lanes
+read it (``s2_ai`` and ``s2_aq`` in ``desp_lane.sv``). The lanes share the
+slot sequence's reset, which ``block_facts`` proves, and these registers
+are reset asynchronously, so neither can take the flag in that window. That
+they are reset asynchronously is read from the RTL, not proved. The ``desp_user_info`` survivor of the ``--seed 2`` draw is not
+proved by a tool. Its proof would have to follow the combiner over a whole
+symbol.
 
 Not covered
 -----------

@@ -5,7 +5,10 @@ The sign-off's default draw leaves two mutants that the bench does not
 catch: lane 0's multiplier valid stuck at 1 (``regen_multiplier``), and user
 0's history loading the switch compare in every cycle but the preparation
 phase (``regen_history``). Both were equivalent by an argument from the RTL
-only. ``make prove`` (``formal/prove.py``) now proves each with SymbiYosys.
+only, as were the two survivors of the ``--seed 2`` draw. ``make prove``
+(``formal/prove.py``) now proves the first two and stage one's slot
+sequence with its DPDCH end flag left without reset (``desp_slot``) with
+SymbiYosys.
 
 The team's equivalence checker was tried first, on a netlist synthesized
 with the history mutant against the RTL. It gave no answer within 1200 s,
@@ -30,7 +33,9 @@ with PDR:
 * the run flag, phase, history chip and switch chip change only at a rising
   clock edge or in reset, the run flag is low in reset, and the reset is
   released at a clock edge;
-* a shaped sample without valid carries zero estimates.
+* a shaped sample without valid carries zero estimates;
+* every reset of stage one's slot sequence lasts over a rising clock edge,
+  and the two lanes that read its end flag share that reset.
 
 The multiplier proof asserts the steps of its induction as well (equal
 products, zero products without valid, and the three states that a user's
@@ -41,21 +46,24 @@ free, scan enable and test mode low, 12 fingers.
 Results
 -------
 
-``make prove`` at ``25fab1c``:
+``make prove`` at ``25fab1c`` passed the first three proofs (94 s, 2 s and
+65 s). At ``b9b47f6``, with the slot sequence's proof and its facts added:
 
 .. code-block:: text
 
    block_facts: PASS (solver (PASS, rc=0))
    regen_history_prep: PASS (solver (PASS, rc=0))
    regen_multiplier_valid: PASS (solver (PASS, rc=0))
-   3 of 3 proofs passed
+   desp_slot_end_reset: PASS (solver (PASS, rc=0))
+   4 of 4 proofs passed
 
 ==========================  =======================  =========
 proof                       engine                   time
 ==========================  =======================  =========
-``block_facts``             PDR (ABC)                94 s
-``regen_history_prep``      k-induction, depth 16    2 s
-``regen_multiplier_valid``  k-induction, depth 4     65 s
+``block_facts``             PDR (ABC)                124 s
+``regen_history_prep``      k-induction, depth 16    5 s
+``regen_multiplier_valid``  k-induction, depth 4     70 s
+``desp_slot_end_reset``     PDR (ABC)                4 s
 ==========================  =======================  =========
 
 ``bash .ci/run`` at ``4c6594d``, in a clean clone with an empty ``HOME``,
@@ -73,6 +81,11 @@ Each proof failed on a bad input from ``formal/bad/``:
 * ``regen_multiplier_valid_zero.patch`` (valid stuck at 0): the multiplier
   proof ended undecided at its depth of 4 (a failure of the script), and
   with ``--depth 10`` gave a counterexample at step 5 on the sums' state.
+* ``reset_sync_bypass.patch`` (the reset synchronizer bypassed):
+  ``block_facts`` gave a counterexample at step 1, a reset of the slot
+  sequence without a clock edge.
+* ``desp_slot_end_inverted.patch`` (the flag without reset, inverted): the
+  slot sequence's proof gave a counterexample at step 1.
 * A proof that names no known proof, or a block proof without ``PDK_ROOT``,
   fails before the solver runs.
 
@@ -101,9 +114,11 @@ What went wrong on the way
 Not covered
 -----------
 
-The two survivors of the ``--seed 2`` draw (``desp_user_info`` and
-``desp_slot``) stay equivalent by argument only. The proofs hold at 12
-fingers, and the multiplier proof covers only the single lane of that size.
+The ``desp_user_info`` survivor of the ``--seed 2`` draw stays equivalent
+by argument only. The slot sequence's flag may differ in a reset before its
+first clock edge; that the lanes' accumulators which read it are reset
+asynchronously is read from the RTL. The proofs hold at 12 fingers, and the
+multiplier proof covers only the single lane of that size.
 ``make signoff`` runs ``make prove`` from ``fd69049`` on, so no whole
 ``make signoff`` has run it yet; r17's figures stand, since no design file
 changed.

@@ -28,7 +28,7 @@ r14  ``e9c4971``      release, both levels    +0.085   0      +0.062    2       
 r15  ``88247b4``      function checks         \-       \-     \-        \-        \-     \-         \-           bench, coverage, mutants, gatesim; settle-period mutant caught
 r16  ``88247b4``      sign-off, both levels   +0.085   0      +0.062    2         0      1.579 mm2  62.6%        SIGNOFF PASS at both levels with the new commit segment
 r17  ``54a3730``      sign-off, both levels   +0.085   0      +0.062    2         0      1.579 mm2  62.6%        SIGNOFF PASS at both levels; routed netlist proved; density measured
-r18  ``25fab1c``      mutant proofs           \-       \-     \-        \-        \-     \-         \-           both survivors of the default draw proved equivalent
+r18  ``b9b47f6``      mutant proofs           \-       \-     \-        \-        \-     \-         \-           three survivors proved equivalent, one argued
 ===  ===============  ======================  =======  =====  ========  ========  =====  =========  ===========  ===========================================
 
 (1) With the working copy of ``rtl/despreader.sv`` and ``rtl/finger_table.sv``

@@ -106,10 +106,10 @@ Open:
 - The floorplan fences no unit, and three groups sit away from the plan's
   regions ([doc/integration.rst](doc/integration.rst)).
 - Two mutants survive each draw. `make prove` proves the two of the
-  sign-off's default draw equivalent to the RTL
-  ([runs/r18](runs/r18_mutant_proofs.rst)); the two of the `--seed 2` draw
-  are equivalent by an argument from the RTL that no tool has proved. They
-  and what no run reaches are listed in
+  sign-off's default draw and one of the `--seed 2` draw equivalent to the
+  RTL ([runs/r18](runs/r18_mutant_proofs.rst)). The other one of that draw
+  (`desp_user_info`) is equivalent by an argument from the RTL that no tool
+  has proved. The survivors and what no run reaches are listed in
   [doc/verification.rst](doc/verification.rst).
 
 The grid has Metal5 straps only over the SRAMs. The band needs none (the
