@@ -22,8 +22,8 @@ Method
 
 A survivor is a patch that turns a copy of its RTL module into a mutant
 module. A harness drives the RTL module and the mutant with the same inputs
-from reset and asserts equal outputs in every solver step, by k-induction.
-The two mutants are equivalent only under facts about the block around
+from reset and asserts equal outputs in every solver step, by k-induction
+or PDR. The mutants are equivalent only under facts about the block around
 them, which the harness assumes and ``block_facts`` proves on the whole RTL
 with PDR:
 
@@ -66,8 +66,9 @@ proof                       engine                   time
 ``desp_slot_end_reset``     PDR (ABC)                4 s
 ==========================  =======================  =========
 
-``bash .ci/run`` at ``4c6594d``, in a clean clone with an empty ``HOME``,
-passed all 12 steps in 18 minutes, ``mutant-proofs`` among them (167 s).
+``bash .ci/run`` in a clean clone with an empty ``HOME`` passed all 12
+steps at ``4c6594d`` (three proofs, ``mutant-proofs`` 167 s) and again at
+``7d2fc5f`` (four proofs, 175 s), in 18 and 17 minutes.
 
 Each proof failed on a bad input from ``formal/bad/``:
 
@@ -104,8 +105,8 @@ What went wrong on the way
   proves that the block's nets behave so.
 * The first history patch removed the switch compare's load but not its
   reset from the original block, so two blocks drove the register.
-  Synthesis refused the mutant ("ent_switch has more than one driver") while
-  the proof's reader had merged the two blocks. The patch now moves the
+  Synthesis refused the mutant for the register's two drivers, while the
+  proof's reader had merged the two blocks. The patch now moves the
   whole register, every proof model must pass Yosys's ``check -assert``, and
   the proofs were run again at ``25fab1c``.
 * The block's own assertions were first taken as proof goals. They are left
