@@ -68,7 +68,7 @@ proof                       engine                   time
 
 ``bash .ci/run`` in a clean clone with an empty ``HOME`` passed all 12
 steps at ``4c6594d`` (three proofs, ``mutant-proofs`` 167 s) and again at
-``7d2fc5f`` (four proofs, 175 s), in 18 and 17 minutes.
+``7d2fc5f`` (four proofs, 175 s), in 18 and 16 minutes.
 
 Each proof failed on a bad input from ``formal/bad/``:
 
