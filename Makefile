@@ -11,7 +11,7 @@ export DESIGN_TOP FLOW_SDC
 
 .PHONY: all flow synth floorplan scan pdn place cts groute route eco gds picture check equiv early \
   signoff signoff-run scan-sim xcheck sim skew prove clean FORCE \
-  summaries unit-picture views density routed-equiv kit eco-level eco-gds eco-banned eco-changes eco-equiv eco-scan-sim eco-skew eco-early eco-signoff-run
+  summaries unit-picture views feed-points density routed-equiv kit eco-level eco-gds eco-banned eco-changes eco-equiv eco-scan-sim eco-skew eco-early eco-signoff-run
 all: flow
 flow: place check equiv
 
@@ -255,6 +255,12 @@ views: $(VIEWS_FROM)/final.gds
 	! grep -l "generated-by" $(VIEWS_OUT)/*.lef $(VIEWS_OUT)/*.lib
 	! grep -l "^ *source" $(VIEWS_OUT)/*.sdc
 	ls $(VIEWS_OUT)
+
+# IR FEED POINTS
+# The sign-off's static drop is judged with each supply fed only at both ends
+# of its full-height TopMetal1 straps, taken from the committed abstract.
+feed-points: FORCE
+	python3 signoff/feed_points.py --lef views/$(DESIGN_TOP).lef --out signoff/feed_points.toml
 
 # DENSITY
 # The kit's density rules on the hand-off GDS, which carries no fill. The

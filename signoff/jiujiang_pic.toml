@@ -1,4 +1,4 @@
-include = "signoff/jiujiang_pic.limits.toml"
+include = ["signoff/jiujiang_pic.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 
 # The layout goes over as DEF, which the sign-off tools read; the flow's own
