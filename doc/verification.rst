@@ -550,9 +550,17 @@ Outside the module only the symbol accumulators of both stage-one lanes
 read it (``s2_ai`` and ``s2_aq`` in ``desp_lane.sv``). The lanes share the
 slot sequence's reset, which ``block_facts`` proves, and these registers
 are reset asynchronously, so neither can take the flag in that window. That
-they are reset asynchronously is read from the RTL, not proved. The ``desp_user_info`` survivor of the ``--seed 2`` draw is not
-proved by a tool. Its proof would have to follow the combiner over a whole
-symbol.
+they are reset asynchronously is read from the RTL, not proved.
+
+The ``desp_user_info`` survivor of the ``--seed 2`` draw is not proved by a
+tool. ``formal/desp_user_info_end.sv`` states it on the whole RTL: shadow
+counts that take the mutant's flag, loaded in every cycle, must equal the
+queue's DPCCH symbol count at every stage-one DPCCH decision, since the
+count's only use is the index of that decision's write (read from the RTL).
+PDR gave no answer in 2300 s, at frame 695 (run r19), because the counts
+differ for a whole chip period before each symbol's last chip and the
+enable that they count must hold over it. ``make prove`` therefore leaves
+the proof out, and ``formal/prove.py desp_user_info_end`` runs it.
 
 Not covered
 -----------

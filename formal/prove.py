@@ -47,6 +47,15 @@ PROOFS = {
         "mutant": ("desp_slot.sv", "desp_slot_end_reset.patch", "desp_slot_mutant.sv"),
         "engine": "abc pdr",
     },
+    # Undecided after 2300 s (frame 695), so make prove leaves it out; it
+    # runs when named.
+    "desp_user_info_end": {
+        "top": "desp_user_info_end",
+        "harness": "desp_user_info_end.sv",
+        "rtl": "block",
+        "engine": "abc pdr",
+        "named_only": True,
+    },
 }
 
 
@@ -151,7 +160,7 @@ def main():
     parser.add_argument("--depth", type=int, help="induction depth instead of the proof's own")
     args = parser.parse_args()
 
-    names = args.names or list(PROOFS)
+    names = args.names or [name for name, proof in PROOFS.items() if not proof.get("named_only")]
     unknown = [name for name in names if name not in PROOFS]
     if unknown:
         sys.exit(f"unknown proof: {' '.join(unknown)}")
