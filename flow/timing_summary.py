@@ -138,7 +138,11 @@ def main():
     for net in ("VDD", "VSS"):
         entry = item(report, "ir", f"drop/{net}")
         rows.append((net, entry["text"]))
-    out += ["Static IR drop, fed over every TopMetal1 pin shape of the net:", "",
+    # The feed is the sign-off's own note on the drop check.
+    feeds = [note for note in report["checks"]["ir"].get("notes", []) if note.startswith("static")]
+    if len(feeds) != 1:
+        fail("no note on the supplies' feed in the ir check")
+    out += [f"Static IR drop ({feeds[0]}):", "",
             table(("net", "drop"), rows),
             f"Power on the workload run (functional mode, typical corner): {figures['power_mw']:.1f} mW, "
             f"of which clock {figures['clock_power_mw']:.1f} mW, SRAMs {figures['macro_power_mw']:.1f} mW "
