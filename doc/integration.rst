@@ -36,15 +36,19 @@ Power
 
 ``VDD`` and ``VSS`` are TopMetal1 straps that run north to south over the core
 in pairs every 75.6 um (32 shapes of ``VDD``, 35 of ``VSS``). They are the
-block's supply pins. The static drop figure of the ECO level in r13 (0.089% on
-``VDD``, 0.072% on ``VSS``, 1.07 mV at most, on the workload) assumes that
-each strap is fed along its whole length, so the chip's TopMetal2 straps must
-cross every TopMetal1 strap of the block and be joined to it by TopVia2. A
-strap fed only at its two ends would drop about 5.4 mV (0.45%) at its middle,
-as the plan's power grid section derives. The specification's 2% per rail is
-shared between the levels, since their drops add, so the chip's own grid may
-take the rest. The drop rests on the SRAMs' abstract supply pins, so it is an
-estimate inside the macros.
+block's supply pins. Sign-off feeds each supply only at both ends of its 29
+full-height straps, 1.1 um inside the strap's end near the north and south
+edges, so the chip must join every full-height strap at least there, by
+TopVia2 from TopMetal2 straps that run east to west along both edges.
+TopMetal2 over the rest of the block is then free for the chip's routing.
+With that feed the ECO level drops 0.620% on ``VDD`` and 0.604% on ``VSS``
+(7.44 mV at most, on the workload, run r19), and the frozen level 0.611%
+(7.33 mV).
+Straps joined at more points drop less (0.089% when fed along their whole
+length, r17). The specification's 2% per rail is shared between the levels,
+since their drops add, so the chip's own grid may take the rest. The drop
+rests on the SRAMs' abstract supply pins, so it is an estimate inside the
+macros.
 
 The block draws 106.8 mW on the workload at the typical corner on the
 installed kit and 108.2 mW on the updated kit (r13), of which 22 to 23 mW is

@@ -681,7 +681,8 @@ Metal1 rail resistance (0.135 ohm/sq, 0.44 um)    23.2 ohm per segment
 drop along a segment fed at both ends (I R / 8)   27 uV, 0.002% of 1.2 V
 rail current at a strap, against the EM limit     4.6 uA, 1% of 0.44 mA
 current through one via stack                     9.3 uA, 2% of one cut's 0.4 mA
-static drop reported by sign-off (r13, ECO)       0.089%
+static drop, straps fed along their length (r17)  0.089% (ECO level)
+static drop, straps fed at both ends (r19)        0.620% (ECO level)
 ================================================  ===================
 
 Metal5 runs east to west like the rails, so band straps would only carry
@@ -694,11 +695,15 @@ nets of the searcher port, the assignment fanout and the buffer buses are
 placed there, and after the kit update's 15% rise in wire capacitance those
 tracks matter more than the drop.
 
-The drop figure assumes that every TopMetal1 strap is fed along its length,
-which the chip's TopMetal2 straps give when they cross every TopMetal1 strap.
-A strap fed only at its two ends would drop about 5.4 mV (0.45%) at its
-middle (3.1 mA, a 29th of the current, over 1455 um of 2.2 um TopMetal1 at
-0.021 ohm/sq).
+Sign-off feeds each supply only at both ends of its 29 full-height TopMetal1
+straps (``signoff/feed_points.toml``, written by ``make feed-points`` from the
+block's abstract), which is the least that the chip must give and leaves
+TopMetal2 over the block free for the chip's routing. Over the strap alone,
+such a feed drops about 5.4 mV (0.45%) at the strap's middle (3.1 mA, a 29th
+of the current, over 1455 um of 2.2 um TopMetal1 at 0.021 ohm/sq). Sign-off
+measured 7.44 mV (0.620%) in r19, more than the estimate, which spreads the
+current evenly along each strap and leaves out the rails and vias below it.
+Fed along every strap, the same layout dropped 0.089% (r17).
 
 Kit update
 ----------

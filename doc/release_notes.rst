@@ -19,7 +19,9 @@ passing (``runs/r14_release_1_1.rst``). The commits after it change
 documents, run records and the bench's ``commit`` run, which gained a second
 segment for a commit in the last cycle before its decision (run r15), and
 the Makefile, which gained ``routed-equiv`` (the routed netlist against the
-placed one) and ``density`` (run r17); the design files are unchanged. Beside release 1.0, the release adds the
+placed one) and ``density`` (run r17), and the sign-off configuration,
+which since run r19 feeds each supply only at both ends of its TopMetal1
+straps; the design files are unchanged. Beside release 1.0, the release adds the
 ``settle`` bench run, which catches a mutant of the new settle test, and
 proves the ECO netlist by steps (the frozen placed netlist against the RTL,
 then the ECO netlist against it register by register).
@@ -31,8 +33,9 @@ Known limits of release 1.1:
 * The ECO level keeps 0.085 ns of setup slack at the slow corner, less than
   the plan's reserve of 0.3 ns. The worst path is the regenerator's merged
   pulse stage.
-* No metal fill is drawn, the drop figure assumes a feed over every
-  TopMetal1 strap, and the floorplan fences no unit, as in release 1.0.
+* No metal fill is drawn and the floorplan fences no unit, as in release
+  1.0. The release's drop figure assumes a feed over every TopMetal1 strap;
+  with the strap ends alone the drop is 0.620% (run r19).
 
 Release 1.0
 -----------
