@@ -282,8 +282,8 @@ density: $(VIEWS_FROM)/final.gds
 
 # TIMING AND IR SUMMARIES
 # Tables for doc/timing_ir.rst, from each level's last whole sign-off run.
-FROZEN_RUN ?= run r14 (commit e9c4971)
-ECO_RUN    ?= run r14 (commit e9c4971)
+FROZEN_RUN ?= run r19 (commit 0b5a3ed)
+ECO_RUN    ?= run r19 (commit 0b5a3ed)
 
 summaries:
 	python3 flow/timing_summary.py --run build/signoff/$(DESIGN_TOP) --label "$(FROZEN_RUN)" --out doc/summaries/$(DESIGN_TOP).rst

@@ -1,4 +1,4 @@
-From run r14 (commit e9c4971), verdict PASS.
+From run r19 (commit 0b5a3ed), verdict PASS.
 
 Setup and hold slack (ns), register and output checks together:
 
@@ -55,13 +55,13 @@ fast_1p32V_m40C  clk_reg  0.1964        0.004      0.6
 
 Over all registers: latency 1.888 ns and skew 0.182 ns at the slow corner, clock slew 60.0 ps at the typical corner.
 
-Static IR drop, fed over every TopMetal1 pin shape of the net:
+Static IR drop (static, with ideal supplies: VDD at the 58 points of power.sources; VSS at the 58 points of power.sources):
 
-===  =============================================================================================================
+===  =====================================================================
 net  drop
-===  =============================================================================================================
-VDD  0.087333 % (at most 2), 1.05 mV at clkbuf_7_25_0_clk (178.32, 880.232)
-VSS  0.071917 % (at most 2), 0.863 mV at u_chipbuf.g_user[3].u_long_code.y_state[15]$_DFFE_PP0P_ (2204.1, 445.737)
-===  =============================================================================================================
+===  =====================================================================
+VDD  0.61125 % (at most 2), 7.33 mV at clkbuf_3_1_0_clk (1137.36, 730.047)
+VSS  0.59575 % (at most 2), 7.15 mV at clkbuf_3_1_0_clk (1137.36, 732.93)
+===  =====================================================================
 
 Power on the workload run (functional mode, typical corner): 106.8 mW, of which clock 22.0 mW, SRAMs 2.6 mW and leakage 0.020 mW.
