@@ -29,7 +29,12 @@ gained a segment ([runs/r15](runs/r15_late_commit.rst)); the design files
 are unchanged, and run r16 signed off both levels again at `88247b4` with
 that bench ([runs/r16](runs/r16_bench_signoff.rst)). Run r17 did so at
 `54a3730`, where `make signoff` also proves the routed netlist against the
-placed one ([runs/r17](runs/r17_routed_equiv.rst)). It recovers area in the RTL
+placed one ([runs/r17](runs/r17_routed_equiv.rst)), and run r19 at `0b5a3ed`,
+where the drop check feeds each supply only at the ends of its straps and
+`make signoff` also runs the mutant proofs
+([runs/r19](runs/r19_strap_end_feed.rst)); the commits after `0b5a3ed`
+change documents, run records, the summary script and a proof that `make
+prove` leaves out. Release 1.1 recovers area in the RTL
 with the function unchanged: 64,929 logic cells at 12 fingers instead of
 82,844, and a die of 3.310 mm2 instead of 3.799 mm2
 ([runs/r11](runs/r11_area_measurement.rst),
@@ -45,13 +50,13 @@ The block has two levels. `jiujiang_pic` is the frozen design on the
 installed kit. `jiujiang_pic_eco` is the same routed database closed by ECO
 on the foundry's late release (five cells banned, Metal1 to Metal5
 capacitance 15% higher; see [doc/kit_update.rst](doc/kit_update.rst)), which
-is the acceptance point. Every figure below comes from run r17 at `54a3730`
+is the acceptance point. Every figure below comes from run r19 at `0b5a3ed`
 (`make signoff` in a clean clone from an empty build folder), which gave the
-same layout and timing figures as r16 at `88247b4`, r14 at `e9c4971` and r13
-at `6f449cb`;
+same layout and timing figures as r17 at `54a3730`, r16 at `88247b4`, r14 at
+`e9c4971` and r13 at `6f449cb`;
 the runs are in [runs/runs.rst](runs/runs.rst).
 
-| target | specification | frozen (r17) | ECO on the updated kit (r17) | state |
+| target | specification | frozen (r19) | ECO on the updated kit (r19) | state |
 |---|---|---|---|---|
 | main clock, setup at slow corner, 5% OCV, 3% uncertainty | 7.2338 ns | +0.268 ns func, +2.864 ns shift | +0.085 ns func, +2.750 ns shift | met |
 | hold, slow and fast corners, 50 ps | no negative slack | +0.062 ns fast, +0.232 ns slow | +0.062 ns fast, +0.233 ns slow | met |
@@ -61,7 +66,7 @@ the runs are in [runs/runs.rst](runs/runs.rst).
 | outline (goal `die_area_um2`) | 3:2, 52% starting utilization, at most 3,798,800 um2 | die 2228.31 x 1485.54 um, 3,310,244 um2; 62.5% after routing | same outline (frozen check); 62.6% | met |
 | macro pin edges | facing the core | all nine, keep-outs in front | unchanged (frozen check) | met |
 | layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 free | as required | as required | met |
-| static IR drop | 2% per rail | 0.087% (fed over all TopMetal1 pins) | 0.089% (same feed) | met on that feed |
+| static IR drop | 2% per rail | 0.611%, fed only at both ends of each full-height TopMetal1 strap | 0.620%, same feed | met |
 | DRC, LVS, antennas, routing | no marker | 0, 11 of 11, 0, 0 | 0, 11 of 11, 0, 0 | met |
 | gate-level runs, coverage, mutants | every run; 90% lines and branches; 26 of 30 and 14 of 20 | 24 of 24; 99.7% and 99.1%; 29 of 30 and 19 of 20 | the same | met |
 | ECO: banned cells | none left | (614 in the frozen netlist) | 0 in DEF and netlist | met |
@@ -69,7 +74,7 @@ the runs are in [runs/runs.rst](runs/runs.rst).
 | cell count (goal of release 1.1) | at most 66,000 logic cells at 12 fingers (estimate 33,000) | 64,929 logic cells, 15,243 registers | the same netlist plus 606 cells | met; twice the estimate |
 | power on the workload, typical corner | | 106.8 mW | 108.2 mW | recorded |
 
-Both levels are signed off: in r17, as in r16 and r14, the whole `signoff run`
+Both levels are signed off: in r19, as in r17, r16 and r14, the whole `signoff run`
 ended in **SIGNOFF PASS** for `jiujiang_pic` (29 passed) and for
 `jiujiang_pic_eco` (32 passed), with the DRC deck's extra rule sets, and
 every project script passed on the same build. Timing and IR summaries of
@@ -94,12 +99,17 @@ Open:
 - The ECO level keeps 0.085 ns of setup slack, less than the 0.3 ns reserve
   that the plan aims for; the worst path is the regenerator's merged pulse
   stage, which the single multiplier lane at 12 fingers needs.
-- The twelve bench runs took 42.5 s and 37.5 s at the two levels in the
-  sign-off's simulator in r17 (29.9 s and 33.5 s in r16), where the frozen
-  level's bench shared the machine with a density run; the sign-off notes
-  that over 40 s makes its gate-level and mutant runs slow.
-- The IR figure feeds the grid over every TopMetal1 pin; the chip's real feed
-  points are not known yet.
+- The twelve bench runs took 37.2 s and 32.8 s at the two levels in the
+  sign-off's simulator in r19 (42.5 s and 37.5 s in r17, 29.9 s and 33.5 s
+  in r16, on a machine shared with other runs); the sign-off notes that over
+  40 s makes its gate-level and mutant runs slow.
+- The drop is judged with each supply fed only at both ends of its 29
+  full-height TopMetal1 straps, so the chip must join every such strap at
+  least there ([doc/integration.rst](doc/integration.rst)). The drop is
+  static and rests on the SRAMs' abstract supply pins.
+- The kit's KLayout antenna deck computes no ratio above Via1 on this
+  machine, so the block's antenna check rests on the sign-off's
+  `check_antennas` alone ([runs/r19](runs/r19_strap_end_feed.rst)).
 - No fill is drawn. `make density` shows every layer under the kit's
   minimum density apart from GatPoly, and none over a maximum; the chip's fill
   must make up the rest ([doc/integration.rst](doc/integration.rst)).
@@ -109,8 +119,9 @@ Open:
   sign-off's default draw and one of the `--seed 2` draw equivalent to the
   RTL ([runs/r18](runs/r18_mutant_proofs.rst)). The other one of that draw
   (`desp_user_info`) is equivalent by an argument from the RTL that no tool
-  has proved. The survivors and what no run reaches are listed in
-  [doc/verification.rst](doc/verification.rst).
+  has proved; a proof of it on the whole RTL gave no answer in 2300 s
+  ([runs/r19](runs/r19_strap_end_feed.rst)). The survivors and what no run
+  reaches are listed in [doc/verification.rst](doc/verification.rst).
 
 The grid has Metal5 straps only over the SRAMs. The band needs none (the
 rails drop 27 uV between TopMetal1 straps) and keeps Metal5 for the long
@@ -120,7 +131,7 @@ timing across a hierarchy does not apply.
 ## RTL freeze
 
 The release 1.1 RTL is frozen at commit `a4e35e1`, which the layout and the
-sign-offs of r13, r14, r16 and r17 needed no change to (release 1.0 was frozen at `1a3e92b`).
+sign-offs of r13, r14, r16, r17 and r19 needed no change to (release 1.0 was frozen at `1a3e92b`).
 After it, an RTL change needs a reason from a report, a review or a failing
 test, named in its commit message.
 
