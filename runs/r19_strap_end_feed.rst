@@ -97,11 +97,11 @@ RTL. It ran beside the frozen sign-off, with PDR from ABC, and gave no
 answer in 2300 s (frame 695). ``make prove`` leaves it out, and the
 survivor stays argued (``doc/verification.rst``).
 
-The kit's KLayout antenna deck was run on the ECO level's GDS of r17 (equal
-to r19's) in a stricter copy that counts a diode only once a layer joins
+The kit's KLayout antenna deck was run on the ECO level's GDS of r17 (whose
+DEF equals r19's) in a stricter copy that counts a diode only once a layer joins
 it. It gave no marker, but the result says nothing: on this machine
-(KLayout 0.30.8) neither the kit's deck nor the copy computes a ratio above
-Via1. A test layout of an ``sg13g2_inv_1`` whose input carries a 2000 um
+(KLayout 0.30.8) neither the kit's deck nor the copy counted Metal2 on a
+gate's net. A test layout of an ``sg13g2_inv_1`` whose input carries a 2000 um
 Metal2 line and no diode gave no marker from either deck, and the deck's
 own ratio for Metal2 on that net read 0, where a script that declares every
 connection before it measures gave 4135 against the limit of 200. The
@@ -115,5 +115,5 @@ Not checked
 
 * The drop is static, on the workload's average power, and rests on the
   SRAMs' abstract supply pins.
-* No feed between the strap ends was tried; any chip grid that joins the
-  straps at more points drops less.
+* No feed between the strap ends was measured, nor a strap fed at one end
+  only.

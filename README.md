@@ -107,8 +107,8 @@ Open:
   full-height TopMetal1 straps, so the chip must join every such strap at
   least there ([doc/integration.rst](doc/integration.rst)). The drop is
   static and rests on the SRAMs' abstract supply pins.
-- The kit's KLayout antenna deck computes no ratio above Via1 on this
-  machine, so the block's antenna check rests on the sign-off's
+- The kit's KLayout antenna deck did not count Metal2 on a test gate's net
+  on this machine, so the block's antenna check rests on the sign-off's
   `check_antennas` alone ([runs/r19](runs/r19_strap_end_feed.rst)).
 - No fill is drawn. `make density` shows every layer under the kit's
   minimum density apart from GatPoly, and none over a maximum; the chip's fill
