@@ -86,7 +86,8 @@ number of cuts are not in them, so each figure is set against the narrowest
 case.
 
 CI (``bash .ci/run`` with an empty home and build folder) passed all 12
-steps at ``e440de8`` in 18 minutes, with ``mutant-proofs`` taking 221 s.
+steps at ``e440de8`` in 18 minutes, with ``mutant-proofs`` taking 221 s,
+and again at ``ae9cf6b`` in 19 minutes.
 
 Proof attempt and antenna probe
 -------------------------------
