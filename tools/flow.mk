@@ -31,6 +31,9 @@ TOOL_VERSIONS = $(shell gatesyn --version 2>&1 | head -1; laypnr -version 2>&1 |
 # synthesis: tools/synth.tcl reads its settings from the environment
 run_synthesis = gatesyn tools/synth.tcl
 
+# the synthesis log's closing line of cells, area and estimated slack
+synthesis_summary = grep -h "FLOW-040" $(1)
+
 # layout: one script a stage, ending with an error code on any Tcl error
 run_layout = laypnr -exit $(1)
 
