@@ -34,7 +34,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	SYNTH_DIR=$(BUILD) RTL_FILES="$(RTL_FILES)" SDC_MODE=constraints/mode_func.sdc SDC_COMMON=constraints/jiujiang_pic.sdc \
 	  $(run_synthesis) > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
 	cat $(FLOW_SDC) > $(BUILD)/synth.sdc
-	@grep -h "FLOW-040" $(BUILD)/logs/synth.log; cat $(BUILD)/synth_counts.rpt
+	@$(call synthesis_summary,$(BUILD)/logs/synth.log); cat $(BUILD)/synth_counts.rpt
 
 synth: $(BUILD)/synth.v
 

@@ -28,7 +28,7 @@ On the same build ``check`` (46 lines, 0 failed, in the layout tool),
 banned cells), ``eco-changes`` (0.001%), ``eco-scan-sim`` and ``eco-skew`` at the ECO
 level. ``eco-equiv`` ended without an answer: the checker used its whole
 budget of 1800 s and left 52 compare points of one register bus undecided
-(INCONCLUSIVE, exit 2). Sign-off's own equivalence and RTL checks of the ECO
+(exit 2). Sign-off's own equivalence and RTL checks of the ECO
 level passed in the same run, but the project's check stays open and is
 listed in ``signoff/pending``.
 

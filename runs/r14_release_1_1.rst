@@ -33,8 +33,9 @@ failure on a netlist with one cell changed; see ``tools/README.rst``).
    figures: ... power_mw=108.16 ... setup_slack_ns=0.084735
    SIGNOFF PASS jiujiang_pic_eco: 32 passed; not applicable: levels, record
 
-   [info] [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of
-     mode strict, register by register, assuming inputs held at constants: scan_en=0; ...
+The equivalence checker found the ECO netlist equal to the frozen placed
+netlist, register by register, with ``scan_en`` held at 0 (exit 0; the log
+excerpt is in ``tools/README.rst``).
 
 On the same build ``check`` (46 lines, 0 failed), ``equiv`` (equivalent),
 ``scan-sim`` (all nine chains), ``xcheck`` and ``skew`` passed at the frozen
