@@ -33,8 +33,9 @@ placed one ([runs/r17](runs/r17_routed_equiv.rst)), and run r19 at `0b5a3ed`,
 where the drop check feeds each supply only at the ends of its straps and
 `make signoff` also runs the mutant proofs
 ([runs/r19](runs/r19_strap_end_feed.rst)); the commits after `0b5a3ed`
-change documents, run records, the summary script and a proof that `make
-prove` leaves out. Release 1.1 recovers area in the RTL
+change documents, run records, the summary script, a proof that `make
+prove` leaves out and the line of the Makefile that prints the synthesis
+summary (CI passed all 12 steps at `c6a9e9c`). Release 1.1 recovers area in the RTL
 with the function unchanged: 64,929 logic cells at 12 fingers instead of
 82,844, and a die of 3.310 mm2 instead of 3.799 mm2
 ([runs/r11](runs/r11_area_measurement.rst),
