@@ -11,7 +11,7 @@ export DESIGN_TOP FLOW_SDC
 
 .PHONY: all flow synth floorplan scan pdn place cts groute route eco gds picture check equiv early \
   signoff signoff-run scan-sim xcheck sim skew prove clean FORCE \
-  summaries unit-picture views feed-points density routed-equiv kit eco-level eco-gds eco-banned eco-changes eco-equiv eco-scan-sim eco-skew eco-early eco-signoff-run
+  summaries unit-picture views feed-points density antenna-gds routed-equiv kit eco-level eco-gds eco-banned eco-changes eco-equiv eco-scan-sim eco-skew eco-early eco-signoff-run
 all: flow
 flow: place check equiv
 
@@ -279,6 +279,32 @@ density: $(VIEWS_FROM)/final.gds
 	@test $$(grep -c "Density % =" $(DENSITY_OUT)/density.rpt) -eq 10 \
 	  || { tail -20 $(DENSITY_OUT)/density.log; echo "density: the deck gave no density table"; exit 1; }
 	@cat $(DENSITY_OUT)/density.rpt
+
+# KIT ANTENNA DECK
+# The kit's KLayout antenna rules on the hand-off GDS, from a run-time copy of
+# the deck. The kit's deck counts a diffusion (a driver or a diode) as
+# protection on every layer once any metal joins it to the gate, so a gate
+# that reaches its driver only on a higher metal passes there. The copy counts
+# it only from the layer at which it joins, and any marker fails the target.
+ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_GDS  ?= $(VIEWS_FROM)/final.gds
+ANTENNA_TOP  ?= $(DESIGN_TOP)
+ANTENNA_OUT  ?= build/antenna/$(VIEWS_LEVEL)
+
+antenna-gds: $(ANTENNA_GDS)
+	rm -rf $(ANTENNA_OUT)
+	mkdir -p $(ANTENNA_OUT)
+	sed -e "s|area(d) > 0.16 ? 1 : 0|0|" \
+	  -e "s|{ var =>|{ 'd' => diode, var =>|" \
+	  -e "s|area(#{var}) / area|area(d) > 0.16 ? 0 : area(#{var}) / area|" \
+	  -e "s|^ *script_dir = .*|script_dir = '$(dir $(ANTENNA_DECK))'|" \
+	  $(ANTENNA_DECK) > $(ANTENNA_OUT)/antenna.drc
+	@test $$(diff $(ANTENNA_DECK) $(ANTENNA_OUT)/antenna.drc | grep -c '^>') -eq 4 \
+	  || { echo "antenna-gds: the kit's deck no longer has the four lines that the copy changes"; exit 1; }
+	klayout -b -r $(ANTENNA_OUT)/antenna.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(ANTENNA_TOP) \
+	  -rd threads=$(THREADS) -rd report=$(abspath $(ANTENNA_OUT))/antenna.lyrdb > $(ANTENNA_OUT)/antenna.log 2>&1 \
+	  || { tail -20 $(ANTENNA_OUT)/antenna.log; exit 1; }
+	python3 flow/antenna_markers.py --report $(ANTENNA_OUT)/antenna.lyrdb --log $(ANTENNA_OUT)/antenna.log
 
 # TIMING AND IR SUMMARIES
 # Tables for doc/timing_ir.rst, from each level's last whole sign-off run.
