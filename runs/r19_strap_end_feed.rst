@@ -100,16 +100,11 @@ survivor stays argued (``doc/verification.rst``).
 
 The kit's KLayout antenna deck was run on the ECO level's GDS of r17 (whose
 DEF equals r19's) in a stricter copy that counts a diode only once a layer joins
-it. It gave no marker, but the result says nothing: on this machine
-(KLayout 0.30.8) neither the kit's deck nor the copy counted Metal2 on a
-gate's net. A test layout of an ``sg13g2_inv_1`` whose input carries a 2000 um
-Metal2 line and no diode gave no marker from either deck, and the deck's
-own ratio for Metal2 on that net read 0, where a script that declares every
-connection before it measures gave 4135 against the limit of 200. The
-block's antenna check therefore rests on the sign-off's ``antenna`` check
-(``check_antennas`` with the SRAMs' antenna values from their LEF), which
-passed at both levels. The test layout and the copy of the deck are not
-kept in the project.
+it, and gave no marker. A test layout meant to show a Metal2 antenna gave no
+marker either, which was read here as both decks being blind to Metal2.
+Run r20 found the fault in that test layout instead (its Metal2 line also
+reached a driver's output through a Via1), showed that both decks count
+Metal2, and ran the copy on both levels (``runs/r20_kit_antenna_deck.rst``).
 
 Not checked
 -----------

@@ -30,6 +30,7 @@ r16  ``88247b4``      sign-off, both levels   +0.085   0      +0.062    2       
 r17  ``54a3730``      sign-off, both levels   +0.085   0      +0.062    2         0      1.579 mm2  62.6%        SIGNOFF PASS at both levels; routed netlist proved; density measured
 r18  ``b9b47f6``      mutant proofs           \-       \-     \-        \-        \-     \-         \-           three survivors proved equivalent, one argued
 r19  ``0b5a3ed``      sign-off, both levels   +0.085   0      +0.062    2         0      1.579 mm2  62.6%        SIGNOFF PASS at both levels; supplies fed at strap ends only
+r20  ``584c16e`` (3)  kit antenna deck        \-       \-     \-        \-        \-     \-         \-           no marker on r19's GDS at both levels
 ===  ===============  ======================  =======  =====  ========  ========  =====  =========  ===========  ===========================================
 
 (1) With the working copy of ``rtl/despreader.sv`` and ``rtl/finger_table.sv``
@@ -40,3 +41,6 @@ electrical and clocks at the frozen level, slack at the ECO level, the
 function checks on the RTL); its WNS is the frozen level's. For r12 to r19
 the overflow is the global router's last report (2 tracks on 2 edges, none short of tracks), and the
 detailed router left no violation.
+
+(3) The Makefile's ``antenna-gds`` target of that commit, run on the GDS
+of r19.

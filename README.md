@@ -34,8 +34,9 @@ where the drop check feeds each supply only at the ends of its straps and
 `make signoff` also runs the mutant proofs
 ([runs/r19](runs/r19_strap_end_feed.rst)); the commits after `0b5a3ed`
 change documents, run records, the summary script, a proof that `make
-prove` leaves out and the line of the Makefile that prints the synthesis
-summary (CI passed all 12 steps at `c6a9e9c`). Release 1.1 recovers area in the RTL
+prove` leaves out, the line of the Makefile that prints the synthesis
+summary (CI passed all 12 steps at `c6a9e9c`) and the new `antenna-gds`
+target, which `make signoff` does not run. Release 1.1 recovers area in the RTL
 with the function unchanged: 64,929 logic cells at 12 fingers instead of
 82,844, and a die of 3.310 mm2 instead of 3.799 mm2
 ([runs/r11](runs/r11_area_measurement.rst),
@@ -91,6 +92,10 @@ trees, routing and an ECO stage, the kit update and the ECO level, the hand-off
 views, and the whole sign-off of both levels in both modes at all three
 corners, with the project's own scan-shift, four-state, skew, equivalence and
 ECO scripts, and proofs that the sign-off's surviving mutants are equivalent.
+The kit's antenna rules, in a copy that counts a driver only from the layer
+at which it joins a gate's net, give no marker on either level's GDS of r19
+([runs/r20](runs/r20_kit_antenna_deck.rst)); r19's record had read the
+deck as blind to Metal2 from a faulty test layout.
 
 Open:
 
@@ -108,9 +113,6 @@ Open:
   full-height TopMetal1 straps, so the chip must join every such strap at
   least there ([doc/integration.rst](doc/integration.rst)). The drop is
   static and rests on the SRAMs' abstract supply pins.
-- The kit's KLayout antenna deck did not count Metal2 on a test gate's net
-  on this machine, so the block's antenna check rests on the sign-off's
-  `check_antennas` alone ([runs/r19](runs/r19_strap_end_feed.rst)).
 - No fill is drawn. `make density` shows every layer under the kit's
   minimum density apart from GatPoly, and none over a maximum; the chip's fill
   must make up the rest ([doc/integration.rst](doc/integration.rst)).
@@ -163,8 +165,9 @@ has passed), `eco-scan-sim` and `eco-skew` on the ECO level. `make signoff
 SIGNOFF_FLAGS=--release` applies the release bars. `make views` builds the
 hand-off views ([views/README.rst](views/README.rst)), `make sim TEST=name`
 one bench run on the RTL, `make density` the kit's density rules on the
-hand-off GDS, `make picture` and `make unit-picture` the two
-pictures.
+hand-off GDS, `make antenna-gds` (with `VIEWS_LEVEL=frozen` for the frozen
+level) the kit's antenna rules on it, and `make picture` and `make
+unit-picture` the two pictures.
 
 The project needs the installed `signoff` command, which is its sign-off.
 The synthesis, layout, simulation and equivalence tools, their versions and
