@@ -82,6 +82,17 @@ Fill beside the block's wires adds coupling that the sign-off's extraction did
 not include, and the ECO level has +0.085 ns of setup slack at the slow corner
 to absorb it.
 
+Antennas
+--------
+
+The abstract gives every signal pin its antenna figures (gate and diffusion
+areas, partial metal and cut areas, and the largest cumulative ratios), so
+the chip's router can judge the wires that it adds to the block's pins.
+Inside the block the sign-off's antenna check passed at both levels, and
+``make antenna-gds`` (the kit's antenna rules on the GDS, in a copy that
+counts a driver only from the layer at which it joins a gate's net) gave no
+marker at either level in run r20.
+
 Clocks
 ------
 

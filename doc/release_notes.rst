@@ -19,7 +19,7 @@ passing (``runs/r14_release_1_1.rst``). The commits after it change
 documents, run records and the bench's ``commit`` run, which gained a second
 segment for a commit in the last cycle before its decision (run r15), and
 the Makefile, which gained ``routed-equiv`` (the routed netlist against the
-placed one) and ``density`` (run r17), and the sign-off configuration,
+placed one) and ``density`` (run r17) and ``antenna-gds`` (run r20), and the sign-off configuration,
 which since run r19 feeds each supply only at both ends of its TopMetal1
 straps; the design files are unchanged. Beside release 1.0, the release adds the
 ``settle`` bench run, which catches a mutant of the new settle test, and
