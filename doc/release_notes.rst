@@ -17,12 +17,12 @@ Release 1.1 is commit ``e9c4971``, which the release run r14 rebuilt from an
 empty build folder to SIGNOFF PASS at both levels, with every project script
 passing (``runs/r14_release_1_1.rst``). The commits after it change
 documents, run records and the bench's ``commit`` run, which gained a second
-segment for a commit in the last cycle before its decision (run r15), and
-the Makefile, which gained ``routed-equiv`` (the routed netlist against the
-placed one) and ``density`` (run r17) and ``antenna-gds`` (run r20), and the sign-off configuration,
-which since run r19 feeds each supply only at both ends of its TopMetal1
-straps; the design files are unchanged. Beside release 1.0, the release adds the
-``settle`` bench run, which catches a mutant of the new settle test, and
+segment for a commit in the last cycle before its decision (run r15). The
+Makefile gained ``routed-equiv`` (the routed netlist against the placed
+one), ``density`` (run r17) and ``antenna-gds`` (run r20), and the sign-off
+configuration feeds each supply only at both ends of its TopMetal1 straps
+since run r19. The design files are unchanged. Beside release 1.0, the
+release adds the ``settle`` bench run, which catches a mutant of the new settle test, and
 proves the ECO netlist by steps (the frozen placed netlist against the RTL,
 then the ECO netlist against it register by register).
 
