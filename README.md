@@ -35,7 +35,7 @@ where the drop check feeds each supply only at the ends of its straps and
 ([runs/r19](runs/r19_strap_end_feed.rst)); the commits after `0b5a3ed`
 change documents, run records, the summary script, a proof that `make
 prove` leaves out, the line of the Makefile that prints the synthesis
-summary (CI passed all 12 steps at `c6a9e9c`) and the new `antenna-gds`
+summary (CI passed all 12 steps at `c6a9e9c` and `3f0fd81`) and the new `antenna-gds`
 target, which `make signoff` does not run. Release 1.1 recovers area in the RTL
 with the function unchanged: 64,929 logic cells at 12 fingers instead of
 82,844, and a die of 3.310 mm2 instead of 3.799 mm2
