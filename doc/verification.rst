@@ -557,7 +557,9 @@ tool. ``formal/desp_user_info_end.sv`` states it on the whole RTL: shadow
 counts that take the mutant's flag, loaded in every cycle, must equal the
 queue's DPCCH symbol count at every stage-one DPCCH decision, since the
 count's only use is the index of that decision's write (read from the RTL).
-PDR gave no answer in 2300 s, at frame 695 (run r19). By the argument
+PDR gave no answer in 2300 s, at frame 695 (run r19), nor in 15,000 s with
+``--timeout 15000``, where its passes over the four assertions reached frame
+950 (beside runs r20 and r21). By the argument
 above, the counts differ for a whole chip period before each symbol's last
 chip, and they agree again only if the user's enable holds over that
 period, which rests on the register port's set switching. ``make prove``

@@ -31,6 +31,7 @@ r17  ``54a3730``      sign-off, both levels   +0.085   0      +0.062    2       
 r18  ``b9b47f6``      mutant proofs           \-       \-     \-        \-        \-     \-         \-           three survivors proved equivalent, one argued
 r19  ``0b5a3ed``      sign-off, both levels   +0.085   0      +0.062    2         0      1.579 mm2  62.6%        SIGNOFF PASS at both levels; supplies fed at strap ends only
 r20  ``584c16e`` (3)  kit antenna deck        \-       \-     \-        \-        \-     \-         \-           no marker on r19's GDS at both levels
+r21  ``904079d``      sign-off, both levels   +0.085   0      +0.062    2         0      1.579 mm2  62.6%        SIGNOFF PASS at both levels; DEFs equal r19's
 ===  ===============  ======================  =======  =====  ========  ========  =====  =========  ===========  ===========================================
 
 (1) With the working copy of ``rtl/despreader.sv`` and ``rtl/finger_table.sv``
@@ -38,7 +39,7 @@ that was committed later in changed form.
 
 (2) r12's sign-off was ``--only`` groups on the first routed layout (slack,
 electrical and clocks at the frozen level, slack at the ECO level, the
-function checks on the RTL); its WNS is the frozen level's. For r12 to r19
+function checks on the RTL); its WNS is the frozen level's. For r12 to r21
 the overflow is the global router's last report (2 tracks on 2 edges, none short of tracks), and the
 detailed router left no violation.
 

@@ -32,11 +32,12 @@ that bench ([runs/r16](runs/r16_bench_signoff.rst)). Run r17 did so at
 placed one ([runs/r17](runs/r17_routed_equiv.rst)), and run r19 at `0b5a3ed`,
 where the drop check feeds each supply only at the ends of its straps and
 `make signoff` also runs the mutant proofs
-([runs/r19](runs/r19_strap_end_feed.rst)); the commits after `0b5a3ed`
+([runs/r19](runs/r19_strap_end_feed.rst)). The commits after `0b5a3ed`
 change documents, run records, the summary script, a proof that `make
 prove` leaves out, the line of the Makefile that prints the synthesis
-summary (CI passed all 12 steps at `c6a9e9c` and `3f0fd81`) and the new `antenna-gds`
-target, which `make signoff` does not run. Release 1.1 recovers area in the RTL
+summary and the new `antenna-gds` target, which `make signoff` does not
+run; run r21 signed off both levels again at `904079d`, with DEFs equal to
+r19's ([runs/r21](runs/r21_head_signoff.rst)). Release 1.1 recovers area in the RTL
 with the function unchanged: 64,929 logic cells at 12 fingers instead of
 82,844, and a die of 3.310 mm2 instead of 3.799 mm2
 ([runs/r11](runs/r11_area_measurement.rst),
@@ -52,13 +53,13 @@ The block has two levels. `jiujiang_pic` is the frozen design on the
 installed kit. `jiujiang_pic_eco` is the same routed database closed by ECO
 on the foundry's late release (five cells banned, Metal1 to Metal5
 capacitance 15% higher; see [doc/kit_update.rst](doc/kit_update.rst)), which
-is the acceptance point. Every figure below comes from run r19 at `0b5a3ed`
+is the acceptance point. Every figure below comes from run r21 at `904079d`
 (`make signoff` in a clean clone from an empty build folder), which gave the
-same layout and timing figures as r17 at `54a3730`, r16 at `88247b4`, r14 at
-`e9c4971` and r13 at `6f449cb`;
+same figures as r19 at `0b5a3ed` but the bench time, and the same layout and timing figures as
+r17 at `54a3730`, r16 at `88247b4`, r14 at `e9c4971` and r13 at `6f449cb`;
 the runs are in [runs/runs.rst](runs/runs.rst).
 
-| target | specification | frozen (r19) | ECO on the updated kit (r19) | state |
+| target | specification | frozen (r21) | ECO on the updated kit (r21) | state |
 |---|---|---|---|---|
 | main clock, setup at slow corner, 5% OCV, 3% uncertainty | 7.2338 ns | +0.268 ns func, +2.864 ns shift | +0.085 ns func, +2.750 ns shift | met |
 | hold, slow and fast corners, 50 ps | no negative slack | +0.062 ns fast, +0.232 ns slow | +0.062 ns fast, +0.233 ns slow | met |
@@ -76,7 +77,7 @@ the runs are in [runs/runs.rst](runs/runs.rst).
 | cell count (goal of release 1.1) | at most 66,000 logic cells at 12 fingers (estimate 33,000) | 64,929 logic cells, 15,243 registers | the same netlist plus 606 cells | met; twice the estimate |
 | power on the workload, typical corner | | 106.8 mW | 108.2 mW | recorded |
 
-Both levels are signed off: in r19, as in r17, r16 and r14, the whole `signoff run`
+Both levels are signed off: in r21, as in r19, r17, r16 and r14, the whole `signoff run`
 ended in **SIGNOFF PASS** for `jiujiang_pic` (29 passed) and for
 `jiujiang_pic_eco` (32 passed), with the DRC deck's extra rule sets, and
 every project script passed on the same build. Timing and IR summaries of
@@ -105,9 +106,9 @@ Open:
 - The ECO level keeps 0.085 ns of setup slack, less than the 0.3 ns reserve
   that the plan aims for; the worst path is the regenerator's merged pulse
   stage, which the single multiplier lane at 12 fingers needs.
-- The twelve bench runs took 37.2 s and 32.8 s at the two levels in the
-  sign-off's simulator in r19 (42.5 s and 37.5 s in r17, 29.9 s and 33.5 s
-  in r16, on a machine shared with other runs); the sign-off notes that over
+- The twelve bench runs took 30.0 s and 31.3 s at the two levels in the
+  sign-off's simulator in r21 (37.2 s and 32.8 s in r19, 42.5 s and 37.5 s
+  in r17, on a machine shared with other runs); the sign-off notes that over
   40 s makes its gate-level and mutant runs slow.
 - The drop is judged with each supply fed only at both ends of its 29
   full-height TopMetal1 straps, so the chip must join every such strap at
@@ -123,7 +124,8 @@ Open:
   RTL ([runs/r18](runs/r18_mutant_proofs.rst)). The other one of that draw
   (`desp_user_info`) is equivalent by an argument from the RTL that no tool
   has proved; a proof of it on the whole RTL gave no answer in 2300 s
-  ([runs/r19](runs/r19_strap_end_feed.rst)). The survivors and what no run
+  ([runs/r19](runs/r19_strap_end_feed.rst)), nor in 15,000 s
+  ([runs/r21](runs/r21_head_signoff.rst)). The survivors and what no run
   reaches are listed in [doc/verification.rst](doc/verification.rst).
 
 The grid has Metal5 straps only over the SRAMs. The band needs none (the
@@ -134,7 +136,7 @@ timing across a hierarchy does not apply.
 ## RTL freeze
 
 The release 1.1 RTL is frozen at commit `a4e35e1`, which the layout and the
-sign-offs of r13, r14, r16, r17 and r19 needed no change to (release 1.0 was frozen at `1a3e92b`).
+sign-offs of r13, r14, r16, r17, r19 and r21 needed no change to (release 1.0 was frozen at `1a3e92b`).
 After it, an RTL change needs a reason from a report, a review or a failing
 test, named in its commit message.
 
