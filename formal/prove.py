@@ -5,6 +5,7 @@ import os
 import shutil
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -16,7 +17,8 @@ SRAM_LIBS = [
 
 # PROOFS
 # "block" proofs read the whole RTL with the SRAMs as free outputs; the
-# others read the listed modules and a mutant made from the RTL by a patch.
+# others read the listed modules, with a mutant made from the RTL by a patch
+# or, for a single register, modelled in the harness.
 PROOFS = {
     "block_facts": {
         "top": "block_facts",
@@ -47,14 +49,12 @@ PROOFS = {
         "mutant": ("desp_slot.sv", "desp_slot_end_reset.patch", "desp_slot_mutant.sv"),
         "engine": "abc pdr",
     },
-    # Undecided after 2300 s (frame 695), so make prove leaves it out; it
-    # runs when named.
     "desp_user_info_end": {
-        "top": "desp_user_info_end",
+        "top": "desp_user_info_end_shadow",
         "harness": "desp_user_info_end.sv",
-        "rtl": "block",
-        "engine": "abc pdr",
-        "named_only": True,
+        "rtl": ["sequencer.sv", "regport_user.sv", "desp_user_info.sv", "user_timing.sv", "comb_queue.sv"],
+        "engine": "smtbmc yices",
+        "depth": 26,
     },
 }
 
@@ -144,10 +144,16 @@ def run(name, build, mutant_patch=None, rtl_patch=None, timeout=1800, depth=None
     passed = code == 0 and len(done) == 1 and "DONE (PASS, rc=0)" in done[0]
     verdict = "PASS" if passed else ("TIMEOUT" if code is None else "FAIL")
     failed = [line.split("summary: ", 1)[1] for line in text.splitlines() if "failed assertion" in line]
-    print(f"{name}: {verdict}" + (f" (solver {done[0].split('DONE ', 1)[1]})" if done else ""))
-    for line in failed:
-        print(f"  {line}")
-    return passed
+    report = [f"{name}: {verdict}" + (f" (solver {done[0].split('DONE ', 1)[1]})" if done else "")]
+    report += [f"  {line}" for line in failed]
+    return passed, report
+
+
+def run_reported(name, build, args):
+    try:
+        return run(name, build, args.mutant_patch, args.rtl_patch, args.timeout, args.depth)
+    except RuntimeError as error:
+        return False, [f"{name}: FAIL ({error})"]
 
 
 def main():
@@ -158,22 +164,23 @@ def main():
     parser.add_argument("--rtl-patch", help="patch applied to one RTL file before the proof")
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--depth", type=int, help="induction depth instead of the proof's own")
+    parser.add_argument("--jobs", type=int, default=5, help="proofs run at once")
     args = parser.parse_args()
 
-    names = args.names or [name for name, proof in PROOFS.items() if not proof.get("named_only")]
+    names = args.names or list(PROOFS)
     unknown = [name for name in names if name not in PROOFS]
     if unknown:
         sys.exit(f"unknown proof: {' '.join(unknown)}")
     build = Path(args.build).resolve()
     build.mkdir(parents=True, exist_ok=True)
 
+    # Each proof is one single-threaded solver, so they run side by side.
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        outcomes = list(pool.map(lambda name: run_reported(name, build, args), names))
     results = []
-    for name in names:
-        try:
-            results.append(run(name, build, args.mutant_patch, args.rtl_patch, args.timeout, args.depth))
-        except RuntimeError as error:
-            print(f"{name}: FAIL ({error})")
-            results.append(False)
+    for passed, report in outcomes:
+        print("\n".join(report))
+        results.append(passed)
     print(f"{sum(results)} of {len(results)} proofs passed")
     sys.exit(0 if all(results) else 1)
 
