@@ -459,8 +459,8 @@ despreader:
   last chip instead of that period itself. The count only indexes the
   queue write of a stage-one DPCCH decision, which comes at least one period
   after the symbol's last chip and long before the next symbol ends, and
-  the count is equal by then. No output changes, by this argument from the
-  RTL; no tool has proved it.
+  the count is equal by then. No output changes, and ``make prove`` proves
+  it (see below).
 * ``desp_slot``, the accumulator stage's DPDCH end flag without a reset. It
   loads in every cycle from a register that has one, so the first clock
   edge inside any reset of the minimum three cycles clears it. The mutant
@@ -475,14 +475,16 @@ Proofs of the surviving mutants
 -------------------------------
 
 ``make prove`` (``formal/prove.py``) proves the two survivors of the default
-draw and the ``desp_slot`` survivor of the ``--seed 2`` draw equivalent to
-the RTL with SymbiYosys. Each survivor is a patch
-(``formal/*.patch``) that turns a copy of its RTL module into a mutant
-module. A harness runs the RTL module and the mutant side by side on the
-same inputs, each from reset, and asserts that their outputs are equal in
-every solver step. Where the argument needs more than the module, the
+draw and both survivors of the ``--seed 2`` draw equivalent to the RTL with
+SymbiYosys, running the five proofs side by side. Three survivors are
+patches (``formal/*.patch``) that turn a copy of an RTL module into a
+mutant module. A harness runs the RTL module and the mutant side by side on
+the same inputs, each from reset, and asserts that their outputs are equal
+in every solver step. Where the argument needs more than the module, the
 harness assumes facts about the module's inputs, and ``block_facts`` proves
-each of these facts on the whole RTL.
+each of these facts on the whole RTL. The fourth survivor changes a single
+register, which its harness models beside the RTL's (see the end of this
+section).
 
 ==========================  =====================  ==============================================
 proof                       engine                 proves
@@ -492,6 +494,8 @@ proof                       engine                 proves
 ``regen_multiplier_valid``  k-induction (Yices)    equal subtrahends from lane 0's sums
 ``desp_slot_end_reset``     PDR (ABC)              equal outputs of stage one's slot sequence,
                                                    the end flag from its reset's first edge on
+``desp_user_info_end``      k-induction (Yices)    equal outputs of the decision queue, with
+                                                   the steps of the argument
 ==========================  =====================  ==============================================
 
 The facts that the two module proofs assume are these:
@@ -544,6 +548,12 @@ Each proof was seen to fail on a bad input from ``formal/bad/`` (run r18):
   sequence without a clock edge.
 * ``desp_slot_end_inverted.patch``, the flag without reset and inverted:
   ``desp_slot_end_reset`` gives a counterexample at step 1.
+* ``desp_user_info_done_early.patch``, stage one's DPCCH done flag one
+  period early, so that a decision falls in the period in which the two
+  counts differ (run r22): the base case of ``desp_user_info_end`` passes
+  to its depth and the induction fails on the done flag's step. The patch
+  changes nothing before the 64th period, beyond the base case's depth, so
+  this proof fails without a counterexample from reset.
 
 The ``desp_slot`` flag may differ in a reset before its first clock edge.
 Outside the module only the symbol accumulators of both stage-one lanes
@@ -552,18 +562,42 @@ slot sequence's reset, which ``block_facts`` proves, and these registers
 are reset asynchronously, so neither can take the flag in that window. That
 they are reset asynchronously is read from the RTL, not proved.
 
-The ``desp_user_info`` survivor of the ``--seed 2`` draw is not proved by a
-tool. ``formal/desp_user_info_end.sv`` states it on the whole RTL: shadow
-counts that take the mutant's flag, loaded in every cycle, must equal the
-queue's DPCCH symbol count at every stage-one DPCCH decision, since the
-count's only use is the index of that decision's write (read from the RTL).
-PDR gave no answer in 2300 s, at frame 695 (run r19), nor in 15,000 s with
-``--timeout 15000``, where its passes over the four assertions reached frame
-950 (beside runs r20 and r21). By the argument
-above, the counts differ for a whole chip period before each symbol's last
-chip, and they agree again only if the user's enable holds over that
-period, which rests on the register port's set switching. ``make prove``
-leaves the proof out, and ``formal/prove.py desp_user_info_end`` runs it.
+The ``desp_user_info`` survivor of the ``--seed 2`` draw turns the enable
+of one register into a constant: stage one's DPCCH end flag loads in every
+cycle instead of phase 32, with its reset unchanged. Nothing in the unit
+reads the flag, so ``formal/desp_user_info_end.sv`` keeps one copy of the
+unit and models the mutant's flag beside it. It runs the sequencer, the four
+users' parameter sets, the user information unit and two decision queues,
+one counting DPCCH symbols with the RTL's flag and one with the mutant's,
+and asserts that the two queues' outputs are equal. The reset, the start
+pulse, the register writes, the decision signs and the regenerator's
+indices are free. The glue between these units is copied from the RTL, not
+proved: the register port's decision strobe in phase 0, the despreader's
+symbol flags, the combiner's decide and count strobes (phases 27 and 32),
+and the one synchronized reset that all of them share.
+
+k-induction closes at depth 26 with the steps of the argument asserted
+beside the outputs:
+
+* The stage-one and generator reference counts move with the period count,
+  so their low bytes stay 0xBE and 0xF8 above its own.
+* Every user's switch chip is a multiple of 256 chips. A settled user's
+  previous enable equals its present one, and an unsettled user is at most
+  1032 periods past its switch, with its settle period 1031 after it.
+* Stage one's enable, both the one in use and the one loaded in phase 32,
+  is that of the set which applies to its chip. The load in phase 32 of a
+  period whose reference count ends in 0xFE therefore keeps the enable.
+* The two end flags, the DPCCH done flag and the two strobes follow the
+  reference count and the phase.
+* The mutant's DPCCH count leads the RTL's by the user's enable from phase
+  33 of the period whose reference count ends in 0xFE to phase 32 of the
+  next, and the two queues hold equal state otherwise.
+
+In short, a user's enable changes only at a multiple of 256 chips, so the
+two chips that the two flags count share it, and no stage-one DPCCH
+decision falls in the period in which the counts differ. This proof
+replaces the earlier one on the whole RTL, which gave no answer in 2300 s
+(run r19) or in 15,000 s (beside run r21). Run r22 records it.
 
 Not covered
 -----------

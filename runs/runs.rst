@@ -32,6 +32,7 @@ r18  ``b9b47f6``      mutant proofs           \-       \-     \-        \-      
 r19  ``0b5a3ed``      sign-off, both levels   +0.085   0      +0.062    2         0      1.579 mm2  62.6%        SIGNOFF PASS at both levels; supplies fed at strap ends only
 r20  ``584c16e`` (3)  kit antenna deck        \-       \-     \-        \-        \-     \-         \-           no marker on r19's GDS at both levels
 r21  ``904079d``      sign-off, both levels   +0.085   0      +0.062    2         0      1.579 mm2  62.6%        SIGNOFF PASS at both levels; DEFs equal r19's
+r22  ``5648e24``      mutant proofs           \-       \-     \-        \-        \-     \-         \-           last survivor proved equivalent, five proofs side by side
 ===  ===============  ======================  =======  =====  ========  ========  =====  =========  ===========  ===========================================
 
 (1) With the working copy of ``rtl/despreader.sv`` and ``rtl/finger_table.sv``

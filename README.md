@@ -37,7 +37,10 @@ change documents, run records, the summary script, a proof that `make
 prove` leaves out, the line of the Makefile that prints the synthesis
 summary and the new `antenna-gds` target, which `make signoff` does not
 run; run r21 signed off both levels again at `904079d`, with DEFs equal to
-r19's ([runs/r21](runs/r21_head_signoff.rst)). Release 1.1 recovers area in the RTL
+r19's ([runs/r21](runs/r21_head_signoff.rst)). The commits after
+`904079d` replace the proof that `make prove` left out by one on the five
+units that it needs, which `make prove` now runs, and let CI run the proofs
+beside its other steps ([runs/r22](runs/r22_user_info_proof.rst)). Release 1.1 recovers area in the RTL
 with the function unchanged: 64,929 logic cells at 12 fingers instead of
 82,844, and a die of 3.310 mm2 instead of 3.799 mm2
 ([runs/r11](runs/r11_area_measurement.rst),
@@ -93,6 +96,10 @@ trees, routing and an ECO stage, the kit update and the ECO level, the hand-off
 views, and the whole sign-off of both levels in both modes at all three
 corners, with the project's own scan-shift, four-state, skew, equivalence and
 ECO scripts, and proofs that the sign-off's surviving mutants are equivalent.
+`make prove` proves all four survivors, two of the default draw and two of
+the `--seed 2` draw, the last of them (`desp_user_info`) since run r22
+([runs/r22](runs/r22_user_info_proof.rst)). The survivors and what no run
+reaches are listed in [doc/verification.rst](doc/verification.rst).
 The kit's antenna rules, in a copy that counts a driver only from the layer
 at which it joins a gate's net, give no marker on either level's GDS of r19
 ([runs/r20](runs/r20_kit_antenna_deck.rst)); r19's record had read the
@@ -119,14 +126,6 @@ Open:
   must make up the rest ([doc/integration.rst](doc/integration.rst)).
 - The floorplan fences no unit, and three groups sit away from the plan's
   regions ([doc/integration.rst](doc/integration.rst)).
-- Two mutants survive each draw. `make prove` proves the two of the
-  sign-off's default draw and one of the `--seed 2` draw equivalent to the
-  RTL ([runs/r18](runs/r18_mutant_proofs.rst)). The other one of that draw
-  (`desp_user_info`) is equivalent by an argument from the RTL that no tool
-  has proved; a proof of it on the whole RTL gave no answer in 2300 s
-  ([runs/r19](runs/r19_strap_end_feed.rst)), nor in 15,000 s
-  ([runs/r21](runs/r21_head_signoff.rst)). The survivors and what no run
-  reaches are listed in [doc/verification.rst](doc/verification.rst).
 
 The grid has Metal5 straps only over the SRAMs. The band needs none (the
 rails drop 27 uV between TopMetal1 straps) and keeps Metal5 for the long
@@ -147,7 +146,8 @@ The test command, which `.ci/run` calls, is:
     bash .ci/run
 
 It runs the model's tests, checks that the committed cases are current,
-proves the surviving mutants equivalent (`make prove`), runs
+proves the surviving mutants equivalent (`make prove`, beside the steps
+that follow), runs
 `signoff run signoff/jiujiang_pic.toml --only lock,design,bench,coverage,mutants`,
 takes the flow through placement (`make place`), proves the placed netlist
 equal to the RTL (`make equiv`), runs `signoff run --early` on the placed DEF
