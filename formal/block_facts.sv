@@ -173,4 +173,51 @@ module block_facts (
     assert (u_block.u_desp.u_s1_lane1.rst_n == u_block.u_desp.u_s1_slot.rst_n);
   end
 
+  // GLUE OF THE USER INFORMATION PROOF
+  // desp_user_info_end runs the sequencer, the user sets, the user
+  // information unit and the decision queue on their own. Every input that
+  // its harness does not leave free is here what the harness gives it: the
+  // one clock and reset, the sequencer's outputs, the sets, the strobes and
+  // the symbol flags.
+  logic seq_run;
+  logic [5:0] seq_phase;
+
+  assign seq_run   = u_block.u_seq.seq_run;
+  assign seq_phase = u_block.u_seq.seq_phase;
+
+  always_comb begin
+    assert (u_block.u_seq.clk == clk);
+    assert (u_block.u_desp.u_info.clk == clk);
+    assert (u_block.u_comb.u_queue.clk == clk);
+    assert (u_block.u_desp.u_info.rst_n == u_block.u_seq.rst_n);
+    assert (u_block.u_comb.u_queue.rst_n == u_block.u_seq.rst_n);
+    assert (u_block.u_desp.u_info.seq_run == seq_run);
+    assert (u_block.u_desp.u_info.seq_phase == seq_phase);
+    assert (u_block.u_desp.u_info.seq_period == u_block.u_seq.seq_period);
+    assert (u_block.u_desp.u_info.ref_s1 == u_block.u_seq.ref_s1);
+    assert (u_block.u_desp.u_info.ref_s2 == u_block.u_seq.ref_s2);
+    assert (u_block.u_comb.u_queue.seq_run == seq_run);
+    assert (u_block.u_comb.u_queue.seq_phase == seq_phase);
+    assert (u_block.u_comb.u_queue.decide == (seq_run && (seq_phase == 6'd27)));
+    assert (u_block.u_comb.u_queue.count == (seq_run && (seq_phase == 6'd32)));
+    assert (u_block.u_comb.u_queue.s1_sym_dpdch == (u_block.u_desp.u_info.s1_enable & u_block.u_desp.u_info.s1_dpdch_end));
+    assert (u_block.u_comb.u_queue.s1_sym_dpcch == (u_block.u_desp.u_info.s1_enable_last & {4{u_block.u_desp.u_info.s1_dpcch_done}}));
+    assert (u_block.u_comb.u_queue.s1_count_dpcch == (u_block.u_desp.u_info.s1_enable & {4{u_block.u_desp.u_info.s1_dpcch_end}}));
+    assert (u_block.u_comb.u_queue.s2_sym_dpdch == (u_block.u_desp.u_info.s2_enable & u_block.u_desp.u_info.s2_dpdch_end));
+    assert (u_block.u_comb.u_queue.s2_count_dpcch == (u_block.u_desp.u_info.s2_enable & {4{u_block.u_desp.u_info.s2_dpcch_end}}));
+  end
+
+  for (genvar u = 0; u < 4; u++) begin : g_user_glue
+    always_comb begin
+      assert (u_block.u_regport.g_user[u].u_user.clk == clk);
+      assert (u_block.u_regport.g_user[u].u_user.rst_n == u_block.u_seq.rst_n);
+      assert (u_block.u_regport.g_user[u].u_user.decide == (seq_run && (seq_phase == 6'd0)));
+      assert (u_block.u_regport.g_user[u].u_user.seq_period == u_block.u_seq.seq_period);
+      assert (u_block.u_regport.g_user[u].u_user.ref_gen == u_block.u_seq.ref_gen);
+      assert (u_block.u_desp.u_info.user_cur[64*u+:64] == u_block.u_regport.g_user[u].u_user.set_cur);
+      assert (u_block.u_desp.u_info.user_prev[64*u+:64] == u_block.u_regport.g_user[u].u_user.set_prev);
+      assert (u_block.u_desp.u_info.user_switch[16*u+:16] == u_block.u_regport.g_user[u].u_user.switch_chip);
+    end
+  end
+
 endmodule
