@@ -510,6 +510,13 @@ The facts that the two module proofs assume are these:
 * Every reset of stage one's slot sequence lasts over a rising clock edge,
   and its two lanes share that reset.
 
+``block_facts`` also proves the glue of the ``desp_user_info`` proof. The
+sequencer, the four users' sets, the user information unit and the decision
+queue run on the one clock and the one reset, and every input of theirs that
+that proof does not leave free is what its harness gives it: the
+sequencer's outputs, the sets, the decision strobe of phase 0, the decide
+and count strobes of phases 27 and 32, and the symbol flags.
+
 The multiplier proof also proves the steps of its induction: equal
 products, zero products without valid, and for each user either equal
 sums, two fresh sums, or a fresh sum in the design where the mutant's sum
@@ -548,6 +555,9 @@ Each proof was seen to fail on a bad input from ``formal/bad/`` (run r18):
   sequence without a clock edge.
 * ``desp_slot_end_inverted.patch``, the flag without reset and inverted:
   ``desp_slot_end_reset`` gives a counterexample at step 1.
+* ``combiner_count_phase_33.patch``, the combiner's count strobe one
+  phase late (run r22): ``block_facts`` gives a counterexample at step 115,
+  the queue's count strobe against phase 32.
 * ``desp_user_info_done_early.patch``, stage one's DPCCH done flag one
   period early, so that a decision falls in the period in which the two
   counts differ (run r22): the base case of ``desp_user_info_end`` passes
@@ -571,10 +581,11 @@ users' parameter sets, the user information unit and two decision queues,
 one counting DPCCH symbols with the RTL's flag and one with the mutant's,
 and asserts that the two queues' outputs are equal. The reset, the start
 pulse, the register writes, the decision signs and the regenerator's
-indices are free. The glue between these units is copied from the RTL, not
-proved: the register port's decision strobe in phase 0, the despreader's
-symbol flags, the combiner's decide and count strobes (phases 27 and 32),
-and the one synchronized reset that all of them share.
+indices are free. The glue between these units (the register port's
+decision strobe in phase 0, the despreader's symbol flags, the combiner's
+decide and count strobes in phases 27 and 32, and the one synchronized
+reset) is written into the harness, and ``block_facts`` proves that the
+block gives the units the same.
 
 k-induction closes at depth 26 with the steps of the argument asserted
 beside the outputs:

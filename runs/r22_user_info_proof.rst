@@ -90,14 +90,18 @@ proofs in ``make prove``        4, one after another        5, side by side
 ``make prove`` wall time        200 s (CI at ``3f0fd81``)   501 s
 ==============================  ==========================  ======================
 
+The harness writes the glue between the five units itself, so
+``block_facts`` gained the facts that the block gives the units the same
+inputs: one clock and reset, the sequencer's outputs, the sets, the three
+strobes and the symbol flags. It passed with them (``prove.py block_facts``,
+126 s, at ``b2e7823``), and with
+``formal/bad/combiner_count_phase_33.patch`` it gives a counterexample at
+step 115 on the count strobe.
+
 Not checked
 -----------
 
-The glue between the five units is copied from the RTL into the harness,
-not proved: the register port's decision strobe, the despreader's symbol
-flags, the combiner's decide and count strobes, and the one synchronized
-reset that the units share. The harness's decisions are not shown to be
-reachable from reset. The first DPCCH decision of an enabled user comes
-about 65 periods after reset, beyond any base case that this proof runs.
-The bench makes such decisions in every run. The design files are those
-of r21, so the sign-off was not run again.
+The harness's decisions are not shown to be reachable from reset. The
+first DPCCH decision of an enabled user comes about 65 periods after
+reset, beyond any base case that this proof runs. The bench makes such
+decisions in every run.
