@@ -98,6 +98,11 @@ strobes and the symbol flags. It passed with them (``prove.py block_facts``,
 ``formal/bad/combiner_count_phase_33.patch`` it gives a counterexample at
 step 115 on the count strobe.
 
+CI (``bash .ci/run`` in a clean clone, with an empty home and build
+folder) passed all 12 steps at ``b360f18`` in 864 s, against 1056 s at
+``3f0fd81`` with the proofs in line, and at ``b97c092`` in 1011 s, beside
+the first 17 minutes of run r23.
+
 Not checked
 -----------
 
