@@ -22,7 +22,8 @@ Makefile gained ``routed-equiv`` (the routed netlist against the placed
 one), ``density`` (run r17) and ``antenna-gds`` (run r20), and the sign-off
 configuration feeds each supply only at both ends of its TopMetal1 straps
 since run r19. ``make prove`` proves the last surviving mutant of the
-``--seed 2`` draw since run r22. The design files are unchanged. Beside release 1.0, the
+``--seed 2`` draw since run r22, and run r23 signed off both levels again
+with it. The design files are unchanged. Beside release 1.0, the
 release adds the ``settle`` bench run, which catches a mutant of the new settle test, and
 proves the ECO netlist by steps (the frozen placed netlist against the RTL,
 then the ECO netlist against it register by register).

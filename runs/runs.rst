@@ -33,6 +33,7 @@ r19  ``0b5a3ed``      sign-off, both levels   +0.085   0      +0.062    2       
 r20  ``584c16e`` (3)  kit antenna deck        \-       \-     \-        \-        \-     \-         \-           no marker on r19's GDS at both levels
 r21  ``904079d``      sign-off, both levels   +0.085   0      +0.062    2         0      1.579 mm2  62.6%        SIGNOFF PASS at both levels; DEFs equal r19's
 r22  ``5648e24``      mutant proofs           \-       \-     \-        \-        \-     \-         \-           last survivor proved equivalent, five proofs side by side
+r23  ``b97c092``      sign-off, both levels   +0.085   0      +0.062    2         0      1.579 mm2  62.6%        SIGNOFF PASS at both levels with five proofs; DEFs equal r21's
 ===  ===============  ======================  =======  =====  ========  ========  =====  =========  ===========  ===========================================
 
 (1) With the working copy of ``rtl/despreader.sv`` and ``rtl/finger_table.sv``
@@ -40,7 +41,7 @@ that was committed later in changed form.
 
 (2) r12's sign-off was ``--only`` groups on the first routed layout (slack,
 electrical and clocks at the frozen level, slack at the ECO level, the
-function checks on the RTL); its WNS is the frozen level's. For r12 to r21
+function checks on the RTL); its WNS is the frozen level's. For r12 to r23
 the overflow is the global router's last report (2 tracks on 2 edges, none short of tracks), and the
 detailed router left no violation.
 

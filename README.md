@@ -40,7 +40,10 @@ run; run r21 signed off both levels again at `904079d`, with DEFs equal to
 r19's ([runs/r21](runs/r21_head_signoff.rst)). The commits after
 `904079d` replace the proof that `make prove` left out by one on the five
 units that it needs, which `make prove` now runs, and let CI run the proofs
-beside its other steps ([runs/r22](runs/r22_user_info_proof.rst)). Release 1.1 recovers area in the RTL
+beside its other steps ([runs/r22](runs/r22_user_info_proof.rst)); run r23
+signed off both levels again at `b97c092`, with every project script and the
+five proofs passing and DEFs equal to r21's
+([runs/r23](runs/r23_proof_signoff.rst)). Release 1.1 recovers area in the RTL
 with the function unchanged: 64,929 logic cells at 12 fingers instead of
 82,844, and a die of 3.310 mm2 instead of 3.799 mm2
 ([runs/r11](runs/r11_area_measurement.rst),
@@ -56,13 +59,13 @@ The block has two levels. `jiujiang_pic` is the frozen design on the
 installed kit. `jiujiang_pic_eco` is the same routed database closed by ECO
 on the foundry's late release (five cells banned, Metal1 to Metal5
 capacitance 15% higher; see [doc/kit_update.rst](doc/kit_update.rst)), which
-is the acceptance point. Every figure below comes from run r21 at `904079d`
+is the acceptance point. Every figure below comes from run r23 at `b97c092`
 (`make signoff` in a clean clone from an empty build folder), which gave the
-same figures as r19 at `0b5a3ed` but the bench time, and the same layout and timing figures as
+same figures as r21 at `904079d` and r19 at `0b5a3ed` but the bench time, and the same layout and timing figures as
 r17 at `54a3730`, r16 at `88247b4`, r14 at `e9c4971` and r13 at `6f449cb`;
 the runs are in [runs/runs.rst](runs/runs.rst).
 
-| target | specification | frozen (r21) | ECO on the updated kit (r21) | state |
+| target | specification | frozen (r23) | ECO on the updated kit (r23) | state |
 |---|---|---|---|---|
 | main clock, setup at slow corner, 5% OCV, 3% uncertainty | 7.2338 ns | +0.268 ns func, +2.864 ns shift | +0.085 ns func, +2.750 ns shift | met |
 | hold, slow and fast corners, 50 ps | no negative slack | +0.062 ns fast, +0.232 ns slow | +0.062 ns fast, +0.233 ns slow | met |
@@ -80,7 +83,7 @@ the runs are in [runs/runs.rst](runs/runs.rst).
 | cell count (goal of release 1.1) | at most 66,000 logic cells at 12 fingers (estimate 33,000) | 64,929 logic cells, 15,243 registers | the same netlist plus 606 cells | met; twice the estimate |
 | power on the workload, typical corner | | 106.8 mW | 108.2 mW | recorded |
 
-Both levels are signed off: in r21, as in r19, r17, r16 and r14, the whole `signoff run`
+Both levels are signed off: in r23, as in r21, r19, r17, r16 and r14, the whole `signoff run`
 ended in **SIGNOFF PASS** for `jiujiang_pic` (29 passed) and for
 `jiujiang_pic_eco` (32 passed), with the DRC deck's extra rule sets, and
 every project script passed on the same build. Timing and IR summaries of
@@ -113,9 +116,10 @@ Open:
 - The ECO level keeps 0.085 ns of setup slack, less than the 0.3 ns reserve
   that the plan aims for; the worst path is the regenerator's merged pulse
   stage, which the single multiplier lane at 12 fingers needs.
-- The twelve bench runs took 30.0 s and 31.3 s at the two levels in the
-  sign-off's simulator in r21 (37.2 s and 32.8 s in r19, 42.5 s and 37.5 s
-  in r17, on a machine shared with other runs); the sign-off notes that over
+- The twelve bench runs took 31.9 s and 26.2 s at the two levels in the
+  sign-off's simulator in r23 (30.0 s and 31.3 s in r21, 37.2 s and 32.8 s
+  in r19, 42.5 s and 37.5 s in r17, on a machine shared with other runs);
+  the sign-off notes that over
   40 s makes its gate-level and mutant runs slow.
 - The drop is judged with each supply fed only at both ends of its 29
   full-height TopMetal1 straps, so the chip must join every such strap at
@@ -135,7 +139,7 @@ timing across a hierarchy does not apply.
 ## RTL freeze
 
 The release 1.1 RTL is frozen at commit `a4e35e1`, which the layout and the
-sign-offs of r13, r14, r16, r17, r19 and r21 needed no change to (release 1.0 was frozen at `1a3e92b`).
+sign-offs of r13, r14, r16, r17, r19, r21 and r23 needed no change to (release 1.0 was frozen at `1a3e92b`).
 After it, an RTL change needs a reason from a report, a review or a failing
 test, named in its commit message.
 
