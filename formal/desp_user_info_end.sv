@@ -57,7 +57,7 @@ module desp_user_info_end_shadow (
   );
 
   // USER SETS
-  // The register port's decision strobe, as in the register port.
+  // The register port's decision strobe, which block_facts proves equal to the block's.
   logic         set_decide;
   logic [255:0] user_cur;
   logic [255:0] user_prev;
@@ -157,7 +157,7 @@ module desp_user_info_end_shadow (
   end
 
   // SYMBOL FLAGS AND STROBES
-  // As in the despreader and the combiner.
+  // As in the despreader and the combiner, which block_facts proves.
   logic [3:0] s1_sym_dpdch;
   logic [3:0] s1_sym_dpcch;
   logic [3:0] s1_count_dpcch [2];
@@ -225,7 +225,7 @@ module desp_user_info_end_shadow (
   assign phase   = seq_phase;
   assign ref_low = ref_s1[7:0];
 
-  // The mutant's queue has counted the symbol that the design's counts a period later
+  // The mutant's queue has counted the symbol that the design's queue counts a period later
   assign window = run && (((ref_low == 8'hFE) && (phase >= 6'd33)) || ((ref_low == 8'hFF) && (phase <= 6'd32)));
 
   function automatic logic set_enable(input logic [15:0] chip, input logic [15:0] switch_chip,
