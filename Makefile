@@ -4,7 +4,8 @@ RTL_FILES   := $(shell python3 -c 'import json,sys; print(" ".join(json.load(ope
 BUILD       ?= build/$(DESIGN_TOP)
 FLOW_SDC    := constraints/mode_func.sdc constraints/jiujiang_pic.sdc
 SHIFT_SDC   := constraints/mode_shift.sdc constraints/jiujiang_pic.sdc
-LAYOUT_COMMON := flow/load.tcl flow/settings.tcl flow/checks.tcl flow/macros.tcl flow/repair.tcl $(FLOW_SDC)
+LAYOUT_COMMON := flow/load.tcl flow/settings.tcl flow/checks.tcl flow/macros.tcl flow/repair.tcl flow/parasitics.tcl \
+  flow/spef_corner.py $(FLOW_SDC)
 
 include tools/flow.mk
 export DESIGN_TOP FLOW_SDC
@@ -215,7 +216,7 @@ eco-scan-sim: $(ECO_BUILD)/final.odb
 
 eco-skew: $(ECO_BUILD)/final.odb
 	for corner in slow fast; do \
-	  $(ECO_VIEWS) SKEW_CORNER=$$corner SKEW_INPUT=$(ECO_BUILD)/final.def SKEW_SPEF=$(ECO_BUILD)/final.spef \
+	  $(ECO_VIEWS) SKEW_CORNER=$$corner SKEW_INPUT=$(ECO_BUILD)/final.def SKEW_SPEF=$(ECO_BUILD)/final.$$corner.spef \
 	  SKEW_REPORT=$(ECO_BUILD)/final.skew_$$corner.rpt \
 	    $(call run_check,flow/skew.tcl) || { echo "skew $$corner: FAIL"; exit 1; }; \
 	done
@@ -360,7 +361,7 @@ sim: FORCE
 skew: $(BUILD)/final.odb
 	@test -f flow/skew.tcl || { echo "skew: flow/skew.tcl is missing"; exit 1; }
 	for corner in slow fast; do \
-	  SKEW_CORNER=$$corner SKEW_INPUT=$(BUILD)/final.def SKEW_SPEF=$(BUILD)/final.spef \
+	  SKEW_CORNER=$$corner SKEW_INPUT=$(BUILD)/final.def SKEW_SPEF=$(BUILD)/final.$$corner.spef \
 	  SKEW_REPORT=$(BUILD)/final.skew_$$corner.rpt \
 	    $(call run_check,flow/skew.tcl) || { echo "skew $$corner: FAIL"; exit 1; }; \
 	done

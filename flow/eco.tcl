@@ -9,9 +9,7 @@ set report $::env(STAGE_OUTPUT)
 # EXTRACTED TIMING
 # The routed wires are extracted as sign-off extracts them, and the repairs
 # below see these figures.
-extract_parasitics -ext_model_file $::env(RC_RULES)
-write_spef $report.before.spef
-read_spef $report.before.spef
+read_extracted $report.before.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.limits_before.rpt
@@ -54,9 +52,7 @@ write_def $report.def
 write_verilog $report.v
 
 # TIMING
-extract_parasitics -ext_model_file $::env(RC_RULES)
-write_spef $report.spef
-read_spef $report.spef
+read_extracted $report.spef
 require_constrained
 require_sram_clocks $cts(sram_clock_offset)
 report_worst_slack -max -digits 3

@@ -18,9 +18,7 @@ if {[llength $banned] == 0} { error "kit_eco: $dont_use_file lists no cells" }
 set_dont_use $banned
 
 # FROZEN LAYOUT ON THE UPDATED KIT
-extract_parasitics -ext_model_file $::env(RC_RULES)
-write_spef $report.frozen.spef
-read_spef $report.frozen.spef
+read_extracted $report.frozen.spef
 puts "kit_eco: frozen layout on the updated kit"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -252,9 +250,7 @@ write_def $report.def
 write_verilog $report.v
 
 # TIMING
-extract_parasitics -ext_model_file $::env(RC_RULES)
-write_spef $report.spef
-read_spef $report.spef
+read_extracted $report.spef
 require_constrained
 require_sram_clocks $cts(sram_clock_offset)
 puts "kit_eco: ECO layout on the updated kit"

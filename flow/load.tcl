@@ -2,6 +2,7 @@ source flow/settings.tcl
 source flow/checks.tcl
 source flow/macros.tcl
 source flow/repair.tcl
+source flow/parasitics.tcl
 set_thread_count $::env(THREADS)
 
 # LIBRARIES

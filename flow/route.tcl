@@ -38,9 +38,7 @@ write_def $report.def
 write_verilog $report.v
 
 # TIMING
-extract_parasitics -ext_model_file $::env(RC_RULES)
-write_spef $report.spef
-read_spef $report.spef
+read_extracted $report.spef
 require_constrained
 require_sram_clocks $cts(sram_clock_offset)
 report_worst_slack -max -digits 3
