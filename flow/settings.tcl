@@ -64,5 +64,5 @@ set route(diode) sg13g2_antennanp
 set route(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO
-set eco(setup_margin) 0.05             ;# ns on extracted wires
+set eco(setup_margin) 0.30             ;# ns, the reserve for the kit update
 set eco(hold_margin) 0.03              ;# ns
