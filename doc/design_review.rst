@@ -100,8 +100,9 @@ A row whose covering run does not exist yet, or does not pass yet, says so.
      - Keep about 0.3 ns of setup slack at the slow corner where it can be
        had. Synthesizing with the banned cells already removed was not taken,
        since the frozen design must use the kit as it stands.
-     - Not built yet: the ECO level's sign-off and its count of changed
-       instances.
+     - The ECO level's sign-off and ``make eco-changes`` in every whole
+       sign-off since r09. Since r24 the frozen level's last stage repairs
+       setup to 0.3 ns on extracted wires.
    * - R10
      - note
      - Read literally, "subtracted within 64 chips of the symbol's last chip"
@@ -127,7 +128,9 @@ A row whose covering run does not exist yet, or does not pass yet, says so.
        exceeds a flop's clock-to-output, so about 390 SRAM inputs need about
        0.5 ns of delay.
      - Keep-outs in front of each pin edge leave room for the delay cells.
-     - Not built yet: routed hold at both corners.
+     - Routed hold at the slow and fast corners in every whole sign-off
+       since r06; the flow's hold repair gives the SRAM inputs a margin of
+       0.10 ns, against 0.03 ns at every other end.
    * - S1
      - high
      - A finger's versions did not hold its user, so a finger moved from

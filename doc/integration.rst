@@ -178,7 +178,8 @@ view                            use
                                 corner alone and no driving cell, so the chip
                                 adds its own drivers
 ``jiujiang_pic.v``              netlist, with the scan chains stitched
-``jiujiang_pic_CORNER.spef``    parasitics per corner; the kit's rules are
+``jiujiang_pic_CORNER.spef``    parasitics per corner, with the technology
+                                LEF's via resistances; the kit's rules are
                                 nominal, and the slow and fast files take
                                 their capacitance times 1.12 and 0.88, as
                                 sign-off does

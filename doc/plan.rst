@@ -730,8 +730,9 @@ frozen routed database closed on the updated kit by one scripted stage
 
 We expect the capacitance rise to cost about 4% of a full path, since about
 a quarter of a long path's delay is in its wires, and a replaced NAND4 or
-NOR4 on a path 0.1 to 0.2 ns more. The frozen level meets setup with
-0.847 ns, so the ECO should need no setup repair. Beyond the direct
-replacements the specification allows 10% of the frozen standard-cell
-instances to change, which is 10,049 of the 100,497 instances that are not
-fill cells or macros.
+NOR4 on a path 0.1 to 0.2 ns more. The frozen level's last stage therefore
+repairs setup to 0.3 ns on extracted wires, which the flow extracts with
+the kit's via resistances and the corner capacitances of sign-off, so the
+ECO should need little setup repair. Beyond the direct replacements the
+specification allows 10% of the frozen standard-cell instances that are not
+fill cells or macros to change (about 8,000 in release 1.1).
