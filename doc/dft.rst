@@ -159,7 +159,7 @@ Results
 -------
 
 On the release 1.1 frozen layout at 12 fingers (``final.v``, 15,243 scan
-flops, run r13):
+flops, run r13), and the same on the layout of run r24:
 
 =====  =======  ===========  ============  ======
 chain  clock    length       bits checked  result
@@ -171,19 +171,23 @@ chain  clock    length       bits checked  result
 The trace and the shift simulation take under 10 s together, and the
 four-state run passes in under a second.
 
-Insertion delay in ns on the same layout, with its extracted parasitics (one
-extraction, read at both corners):
+Insertion delay in ns on the frozen layout of run r24, with its extracted
+parasitics (each corner reads the SPEF with that corner's capacitance):
 
 ======  =======  =========  ======  =====  =====  =====  =====
 corner  clock    sinks      count   min    mean   max    skew
 ======  =======  =========  ======  =====  =====  =====  =====
-slow    clk      registers  15,118  1.670  1.775  1.863  0.192
-slow    clk      SRAMs      9       1.692  1.739  1.789  0.097
-slow    clk_reg  registers  125     0.435  0.436  0.437  0.003
-fast    clk      registers  15,118  0.739  0.773  0.801  0.062
-fast    clk      SRAMs      9       0.746  0.756  0.767  0.021
-fast    clk_reg  registers  125     0.188  0.189  0.190  0.002
+slow    clk      registers  15,118  1.801  1.904  1.986  0.186
+slow    clk      SRAMs      9       1.834  1.871  1.904  0.070
+slow    clk_reg  registers  125     0.448  0.451  0.454  0.006
+fast    clk      registers  15,118  0.773  0.808  0.839  0.066
+fast    clk      SRAMs      9       0.773  0.790  0.808  0.036
+fast    clk_reg  registers  125     0.193  0.197  0.202  0.008
 ======  =======  =========  ======  =====  =====  =====  =====
+
+Up to run r23 one nominal extraction was read at both corners, with the
+vias at a tenth of their resistance, and the slow mean of ``clk`` was
+1.775 ns on that layout.
 
 Each check was seen to fail on a bad input:
 

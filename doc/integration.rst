@@ -5,7 +5,7 @@ Jiujiang-PIC is one flat hard block on IHP SG13G2, clocked at 138.24 MHz, and
 the chip carries six instances, one per sector. These notes are for the chip
 team. The views named here come from ``make views`` (ECO database, on the
 updated kit) or ``make views VIEWS_LEVEL=frozen``, and the figures from the
-whole sign-off of release 1.1, run r13 in ``runs/`` (both levels in one
+whole sign-off of release 1.2, run r24 in ``runs/`` (both levels in one
 ``make signoff``).
 
 Outline and pins
@@ -42,7 +42,7 @@ edges, so the chip must join every full-height strap at least there, by
 TopVia2 from TopMetal2 straps that run east to west along both edges.
 TopMetal2 over the rest of the block is then free for the chip's routing.
 With that feed the ECO level drops 0.620% on ``VDD`` and 0.604% on ``VSS``
-(7.44 mV at most, on the workload, run r19), and the frozen level 0.611%
+(7.44 mV at most, on the workload, run r24), and the frozen level 0.611%
 (7.33 mV).
 Straps joined at more points drop less (0.089% when fed along their whole
 length, r17). The specification's 2% per rail is shared between the levels,
@@ -51,25 +51,26 @@ rests on the SRAMs' abstract supply pins, so it is an estimate inside the
 macros.
 
 The block draws 106.8 mW on the workload at the typical corner on the
-installed kit and 108.2 mW on the updated kit (r13), of which 22 to 23 mW is
+installed kit and 108.2 mW on the updated kit (r24), of which 22 to 23 mW is
 the clock trees, so six instances need about 0.65 W.
 
 Fill and density
 ----------------
 
 The block carries no fill, so the chip is filled with the block in it. ``make
-density`` runs the kit's density rules on the hand-off GDS. In run r17 it gave:
+density`` runs the kit's density rules on the hand-off GDS. On the ECO
+level's GDS of the r24 layout it gave:
 
 ==========  =======  ===========
 layer       density  kit's range
 ==========  =======  ===========
 Activ       34.27%   35 to 55%
-GatPoly     21.34%   15% or more
-Metal1      29.57%   35 to 60%
+GatPoly     21.33%   15% or more
+Metal1      29.58%   35 to 60%
 Metal2      12.92%   35 to 60%
-Metal3      14.05%   35 to 60%
+Metal3      14.06%   35 to 60%
 Metal4      11.12%   35 to 60%
-Metal5       6.43%   35 to 60%
+Metal5       6.42%   35 to 60%
 TopMetal1    5.69%   25 to 70%
 TopMetal2    0.00%   25 to 70%
 ==========  =======  ===========
@@ -79,7 +80,7 @@ Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 over the whole block (rules
 AFil.g, M1.j to M5.j, TM1.c and TM2.c) and of Metal2 to Metal5 in 800 um
 windows (M2Fil.h to M5Fil.h, 15 markers each) are left to the chip's fill.
 Fill beside the block's wires adds coupling that the sign-off's extraction did
-not include, and the ECO level has +0.085 ns of setup slack at the slow corner
+not include, and the ECO level has +0.263 ns of setup slack at the slow corner
 to absorb it.
 
 Antennas
@@ -108,10 +109,10 @@ earliest to the latest register, in ns):
 =======  ========  ======  ======  ======  ======
 level    clock     slow    skew    fast    skew
 =======  ========  ======  ======  ======  ======
-frozen   clk       1.775   0.192   0.773   0.062
-frozen   clk_reg   0.436   0.003   0.189   0.002
-ECO      clk       1.864   0.198   0.811   0.063
-ECO      clk_reg   0.442   0.003   0.191   0.002
+frozen   clk       1.904   0.186   0.808   0.066
+frozen   clk_reg   0.451   0.006   0.197   0.008
+ECO      clk       2.006   0.192   0.847   0.073
+ECO      clk_reg   0.459   0.006   0.199   0.008
 =======  ========  ======  ======  ======  ======
 
 The ECO level keeps the frozen trees cell for cell, and its clock wires are
