@@ -1,6 +1,32 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 keeps the RTL, the bench, the constraints and the outline of
+release 1.1 and rebuilds both layouts with a corrected flow. The stages
+extracted the routed wires with the vias at a tenth of the technology LEF's
+resistance, the figure that the kit's settings give the estimates before
+routing, and read one nominal extraction at both corners. Their slack was
+therefore 0.09 ns above sign-off's, and the frozen level's last repair,
+which aimed at 0.05 ns, saw nothing to do. The flow now extracts as
+sign-off does and repairs the frozen level to the plan's 0.3 ns reserve
+for the kit update (review row R9).
+
+Release 1.2 is commit ``a96d723``, which run r24 rebuilt from an empty build
+folder to SIGNOFF PASS at both levels, with every project script passing
+(``runs/r24_extraction_reserve.rst``). Setup slack at the slow corner is
++0.432 ns at the frozen level and +0.263 ns at the ECO level (release 1.1:
++0.268 ns and +0.085 ns), hold is +0.062 ns at both, and the kit ECO
+changes 27 cells beyond the direct replacements. The hand-off LEF and
+Liberty are rebuilt: the pins, their layers and the supply straps are
+unchanged, the antenna figures of nine pins and the obstructions follow the
+rerouted nets, and the timing models take the LEF's via resistances.
+
+The known limits of release 1.1 below still hold, apart from the ECO
+level's setup slack.
+
 Release 1.1
 -----------
 

@@ -21,37 +21,32 @@ edge facing the core. The specification is [doc/plan.rst](doc/plan.rst) with
 
 ## Releases
 
-Release 1.1, commit `e9c4971`, is the signed-off release: run r14 rebuilt it
-from an empty build folder to SIGNOFF PASS at both levels, with every
-project script passing ([runs/r14](runs/r14_release_1_1.rst)). The commits
-after it change documents, run records and the bench's `commit` run, which
-gained a segment ([runs/r15](runs/r15_late_commit.rst)); the design files
-are unchanged, and run r16 signed off both levels again at `88247b4` with
-that bench ([runs/r16](runs/r16_bench_signoff.rst)). Run r17 did so at
-`54a3730`, where `make signoff` also proves the routed netlist against the
-placed one ([runs/r17](runs/r17_routed_equiv.rst)), and run r19 at `0b5a3ed`,
-where the drop check feeds each supply only at the ends of its straps and
-`make signoff` also runs the mutant proofs
-([runs/r19](runs/r19_strap_end_feed.rst)). The commits after `0b5a3ed`
-change documents, run records, the summary script, a proof that `make
-prove` leaves out, the line of the Makefile that prints the synthesis
-summary and the new `antenna-gds` target, which `make signoff` does not
-run; run r21 signed off both levels again at `904079d`, with DEFs equal to
-r19's ([runs/r21](runs/r21_head_signoff.rst)). The commits after
-`904079d` replace the proof that `make prove` left out by one on the five
-units that it needs, which `make prove` now runs, and let CI run the proofs
-beside its other steps ([runs/r22](runs/r22_user_info_proof.rst)); run r23
-signed off both levels again at `b97c092`, with every project script and the
-five proofs passing and DEFs equal to r21's
-([runs/r23](runs/r23_proof_signoff.rst)). Release 1.1 recovers area in the RTL
-with the function unchanged: 64,929 logic cells at 12 fingers instead of
-82,844, and a die of 3.310 mm2 instead of 3.799 mm2
-([runs/r11](runs/r11_area_measurement.rst),
+Release 1.2, commit `a96d723`, is the signed-off release: run r24 rebuilt it
+from an empty build folder to SIGNOFF PASS at both levels, with every project
+script passing ([runs/r24](runs/r24_extraction_reserve.rst)). It has the RTL
+of release 1.1 and new layouts. The flow now extracts the routed wires with
+the technology LEF's via resistances and each corner's capacitance, as
+sign-off does, where it had taken a tenth of that resistance from the kit's
+settings for estimates and one nominal extraction. The frozen level's last
+stage repairs setup to the plan's 0.3 ns reserve. The frozen level keeps
++0.432 ns of setup slack at the slow corner and the ECO level +0.263 ns,
+where release 1.1 kept +0.268 ns and +0.085 ns. The hand-off LEF and
+Liberty were rebuilt from the new layouts, with the pins and supply straps
+unchanged. The commits after `a96d723` change documents and run records
+only.
+
+Release 1.1, commit `e9c4971`, recovered area in the RTL with the function
+unchanged: 64,929 logic cells at 12 fingers instead of 82,844, and a die of
+3.310 mm2 instead of 3.799 mm2 ([runs/r11](runs/r11_area_measurement.rst),
 [runs/r12](runs/r12_area_recovery.rst),
-[runs/r13](runs/r13_release_1_1_signoff.rst)); its notes are in
-[doc/release_notes.rst](doc/release_notes.rst). Release 1.0 is commit
-`7391ac8` (its design files are those of `8532f62`, which run r10 rebuilt);
-it stays buildable from its own checkout.
+[runs/r13](runs/r13_release_1_1_signoff.rst)). Run r14 signed it off at both
+levels ([runs/r14](runs/r14_release_1_1.rst)), and runs r16, r17, r19, r21
+and r23 signed off both levels again with the same layouts, as the bench,
+the project's scripts and the mutant proofs grew
+([runs/runs.rst](runs/runs.rst)). Release 1.0 is commit `7391ac8` (its
+design files are those of `8532f62`, which run r10 rebuilt). Each release
+stays buildable from its own checkout, and
+[doc/release_notes.rst](doc/release_notes.rst) gives the notes of each.
 
 ## Targets and results
 
@@ -59,32 +54,30 @@ The block has two levels. `jiujiang_pic` is the frozen design on the
 installed kit. `jiujiang_pic_eco` is the same routed database closed by ECO
 on the foundry's late release (five cells banned, Metal1 to Metal5
 capacitance 15% higher; see [doc/kit_update.rst](doc/kit_update.rst)), which
-is the acceptance point. Every figure below comes from run r23 at `b97c092`
-(`make signoff` in a clean clone from an empty build folder), which gave the
-same figures as r21 at `904079d` and r19 at `0b5a3ed` but the bench time, and the same layout and timing figures as
-r17 at `54a3730`, r16 at `88247b4`, r14 at `e9c4971` and r13 at `6f449cb`;
-the runs are in [runs/runs.rst](runs/runs.rst).
+is the acceptance point. Every figure below comes from run r24 at `a96d723`
+(`make signoff` in a clean clone from an empty build folder); the runs are in
+[runs/runs.rst](runs/runs.rst).
 
-| target | specification | frozen (r23) | ECO on the updated kit (r23) | state |
+| target | specification | frozen (r24) | ECO on the updated kit (r24) | state |
 |---|---|---|---|---|
-| main clock, setup at slow corner, 5% OCV, 3% uncertainty | 7.2338 ns | +0.268 ns func, +2.864 ns shift | +0.085 ns func, +2.750 ns shift | met |
+| main clock, setup at slow corner, 5% OCV, 3% uncertainty | 7.2338 ns | +0.432 ns func, +2.864 ns shift | +0.263 ns func, +2.751 ns shift | met |
 | hold, slow and fast corners, 50 ps | no negative slack | +0.062 ns fast, +0.232 ns slow | +0.062 ns fast, +0.233 ns slow | met |
 | register clock 50 MHz, scan shift 25 MHz | both modes timed | 39 of 39 slack items | 39 of 39 slack items | met |
 | port budgets | searcher 4.70, wideband 3.25, symbol 2.90, register 10.0 ns | sdc 23 of 23, port register skew 0.051 ns | sdc 23 of 23, port register skew 0.051 ns | met |
 | throughput | 36 cycles per chip at most, 12 to 20 fingers | 36 (36 at 20 fingers in the simulator, r12) | 36 | met |
-| outline (goal `die_area_um2`) | 3:2, 52% starting utilization, at most 3,798,800 um2 | die 2228.31 x 1485.54 um, 3,310,244 um2; 62.5% after routing | same outline (frozen check); 62.6% | met |
+| outline (goal `die_area_um2`) | 3:2, 52% starting utilization, at most 3,798,800 um2 | die 2228.31 x 1485.54 um, 3,310,244 um2; 62.5% after routing | same outline (frozen check); 62.7% | met |
 | macro pin edges | facing the core | all nine, keep-outs in front | unchanged (frozen check) | met |
 | layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 free | as required | as required | met |
 | static IR drop | 2% per rail | 0.611%, fed only at both ends of each full-height TopMetal1 strap | 0.620%, same feed | met |
 | DRC, LVS, antennas, routing | no marker | 0, 11 of 11, 0, 0 | 0, 11 of 11, 0, 0 | met |
 | gate-level runs, coverage, mutants | every run; 90% lines and branches; 26 of 30 and 14 of 20 | 24 of 24; 99.7% and 99.1%; 29 of 30 and 19 of 20 | the same | met |
 | ECO: banned cells | none left | (614 in the frozen netlist) | 0 in DEF and netlist | met |
-| ECO: changed or added cells beyond direct replacement | at most 10% | | 1 of 79,782 (0.001%); 614 replaced by 1,219 cells | met |
-| cell count (goal of release 1.1) | at most 66,000 logic cells at 12 fingers (estimate 33,000) | 64,929 logic cells, 15,243 registers | the same netlist plus 606 cells | met; twice the estimate |
+| ECO: changed or added cells beyond direct replacement | at most 10% | | 27 of 79,893 (0.03%); 614 replaced by 1,219 cells | met |
+| cell count (goal of release 1.1) | at most 66,000 logic cells at 12 fingers (estimate 33,000) | 64,929 logic cells, 15,243 registers | the same netlist plus 631 cells | met; twice the estimate |
 | power on the workload, typical corner | | 106.8 mW | 108.2 mW | recorded |
 
-Both levels are signed off: in r23, as in r21, r19, r17, r16 and r14, the whole `signoff run`
-ended in **SIGNOFF PASS** for `jiujiang_pic` (29 passed) and for
+Both levels are signed off: in r24 the whole `signoff run` ended in
+**SIGNOFF PASS** for `jiujiang_pic` (29 passed) and for
 `jiujiang_pic_eco` (32 passed), with the DRC deck's extra rule sets, and
 every project script passed on the same build. Timing and IR summaries of
 both databases are in [doc/timing_ir.rst](doc/timing_ir.rst), and the notes
@@ -104,22 +97,20 @@ the `--seed 2` draw, the last of them (`desp_user_info`) since run r22
 ([runs/r22](runs/r22_user_info_proof.rst)). The survivors and what no run
 reaches are listed in [doc/verification.rst](doc/verification.rst).
 The kit's antenna rules, in a copy that counts a driver only from the layer
-at which it joins a gate's net, give no marker on either level's GDS of r19
-([runs/r20](runs/r20_kit_antenna_deck.rst)); r19's record had read the
-deck as blind to Metal2 from a faulty test layout.
+at which it joins a gate's net, give no marker on either level's GDS of r24
+([runs/r24](runs/r24_extraction_reserve.rst); the copy is explained in
+[runs/r20](runs/r20_kit_antenna_deck.rst)). The frozen level keeps the
+plan's setup reserve of 0.3 ns for the kit update (+0.432 ns), and the ECO
+level keeps +0.263 ns, since the flow extracts as sign-off does (r24).
 
 Open:
 
 - The cell count is twice the planned 33,000 (64,929 logic cells, inside the
   ceiling of 66,000); the regenerator, the despreader and the combiner
   still take about 52,000 of them ([runs/r12](runs/r12_area_recovery.rst)).
-- The ECO level keeps 0.085 ns of setup slack, less than the 0.3 ns reserve
-  that the plan aims for; the worst path is the regenerator's merged pulse
-  stage, which the single multiplier lane at 12 fingers needs.
-- The twelve bench runs took 31.9 s and 26.2 s at the two levels in the
-  sign-off's simulator in r23 (30.0 s and 31.3 s in r21, 37.2 s and 32.8 s
-  in r19, 42.5 s and 37.5 s in r17, on a machine shared with other runs);
-  the sign-off notes that over
+- The twelve bench runs took 35.5 s and 34.0 s at the two levels in the
+  sign-off's simulator in r24 (31.9 s and 26.2 s in r23, 42.5 s and 37.5 s
+  in r17, on a machine shared with other runs); the sign-off notes that over
   40 s makes its gate-level and mutant runs slow.
 - The drop is judged with each supply fed only at both ends of its 29
   full-height TopMetal1 straps, so the chip must join every such strap at
@@ -139,7 +130,9 @@ timing across a hierarchy does not apply.
 ## RTL freeze
 
 The release 1.1 RTL is frozen at commit `a4e35e1`, which the layout and the
-sign-offs of r13, r14, r16, r17, r19, r21 and r23 needed no change to (release 1.0 was frozen at `1a3e92b`).
+sign-offs of r13, r14, r16, r17, r19, r21, r23 and r24 needed no change to
+(release 1.0 was frozen at `1a3e92b`). Release 1.2 changes the flow, not the
+RTL.
 After it, an RTL change needs a reason from a report, a review or a failing
 test, named in its commit message.
 
