@@ -46,7 +46,8 @@ from an empty build folder, from 10:18 to 13:41 UTC (203 minutes). The design fi
 those of r23 but ``flow/`` and the Makefile, and the committed views come
 from the same layouts. Both final DEFs equal those of a build of the same
 commit in the working folder (same SHA-256). CI ran beside the first 17
-minutes (12 of 12 steps in 16 min 24 s).
+minutes (12 of 12 steps in 16 min 24 s), and again at ``f6a513a``, with
+the records and documents of this run, alone (12 of 12 in 11 min 14 s).
 
 .. code-block:: text
 
