@@ -20,20 +20,6 @@ module searcher_port (
 
   logic        fa_pin_valid;
   logic [31:0] fa_pin_data;
-  logic [1:0]  wake_count;
-  logic        awake;
-
-  // WAKE-UP COUNT
-  // Words at the pin in the first two cycles after reset are dropped.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      wake_count <= 2'd0;
-    end else if (!awake) begin
-      wake_count <= wake_count + 2'd1;
-    end
-  end
-
-  assign awake = (wake_count == 2'd3);
 
   // ASSIGNMENT PIN REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -52,7 +38,7 @@ module searcher_port (
       fa_valid <= 1'b0;
       fa_data  <= 32'd0;
     end else begin
-      fa_valid <= fa_pin_valid && awake;
+      fa_valid <= fa_pin_valid;
       fa_data  <= fa_pin_data;
     end
   end
