@@ -62,9 +62,10 @@ module jiujiang_pic #(
     .rst_n_out (rst_reg_sync_n)
   );
 
-  // The register clock side keeps its acknowledge low while either domain
-  // is in reset. Both pins meet ahead of one synchronizer, so that a single
-  // register clears the acknowledge and releases it on the register clock.
+  // reg_ack is low while either domain is in reset. Both pins meet ahead of
+  // one synchronizer, which clears reg_ack at once and releases it on the
+  // register clock. The register port's handshake reads it only through a
+  // further synchronizer.
   reset_sync u_rst_ack_sync (
     .clk       (clk_reg),
     .rst_n_in  (rst_n && rst_reg_n),

@@ -41,6 +41,8 @@ module regport_access #(
   localparam logic [31:0] ID_VALUE        = {16'h4A50, 8'h01, 8'(NUM_FINGERS)};
 
   logic        req_sync;
+  logic [1:0]  settle;
+  logic        stale;
   logic        access;
   logic        write;
   logic        user_space;
@@ -64,9 +66,25 @@ module regport_access #(
     .q     (req_sync)
   );
 
+  // STALE REQUEST
+  // A request raised before or during a reset of this domain is never made
+  // after it. The request must first be seen low, once the synchronizer has
+  // been clocked twice since the reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= 2'b00;
+      stale  <= 1'b1;
+    end else begin
+      settle <= {settle[0], 1'b1};
+      if (settle[1] && !req_sync) begin
+        stale <= 1'b0;
+      end
+    end
+  end
+
   // ACCESS
   // Accesses wait out phase 0, in which the user set switches are decided.
-  assign access = req_sync && !ack_flag && !hold_off;
+  assign access = req_sync && !ack_flag && !hold_off && !stale;
   assign write  = access && hold_we;
 
   always_ff @(posedge clk or negedge rst_n) begin
