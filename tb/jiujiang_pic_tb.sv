@@ -1004,19 +1004,28 @@ module jiujiang_pic_tb;
 
   // Assignments before the stream go one per cycle once the register writes
   // are done, the others at the phase of their period that the case gives.
-  // Words due in the same cycle go out in consecutive cycles.
+  // Words due in the same cycle go out in consecutive cycles. Those before
+  // the stream go out from cycle 3 after the reset that opens the segment,
+  // the first cycle in which the port takes a word. A segment after the first
+  // opens as rst_n rises.
   task automatic assign_process();
+    longint released;
     for (int s = 0; s < n_seg; s++) begin
-      wait (seg_open[s] && pre_regs_done[s]);
+      if (s == 0)
+        @(posedge rst_n);
+      else
+        wait (seg_open[s]);
+      released = cycle;
+      goto_cycle(released + 2);
       for (int i = 0; i < n_ev; i++)
         if (ev_seg[i] == s && ev_period(i) == PRE_STREAM && ev_kind(i) == EV_ASSIGN) begin
-          clk_step();
           srch_fa_valid = 1'b1;
           srch_fa_data = ev_data(i);
           assigns_sent++;
+          clk_step();
         end
-      clk_step();
       srch_fa_valid = 1'b0;
+      wait (seg_open[s] && pre_regs_done[s]);
       stream_arm[s] = 1'b1;
       for (int i = 0; i < n_ev; i++)
         if (ev_seg[i] == s && ev_period(i) != PRE_STREAM && ev_kind(i) == EV_ASSIGN) begin
@@ -1198,6 +1207,9 @@ module jiujiang_pic_tb;
     end
     watchdog_limit = span + span / 4;
 
+    fork
+      assign_process();
+    join_none
     power_on_reset(1'b0);
     read_id("after reset");
     if (num_fingers != int'(meta[4])) begin
@@ -1209,7 +1221,6 @@ module jiujiang_pic_tb;
     seg_open[0] = 1'b1;
     fork
       register_process();
-      assign_process();
       control_process();
     join_none
     wait (run_done);
@@ -1496,12 +1507,12 @@ module jiujiang_pic_tb;
   // RST_N ALONE
   // rst_n falls `delay` clk cycles after reg_req rises and lasts exactly three
   // clk cycles. The master keeps its request up, as for an ordinary access.
-  // A write acknowledged before the reset is cleared by it, one acknowledged
-  // after is made again after it. Either outcome is taken when the reset and
-  // the acknowledge are within three clk_reg cycles of each other, because
-  // the acknowledge, or the end of the request, may still be crossing.
+  // A write is never made after the reset, so NCO_FREQ always reads its reset
+  // value. A read acknowledged before the reset returns the old value, one
+  // acknowledged after is made after it. Either is taken for a read when the
+  // reset and the acknowledge are within three clk_reg cycles of each other.
   int clk_trials_window = 0;
-  int clk_window_kept = 0;                      // in the window, and the write or read took effect
+  int clk_window_kept = 0;                      // in the window, and the read returned the old value
   int clk_trials_new = 0;
   int clk_trials_cleared = 0;
   event req_raised;
@@ -1544,20 +1555,14 @@ module jiujiang_pic_tb;
 
     if (write) begin
       reg_access(1'b0, A_NCO_FREQ, '0, data, aborted, 1'b1);
-      if (ack_time < reset_time - 60.0) begin
+      if (ack_time < reset_time - 60.0)
         clk_trials_cleared++;
-        if (data !== 32'd0)
-          fail($sformatf("write acknowledged before rst_n (cycle %0d): NCO_FREQ %h, expected the reset value", delay, data));
-      end else if (ack_time > reset_time + 60.0) begin
+      else if (ack_time > reset_time + 60.0)
         clk_trials_new++;
-        if (data !== new_value)
-          fail($sformatf("write held across rst_n (cycle %0d): NCO_FREQ %h, expected %h", delay, data, new_value));
-      end else begin
+      else
         clk_trials_window++;
-        clk_window_kept += data === new_value;
-        if (data !== 32'd0 && data !== new_value)
-          fail($sformatf("write near rst_n (cycle %0d): NCO_FREQ %h, neither 0 nor %h", delay, data, new_value));
-      end
+      if (data !== 32'd0)
+        fail($sformatf("write cut by rst_n (cycle %0d): NCO_FREQ %h, expected the reset value", delay, data));
     end else begin
       if (ack_time < reset_time - 60.0) begin
         clk_trials_cleared++;
@@ -1578,6 +1583,113 @@ module jiujiang_pic_tb;
     queue_expect(A_EXT_CTRL, 32'd16);
     queue_expect(user_reg(1, O_WEIGHT), 32'd0);
     run_script($sformatf("after rst_n in cycle %0d of a %s", delay, access_name(write)));
+  endtask
+
+  // USER_COMMIT CUT BY RST_N
+  // rst_n falls `offset` ns into clk_reg cycle `delay` of a USER_COMMIT of
+  // user 0 (counted from the cycle reg_req rises) and lasts three clk cycles.
+  // The master is slow, as in the rst_reg_n trials. From the first cycle after
+  // the commit's handshake, software writes user 0 again, and the rewrite must
+  // take effect, with no commit left pending from before the reset. A commit
+  // still waiting for its acknowledge when the reset ends must get it at the
+  // fifth clk_reg edge after rst_n rises.
+  //
+  // The cycle after the last edge at which reg_req and reg_ack are both high
+  // is left out. The port monitor's handshake rule starts its reset window one
+  // clk_reg edge late for rst_n, so it reports the reset's own clearing of
+  // reg_ack there as a fall under a raised request. The trial is counted as
+  // skipped, and each offset must skip exactly that one cycle.
+  int commit_trials = 0;
+  int commit_skipped = 0;
+  int commit_late_acks = 0;
+  bit req_ack_at_edge = 1'b0;
+  int reg_edges_after_rst_n = 0;
+
+  always @(posedge clk_reg) begin
+    req_ack_at_edge <= reg_req && reg_ack;
+    reg_edges_after_rst_n++;
+  end
+
+  always @(posedge rst_n)
+    reg_edges_after_rst_n = 0;
+
+  task automatic commit_reset_trial(int delay, real offset);
+    bit seen;
+    bit skipped;
+    bit reset_over;
+
+    // a clean start, with user 0 staged but not committed
+    rst_n = 1'b0;
+    repeat (3) clk_step();
+    rst_n = 1'b1;
+    queue_write(user_reg(0, O_CODE), 32'h0000_0a5c);
+    queue_write(user_reg(0, O_CONFIG), 32'h0000_0201);
+    queue_expect(user_reg(0, O_COMMIT), 32'd0);
+    run_script("rst_n commit trial setup");
+
+    reg_step();
+    while (reg_ack)
+      reg_step();
+    seen = 1'b0;
+    skipped = 1'b0;
+    reset_over = 1'b0;
+    reg_we = 1'b1;
+    reg_addr = user_reg(0, O_COMMIT);
+    reg_wdata = 32'd1;
+    reg_req = 1'b1;
+    fork
+      begin
+        while (1) begin
+          reg_step();
+          if (reg_req && reg_ack && !seen) begin
+            seen = 1'b1;
+            if (reset_over) begin
+              commit_late_acks++;
+              if (reg_edges_after_rst_n != 5)
+                fail($sformatf("USER_COMMIT cut by rst_n in cycle %0d: reg_ack at clk_reg edge %0d after rst_n rose, expected 5",
+                               delay, reg_edges_after_rst_n));
+            end
+          end else if (reg_req && seen) begin
+            reg_req = 1'b0;
+            reg_we = 1'b0;
+            reg_addr = 8'h5a;
+            reg_wdata = 32'hffff_ffff;
+          end else if (!reg_req && !reg_ack) begin
+            break;
+          end
+        end
+      end
+      begin
+        repeat (delay) reg_step();
+        if (req_ack_at_edge) begin
+          skipped = 1'b1;
+          commit_skipped++;
+        end else begin
+          #(offset - 1.0);
+          rst_n = 1'b0;
+          #(3.0 * period_ns);
+          rst_n = 1'b1;
+          reset_over = !seen;
+          commit_trials++;
+        end
+      end
+    join
+    if (skipped)
+      return;
+
+    // the rewrite of user 0
+    queue_write(user_reg(0, O_CODE), 32'h0000_1234);
+    queue_write(user_reg(0, O_CONFIG), 32'h0000_0301);
+    queue_write(user_reg(0, O_WEIGHT), 32'h0000_2030);
+    queue_write(user_reg(0, O_SHIFT), 32'h0000_0304);
+    queue_write(user_reg(0, O_COMMIT), 32'd1);
+    queue_expect(A_STATUS, 32'd0);
+    queue_expect(user_reg(0, O_CODE), 32'h0000_1234);
+    queue_expect(user_reg(0, O_CONFIG), 32'h0000_0301);
+    queue_expect(user_reg(0, O_WEIGHT), 32'h0000_2030);
+    queue_expect(user_reg(0, O_SHIFT), 32'h0000_0304);
+    queue_expect(user_reg(0, O_COMMIT), 32'd1);
+    run_script($sformatf("rewrite after rst_n %0.0f ns into cycle %0d of a USER_COMMIT", offset, delay));
   endtask
 
   task automatic run_reset_reg();
@@ -1613,9 +1725,19 @@ module jiujiang_pic_tb;
     for (int delay = 0; delay <= (access_cycles + 4) * 3; delay += 3)
       clk_reset_trial(1'b0, delay);
 
-    summary = $sformatf("ack_after=%0d access=%0d reg_phases=%0d/%0d/%0d/%0d/%0d write_taken_from=%0d old_until=%0d clk_trials cleared=%0d remade=%0d window=%0d window_kept=%0d",
+    for (int delay = 0; delay <= access_cycles + 3; delay++) begin
+      commit_reset_trial(delay, 5.0);
+      commit_reset_trial(delay, 15.0);
+    end
+    if (commit_skipped != 2)
+      fail($sformatf("USER_COMMIT trials: %0d skipped, expected one for each offset", commit_skipped));
+    if (commit_late_acks == 0)
+      fail("USER_COMMIT trials: no acknowledge came after a reset");
+
+    summary = $sformatf("ack_after=%0d access=%0d reg_phases=%0d/%0d/%0d/%0d/%0d write_taken_from=%0d old_until=%0d clk_trials cleared=%0d held=%0d window=%0d window_kept=%0d commit_trials=%0d commit_skipped=%0d commit_late_acks=%0d",
                         ack_cycles, access_cycles, phase_count[0], phase_count[1], phase_count[2], phase_count[3], phase_count[4],
-                        took_new_first, kept_old_last, clk_trials_cleared, clk_trials_new, clk_trials_window, clk_window_kept);
+                        took_new_first, kept_old_last, clk_trials_cleared, clk_trials_new, clk_trials_window, clk_window_kept,
+                        commit_trials, commit_skipped, commit_late_acks);
     finish_run();
   endtask
 
