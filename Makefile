@@ -327,7 +327,7 @@ signoff:
 	rm -rf $(BUILD) $(ECO_BUILD) build/kit build/kit.stamp
 	$(MAKE) gds eco-gds views
 	status=0; \
-	for target in signoff-run check equiv routed-equiv scan-sim xcheck skew prove \
+	for target in signoff-run check equiv routed-equiv scan-sim xcheck skew prove reset-crossings \
 	  eco-signoff-run eco-banned eco-changes eco-equiv eco-scan-sim eco-skew; do $(MAKE) $$target || status=1; done; \
 	exit $$status
 
@@ -353,6 +353,11 @@ xcheck: FORCE
 # RTL, with the facts about the block that they assume proved on the block
 prove: FORCE
 	python3 formal/prove.py --build build/formal
+
+# Reset-domain crossings on the RTL: a register that one domain's reset leaves
+# alone must not read, through logic, a register that this reset clears
+reset-crossings: FORCE
+	python3 tests/reset_crossings.py --build build/reset_crossings
 
 # One run of the bench on the RTL (make sim TEST=name, optional SEED=n)
 sim: FORCE
