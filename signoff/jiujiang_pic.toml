@@ -77,12 +77,14 @@ from = ["u_regport.u_access.read_data"]
 reason = "held from the acknowledge until the request falls, and taken on the register clock only once the synchronized acknowledge is seen"
 
 # Both resets assert asynchronously and are released through a reset
-# synchronizer in each clock domain they reach.
+# synchronizer in each clock domain they reach. Where rst_n reaches logic on
+# clk_reg, it passes one more two-flop synchronizer first, which make
+# reset-crossings checks on the RTL.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "rst_reg_n"]
 modes = ["func"]
-reason = "asynchronous resets at the pins, released through u_rst_sync on clk, and u_rst_reg_sync and u_rst_ack_sync on clk_reg"
+reason = "asynchronous resets at the pins, released through u_rst_sync on clk, and u_rst_reg_sync and u_rst_ack_sync on clk_reg; u_rst_ack_sync clears only reg_ack at once, and the register port's handshake reads it only through u_regport.u_host.u_main_sync"
 
 # In shift mode test_mode routes each reset pin straight to its flops, past
 # the synchronizers, and the tester holds the resets inactive while it shifts.
