@@ -177,13 +177,13 @@ A row whose covering run does not exist yet, or does not pass yet, says so.
      - ``rst_reg_n`` alone while a write was in flight cleared the request,
        after which the reset-less hold registers could load from the port
        and the ``clk`` domain wrote wrong data to a wrong address.
-     - Hold-register loading is enabled by an idle flag that the reset
-       clears; it is set only after the reset has ended and the ``clk``
-       domain's acknowledge has fallen.
+     - Hold registers load only in the port's idle state, which the reset
+       leaves; the port returns to it only after the reset has ended and the
+       ``clk`` domain's acknowledge has fallen.
      - ``reset_reg`` (every phase of a read and a write). At the minimum
        reset length the ``clk`` side drops its acknowledge well inside the
-       reset, so an idle flag that the reset set instead of cleared would
-       not show at the ports; that mutant is not caught by any run.
+       reset, so a reset that entered the idle state instead of leaving it
+       would not show at the ports; that mutant is not caught by any run.
 
 Release 1.1 area changes
 ------------------------

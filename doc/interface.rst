@@ -68,7 +68,7 @@ at cycle ``t7 + 16 + 36P``. Events below are placed in periods on this count.
 
 A chip that finds both words of the input buffer still full is lost, and
 ``STATUS.wb_overflow`` is set. Within the contract this never happens. The
-port accepts samples from the third ``clk`` cycle after ``rst_n`` is released.
+port accepts samples from cycle 3 after ``rst_n`` rises.
 
 Searcher port
 -------------
@@ -116,7 +116,7 @@ chip (plan, section Finger versions). A later assignment to the same finger
 before it takes effect replaces the earlier one, so of two assignments to one
 finger in a slot the later one wins. Assignments sent before period 0 are held
 and take effect at the first boundary that the rules allow. The port accepts
-words from the third ``clk`` cycle after ``rst_n`` is released.
+words from cycle 3 after ``rst_n`` rises.
 
 Symbol output
 -------------
@@ -154,10 +154,13 @@ in the ``clk`` domain, and lowers it after ``reg_req`` has fallen. The master
 raises ``reg_req`` again only after ``reg_ack`` has fallen. ``reg_rdata`` holds
 its value until the next read completes.
 
-An access runs in the ``clk`` domain about six ``clk_reg`` cycles after
-``reg_req`` rises, on the address and data held at that rise. Writes from
-this port and writes made by the chip pipeline never share a register, so no
-two writers meet.
+An access is made in the ``clk`` domain within one ``clk_reg`` cycle plus
+five ``clk`` cycles of the first ``clk_reg`` edge at which ``reg_req`` is high,
+on the address and data held at that edge, and ``reg_ack`` rises within four
+``clk_reg`` cycles after it. A reset of either domain in between adds its
+length and five ``clk_reg`` cycles. Writes from this port and the chip
+pipeline share only ``STATUS`` and ``DROP_COUNT``. An event in the cycle of a
+clearing write is kept, so its bit stays set and ``DROP_COUNT`` restarts at 1.
 
 Register map
 ~~~~~~~~~~~~
@@ -219,14 +222,19 @@ reset          what it clears                                              minim
 =============  ==========================================================  ====================
 rst_n          the whole ``clk`` domain: sequencer, windows' pointers,      3 ``clk`` cycles
                fingers, user sets, status, FIFO and the register
-               port's ``clk`` side (request synchronizer, ack flag)
-rst_reg_n      the register port's ``clk_reg`` side: request flag, idle      3 ``clk_reg`` cycles
-               flag, acknowledge synchronizer, ``reg_ack``
+               port's ``clk`` side (request synchronizer, ack flag),
+               and ``reg_ack``
+rst_reg_n      the register port's ``clk_reg`` side: pin registers,         3 ``clk_reg`` cycles
+               handshake state, request flag, both synchronizers,
+               ``reg_ack``
 =============  ==========================================================  ====================
 
 Each reset is asserted at once and released on the third edge of its own
 clock after the pin rises, so a pulse of the minimum length clears every flop
-and synchronizer of its domain. The SRAM contents are not cleared, and no
+and synchronizer of its domain. Cycle n after a reset is the cycle that ends
+with the n-th rising edge of its clock after the pin rises. Wideband samples
+and ``srch_fa`` words in cycles 1 and 2 after ``rst_n`` are ignored, and those
+from cycle 3 on are taken. The SRAM contents are not cleared, and no
 output depends on a word written before the reset. After ``rst_n`` the chip
 count, the sequencer and the windows restart as after power-up: the next
 sample accepted is sample 0.
@@ -234,23 +242,28 @@ sample accepted is sample 0.
 A reset of one domain alone, during a register access:
 
 * ``rst_reg_n`` alone. The address, data and write-enable hold registers have
-  no reset and load only while the idle flag is set. The idle flag is cleared
-  by the reset and set again only after the reset has ended and the ``clk``
-  domain's acknowledge has fallen, so an access that the ``clk`` domain has
-  already seen completes as issued, and one that it has not seen never starts.
-  ``reg_ack`` is low during the reset and the master must start its access
-  again.
+  no reset and load only while the port is idle. The port leaves the idle
+  state at the reset and returns to it only after the reset has ended and the
+  ``clk`` domain's acknowledge has fallen, so an access that the ``clk`` domain
+  has already seen completes as issued, and one that it has not seen never
+  starts. ``reg_ack`` is low during the reset and the master must start its
+  access again. The port takes a request again from the sixth ``clk_reg``
+  edge after ``rst_reg_n`` rises.
 * ``rst_n`` alone. All registers of the ``clk`` domain return to their reset
-  values. A request that is still raised is seen again after the reset and the
-  access is made then, on the held address and data, so a write lands in the
-  freshly reset register file and a read returns the value after the reset.
-  The master sees an ordinary, slower access. Within three ``clk_reg``
-  cycles of the acknowledge the outcome is open: a write whose acknowledge is
-  still crossing when ``rst_n`` falls is erased by the reset although the
-  master sees ``reg_ack``, and a write whose request has fallen but whose
-  fall is still crossing is made again after the reset. Because ``rst_n``
-  clears every register, software writes the registers again after it in any
-  case.
+  values, and a write that began before the reset is never made after it.
+  The port sees the reset through a synchronizer on ``clk_reg``. An access
+  under way when ``rst_n`` falls (its request raised before the fall and its
+  handshake not finished) is cut by the reset, and is settled from the fifth
+  ``clk_reg`` edge after ``rst_n`` rises. A cut write
+  that the master still holds is then acknowledged without being made, and a
+  cut read that it still holds is made and returns the value after the reset.
+  An acknowledge that the master has already seen is not given again, and a
+  write acknowledged before the reset is cleared by it. A request raised
+  during the reset waits with ``reg_ack`` low and is made from that same edge
+  on, like any access after the reset. For a request raised within two
+  ``clk_reg`` cycles after ``rst_n`` falls, either outcome can occur. Because
+  ``rst_n`` clears every register, software writes the registers again after
+  it, and a commit cut by the reset never leaves a set pending.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``reg_ack`` stays low while either domain is in reset, ``srch_fa`` words and

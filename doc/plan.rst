@@ -76,7 +76,9 @@ Carrier extractor
 ~~~~~~~~~~~~~~~~~
 
 Sample ``t`` of antenna ``a`` is ``w(t) = wi + j wq``. One NCO serves both
-antennas: ``phi(0) = 0`` and ``phi(t+1) = phi(t) + NCO_FREQ mod 2^32``. With
+antennas: ``phi(0) = 0`` and ``phi(t+1) = phi(t) + NCO_FREQ mod 2^32``, with
+the ``NCO_FREQ`` in force for sample ``t+1``, so the first sample that a write
+acts on already takes the new step. With
 ``k = phi(t) >> 26``, ``co = floor(127 cos(2 pi k / 64) + 0.5)`` and
 ``si = floor(127 sin(2 pi k / 64) + 0.5)``::
 
@@ -589,11 +591,14 @@ Clocks, resets, scan and clock gating
 -------------------------------------
 
 ``clk`` runs everything but the register port's pin and handshake flops
-(about 80) on ``clk_reg``. The domains meet only in the register port: the
-request flag and the acknowledge flag each cross through a two-flop
-synchronizer, and the held address, data and read data are stable whenever
-the other side samples them. Each domain has its own reset synchronizer,
-bypassed by ``test_mode``.
+(128, the length of scan chain 8) on ``clk_reg``. The domains meet only in
+the register port: the request flag and the acknowledge flag each cross
+through a two-flop synchronizer, and the held address, data and read data
+are stable whenever the other side samples them. Each domain has its own
+reset synchronizer, bypassed by ``test_mode``. A third, on ``clk_reg``, takes
+both reset pins and clears ``reg_ack`` at once. The handshake reads it only
+through one more two-flop synchronizer, so it never reads a flop that
+``rst_n`` clears at once.
 
 Clock gates (``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with
 ``scan_en`` on the test enable) gate each finger's register group in each
