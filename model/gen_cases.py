@@ -400,9 +400,9 @@ def case_reset_clk(num_fingers):
     channel = standard_channel(plans, delays, reset_target + 40, seed=707, nco_freq=nco_freq)
     samples = samples_of(channel, reset_target + 40)
     events = pre_stream_setup(channel, plans, fingers, nco_freq)
-    # Every finger still has an assignment pending at the reset, which must clear them. All
-    # but the last are assigned again after it, so a pending assignment left by the reset
-    # would make the last one join.
+    # Every finger still has an assignment pending at the reset, which must clear them, and
+    # every one is assigned again after it. A pending flag left by the reset would start a
+    # version at chip 0, so a finger assigned in the stream could not start at chip 256.
     events += [assignment(finger, finger % 4, 33, period=reset_target - 10) for finger in range(num_fingers)]
     first = Segment(channel, samples, events, reset_target, ending=RESET)
 
@@ -411,7 +411,7 @@ def case_reset_clk(num_fingers):
              UserPlan(0xA10003, sf_log=3, frame_offset=1), UserPlan(0xA10004, sf_log=1, frame_offset=1)]
     delays = [[5, 60], [18, 120], [3, 33], [40, 87]]
     fingers = [(0, 0, 5), (1, 0, 60), (2, 1, 18), (3, 1, 120), (4, 2, 3), (5, 2, 33), (6, 3, 40), (7, 3, 87)]
-    fingers += [(finger, finger % 4, delays[finger % 4][0]) for finger in range(8, num_fingers - 1)]
+    fingers += [(finger, finger % 4, delays[finger % 4][0]) for finger in range(8, num_fingers)]
     target = 256 + SLOT_CHIPS + AGE_STAGE_TWO + 130
     channel = standard_channel(again, delays, target + 40, seed=708, starts=[256] * 4)
     samples = samples_of(channel, target + 40)
@@ -420,9 +420,10 @@ def case_reset_clk(num_fingers):
     for user, plan in enumerate(again):
         own = [delay for finger, owner, delay in fingers if owner == user]
         events += user_writes(user, plan, weights(plan), shifts(channel, user, plan, own), 6 + 10 * user, 2)
-    # fingers 0 and 1 are assigned before the stream, in cycles 3 and 4 after the reset
+    # the last two fingers are assigned before the stream, in cycles 3 and 4 after the reset
     for index, (finger, user, delay) in enumerate(fingers):
-        events.append(assignment(finger, user, delay, period=None if index < 2 else 100 + index))
+        early = finger >= num_fingers - 2
+        events.append(assignment(finger, user, delay, period=None if early else 100 + index))
     events.append(read(REG_STATUS, target - 20))
     second = Segment(channel, samples, events, target, ending=RESET, switches=[(256, user) for user in range(4)])
 
