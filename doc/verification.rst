@@ -167,7 +167,7 @@ Runs
      - R3, wideband port, input buffer
    * - reset_clk
      - ``+test=reset_clk``
-     - ``rst_n`` alone for 3 cycles in mid-traffic, with an assignment still pending for every finger that the reset must clear, then traffic set up again from register writes in the stream. Fingers 0 and 1 are assigned again in cycles 3 and 4 after the reset, the others during the stream. Three more segments with every user disabled, so that the searcher words are the chip words: ``EXT_CTRL`` 0 and 1 on tiny input, then full-scale input that saturates the mixer with ``EXT_CTRL`` stepped five times between the samples of a chip.
+     - ``rst_n`` alone for 3 cycles in mid-traffic, with an assignment still pending for every finger that the reset must clear, then traffic set up again from register writes in the stream. Every finger is assigned again after the reset, the last two in cycles 3 and 4 after it and the others during the stream, so a pending flag that the reset left would delay a finger by a slot. Three more segments with every user disabled, so that the searcher words are the chip words: ``EXT_CTRL`` 0 and 1 on tiny input, then full-scale input that saturates the mixer with ``EXT_CTRL`` stepped five times between the samples of a chip.
      - resets, carrier extractor, ``EXT_CTRL``
    * - reassign
      - ``+test=reassign``
@@ -489,6 +489,32 @@ despreader:
   edge inside any reset of the minimum three cycles clears it. The mutant
   is equivalent from that edge on, which ``make prove`` proves (see below).
 
+The mended register and searcher ports (release 1.3) moved the default draw
+again. With the bench of release 1.3 it catches 28 of 30 mutants of all
+modules and 18 of 20 in control logic (run r25). Two survivors are the
+lane-0 valid and the set marker above, which ``make prove`` proves. The
+other two are new, and neither changes an output:
+
+* ``regenerator``, the read-modify-write chip ``x_chip`` without its
+  reset. Its next value is the constant start while the sequencer is not
+  running, which holds through every reset and until the first chip
+  period, so it equals the RTL's from the first clock edge after any reset.
+  Before that edge, its only readers (the finger select, behind the finger
+  bus's valid, and the read-modify-write, behind ``seq_run``) are idle.
+* ``reset_sync`` of ``rst_reg_n`` bypassed in operation, so the ``clk_reg``
+  flops leave their reset at the pin's rise instead of on the third edge.
+  The handshake stays cut until ``u_main_sync`` reports the ``clk`` domain
+  up, and ``u_main_sync`` follows ``u_rst_ack_sync``, which still releases
+  on the third edge. The pin registers are not read before that, so every
+  port shows the same values at every edge, and all twelve runs pass with
+  the mutant in a copy of the RTL. Only the timing of the release changes,
+  which a zero-delay simulation cannot show. Sign-off's crossing check on
+  the netlist would find the missing synchronizer.
+
+A fifth survivor, one finger's pending flag without a reset, was answered
+with a better test: ``reset_clk`` now assigns every finger again after its
+reset.
+
 A finger's pilot sum with bit 12 inverted survived the first draws. Every
 finger's DPCCH symbols arrive exactly 9216 cycles apart, so a bit that
 toggles in every cycle in between is back in place when it is read, and the
@@ -640,6 +666,9 @@ Not covered
   ignored. The port's pin register is held in reset then, as for the wideband
   samples that ``reset_both`` sends in those cycles, but no run sends a word
   there. A word taken would only show after a whole pilot field.
+* A lost reset of the pending flag of the last two fingers. ``reset_clk``
+  assigns them again in cycles 3 and 4 after its reset, which replaces a
+  stale pending assignment before it can act.
 * ``rst_n`` falling in the ``clk_reg`` cycle after the last edge at which
   ``reg_req`` and ``reg_ack`` are both high, in the ``USER_COMMIT`` sweep (see
   above).
