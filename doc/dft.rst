@@ -158,36 +158,32 @@ clock gates included, and adds the derates and the uncertainty.
 Results
 -------
 
-On the release 1.1 frozen layout at 12 fingers (``final.v``, 15,243 scan
-flops, run r13), and the same on the layout of run r24:
+On the release 1.3 frozen layout at 12 fingers (``final.v``, 15,240 scan
+flops, run r25):
 
-=====  =======  ===========  ============  ======
-chain  clock    length       bits checked  result
-=====  =======  ===========  ============  ======
-0-7    clk      1,889-1,890  2,178-2,179   pass
-8      clk_reg  125          3,943         pass
-=====  =======  ===========  ============  ======
+=====  =======  ======  ============  ======
+chain  clock    length  bits checked  result
+=====  =======  ======  ============  ======
+0-7    clk      1,889   2,177         pass
+8      clk_reg  128     3,938         pass
+=====  =======  ======  ============  ======
 
 The trace and the shift simulation take under 10 s together, and the
 four-state run passes in under a second.
 
-Insertion delay in ns on the frozen layout of run r24, with its extracted
+Insertion delay in ns on the frozen layout of run r25, with its extracted
 parasitics (each corner reads the SPEF with that corner's capacitance):
 
 ======  =======  =========  ======  =====  =====  =====  =====
 corner  clock    sinks      count   min    mean   max    skew
 ======  =======  =========  ======  =====  =====  =====  =====
-slow    clk      registers  15,118  1.801  1.904  1.986  0.186
-slow    clk      SRAMs      9       1.834  1.871  1.904  0.070
-slow    clk_reg  registers  125     0.448  0.451  0.454  0.006
-fast    clk      registers  15,118  0.773  0.808  0.839  0.066
-fast    clk      SRAMs      9       0.773  0.790  0.808  0.036
-fast    clk_reg  registers  125     0.193  0.197  0.202  0.008
+slow    clk      registers  15,112  1.620  1.726  1.797  0.177
+slow    clk      SRAMs      9       1.662  1.675  1.700  0.038
+slow    clk_reg  registers  128     0.442  0.445  0.448  0.006
+fast    clk      registers  15,112  0.732  0.771  0.807  0.076
+fast    clk      SRAMs      9       0.738  0.748  0.761  0.023
+fast    clk_reg  registers  128     0.193  0.196  0.199  0.006
 ======  =======  =========  ======  =====  =====  =====  =====
-
-Up to run r23 one nominal extraction was read at both corners, with the
-vias at a tenth of their resistance, and the slow mean of ``clk`` was
-1.775 ns on that layout.
 
 Each check was seen to fail on a bad input:
 
