@@ -1,6 +1,38 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 mends three defects in how the ports meet a reset and lays both
+levels out again. The searcher port now takes assignment words from cycle 3
+after ``rst_n`` rises, as the wideband port takes samples, where it dropped
+those of cycles 3 and 4. A register write under way when ``rst_n`` alone
+falls is no longer made again after the reset, so a ``USER_COMMIT`` cut by
+the reset never leaves the reset set pending and the registers written
+again afterwards take effect. A cut write that the master still holds is
+acknowledged without being made, a cut read is made after the reset, and
+the port settles both from the fifth ``clk_reg`` edge after ``rst_n``
+rises. The ``clk_reg`` handshake sees the ``clk`` domain's reset only
+through a synchronizer, and ``make reset-crossings`` checks the RTL for
+reset-domain crossings. ``doc/interface.rst`` states the outcomes, counts
+reset cycles from the pin's rise and bounds the access time.
+
+Release 1.3 is commit ``5f2593a``, which run r25 rebuilt from an empty build
+folder to SIGNOFF PASS at both levels, with every project script passing
+(``runs/r25_reset_ports.rst``). Setup slack at the slow corner is +0.537 ns
+at the frozen level and +0.316 ns at the ECO level, hold is +0.047 ns and
++0.046 ns, and the kit ECO changes 25 cells beyond the direct replacements.
+The ``clk_reg`` side has 128 flops instead of 125 and synthesis gives
+64,789 logic cells. The frozen level was laid out again, so 239 of the 253
+signal pins moved along their edges: the chip must take the new LEF. Edges,
+layers, supply straps and feed points are unchanged.
+
+The known limits of release 1.1 below still hold, apart from the ECO
+level's setup slack. The bench leaves out one cycle of the ``USER_COMMIT``
+reset sweep, where the port monitor reports the reset's own clearing of
+``reg_ack`` (``doc/verification.rst``).
+
 Release 1.2
 -----------
 
