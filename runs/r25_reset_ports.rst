@@ -66,7 +66,9 @@ Run
 ``make signoff SIGNOFF_FLAGS=--record`` ran at ``5f2593a`` in a clean clone
 from an empty build folder, from 23:13 to 00:53 UTC (100 minutes). Both
 final DEFs equal those of a build of the same RTL and flow in the working
-folder (same SHA-256). CI ran beside it, 13 of 13 steps at ``5f2593a``.
+folder (same SHA-256). CI ran beside it, 13 of 13 steps at ``5f2593a``,
+and again at ``77edee6``, with the records and documents of this run, alone
+(13 of 13 in 9 min 14 s).
 
 .. code-block:: text
 
