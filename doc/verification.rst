@@ -282,36 +282,36 @@ Results
 
 All twelve runs pass on the RTL at sign-off and with ``make sim``, with the
 same summary lines in both. The times below are the wall times of the
-sign-off's simulator in run r15 (one thread, the kit's SRAM models).
+sign-off's simulator in run r25 (one thread, the kit's SRAM models).
 
 =================  =========  =======  ================================================
 run                cycles     time     counts
 =================  =========  =======  ================================================
-workload           165,064    2.5 s    4172 symbols, 8218 searcher words, 36.00 cycles
+workload           165,050    2.2 s    4172 symbols, 8218 searcher words, 36.00 cycles
                                        per chip
-sf256_delays       208,233    3.0 s    2705 symbols, 10618 words
-enable_late        206,791    3.5 s    2308 symbols, 10538 words
-commit             189,872    2.6 s    2676 symbols, 8658 words, 22 reads in two
+sf256_delays       208,222    3.5 s    2705 symbols, 10618 words
+enable_late        206,782    3.0 s    2308 symbols, 10538 words
+commit             189,858    2.9 s    2676 symbols, 8658 words, 22 reads in two
                                        segments
-ready              118,951    2.5 s    1243 symbols (36 dropped as expected), 5658
+ready              118,942    1.8 s    1243 symbols (36 dropped as expected), 5658
                                        words
-jitter             130,782    2.8 s    1703 symbols, 5600 words, 91 outputs after the
+jitter             130,782    1.8 s    1703 symbols, 5600 words, 91 outputs after the
                                        bursts not judged, 11 of 36 buffer trials lose
                                        a chip, turn 24
-reset_clk          241,283    3.9 s    2678 symbols, 8806 words in five segments, 5
+reset_clk          241,299    2.0 s    2678 symbols, 8806 words in five segments, 5
                                        writes between chip samples
-reassign           208,234    2.9 s    3468 symbols, 10618 words
-settle             141,559    2.0 s    2286 symbols, 6914 words
-reset_reg          26,134     0.3 s    phases 2/10/2/10/8, 62 ``rst_n`` trials of which
-                                       11 in the window
-reset_both         38,216     0.6 s    48 words and 7 symbols, twice
-reset_both seed 2  38,202     0.8 s    as seed 1
+reassign           208,222    2.6 s    3468 symbols, 10618 words
+settle             141,550    2.0 s    2286 symbols, 6914 words
+reset_reg          40,245     0.5 s    phases 2/10/2/11/7, 62 ``rst_n`` trials of which
+                                       9 in the window, 28 ``USER_COMMIT`` trials (2
+                                       left out), 10 late acknowledges
+reset_both         38,221     0.5 s    48 words and 7 symbols, twice
+reset_both seed 2  38,205     0.4 s    as seed 1
 =================  =========  =======  ================================================
 
-In r15 the twelve runs took 26.7 s together in the sign-off's simulator at
-the frozen level, and 35.1 s at the ECO level, where the bench ran beside
-another level's gate-level runs (r14: 36.3 s and 32.2 s). The budget is
-40 s. Many early symbols are zero, because a finger joins combining
+In r25 the twelve runs took 12.9 s together in the sign-off's simulator at
+each level (r24: 35.5 s and 34.0 s, on a machine shared with other runs).
+The budget is 40 s. Many early symbols are zero, because a finger joins combining
 only after a slot boundary and a whole pilot field. The cases of
 ``reset_clk``, ``jitter`` and ``ready`` hold fewer than 120 symbols that are
 not zero. The buffer trials' turn of 24 means that a chip takes its place in
@@ -357,33 +357,45 @@ the stream left in its plain 4/5 pattern (acknowledged after sample
 Coverage
 --------
 
-``signoff run ... --only coverage`` reaches 99.6% of the RTL's lines (1672
-of 1678) and 99.1% of its branches (653 of 659). None of the points left is
-reachable by a run that the specification defines:
+``signoff run ... --only coverage`` reaches 99.4% of the RTL's lines (1759
+of 1770) and 98.9% of its branches (707 of 715) in run r25. None of the
+points left is reachable by a run that the specification defines:
 
 * a user's block below its frame offset in the user timing of the
   despreader, which happens only after the reference frame wraps at chip
   38400, that is 1.4 million cycles into a run;
 * a write-back of a chip index with bit 15 set, from chip 32768 on;
 * frame offsets of 150 and above (``USER_CONFIG``), which are reserved;
-* ``test_mode``, which is held low in operation and belongs to scan.
+* ``test_mode``, which is held low in operation and belongs to scan;
+* the register port dropping a request that the master lets go of before
+  its acknowledge, after a cut by ``rst_n`` and in ordinary operation
+  (``regport_host.sv``), which the four-phase handshake does not allow.
 
-Exclusions with these reasons are proposed for the sign-off configuration.
-With them a trial run counts 100% of both, and every exclusion matches
-its points.
+Exclusions with the first four reasons are proposed for the sign-off
+configuration. With them a trial run on the release 1.1 RTL counted 100% of
+both. The last item would need an exclusion of its own, which was not
+tried.
 
 Mutants
 -------
 
 ``signoff run ... --only mutants`` catches, against bars of 26 of 30 and 14
-of 20, on the RTL of release 1.1 with the bench of run r15:
+of 20, on the RTL of release 1.3 with the bench of run r25, and on the RTL
+of release 1.1 with the bench of run r15:
 
-===============  ==================  ===================  ============================
-draw             all modules         control logic        survivors
-===============  ==================  ===================  ============================
-default seed     29 of 30 (96.7%)    19 of 20 (95%)       two, under release 1.1
-``--seed 2``     30 of 30 (100%)     18 of 20 (90%)       two, at the end
-===============  ==================  ===================  ============================
+==========================  ==================  ===================  ============================
+draw                        all modules         control logic        survivors
+==========================  ==================  ===================  ============================
+default seed, release 1.3   28 of 30 (93.3%)    18 of 20 (90%)       four, two proved, two argued
+``--seed 2``, release 1.3   30 of 30 (100%)     18 of 20 (90%)       the two of release 1.1
+default seed, release 1.1   29 of 30 (96.7%)    19 of 20 (95%)       two, under release 1.1
+``--seed 2``, release 1.1   30 of 30 (100%)     18 of 20 (90%)       two, at the end
+==========================  ==================  ===================  ============================
+
+The ``--seed 2`` draw of release 1.3 ran at ``94f0f8c`` with the same RTL
+and bench as r25, beside no other run (246 s). Its survivors are the
+``desp_user_info`` and ``desp_slot`` mutants below, which ``make prove``
+proves.
 
 The sections below follow the draws in order, from release 1.0 on.
 
