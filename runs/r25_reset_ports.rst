@@ -129,6 +129,17 @@ After the run, on the same layouts:
   equals r25's (4 threads, 10 minutes): the same rules violated as in r24,
   with every layer within 0.11 points of r24 (``doc/integration.rst``).
 
+The interface's new timing statements were measured with a probe added to
+a copy of the bench for the purpose and not committed. Over 1,295 accesses
+in ``workload``, ``commit``, ``ready``, ``reset_clk`` and ``reset_reg``,
+each at least 200 ns from a reset, an access was made at most 41.7 ns after
+the first ``clk_reg`` edge at which ``reg_req`` was high (the bound is one
+``clk_reg`` cycle plus five ``clk`` cycles, 56.2 ns) and ``reg_ack`` rose at
+most 60.0 ns after it (bound 80 ns). In ``reset_reg`` every access cut by
+``rst_n`` was settled at the fifth ``clk_reg`` edge after ``rst_n`` rose
+(120 cases), and the port took a request waiting across ``rst_reg_n`` at
+the sixth edge after ``rst_reg_n`` rose (32 cases).
+
 Not run: the frozen layout read on the updated kit alone as a sign-off
 level. Not checked by the bench: ``rst_n`` falling in the ``clk_reg`` cycle
 after the last edge at which ``reg_req`` and ``reg_ack`` are both high,
