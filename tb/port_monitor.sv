@@ -139,23 +139,36 @@ module port_monitor (
   logic        ack_last;
   logic [31:0] rdata_last;
   int          reg_since_reset;                  // clk_reg edges since either reset was seen
+  int          rst_n_falls;
+  int          rst_n_falls_seen;
+  bit          reset_seen;
 
   initial begin
     req_last = 1'b0;
     ack_last = 1'b0;
     reg_since_reset = 0;
+    rst_n_falls = 0;
+    rst_n_falls_seen = 0;
   end
 
+  // rst_n may fall and rise between two clk_reg edges
+  always @(negedge rst_n)
+    rst_n_falls++;
+
   always @(posedge clk_reg) begin
-    if (!rst_reg_n || !rst_n)
+    reset_seen = !rst_reg_n || !rst_n || (rst_n_falls != rst_n_falls_seen);
+    rst_n_falls_seen = rst_n_falls;
+    if (reset_seen)
       reg_since_reset <= 0;
     else if (reg_since_reset < 1000)
       reg_since_reset <= reg_since_reset + 1;
 
+    // reg_ack rises only in answer to a request, reset windows included
+    if (reg_armed && clk_armed && !reset_seen && reg_ack && !ack_last && !req_last)
+      report("reg_ack rose without reg_req");
+
     // rules of the four-phase handshake, outside the reset windows
-    if (reg_armed && clk_armed && rst_reg_n && reg_since_reset > 8) begin
-      if (reg_ack && !ack_last && !req_last)
-        report("reg_ack rose without reg_req");
+    if (reg_armed && clk_armed && !reset_seen && reg_since_reset > 8) begin
       if (!reg_ack && ack_last && req_last)
         report("reg_ack fell while reg_req was high");
       if (reg_rdata != rdata_last && !(req_last && !we_last) && !(reg_req && !reg_we))
