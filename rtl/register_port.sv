@@ -50,6 +50,7 @@ module register_port #(
     .clk_reg        (clk_reg),
     .rst_reg_n      (rst_reg_n),
     .rst_ack_n      (rst_ack_n),
+    .rst_main_n     (rst_n),
     .reg_req        (reg_req),
     .reg_we         (reg_we),
     .reg_addr       (reg_addr),

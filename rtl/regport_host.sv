@@ -3,6 +3,7 @@ module regport_host (
   input  logic        clk_reg,
   input  logic        rst_reg_n,
   input  logic        rst_ack_n,
+  input  logic        rst_main_n,               // the main clock domain's reset
 
   input  logic        reg_req,
   input  logic        reg_we,
@@ -19,11 +20,13 @@ module regport_host (
   input  logic [31:0] read_data
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     WAIT,
     HELD,
-    DONE
+    DONE,
+    CUT,                                          // cut by rst_n, settled when the port is up
+    SEEN                                          // acknowledge seen before rst_n, wait for release
   } state_t;
 
   logic        req_pin;
@@ -38,6 +41,11 @@ module regport_host (
   logic        ack_next;
   logic        ack_sync;
   logic        main_up;
+  logic        main_released;
+  logic        armed;
+  logic        armed_next;
+  logic [2:0]  held_age;
+  logic        ack_seen;
 
   // PIN REGISTERS
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
@@ -83,44 +91,68 @@ module regport_host (
     .q     (ack_sync)
   );
 
+  // The main clock domain's own reset, so that a request waiting out one
+  // reset sees the next. It is low for more than a clk_reg cycle at every
+  // reset of the minimum length.
+  sync_2ff u_main_reset_sync (
+    .clk   (clk_reg),
+    .rst_n (rst_reg_n),
+    .d     (rst_main_n),
+    .q     (main_released)
+  );
+
+  // ACKNOWLEDGE AGE
+  // Edges since reg_ack rose, up to four. The port sees rst_n two edges after
+  // the first edge that follows the fall, so at that point an age of four
+  // means that reg_ack was high at an edge before the fall, and the master
+  // has seen it.
+  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      held_age <= 3'd0;
+    end else if (state_next != HELD || cut_next) begin
+      held_age <= 3'd0;
+    end else if (!held_age[2]) begin
+      held_age <= held_age + 3'd1;
+    end
+  end
+
+  assign ack_seen = held_age[2];
+
   // HANDSHAKE
-  // An access under way when the main clock domain is reset is cut. The
-  // request stays low until that domain is up again and its old acknowledge
-  // has fallen, so the domain sees it low after the reset. A cut write is then
-  // acknowledged without being made, a cut read is presented again, and one
-  // the master has let go of is dropped. A new request waits meanwhile.
+  // While the main clock domain is in reset, or its acknowledge has not yet
+  // fallen after one, the request to it stays low. An access under way when
+  // the cut begins is cut, unless the master has seen its acknowledge. A
+  // request raised during the cut waits, and is cut as well if that domain
+  // is reset again after it has been seen out of reset. When the port is up, a cut write
+  // still held is acknowledged without being made, and a cut read is
+  // presented again.
   always_comb begin
     state_next = state;
     cut_next   = cut;
     req_next   = req_flag;
+    armed_next = 1'b0;
     if (!main_up || (cut && ack_sync)) begin
       cut_next = 1'b1;
       req_next = 1'b0;
-      if (state == HELD && !req_pin) begin
-        state_next = DONE;
-      end
-    end else if (cut) begin
-      cut_next = 1'b0;
       case (state)
         IDLE: begin
-          if (req_pin) begin
-            state_next = WAIT;
-            req_next   = 1'b1;
+          if (req_pin && armed && !main_released) begin
+            state_next = CUT;
+          end else if (req_pin) begin
+            armed_next = armed || main_released;
           end
         end
-        WAIT, HELD: begin
+        WAIT: state_next = CUT;
+        HELD: state_next = ack_seen ? SEEN : CUT;
+        DONE: state_next = IDLE;
+        default: begin
           if (!req_pin) begin
-            state_next = DONE;
-          end else if (hold_we) begin
-            state_next = HELD;
-          end else begin
-            state_next = WAIT;
-            req_next   = 1'b1;
+            state_next = IDLE;
           end
         end
-        default: state_next = IDLE;
       endcase
     end else begin
+      cut_next = 1'b0;
       case (state)
         IDLE: begin
           if (req_pin) begin
@@ -142,8 +174,23 @@ module regport_host (
             req_next   = 1'b0;
           end
         end
-        default: begin
+        DONE: begin
           if (!ack_sync) begin
+            state_next = IDLE;
+          end
+        end
+        CUT: begin
+          if (!req_pin) begin
+            state_next = IDLE;
+          end else if (hold_we) begin
+            state_next = HELD;
+          end else begin
+            state_next = WAIT;
+            req_next   = 1'b1;
+          end
+        end
+        default: begin
+          if (!req_pin) begin
             state_next = IDLE;
           end
         end
@@ -153,20 +200,31 @@ module regport_host (
 
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
-      state    <= DONE;
-      cut      <= 1'b0;
+      state <= DONE;
+      cut   <= 1'b0;
+      armed <= 1'b0;
+    end else begin
+      state <= state_next;
+      cut   <= cut_next;
+      armed <= armed_next;
+    end
+  end
+
+  // REQUEST
+  // The request takes the clear of either reset, so it is low from the
+  // moment rst_n falls. Otherwise a request taken in the two edges before the
+  // port sees the reset could reach the main clock domain after its reset.
+  always_ff @(posedge clk_reg or negedge rst_ack_n) begin
+    if (!rst_ack_n) begin
       req_flag <= 1'b0;
     end else begin
-      state    <= state_next;
-      cut      <= cut_next;
       req_flag <= req_next;
     end
   end
 
   // ACKNOWLEDGE
-  // Only reg_ack takes the clear of either reset, so it is low while either
-  // domain is in reset. After a cut it rises again only for a write that the
-  // master still holds.
+  // reg_ack takes the clear of either reset, so it is low while either domain
+  // is in reset. After a cut it rises only for a cut write still held.
   assign ack_next = !cut_next && ((state_next == HELD) || (state_next == DONE && reg_ack));
 
   always_ff @(posedge clk_reg or negedge rst_ack_n) begin

@@ -96,6 +96,12 @@ to = ["u_regport.u_host.u_ack_sync.meta_q"]
 reason = "acknowledge into the register clock through u_regport.u_host.u_ack_sync"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_sync.sync_q"]
+to = ["u_regport.u_host.u_main_reset_sync.meta_q"]
+reason = "the main clock domain's reset into the register clock through u_regport.u_host.u_main_reset_sync, so that a request waiting out one reset sees the next"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_regport.u_host.hold_we", "u_regport.u_host.hold_addr", "u_regport.u_host.hold_wdata"]
 reason = "loaded only while no request is pending, and read in the main clock only once the synchronized request is seen"
@@ -113,7 +119,7 @@ reason = "held from the acknowledge until the request falls, and taken on the re
 scheme = "reset"
 from = ["rst_n", "rst_reg_n"]
 modes = ["func"]
-reason = "asynchronous resets at the pins, released through u_rst_sync on clk, and u_rst_reg_sync and u_rst_ack_sync on clk_reg; u_rst_ack_sync clears only reg_ack at once, and the register port's handshake reads it only through u_regport.u_host.u_main_sync"
+reason = "asynchronous resets at the pins, released through u_rst_sync on clk, and u_rst_reg_sync and u_rst_ack_sync on clk_reg; u_rst_ack_sync clears only reg_ack and the request flag at once, and the register port's handshake reads it only through u_regport.u_host.u_main_sync"
 
 # In shift mode test_mode routes each reset pin straight to its flops, past
 # the synchronizers, and the tester holds the resets inactive while it shifts.
