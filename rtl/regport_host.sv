@@ -142,12 +142,14 @@ module regport_host (
             armed_next = armed || main_released;
           end
         end
-        WAIT: state_next = CUT;
-        HELD: state_next = ack_seen ? SEEN : CUT;
         DONE: state_next = IDLE;
         default: begin
           if (!req_pin) begin
             state_next = IDLE;
+          end else if (state == HELD) begin
+            state_next = ack_seen ? SEEN : CUT;
+          end else if (state == WAIT) begin
+            state_next = CUT;
           end
         end
       endcase
