@@ -1508,11 +1508,9 @@ module jiujiang_pic_tb;
   // rst_n falls `delay` clk cycles after reg_req rises and lasts exactly three
   // clk cycles. The master keeps its request up, as for an ordinary access.
   // A write is never made after the reset, so NCO_FREQ always reads its reset
-  // value. A read acknowledged before the reset returns the old value, one
-  // acknowledged after is made after it. Either is taken for a read when the
-  // reset and the acknowledge are within three clk_reg cycles of each other.
-  int clk_trials_window = 0;
-  int clk_window_kept = 0;                      // in the window, and the read returned the old value
+  // value. A read whose acknowledge the master saw before the fall returns the
+  // old value. One still held at the fall is cut, made after the reset and
+  // returns the reset value 0.
   int clk_trials_new = 0;
   int clk_trials_cleared = 0;
   event req_raised;
@@ -1553,30 +1551,20 @@ module jiujiang_pic_tb;
     join
     repeat (2) reg_step();
 
+    if (ack_time < reset_time)
+      clk_trials_cleared++;
+    else
+      clk_trials_new++;
     if (write) begin
       reg_access(1'b0, A_NCO_FREQ, '0, data, aborted, 1'b1);
-      if (ack_time < reset_time - 60.0)
-        clk_trials_cleared++;
-      else if (ack_time > reset_time + 60.0)
-        clk_trials_new++;
-      else
-        clk_trials_window++;
       if (data !== 32'd0)
         fail($sformatf("write cut by rst_n (cycle %0d): NCO_FREQ %h, expected the reset value", delay, data));
     end else begin
-      if (ack_time < reset_time - 60.0) begin
-        clk_trials_cleared++;
+      if (ack_time < reset_time) begin
         if (data !== old_value)
           fail($sformatf("read acknowledged before rst_n (cycle %0d): %h, expected %h", delay, data, old_value));
-      end else if (ack_time > reset_time + 60.0) begin
-        clk_trials_new++;
-        if (data !== 32'd0)
-          fail($sformatf("read held across rst_n (cycle %0d): %h, expected the reset value 0", delay, data));
-      end else begin
-        clk_trials_window++;
-        clk_window_kept += data === old_value;
-        if (data !== 32'd0 && data !== old_value)
-          fail($sformatf("read near rst_n (cycle %0d): %h, neither %h nor 0", delay, data, old_value));
+      end else if (data !== 32'd0) begin
+        fail($sformatf("read held across rst_n (cycle %0d): %h, expected the reset value 0", delay, data));
       end
       queue_expect(A_NCO_FREQ, 32'd0);
     end
@@ -1593,45 +1581,53 @@ module jiujiang_pic_tb;
   // take effect, with no commit left pending from before the reset. A commit
   // still waiting for its acknowledge when the reset ends must get it at the
   // fifth clk_reg edge after rst_n rises.
-  //
-  // The cycle after the last edge at which reg_req and reg_ack are both high
-  // is left out. The port monitor's handshake rule starts its reset window one
-  // clk_reg edge late for rst_n, so it reports the reset's own clearing of
-  // reg_ack there as a fall under a raised request. The trial is counted as
-  // skipped, and each offset must skip exactly that one cycle.
   int commit_trials = 0;
-  int commit_skipped = 0;
   int commit_late_acks = 0;
-  bit req_ack_at_edge = 1'b0;
   int reg_edges_after_rst_n = 0;
 
-  always @(posedge clk_reg) begin
-    req_ack_at_edge <= reg_req && reg_ack;
+  always @(posedge clk_reg)
     reg_edges_after_rst_n++;
-  end
 
   always @(posedge rst_n)
     reg_edges_after_rst_n = 0;
 
-  task automatic commit_reset_trial(int delay, real offset);
-    bit seen;
-    bit skipped;
-    bit reset_over;
-
-    // a clean start, with user 0 staged but not committed
+  // a clean start, with user 0 staged but not committed
+  task automatic stage_user0(input string label);
     rst_n = 1'b0;
     repeat (3) clk_step();
     rst_n = 1'b1;
     queue_write(user_reg(0, O_CODE), 32'h0000_0a5c);
     queue_write(user_reg(0, O_CONFIG), 32'h0000_0201);
     queue_expect(user_reg(0, O_COMMIT), 32'd0);
-    run_script("rst_n commit trial setup");
+    run_script(label);
+  endtask
 
+  // A commit left pending by the reset would turn the rewrite into
+  // stage_busy and keep the old set.
+  task automatic rewrite_user0(input string label);
+    queue_write(user_reg(0, O_CODE), 32'h0000_1234);
+    queue_write(user_reg(0, O_CONFIG), 32'h0000_0301);
+    queue_write(user_reg(0, O_WEIGHT), 32'h0000_2030);
+    queue_write(user_reg(0, O_SHIFT), 32'h0000_0304);
+    queue_write(user_reg(0, O_COMMIT), 32'd1);
+    queue_expect(A_STATUS, 32'd0);
+    queue_expect(user_reg(0, O_CODE), 32'h0000_1234);
+    queue_expect(user_reg(0, O_CONFIG), 32'h0000_0301);
+    queue_expect(user_reg(0, O_WEIGHT), 32'h0000_2030);
+    queue_expect(user_reg(0, O_SHIFT), 32'h0000_0304);
+    queue_expect(user_reg(0, O_COMMIT), 32'd1);
+    run_script(label);
+  endtask
+
+  task automatic commit_reset_trial(int delay, real offset);
+    bit seen;
+    bit reset_over;
+
+    stage_user0("rst_n commit trial setup");
     reg_step();
     while (reg_ack)
       reg_step();
     seen = 1'b0;
-    skipped = 1'b0;
     reset_over = 1'b0;
     reg_we = 1'b1;
     reg_addr = user_reg(0, O_COMMIT);
@@ -1661,35 +1657,320 @@ module jiujiang_pic_tb;
       end
       begin
         repeat (delay) reg_step();
-        if (req_ack_at_edge) begin
-          skipped = 1'b1;
-          commit_skipped++;
-        end else begin
-          #(offset - 1.0);
-          rst_n = 1'b0;
-          #(3.0 * period_ns);
-          rst_n = 1'b1;
-          reset_over = !seen;
-          commit_trials++;
-        end
+        #(offset - 1.0);
+        rst_n = 1'b0;
+        #(3.0 * period_ns);
+        rst_n = 1'b1;
+        reset_over = !seen;
+        commit_trials++;
       end
     join
-    if (skipped)
-      return;
 
-    // the rewrite of user 0
-    queue_write(user_reg(0, O_CODE), 32'h0000_1234);
-    queue_write(user_reg(0, O_CONFIG), 32'h0000_0301);
-    queue_write(user_reg(0, O_WEIGHT), 32'h0000_2030);
-    queue_write(user_reg(0, O_SHIFT), 32'h0000_0304);
-    queue_write(user_reg(0, O_COMMIT), 32'd1);
-    queue_expect(A_STATUS, 32'd0);
-    queue_expect(user_reg(0, O_CODE), 32'h0000_1234);
-    queue_expect(user_reg(0, O_CONFIG), 32'h0000_0301);
-    queue_expect(user_reg(0, O_WEIGHT), 32'h0000_2030);
-    queue_expect(user_reg(0, O_SHIFT), 32'h0000_0304);
-    queue_expect(user_reg(0, O_COMMIT), 32'd1);
-    run_script($sformatf("rewrite after rst_n %0.0f ns into cycle %0d of a USER_COMMIT", offset, delay));
+    rewrite_user0($sformatf("rewrite after rst_n %0.0f ns into cycle %0d of a USER_COMMIT", offset, delay));
+  endtask
+
+  // REGISTER PORT WATCH
+  // Checked half a nanosecond after every clk_reg edge of reset_reg. reg_ack
+  // rises only for a request that is up at the edge, never while rst_n is low
+  // and never before the fifth edge after rst_n rises. reg_rdata changes only
+  // where reg_ack rises for a read, or at an edge where a read cut by rst_n
+  // takes its value: the read is up, reg_ack is low at this edge and the one
+  // before, and rst_n fell within the two clk_reg cycles that end at this
+  // edge. Edges from a fall of rst_reg_n to the first edge after its rise are
+  // left to the rst_reg_n trials. Where rst_n rises less than 1 ns after a
+  // clk_reg edge, the port may take the rise at that edge, so an acknowledge
+  // at edge 4 is then accepted.
+  bit          port_watch = 1'b0;
+  bit          port_judged = 1'b0;
+  int          port_edges = 0;
+  int          read_acks = 0;
+  int          rdata_cut_reads = 0;
+  bit          ack_before = 1'b0;
+  logic [31:0] rdata_before;
+  bit          reg_reset_pulsed = 1'b0;
+  real         clk_reg_rise_time = 0.0;
+  bit          rise_near_edge = 1'b0;
+  int          rst_n_falls = 0;
+  int          falls_at_edge [2] = '{0, 0};     // rst_n falls counted at the last two clk_reg edges
+
+  always @(negedge rst_reg_n)
+    reg_reset_pulsed = 1'b1;
+
+  // A pulse can fall and rise between two clk_reg edges.
+  always @(negedge rst_n)
+    rst_n_falls++;
+
+  always @(posedge rst_n)
+    rise_near_edge = $realtime - clk_reg_rise_time < 1.0;
+
+  always @(posedge clk_reg) begin
+    bit req_up;
+    bit read_up;
+    bit fell_lately;
+    bit rose;
+    clk_reg_rise_time = $realtime;
+    req_up = reg_req;
+    read_up = reg_req && !reg_we;
+    fell_lately = rst_n_falls != falls_at_edge[1];
+    falls_at_edge[1] = falls_at_edge[0];
+    falls_at_edge[0] = rst_n_falls;
+    #0.5;
+    rose = reg_ack && !ack_before;
+    if (port_watch && port_judged && rst_reg_n && !reg_reset_pulsed) begin
+      port_edges++;
+      if (rose && !req_up)
+        fail("reg_ack rose while reg_req was low");
+      if (rose && !rst_n)
+        fail("reg_ack rose while rst_n was low");
+      else if (rose && reg_edges_after_rst_n < (rise_near_edge ? 4 : 5))
+        fail($sformatf("reg_ack rose at clk_reg edge %0d after rst_n rose, before edge 5", reg_edges_after_rst_n));
+      if (rose && read_up)
+        read_acks++;
+      if (reg_rdata !== rdata_before && !reg_ack && !ack_before && read_up && fell_lately)
+        rdata_cut_reads++;
+      else if (reg_rdata !== rdata_before && !(rose && read_up))
+        fail($sformatf("reg_rdata changed from %h to %h where reg_ack did not rise for a read", rdata_before, reg_rdata));
+    end
+    port_judged = port_watch;
+    reg_reset_pulsed = !rst_reg_n;
+    ack_before = reg_ack;
+    rdata_before = reg_rdata;
+  end
+
+  // CLK PHASE
+  // The phase of clk, in eighths of a clk period. The trials below pick
+  // their clk_reg edge by it, so that rst_n falls at every phase of clk.
+  real clk_rise_time = 0.0;
+
+  always @(posedge clk)
+    clk_rise_time = $realtime;
+
+  // clk phase at `at`, less than a clk period before now
+  function automatic int clk_eighth(real at);
+    real phase;
+    int eighth;
+    phase = at - clk_rise_time;
+    if (phase < 0.0)
+      phase += period_ns;
+    eighth = int'($floor(phase * 8.0 / period_ns));
+    return eighth > 7 ? 7 : eighth;
+  endfunction
+
+  // returns 0.1 ns after the first clk_reg edge at the given phase, reg_ack low
+  task automatic wait_clk_eighth(int eighth);
+    int found;
+    found = -1;
+    while (found != eighth) begin
+      @(posedge clk_reg);
+      #0.1;
+      found = reg_ack ? -1 : clk_eighth($realtime - 0.1);
+    end
+  endtask
+
+  // The master set up by the caller holds its request until reg_ack, which
+  // must rise at the fifth clk_reg edge after rst_n rises, then lets it go.
+  task automatic hold_until_ack(input string label);
+    int waited;
+    bit seen;
+    seen = 1'b0;
+    waited = 0;
+    while (!seen && waited < 40) begin
+      reg_step();
+      waited++;
+      if (reg_ack) begin
+        seen = 1'b1;
+        if (reg_edges_after_rst_n != 5)
+          fail($sformatf("%s: reg_ack at clk_reg edge %0d after rst_n rose, expected 5", label, reg_edges_after_rst_n));
+      end
+    end
+    if (!seen)
+      fail($sformatf("%s: no reg_ack within 40 clk_reg cycles", label));
+    reg_req = 1'b0;
+    reg_we = ~reg_we;
+    reg_addr = 8'h5a;
+    reg_wdata = ~reg_wdata;
+    waited = 0;
+    do begin
+      reg_step();
+      waited++;
+    end while (reg_ack && waited < 40);
+    if (reg_ack)
+      fail($sformatf("%s: reg_ack stayed high after reg_req fell", label));
+  endtask
+
+  // RST_N JUST AFTER A REQUEST
+  // The master raises reg_req 0.1 ns after a clk_reg edge at a chosen clk
+  // phase, and rst_n falls `gap` ns later for three clk cycles. The request
+  // is first seen with rst_n low, so the access is cut. The master holds it,
+  // the port acknowledges it at edge 5 without making it, and software then
+  // rewrites user 0 or finds the register at its reset value.
+  int late_commit_trials = 0;
+  int late_commit_bad = 0;
+  int late_write_trials = 0;
+  int late_write_bad = 0;
+  bit fall_eighths [8];                          // clk phases met by the fall of rst_n
+
+  task automatic late_commit_trial(real gap, int eighth);
+    string label;
+    int errors_before;
+    errors_before = errors;
+    label = $sformatf("USER_COMMIT %0.2f ns before rst_n at clk phase %0d/8", gap, eighth);
+    stage_user0("late commit setup");
+    wait_clk_eighth(eighth);
+    reg_we = 1'b1;
+    reg_addr = user_reg(0, O_COMMIT);
+    reg_wdata = 32'd1;
+    reg_req = 1'b1;
+    #(gap);
+    rst_n = 1'b0;
+    fall_eighths[clk_eighth($realtime)] = 1'b1;
+    #(3.0 * period_ns);
+    rst_n = 1'b1;
+    hold_until_ack(label);
+    rewrite_user0({"rewrite after ", label});
+    late_commit_trials++;
+    late_commit_bad += errors != errors_before;
+  endtask
+
+  task automatic late_write_trial(logic [7:0] addr, real gap, int eighth);
+    string label;
+    logic [31:0] value;
+    int errors_before;
+    errors_before = errors;
+    label = $sformatf("write of 0x%02h %0.2f ns before rst_n at clk phase %0d/8", addr, gap, eighth);
+    value = (random32() & 32'h00ff_ffff) | 32'h0000_0100;
+    wait_clk_eighth(eighth);
+    reg_we = 1'b1;
+    reg_addr = addr;
+    reg_wdata = value;
+    reg_req = 1'b1;
+    #(gap);
+    rst_n = 1'b0;
+    fall_eighths[clk_eighth($realtime)] = 1'b1;
+    #(3.0 * period_ns);
+    rst_n = 1'b1;
+    hold_until_ack(label);
+    queue_expect(addr, 32'd0);
+    run_script({"after ", label});
+    late_write_trials++;
+    late_write_bad += errors != errors_before;
+  endtask
+
+  // TWO RESETS
+  // rst_n falls 5 ns after a clk_reg edge at a chosen clk phase, for three
+  // clk cycles. Just after edge `raise_edge` of its release the master raises
+  // a USER_COMMIT of user 0, still before the port settles, and a second
+  // rst_n falls `gap` ns later. The waiting request is cut again, and the
+  // acknowledge and the rewrite follow the second reset as above.
+  int double_trials = 0;
+  int double_bad = 0;
+
+  task automatic double_reset_trial(int raise_edge, real gap, int eighth);
+    string label;
+    int errors_before;
+    errors_before = errors;
+    label = $sformatf("USER_COMMIT raised after edge %0d of one rst_n, %0.2f ns before another", raise_edge, gap);
+    stage_user0("two resets setup");
+    wait_clk_eighth(eighth);
+    #4.9;
+    rst_n = 1'b0;
+    #(3.0 * period_ns);
+    rst_n = 1'b1;
+    repeat (raise_edge)
+      reg_step();
+    reg_we = 1'b1;
+    reg_addr = user_reg(0, O_COMMIT);
+    reg_wdata = 32'd1;
+    reg_req = 1'b1;
+    #(gap);
+    rst_n = 1'b0;
+    #(3.0 * period_ns);
+    rst_n = 1'b1;
+    hold_until_ack(label);
+    rewrite_user0({"rewrite after ", label});
+    double_trials++;
+    double_bad += errors != errors_before;
+  endtask
+
+  // REQUEST HELD OVER RST_N
+  // The master sees reg_ack of an access at clk_reg edge A and keeps reg_req
+  // up. rst_n falls `fall_after` ns after A for three clk cycles, and the
+  // master lets go just after edge `release_edge` of its release (0 is 1 ns
+  // after the release). The access is finished, so reg_ack never comes again
+  // for it and a read is not made again. The next access, a read of ID,
+  // starts as soon as the master sees reg_ack low.
+  int held_trials = 0;
+  int held_bad = 0;
+
+  task automatic held_ack_trial(bit write, logic [7:0] addr, real fall_after, int release_edge);
+    string label;
+    logic [31:0] value;
+    logic [31:0] data;
+    bit aborted;
+    bit again;
+    int waited;
+    int errors_before;
+    errors_before = errors;
+    label = $sformatf("%s of 0x%02h held over rst_n %0.0f ns after reg_ack, let go after edge %0d",
+                      access_name(write), addr, fall_after, release_edge);
+    value = (random32() & (addr == A_NCO_FREQ ? 32'hffff_ffff : 32'h0000_ffff)) | 32'h0000_0101;
+    if (!write) begin
+      queue_write(addr, value);
+      run_script({"setup of ", label});
+    end
+
+    reg_step();
+    while (reg_ack)
+      reg_step();
+    reg_we = write;
+    reg_addr = addr;
+    reg_wdata = write ? value : 32'd0;
+    reg_req = 1'b1;
+    waited = 0;
+    do begin
+      reg_step();
+      waited++;
+    end while (!reg_ack && waited < 40);
+    if (!reg_ack)
+      fail($sformatf("%s: no reg_ack before the reset", label));
+    else if (!write && reg_rdata !== value)
+      fail($sformatf("%s: read %h before the reset, expected %h", label, reg_rdata, value));
+
+    #(fall_after - 1.0);
+    rst_n = 1'b0;
+    #(3.0 * period_ns);
+    rst_n = 1'b1;
+    again = 1'b0;
+    if (release_edge == 0)
+      #1.0;
+    repeat (release_edge) begin
+      reg_step();
+      again |= reg_ack;
+    end
+    reg_req = 1'b0;
+    reg_we = ~write;
+    reg_addr = 8'h5a;
+    reg_wdata = ~value;
+    reg_step();
+    again |= reg_ack;
+    waited = 0;
+    while (reg_ack && waited < 40) begin
+      reg_step();
+      waited++;
+    end
+    if (again)
+      fail($sformatf("%s: reg_ack given again", label));
+    if (!write && reg_rdata !== value)
+      fail($sformatf("%s: reg_rdata %h, expected %h, so the read was made again", label, reg_rdata, value));
+
+    reg_access(1'b0, A_ID, '0, data, aborted, 1'b1);
+    if (data !== {24'h4a5001, 8'(num_fingers)})
+      fail($sformatf("%s: the next read, of ID, returned %h", label, data));
+    queue_expect(addr, 32'd0);
+    queue_expect(A_EXT_CTRL, 32'd16);
+    run_script({"after ", label});
+    held_trials++;
+    held_bad += errors != errors_before;
   endtask
 
   task automatic run_reset_reg();
@@ -1698,9 +1979,11 @@ module jiujiang_pic_tb;
     real started;
     int ack_cycles;
     int access_cycles;
+    int eighths_met;
 
     watchdog_limit = 400_000;
     power_on_reset(1'b1);
+    port_watch = 1'b1;
     read_id("after power-on reset");
     check_reset_values("after power-on reset");
     check_register_map();
@@ -1724,20 +2007,53 @@ module jiujiang_pic_tb;
       clk_reset_trial(1'b1, delay);
     for (int delay = 0; delay <= (access_cycles + 4) * 3; delay += 3)
       clk_reset_trial(1'b0, delay);
+    if (clk_trials_cleared == 0 || clk_trials_new == 0)
+      fail($sformatf("rst_n trials: %0d acknowledged before the reset, %0d after", clk_trials_cleared, clk_trials_new));
 
     for (int delay = 0; delay <= access_cycles + 3; delay++) begin
       commit_reset_trial(delay, 5.0);
       commit_reset_trial(delay, 15.0);
     end
-    if (commit_skipped != 2)
-      fail($sformatf("USER_COMMIT trials: %0d skipped, expected one for each offset", commit_skipped));
     if (commit_late_acks == 0)
       fail("USER_COMMIT trials: no acknowledge came after a reset");
 
-    summary = $sformatf("ack_after=%0d access=%0d reg_phases=%0d/%0d/%0d/%0d/%0d write_taken_from=%0d old_until=%0d clk_trials cleared=%0d held=%0d window=%0d window_kept=%0d commit_trials=%0d commit_skipped=%0d commit_late_acks=%0d",
+    // rst_n 0 to 3.75 ns after a commit is raised, at every clk phase
+    for (int step = 0; step < 16; step++)
+      for (int eighth = 0; eighth < 8; eighth++)
+        late_commit_trial(0.25 * step, eighth);
+    for (int step = 1; step <= 4; step++)
+      for (int eighth = 0; eighth < 8; eighth++) begin
+        late_write_trial(A_NCO_FREQ, 0.1 * step, eighth);
+        late_write_trial(user_reg(1, O_CODE), 0.1 * step, eighth);
+      end
+    eighths_met = 0;
+    foreach (fall_eighths[k])
+      eighths_met += fall_eighths[k];
+    if (eighths_met != 8)
+      fail($sformatf("rst_n after a request: fell at %0d of 8 clk phases", eighths_met));
+
+    // The second fall and rise keep 1 ns from the clk_reg edges, which
+    // leaves out the gaps between 16.3 and 20 ns.
+    for (int raise_edge = 2; raise_edge <= 4; raise_edge++)
+      for (int step = 0; step <= 14; step++)
+        if (step != 7)
+          double_reset_trial(raise_edge, 2.5 * step, double_trials % 8);
+
+    for (int kind = 0; kind < 4; kind++)
+      for (int fall = 0; fall < 2; fall++)
+        for (int release_edge = 0; release_edge <= 9; release_edge++)
+          held_ack_trial(kind % 2 == 0, kind < 2 ? A_NCO_FREQ : user_reg(2, O_WEIGHT), fall == 0 ? 21.0 : 30.0,
+                         release_edge == 9 ? 40 : release_edge);
+
+    if (port_edges == 0 || read_acks == 0)
+      fail($sformatf("port watch: %0d clk_reg edges judged, %0d read acknowledges", port_edges, read_acks));
+
+    summary = $sformatf("ack_after=%0d access=%0d reg_phases=%0d/%0d/%0d/%0d/%0d write_taken_from=%0d old_until=%0d clk_trials cleared=%0d held=%0d commit_trials=%0d commit_late_acks=%0d late_commit_ok=%0d/%0d late_write_ok=%0d/%0d fall_phases=%0d two_resets_ok=%0d/%0d held_over_ok=%0d/%0d watched_edges=%0d read_acks=%0d rdata_cut_reads=%0d",
                         ack_cycles, access_cycles, phase_count[0], phase_count[1], phase_count[2], phase_count[3], phase_count[4],
-                        took_new_first, kept_old_last, clk_trials_cleared, clk_trials_new, clk_trials_window, clk_window_kept,
-                        commit_trials, commit_skipped, commit_late_acks);
+                        took_new_first, kept_old_last, clk_trials_cleared, clk_trials_new,
+                        commit_trials, commit_late_acks, late_commit_trials - late_commit_bad, late_commit_trials,
+                        late_write_trials - late_write_bad, late_write_trials, eighths_met,
+                        double_trials - double_bad, double_trials, held_trials - held_bad, held_trials, port_edges, read_acks, rdata_cut_reads);
     finish_run();
   endtask
 
