@@ -151,8 +151,10 @@ The register port is a four-phase handshake on ``clk_reg``. The master drives
 steady until ``reg_ack`` is high, then lowers ``reg_req``. The block raises
 ``reg_ack`` with ``reg_rdata`` valid (for a read) once the access has been made
 in the ``clk`` domain, and lowers it after ``reg_req`` has fallen. The master
-raises ``reg_req`` again only after ``reg_ack`` has fallen. ``reg_rdata`` holds
-its value until the next read completes.
+raises ``reg_req`` again only after ``reg_ack`` has fallen. ``reg_rdata``
+changes only at the edge at which ``reg_ack`` rises for a read, and holds its
+value until the next read completes. A read cut by ``rst_n`` is the one
+exception (see Resets).
 
 An access is made in the ``clk`` domain within one ``clk_reg`` cycle plus
 five ``clk`` cycles of the first ``clk_reg`` edge at which ``reg_req`` is high,
@@ -223,10 +225,10 @@ reset          what it clears                                              minim
 rst_n          the whole ``clk`` domain: sequencer, windows' pointers,      3 ``clk`` cycles
                fingers, user sets, status, FIFO and the register
                port's ``clk`` side (request synchronizer, ack flag),
-               and ``reg_ack``
+               the request flag and ``reg_ack``
 rst_reg_n      the register port's ``clk_reg`` side: pin registers,         3 ``clk_reg`` cycles
-               handshake state, request flag, both synchronizers,
-               ``reg_ack``
+               handshake state, request flag, its acknowledge and
+               reset synchronizers, ``reg_ack``
 =============  ==========================================================  ====================
 
 Each reset is asserted at once and released on the third edge of its own
@@ -250,20 +252,40 @@ A reset of one domain alone, during a register access:
   access again. The port takes a request again from the sixth ``clk_reg``
   edge after ``rst_reg_n`` rises.
 * ``rst_n`` alone. All registers of the ``clk`` domain return to their reset
-  values, and a write that began before the reset is never made after it.
-  The port sees the reset through a synchronizer on ``clk_reg``. An access
-  under way when ``rst_n`` falls (its request raised before the fall and its
-  handshake not finished) is cut by the reset, and is settled from the fifth
-  ``clk_reg`` edge after ``rst_n`` rises. A cut write
-  that the master still holds is then acknowledged without being made, and a
-  cut read that it still holds is made and returns the value after the reset.
-  An acknowledge that the master has already seen is not given again, and a
-  write acknowledged before the reset is cleared by it. A request raised
-  during the reset waits with ``reg_ack`` low and is made from that same edge
-  on, like any access after the reset. For a request raised within two
-  ``clk_reg`` cycles after ``rst_n`` falls, either outcome can occur. Because
-  ``rst_n`` clears every register, software writes the registers again after
-  it, and a commit cut by the reset never leaves a set pending.
+  values, and a write whose request was raised before ``rst_n`` fell is never
+  made after the reset. The port learns of the reset through synchronizers
+  on ``clk_reg`` and settles at the fifth ``clk_reg`` edge after ``rst_n``
+  rises (edge 5 below). ``reg_ack`` is low from the fall until then.
+
+  An acknowledge counts as seen when ``reg_ack`` is high at a ``clk_reg``
+  edge before ``rst_n`` falls. An access whose acknowledge the master has seen
+  is finished. Its acknowledge is not given again, even while the master
+  still holds ``reg_req``, and a read is not made again.
+
+  Every other access whose request was raised before the first ``clk_reg``
+  edge after the fall is cut by the reset. That includes an access whose
+  acknowledge the reset cleared before the master could see it, and one
+  whose request was raised in the same ``clk_reg`` cycle as the fall. A cut
+  access is not made between the fall and edge 5. At edge 5 and later, a cut
+  write that the master still holds is acknowledged without being made, and
+  a cut read that it still holds is made and returns the value after the
+  reset. A cut read may already have loaded ``reg_rdata`` with the value
+  read before the reset, at the last ``clk_reg`` edge before the fall or at
+  one of the next two. Its acknowledge then rose at that edge and was
+  cleared before the next, or was held low by the reset, and ``reg_rdata``
+  is loaded again when the cut read is made.
+
+  A request raised after that first edge waits with ``reg_ack`` low and is
+  made from edge 5 on, like any access after the reset. If ``rst_n`` falls
+  again before it is made, the rule above applies to the new reset, so the
+  waiting request is cut. The port sees that second fall by sampling the
+  ``clk`` domain's reset on ``clk_reg``. That reset lasts until the third
+  ``clk`` edge after ``rst_n`` rises, so two pulses count as one unless the
+  ``clk`` domain is out of reset at a ``clk_reg`` edge between them. A pulse
+  of the minimum length keeps it in reset across a ``clk_reg`` edge at the
+  rated clocks. Where ``rst_n`` falls or rises within the setup and hold
+  window of a ``clk_reg`` edge, the port can take the change at that edge or
+  at the next, and the edges above move by one.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``reg_ack`` stays low while either domain is in reset, ``srch_fa`` words and

@@ -596,8 +596,9 @@ the register port: the request flag and the acknowledge flag each cross
 through a two-flop synchronizer, and the held address, data and read data
 are stable whenever the other side samples them. Each domain has its own
 reset synchronizer, bypassed by ``test_mode``. A third, on ``clk_reg``, takes
-both reset pins and clears ``reg_ack`` at once. The handshake reads it only
-through one more two-flop synchronizer, so it never reads a flop that
+both reset pins and clears ``reg_ack`` and the request flag at once. The
+handshake reads it only through one more two-flop synchronizer, and the
+``clk`` domain's own reset through another, so it never reads a flop that
 ``rst_n`` clears at once.
 
 Clock gates (``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with
