@@ -122,10 +122,10 @@ module regport_host (
   // While the main clock domain is in reset, or its acknowledge has not yet
   // fallen after one, the request to it stays low. An access under way when
   // the cut begins is cut, unless the master has seen its acknowledge. A
-  // request raised during the cut waits, and is cut as well if that domain
-  // is reset again after it has been seen out of reset. When the port is up, a cut write
-  // still held is acknowledged without being made, and a cut read is
-  // presented again.
+  // request raised during the cut waits, and is cut as well if that domain is
+  // reset again after it has been seen out of reset. When the port is up, a
+  // cut write still held is acknowledged without being made, and a cut read
+  // is presented again.
   always_comb begin
     state_next = state;
     cut_next   = cut;
@@ -226,7 +226,7 @@ module regport_host (
 
   // ACKNOWLEDGE
   // reg_ack takes the clear of either reset, so it is low while either domain
-  // is in reset. After a cut it rises only for a cut write still held.
+  // is in reset. A cut write still held is acknowledged as it leaves the cut.
   assign ack_next = !cut_next && ((state_next == HELD) || (state_next == DONE && reg_ack));
 
   always_ff @(posedge clk_reg or negedge rst_ack_n) begin
