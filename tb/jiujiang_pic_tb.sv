@@ -1898,7 +1898,10 @@ module jiujiang_pic_tb;
   // master lets go just after edge `release_edge` of its release (0 is 1 ns
   // after the release). The access is finished, so reg_ack never comes again
   // for it and a read is not made again. The next access, a read of ID,
-  // starts as soon as the master sees reg_ack low.
+  // starts as soon as the master sees reg_ack low. Falls at 90 and 170 ns
+  // hold the acknowledged access for 4.5 and 8.5 clk_reg cycles. At 170 ns
+  // the port settles the access eleven edges after reg_ack rose, where a
+  // three-bit count of held edges would have wrapped to a small value.
   int held_trials = 0;
   int held_bad = 0;
 
@@ -1980,6 +1983,7 @@ module jiujiang_pic_tb;
     int ack_cycles;
     int access_cycles;
     int eighths_met;
+    real held_falls [4] = '{21.0, 30.0, 90.0, 170.0};   // rst_n fall after the seen reg_ack, ns
 
     watchdog_limit = 400_000;
     power_on_reset(1'b1);
@@ -2039,11 +2043,14 @@ module jiujiang_pic_tb;
         if (step != 7)
           double_reset_trial(raise_edge, 2.5 * step, double_trials % 8);
 
-    for (int kind = 0; kind < 4; kind++)
-      for (int fall = 0; fall < 2; fall++)
-        for (int release_edge = 0; release_edge <= 9; release_edge++)
-          held_ack_trial(kind % 2 == 0, kind < 2 ? A_NCO_FREQ : user_reg(2, O_WEIGHT), fall == 0 ? 21.0 : 30.0,
-                         release_edge == 9 ? 40 : release_edge);
+    // Every fall and rise of rst_n keeps 1 ns from the clk_reg edges. The
+    // long holds run after all the short ones, so these keep their times.
+    for (int hold = 0; hold < 2; hold++)
+      for (int kind = 0; kind < 4; kind++)
+        for (int fall = 2 * hold; fall < 2 * hold + 2; fall++)
+          for (int release_edge = 0; release_edge <= 9; release_edge++)
+            held_ack_trial(kind % 2 == 0, kind < 2 ? A_NCO_FREQ : user_reg(2, O_WEIGHT), held_falls[fall],
+                           release_edge == 9 ? 40 : release_edge);
 
     if (port_edges == 0 || read_acks == 0)
       fail($sformatf("port watch: %0d clk_reg edges judged, %0d read acknowledges", port_edges, read_acks));
