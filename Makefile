@@ -309,8 +309,8 @@ antenna-gds: $(ANTENNA_GDS)
 
 # TIMING AND IR SUMMARIES
 # Tables for doc/timing_ir.rst, from each level's last whole sign-off run.
-FROZEN_RUN ?= run r25 (commit 5f2593a)
-ECO_RUN    ?= run r25 (commit 5f2593a)
+FROZEN_RUN ?= run r26 (commit 11a2824)
+ECO_RUN    ?= run r26 (commit 11a2824)
 
 summaries:
 	python3 flow/timing_summary.py --run build/signoff/$(DESIGN_TOP) --label "$(FROZEN_RUN)" --out doc/summaries/$(DESIGN_TOP).rst

@@ -36,6 +36,7 @@ r22  ``5648e24``      mutant proofs           \-       \-     \-        \-      
 r23  ``b97c092``      sign-off, both levels   +0.085   0      +0.062    2         0      1.579 mm2  62.6%        SIGNOFF PASS at both levels with five proofs; DEFs equal r21's
 r24  ``a96d723``      release, both levels    +0.263   0      +0.062    2         0      1.580 mm2  62.7%        extraction as at sign-off, frozen reserve 0.3 ns (+0.432); release 1.2
 r25  ``5f2593a``      release, both levels    +0.316   0      +0.046    3         0      1.586 mm2  62.9%        port defects at reset mended, frozen +0.537; release 1.3
+r26  ``11a2824``      release, both levels    +0.526   0      +0.066    3         0      1.585 mm2  62.8%        register port against rst_n mended, frozen +0.687; release 1.4
 ===  ===============  ======================  =======  =====  ========  ========  =====  =========  ===========  ===========================================
 
 (1) With the working copy of ``rtl/despreader.sv`` and ``rtl/finger_table.sv``
@@ -43,10 +44,10 @@ that was committed later in changed form.
 
 (2) r12's sign-off was ``--only`` groups on the first routed layout (slack,
 electrical and clocks at the frozen level, slack at the ECO level, the
-function checks on the RTL); its WNS is the frozen level's. For r12 to r25
+function checks on the RTL); its WNS is the frozen level's. For r12 to r26
 the overflow is the global router's last report (2 tracks on 2 edges up to
-r24, 3 on 3 in r25, none short of tracks), and the detailed router left no
-violation.
+r24, 3 on 3 in r25 and r26, none short of tracks), and the detailed router
+left no violation.
 
 (3) The Makefile's ``antenna-gds`` target of that commit, run on the GDS
 of r19.
