@@ -223,31 +223,67 @@ starts in the first cycle after the reset, and the outcome must be:
 
 The ``rst_n`` sweep drops ``rst_n`` for exactly three cycles in each ``clk``
 cycle of a write, and in every third cycle of a read, while the master keeps
-its request up. A write is never made after the reset, so ``NCO_FREQ`` reads
-its reset value after every trial, whether the write was acknowledged before
-the reset or held across it. A read acknowledged before the reset returns the
-old value, and one acknowledged after it returns the reset value. When the
-acknowledge and the reset are within three ``clk_reg`` cycles of each other,
-the master may or may not have seen the read's acknowledge before the reset
-cleared it, so either value is taken, and the summary counts those trials
-(``window`` and ``window_kept``). ``EXT_CTRL`` and a user register return to
-their reset values in every trial. The read of ``NCO_FREQ`` after each trial
-starts two ``clk_reg`` cycles after the reset, while the port still waits for
-the ``clk`` domain.
+its request up (62 trials). A write is never made after the reset, so
+``NCO_FREQ`` reads its reset value after every trial, whether the write was
+acknowledged before the reset or held across it. A read whose acknowledge
+the master saw before the fall returns the old value, and any other read is
+cut, made after the reset and returns 0. Both outcomes must occur (43 and 19
+trials). ``EXT_CTRL`` and a user register return to their reset values in
+every trial. The read of ``NCO_FREQ`` after each trial starts two ``clk_reg``
+cycles after the reset, while the port still waits for the ``clk`` domain.
 
 The ``USER_COMMIT`` sweep starts each trial with a plain ``rst_n`` pulse and
 stages a set for user 0. A slow master then commits it, and ``rst_n`` falls
 5 ns and 15 ns into each ``clk_reg`` cycle of the handshake in turn, from the
 cycle in which ``reg_req`` rises to three cycles after ``reg_ack`` has fallen,
-for three ``clk`` cycles. In the first cycle after the handshake, software
-writes ``USER_CODE``, ``USER_CONFIG``, ``USER_WEIGHT``, ``USER_SHIFT`` and
-``USER_COMMIT`` of user 0 again. ``STATUS`` must then read 0, the four
-registers their new values, and ``USER_COMMIT`` the new pending commit. The
-cycle after the last edge at which ``reg_req`` and ``reg_ack`` are both high
-is left out at both offsets. The port monitor starts its window for
-``rst_n`` one ``clk_reg`` edge late, so it counts the reset's own clearing of
-``reg_ack`` in that cycle as a fall under a raised request. The run fails
-unless exactly those two trials are left out.
+for three ``clk`` cycles (30 trials). In the first cycle after the handshake,
+software writes ``USER_CODE``, ``USER_CONFIG``, ``USER_WEIGHT``,
+``USER_SHIFT`` and ``USER_COMMIT`` of user 0 again. ``STATUS`` must then read
+0, the four registers their new values, and ``USER_COMMIT`` the new pending
+commit. A commit acknowledged after the reset must be acknowledged at the
+fifth ``clk_reg`` edge after ``rst_n`` rises.
+
+Four more sets aim at the edges of the rule for an access cut by ``rst_n``:
+
+* Late commit (128 trials). A ``USER_COMMIT`` of user 0 is raised 0.1 ns
+  after a ``clk_reg`` edge chosen at each of eight ``clk`` phases, and
+  ``rst_n`` falls 0 to 3.75 ns later in steps of 0.25 ns. The master holds
+  the request, which must be acknowledged at edge 5 after ``rst_n`` rises,
+  and the rewrite of user 0 above must then take effect.
+* Late write (64 trials). Writes of ``NCO_FREQ`` and of user 1's
+  ``USER_CODE`` are cut 0.1 to 0.4 ns after the request rises, at the same
+  eight phases. The acknowledge must come at edge 5 and the register must
+  read 0. The run fails unless the falls met all eight ``clk`` phases.
+* Two resets (42 trials). One ``rst_n`` pulse, then a ``USER_COMMIT`` raised
+  just after edge 2, 3 or 4 of its release, while the port still makes it
+  wait, and a second pulse 0 to 35 ns after the request in steps of 2.5 ns.
+  The 17.5 ns step is left out, since its second rise would come within 1 ns
+  of a ``clk_reg`` edge. The acknowledge must come at edge 5 after the
+  second release, and the rewrite must take effect.
+* Held over ``rst_n`` (160 trials). A write or a read of ``NCO_FREQ`` or of
+  user 2's ``USER_WEIGHT`` is acknowledged and the master keeps its request
+  up. ``rst_n`` falls 21, 30, 90 or 170 ns after the edge at which the
+  master saw ``reg_ack``, and the master lets go 1 ns after the release,
+  just after each edge 1 to 8, or after edge 40. At 170 ns the port judges
+  an acknowledge held for eleven edges, which a count of held edges that
+  wrapped instead of saturating would take for one not seen (shown on such
+  a fault in a scratch copy of the RTL: 22 trials fail). ``reg_ack`` must not come again and a
+  read must not be made again (``reg_rdata`` keeps the value read). The
+  master's next access, a read of ``ID``, starts as soon as it sees
+  ``reg_ack`` low and must return ``0x4A5001nn``. The register must then
+  read its reset value.
+
+Over the whole run a watch judges every ``clk_reg`` edge outside the
+``rst_reg_n`` trials, 0.5 ns after the edge. ``reg_ack`` may rise only while
+``reg_req`` is high, never while ``rst_n`` is low, and never before the fifth
+edge after ``rst_n`` rises (the fourth where ``rst_n`` rose less than 1 ns
+after an edge). ``reg_rdata`` may change only where ``reg_ack`` rises for a
+read, or, with ``reg_ack`` low at that edge and the one before, where a read
+is under way and ``rst_n`` fell within the two cycles that end at that edge.
+The summary counts the reads of the second kind (``rdata_cut_reads``, 2 in
+this run). Two deliberate faults in a scratch copy of the handshake showed
+that the watch fails on a change outside that rule: a cut read that clears
+``reg_rdata`` when the cut begins, and a cut write that loads ``reg_rdata``.
 
 ``reset_both`` runs traffic from power-up with two users and four fingers on a
 pseudo-random stream, and records the first 24 searcher chips and the symbols
@@ -272,47 +308,54 @@ whose input comes straight from such a register is the only exception. Each
 register's clock and the reset pins that clear it are traced through the
 netlist, and a register whose clock does not trace to exactly one pin, an
 unknown cell or a failed elaboration fails the check. On this RTL it checks
-the 852 registers of the ``clk`` domain against ``rst_reg_n`` and the 17 of
+the 852 registers of the ``clk`` domain against ``rst_reg_n`` and the 20 of
 the ``clk_reg`` domain that ``rst_n`` does not clear against ``rst_n``, and
 passes. The handshake on ``clk_reg`` sees the ``clk`` domain's reset only
-through ``u_main_sync``, and only ``reg_ack`` takes its clear.
+through ``u_main_sync`` and ``u_main_reset_sync``, and only ``reg_ack`` and
+the request flag take its clear.
 
 Results
 -------
 
 All twelve runs pass on the RTL at sign-off and with ``make sim``, with the
 same summary lines in both. The times below are the wall times of the
-sign-off's simulator in run r25 (one thread, the kit's SRAM models).
+sign-off's simulator in its function checks at ``7394372`` (one thread, the
+kit's SRAM models), beside another sign-off run.
 
 =================  =========  =======  ================================================
 run                cycles     time     counts
 =================  =========  =======  ================================================
-workload           165,050    2.2 s    4172 symbols, 8218 searcher words, 36.00 cycles
+workload           165,050    1.7 s    4172 symbols, 8218 searcher words, 36.00 cycles
                                        per chip
-sf256_delays       208,222    3.5 s    2705 symbols, 10618 words
-enable_late        206,782    3.0 s    2308 symbols, 10538 words
-commit             189,858    2.9 s    2676 symbols, 8658 words, 22 reads in two
+sf256_delays       208,222    2.4 s    2705 symbols, 10618 words
+enable_late        206,782    4.0 s    2308 symbols, 10538 words
+commit             189,858    2.7 s    2676 symbols, 8658 words, 22 reads in two
                                        segments
-ready              118,942    1.8 s    1243 symbols (36 dropped as expected), 5658
+ready              118,942    1.4 s    1243 symbols (36 dropped as expected), 5658
                                        words
-jitter             130,782    1.8 s    1703 symbols, 5600 words, 91 outputs after the
+jitter             130,782    1.7 s    1703 symbols, 5600 words, 91 outputs after the
                                        bursts not judged, 11 of 36 buffer trials lose
                                        a chip, turn 24
-reset_clk          241,299    2.0 s    2678 symbols, 8806 words in five segments, 5
+reset_clk          241,299    2.7 s    2678 symbols, 8806 words in five segments, 5
                                        writes between chip samples
-reassign           208,222    2.6 s    3468 symbols, 10618 words
-settle             141,550    2.0 s    2286 symbols, 6914 words
-reset_reg          40,245     0.5 s    phases 2/10/2/11/7, 62 ``rst_n`` trials of which
-                                       9 in the window, 28 ``USER_COMMIT`` trials (2
-                                       left out), 10 late acknowledges
-reset_both         38,221     0.5 s    48 words and 7 symbols, twice
-reset_both seed 2  38,205     0.4 s    as seed 1
+reassign           208,222    3.1 s    3468 symbols, 10618 words
+settle             141,550    2.2 s    2286 symbols, 6914 words
+reset_reg          154,683    2.1 s    phases 2/10/2/10/8, 62 ``rst_n`` trials (43
+                                       seen before the fall, 19 cut), 30
+                                       ``USER_COMMIT`` trials with 10 late
+                                       acknowledges, 128 late commits, 64 late writes,
+                                       42 two-reset and 160 held trials, 55,813 edges
+                                       watched, 2 cut reads
+reset_both         38,216     0.4 s    48 words and 7 symbols, twice
+reset_both seed 2  38,205     0.3 s    as seed 1
 =================  =========  =======  ================================================
 
-In r25 the twelve runs took 12.9 s together in the sign-off's simulator at
-each level (r24: 35.5 s and 34.0 s, on a machine shared with other runs).
-The budget is 40 s. Many early symbols are zero, because a finger joins combining
-only after a slot boundary and a whole pilot field. The cases of
+The sign-off counts 22.2 s for the twelve runs there (``rtl_simulation_s``). In r26, with the bench of
+``11a2824``, they took 21.3 s and 21.1 s at the two levels, and 12.9 s in
+r25, whose ``reset_reg`` ran 40,245 cycles. The budget is 40 s.
+
+Many early symbols are zero, because a finger joins combining only after a
+slot boundary and a whole pilot field. The cases of
 ``reset_clk``, ``jitter`` and ``ready`` hold fewer than 120 symbols that are
 not zero. The buffer trials' turn of 24 means that a chip takes its place in
 the buffer 11 cycles after its last sample is at the pins.
@@ -357,9 +400,10 @@ the stream left in its plain 4/5 pattern (acknowledged after sample
 Coverage
 --------
 
-``signoff run ... --only coverage`` reaches 99.4% of the RTL's lines (1759
-of 1770) and 98.9% of its branches (707 of 715) in run r25. None of the
-points left is reachable by a run that the specification defines:
+``signoff run ... --only coverage`` reaches 99.4% of the RTL's lines (1780
+of 1791) and 98.9% of its branches (721 of 729) with the bench of
+``7394372``. None of the points left is reachable by a run that the
+specification defines:
 
 * a user's block below its frame offset in the user timing of the
   despreader, which happens only after the reference frame wraps at chip
@@ -368,8 +412,13 @@ points left is reachable by a run that the specification defines:
 * frame offsets of 150 and above (``USER_CONFIG``), which are reserved;
 * ``test_mode``, which is held low in operation and belongs to scan;
 * the register port dropping a request that the master lets go of before
-  its acknowledge, after a cut by ``rst_n`` and in ordinary operation
+  its acknowledge, in a cut by ``rst_n`` and in ordinary operation
   (``regport_host.sv``), which the four-phase handshake does not allow.
+
+Run r26, with the bench of release 1.4, reached 720 of the branches. It
+missed an acknowledge held for five edges or more before ``rst_n`` falls,
+which the trials that hold an access for 4.5 and 8.5 cycles (``7394372``)
+reach.
 
 Exclusions with the first four reasons are proposed for the sign-off
 configuration. With them a trial run on the release 1.1 RTL counted 100% of
@@ -380,22 +429,26 @@ Mutants
 -------
 
 ``signoff run ... --only mutants`` catches, against bars of 26 of 30 and 14
-of 20, on the RTL of release 1.3 with the bench of run r25, and on the RTL
-of release 1.1 with the bench of run r15:
+of 20, on the RTL of release 1.4 with the bench of run r26, on that of
+release 1.3 with the bench of run r25, and on that of release 1.1 with the
+bench of run r15:
 
 ==========================  ==================  ===================  ============================
 draw                        all modules         control logic        survivors
 ==========================  ==================  ===================  ============================
+default seed, release 1.4   28 of 30 (93.3%)    18 of 20 (90%)       those of release 1.3
+``--seed 2``, release 1.4   30 of 30 (100%)     17 of 20 (85%)       three, two proved, one argued
 default seed, release 1.3   28 of 30 (93.3%)    18 of 20 (90%)       four, two proved, two argued
 ``--seed 2``, release 1.3   30 of 30 (100%)     18 of 20 (90%)       the two of release 1.1
 default seed, release 1.1   29 of 30 (96.7%)    19 of 20 (95%)       two, under release 1.1
 ``--seed 2``, release 1.1   30 of 30 (100%)     18 of 20 (90%)       two, at the end
 ==========================  ==================  ===================  ============================
 
-The ``--seed 2`` draw of release 1.3 ran at ``94f0f8c`` with the same RTL
-and bench as r25, beside no other run (246 s). Its survivors are the
-``desp_user_info`` and ``desp_slot`` mutants below, which ``make prove``
-proves.
+The ``--seed 2`` draw of release 1.4 ran in the working folder with the
+RTL and bench of r26, beside r26 (258 s). That of release 1.3 ran at
+``94f0f8c`` with the same RTL and bench as r25, beside no other run (246
+s). The survivors of both include the ``desp_user_info`` and ``desp_slot``
+mutants below, which ``make prove`` proves.
 
 The sections below follow the draws in order, from release 1.0 on.
 
@@ -517,15 +570,31 @@ other two are new, and neither changes an output:
   flops leave their reset at the pin's rise instead of on the third edge.
   The handshake stays cut until ``u_main_sync`` reports the ``clk`` domain
   up, and ``u_main_sync`` follows ``u_rst_ack_sync``, which still releases
-  on the third edge. The pin registers are not read before that, so every
-  port shows the same values at every edge, and all twelve runs pass with
-  the mutant in a copy of the RTL. Only the timing of the release changes,
+  on the third edge. Before that the pin registers feed only the flag that
+  marks a request waiting out a cut, which makes it a cut request only when
+  the ``clk`` domain is seen in reset after it, never while ``rst_n`` stays
+  high. So every port shows the same values at every edge, and all twelve
+  runs pass with the mutant in a copy of the RTL. Only the timing of the release changes,
   which a zero-delay simulation cannot show. Sign-off's crossing check on
   the netlist would find the missing synchronizer.
 
 A fifth survivor, one finger's pending flag without a reset, was answered
 with a better test: ``reset_clk`` now assigns every finger again after its
 reset.
+
+The handshake of release 1.4 left the default draw as it was: 28 of 30 and
+18 of 20 with the same four survivors (run r26). The ``--seed 2`` draw
+catches 30 of 30 and 17 of 20. Two of its survivors are those of release
+1.1, which ``make prove`` proves. The third is new and changes no output:
+
+* ``regport_access``, bit 0 of ``settle`` stuck at 1, so that after a reset
+  of the ``clk`` domain the stale-request filter may clear one ``clk`` cycle
+  sooner. The request flag now takes the clear of either reset and stays low
+  until the port settles, at least four ``clk_reg`` edges (60 ns) after
+  ``rst_n`` rises, while the ``clk`` side leaves its reset within three
+  ``clk`` cycles of the rise and clears the filter two cycles later (36 ns
+  in all). The request is therefore low in the cycle that the mutant
+  changes, at the rated clocks. It is argued, not proved.
 
 A finger's pilot sum with bit 12 inverted survived the first draws. Every
 finger's DPCCH symbols arrive exactly 9216 cycles apart, so a bit that
