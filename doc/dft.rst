@@ -158,31 +158,32 @@ clock gates included, and adds the derates and the uncertainty.
 Results
 -------
 
-On the release 1.3 frozen layout at 12 fingers (``final.v``, 15,240 scan
-flops, run r25):
+On the release 1.4 frozen layout at 12 fingers (``final.v``, 15,254 scan
+flops, run r26):
 
 =====  =======  ======  ============  ======
 chain  clock    length  bits checked  result
 =====  =======  ======  ============  ======
-0-7    clk      1,889   2,177         pass
-8      clk_reg  128     3,938         pass
+0      clk      1,889   2,179         pass
+1-7    clk      1,890   2,178         pass
+8      clk_reg  135     3,933         pass
 =====  =======  ======  ============  ======
 
 The trace and the shift simulation take under 10 s together, and the
 four-state run passes in under a second.
 
-Insertion delay in ns on the frozen layout of run r25, with its extracted
+Insertion delay in ns on the frozen layout of run r26, with its extracted
 parasitics (each corner reads the SPEF with that corner's capacitance):
 
 ======  =======  =========  ======  =====  =====  =====  =====
 corner  clock    sinks      count   min    mean   max    skew
 ======  =======  =========  ======  =====  =====  =====  =====
-slow    clk      registers  15,112  1.620  1.726  1.797  0.177
-slow    clk      SRAMs      9       1.662  1.675  1.700  0.038
-slow    clk_reg  registers  128     0.442  0.445  0.448  0.006
-fast    clk      registers  15,112  0.732  0.771  0.807  0.076
-fast    clk      SRAMs      9       0.738  0.748  0.761  0.023
-fast    clk_reg  registers  128     0.193  0.196  0.199  0.006
+slow    clk      registers  15,119  1.582  1.658  1.749  0.167
+slow    clk      SRAMs      9       1.596  1.626  1.664  0.069
+slow    clk_reg  registers  135     0.482  0.484  0.487  0.005
+fast    clk      registers  15,119  0.683  0.720  0.767  0.084
+fast    clk      SRAMs      9       0.689  0.706  0.732  0.043
+fast    clk_reg  registers  135     0.204  0.210  0.214  0.010
 ======  =======  =========  ======  =====  =====  =====  =====
 
 Each check was seen to fail on a bad input:

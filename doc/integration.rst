@@ -5,7 +5,7 @@ Jiujiang-PIC is one flat hard block on IHP SG13G2, clocked at 138.24 MHz, and
 the chip carries six instances, one per sector. These notes are for the chip
 team. The views named here come from ``make views`` (ECO database, on the
 updated kit) or ``make views VIEWS_LEVEL=frozen``, and the figures from the
-whole sign-off of release 1.3, run r25 in ``runs/`` (both levels in one
+whole sign-off of release 1.4, run r26 in ``runs/`` (both levels in one
 ``make signoff``).
 
 Outline and pins
@@ -41,36 +41,36 @@ full-height straps, 1.1 um inside the strap's end near the north and south
 edges, so the chip must join every full-height strap at least there, by
 TopVia2 from TopMetal2 straps that run east to west along both edges.
 TopMetal2 over the rest of the block is then free for the chip's routing.
-With that feed the ECO level drops 0.587% on ``VDD`` and 0.578% on ``VSS``
-(7.05 mV at most, on the workload, run r25), and the frozen level 0.579%
-(6.95 mV).
+With that feed the ECO level drops 0.610% on ``VDD`` and 0.595% on ``VSS``
+(7.32 mV at most, on the workload, run r26), and the frozen level 0.602%
+(7.22 mV).
 Straps joined at more points drop less (0.089% when fed along their whole
 length, r17). The specification's 2% per rail is shared between the levels,
 since their drops add, so the chip's own grid may take the rest. The drop
 rests on the SRAMs' abstract supply pins, so it is an estimate inside the
 macros.
 
-The block draws 106.4 mW on the workload at the typical corner on the
-installed kit and 107.8 mW on the updated kit (r25), of which 22 mW is the
-clock trees, so six instances need about 0.65 W.
+The block draws 107.0 mW on the workload at the typical corner on the
+installed kit and 108.4 mW on the updated kit (r26), of which 22 mW to
+23 mW is the clock trees, so six instances need about 0.65 W.
 
 Fill and density
 ----------------
 
 The block carries no fill, so the chip is filled with the block in it. ``make
 density`` runs the kit's density rules on the hand-off GDS. On the ECO
-level's GDS of the r25 layout it gave:
+level's GDS of the r26 layout it gave:
 
 ==========  =======  ===========
 layer       density  kit's range
 ==========  =======  ===========
-Activ       34.28%   35 to 55%
-GatPoly     21.27%   15% or more
-Metal1      29.63%   35 to 60%
-Metal2      12.84%   35 to 60%
-Metal3      13.99%   35 to 60%
-Metal4      11.19%   35 to 60%
-Metal5       6.31%   35 to 60%
+Activ       34.32%   35 to 55%
+GatPoly     21.32%   15% or more
+Metal1      29.60%   35 to 60%
+Metal2      12.94%   35 to 60%
+Metal3      14.25%   35 to 60%
+Metal4      11.40%   35 to 60%
+Metal5       6.29%   35 to 60%
 TopMetal1    5.69%   25 to 70%
 TopMetal2    0.00%   25 to 70%
 ==========  =======  ===========
@@ -80,7 +80,7 @@ Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 over the whole block (rules
 AFil.g, M1.j to M5.j, TM1.c and TM2.c) and of Metal2 to Metal5 in 800 um
 windows (M2Fil.h to M5Fil.h, 15 markers each) are left to the chip's fill.
 Fill beside the block's wires adds coupling that the sign-off's extraction did
-not include, and the ECO level has +0.316 ns of setup slack at the slow corner
+not include, and the ECO level has +0.526 ns of setup slack at the slow corner
 to absorb it.
 
 Antennas
@@ -92,7 +92,7 @@ the chip's router can judge the wires that it adds to the block's pins.
 Inside the block the sign-off's antenna check passed at both levels, and
 ``make antenna-gds`` (the kit's antenna rules on the GDS, in a copy that
 counts a driver only from the layer at which it joins a gate's net) gave no
-marker at either level on the GDS of run r25.
+marker at either level on the GDS of run r26.
 
 Clocks
 ------
@@ -164,7 +164,7 @@ Scan
 ----
 
 Full scan, with nine chains stitched by location: chains 0 to 7 on ``clk``
-with 1,889 flops each and chain 8 on ``clk_reg`` with 128. ``scan_en`` selects
+with 1,889 or 1,890 flops each and chain 8 on ``clk_reg`` with 135. ``scan_en`` selects
 shift and opens the clock gates, and ``test_mode`` routes each reset pin past
 its synchronizer. Shift runs at 25 MHz with the resets held high.
 ``doc/dft.rst`` gives the chain order and the shift test.

@@ -591,7 +591,7 @@ Clocks, resets, scan and clock gating
 -------------------------------------
 
 ``clk`` runs everything but the register port's pin and handshake flops
-(128, the length of scan chain 8) on ``clk_reg``. The domains meet only in
+(135, the length of scan chain 8) on ``clk_reg``. The domains meet only in
 the register port: the request flag and the acknowledge flag each cross
 through a two-flop synchronizer, and the held address, data and read data
 are stable whenever the other side samples them. Each domain has its own
