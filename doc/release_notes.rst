@@ -1,6 +1,43 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 mends the register port's handshake where ``rst_n`` alone meets
+an access, and lays both levels out again. A write whose request was raised
+just before ``rst_n`` fell could still be made after the reset, because the
+handshake learns of the reset two ``clk_reg`` edges late and could raise its
+request to the ``clk`` domain in between. A request that waited out one reset
+was made after a second one that fell after it was raised. And an access
+whose acknowledge the master had already seen was acknowledged again after
+the reset, with ``reg_req`` sometimes already low, and a held read was made
+again. The request to the ``clk`` domain now takes the clear of either reset
+at once, the handshake samples the ``clk`` domain's own reset to see each
+further fall, and it counts how long ``reg_ack`` has been high to know
+whether the master saw it. ``doc/interface.rst`` states the outcome once,
+in the ``rst_n`` paragraph of Resets, including which acknowledge counts as
+seen.
+
+Release 1.4 is commit ``11a2824``, which run r26 rebuilt from an empty
+build folder to SIGNOFF PASS at both levels, with every project script
+passing (``runs/r26_register_port_resets.rst``). Setup slack at the slow
+corner is +0.687 ns at the frozen level and +0.526 ns at the ECO level,
+hold is +0.065 ns and +0.066 ns, and the kit ECO changes 65 cells beyond
+the direct replacements. The ``clk_reg`` side has 135 flops instead of 128
+and synthesis gives 64,671 logic cells. The frozen level was laid out
+again, so 243 of the 253 signal pins moved along their edges: the chip must
+take the new LEF. Edges, layers, supply straps and feed points are
+unchanged.
+
+The bench gains 314 trials of ``rst_n`` against the handshake and a watch
+of every ``clk_reg`` edge, and runs the ``USER_COMMIT`` reset sweep in full
+with the new port monitor. After the release, ``7394372`` adds 80 trials
+that hold an acknowledged access for 4.5 and 8.5 ``clk_reg`` cycles before
+``rst_n`` falls. The sign-off's function checks passed with it on the
+netlists of r26. The known limits of release 1.1 below still hold, apart
+from the ECO level's setup slack.
+
 Release 1.3
 -----------
 
@@ -29,9 +66,7 @@ signal pins moved along their edges: the chip must take the new LEF. Edges,
 layers, supply straps and feed points are unchanged.
 
 The known limits of release 1.1 below still hold, apart from the ECO
-level's setup slack. The bench leaves out one cycle of the ``USER_COMMIT``
-reset sweep, where the port monitor reports the reset's own clearing of
-``reg_ack`` (``doc/verification.rst``).
+level's setup slack.
 
 Release 1.2
 -----------

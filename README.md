@@ -21,20 +21,27 @@ edge facing the core. The specification is [doc/plan.rst](doc/plan.rst) with
 
 ## Releases
 
-Release 1.3, commit `5f2593a`, is the signed-off release: run r25 rebuilt it
-from an empty build folder to SIGNOFF PASS at both levels, with every project
-script passing ([runs/r25](runs/r25_reset_ports.rst)). It mends three port
-defects at reset. The searcher port takes assignment words from cycle 3 after
-`rst_n` rises, where it dropped those of cycles 3 and 4. A register write cut
-by `rst_n` alone is never made after the reset, so a cut `USER_COMMIT` no
-longer leaves the reset set pending and the rewrite that follows takes effect.
-The `clk_reg` handshake sees the `clk` domain's reset only through a
-synchronizer. Both levels were laid out again: the frozen level keeps
-+0.537 ns of setup slack at the slow corner and the ECO level +0.316 ns.
-Signal pins moved along their edges (edges, layers and supply straps are
-unchanged), so the chip takes the new LEF. The commits after `5f2593a`
-change documents, run records, the tools notes and the summaries' run label
-only.
+Release 1.4, commit `11a2824`, is the signed-off release: run r26 rebuilt
+it from an empty build folder to SIGNOFF PASS at both levels, with every
+project script passing ([runs/r26](runs/r26_register_port_resets.rst)). It
+mends the register port's handshake where `rst_n` alone meets an access. A
+write raised just before the fall is no longer made after the reset, a
+request that waits out one reset is cut by the next, and an acknowledge that
+the master has seen is never given again, nor a held read made again.
+[doc/interface.rst](doc/interface.rst) states the outcome under Resets. Both
+levels were laid out again: the frozen level keeps +0.687 ns of setup
+slack at the slow corner and the ECO level +0.526 ns. Signal pins moved
+along their edges (edges, layers and supply straps are unchanged), so the
+chip takes the new LEF. The commits after `11a2824` add 80 bench trials
+that hold an acknowledged access longer before `rst_n` (`7394372`, whose
+bench, gate-level, coverage and mutant checks passed on r26's netlists) and
+change documents, run records, the tools notes and the summaries' run
+label.
+
+Release 1.3, commit `5f2593a`, mended three port defects at reset: assignment
+words from cycle 3 after `rst_n`, a register write cut by `rst_n` made after
+the reset, and the handshake reading a flop that `rst_n` clears at once
+([runs/r25](runs/r25_reset_ports.rst)).
 
 Release 1.2, commit `a96d723`, has the RTL of release 1.1 and a flow that
 extracts the routed wires as sign-off does, with the frozen level repaired to
@@ -60,29 +67,29 @@ The block has two levels. `jiujiang_pic` is the frozen design on the
 installed kit. `jiujiang_pic_eco` is the same routed database closed by ECO
 on the foundry's late release (five cells banned, Metal1 to Metal5
 capacitance 15% higher; see [doc/kit_update.rst](doc/kit_update.rst)), which
-is the acceptance point. Every figure below comes from run r25 at `5f2593a`
+is the acceptance point. Every figure below comes from run r26 at `11a2824`
 (`make signoff` in a clean clone from an empty build folder); the runs are in
 [runs/runs.rst](runs/runs.rst).
 
-| target | specification | frozen (r25) | ECO on the updated kit (r25) | state |
+| target | specification | frozen (r26) | ECO on the updated kit (r26) | state |
 |---|---|---|---|---|
-| main clock, setup at slow corner, 5% OCV, 3% uncertainty | 7.2338 ns | +0.537 ns func, +1.910 ns shift | +0.316 ns func, +1.726 ns shift | met |
-| hold, slow and fast corners, 50 ps | no negative slack | +0.047 ns fast, +0.208 ns slow | +0.046 ns fast, +0.221 ns slow | met |
+| main clock, setup at slow corner, 5% OCV, 3% uncertainty | 7.2338 ns | +0.687 ns func, +2.063 ns shift | +0.526 ns func, +1.794 ns shift | met |
+| hold, slow and fast corners, 50 ps | no negative slack | +0.065 ns fast, +0.240 ns slow | +0.066 ns fast, +0.245 ns slow | met |
 | register clock 50 MHz, scan shift 25 MHz | both modes timed | 39 of 39 slack items | 39 of 39 slack items | met |
-| port budgets | searcher 4.70, wideband 3.25, symbol 2.90, register 10.0 ns | sdc 23 of 23, port register skew 0.045 ns | sdc 23 of 23, port register skew 0.041 ns | met |
+| port budgets | searcher 4.70, wideband 3.25, symbol 2.90, register 10.0 ns | sdc 23 of 23, port register skew 0.051 ns | sdc 23 of 23, port register skew 0.055 ns | met |
 | throughput | 36 cycles per chip at most, 12 to 20 fingers | 36 (36 at 20 fingers in the simulator, r12) | 36 | met |
-| outline (goal `die_area_um2`) | 3:2, 52% starting utilization, at most 3,798,800 um2 | die 2228.31 x 1485.54 um, 3,310,244 um2; 62.7% after routing | same outline (frozen check); 62.9% | met |
+| outline (goal `die_area_um2`) | 3:2, 52% starting utilization, at most 3,798,800 um2 | die 2228.31 x 1485.54 um, 3,310,244 um2; 62.7% after routing | same outline (frozen check); 62.8% | met |
 | macro pin edges | facing the core | all nine, keep-outs in front | unchanged (frozen check) | met |
 | layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 free | as required | as required | met |
-| static IR drop | 2% per rail | 0.579%, fed only at both ends of each full-height TopMetal1 strap | 0.587%, same feed | met |
+| static IR drop | 2% per rail | 0.602%, fed only at both ends of each full-height TopMetal1 strap | 0.610%, same feed | met |
 | DRC, LVS, antennas, routing | no marker | 0, 11 of 11, 0, 0 | 0, 11 of 11, 0, 0 | met |
-| gate-level runs, coverage, mutants | every run; 90% lines and branches; 26 of 30 and 14 of 20 | 24 of 24; 99.4% and 98.9%; 28 of 30 and 18 of 20 | the same | met |
-| ECO: banned cells | none left | (619 in the frozen netlist) | 0 in DEF and netlist | met |
-| ECO: changed or added cells beyond direct replacement | at most 10% | | 25 of 81,193 (0.03%); 619 replaced by 1,233 cells | met |
-| cell count (goal of release 1.1) | at most 66,000 logic cells at 12 fingers (estimate 33,000) | 64,789 logic cells, 15,240 registers | the same netlist plus 637 cells | met; twice the estimate |
-| power on the workload, typical corner | | 106.4 mW | 107.8 mW | recorded |
+| gate-level runs, coverage, mutants | every run; 90% lines and branches; 26 of 30 and 14 of 20 | 24 of 24; 99.4% and 98.8%; 28 of 30 and 18 of 20 | 24 of 24 | met |
+| ECO: banned cells | none left | (643 in the frozen netlist) | 0 in DEF and netlist | met |
+| ECO: changed or added cells beyond direct replacement | at most 10% | | 65 of 80,022 (0.08%); 643 replaced by 1,266 cells | met |
+| cell count (goal of release 1.1) | at most 66,000 logic cells at 12 fingers (estimate 33,000) | 64,671 logic cells, 15,254 registers | the same netlist plus 688 cells | met; twice the estimate |
+| power on the workload, typical corner | | 107.0 mW | 108.4 mW | recorded |
 
-Both levels are signed off: in r25 the whole `signoff run` ended in
+Both levels are signed off: in r26 the whole `signoff run` ended in
 **SIGNOFF PASS** for `jiujiang_pic` (29 passed) and for
 `jiujiang_pic_eco` (32 passed), with the DRC deck's extra rule sets, and
 every project script passed on the same build. Timing and IR summaries of
@@ -102,34 +109,38 @@ ECO scripts, and proofs that the sign-off's surviving mutants are equivalent.
 `--seed 2` draw, the last of them (`desp_user_info`) since run r22
 ([runs/r22](runs/r22_user_info_proof.rst)). The release 1.3 RTL moved the
 default draw, and its two new survivors are argued equivalent at the ports,
-not proved. The survivors and what no run reaches are listed in
+not proved, as is a new survivor of the `--seed 2` draw of release 1.4.
+The survivors and what no run reaches are listed in
 [doc/verification.rst](doc/verification.rst). `make reset-crossings` checks
 that no register that one domain's reset leaves alone reads, through logic,
 one that this reset clears. The kit's antenna rules, in a copy that counts a
 driver only from the layer at which it joins a gate's net, give no marker on
-either level's GDS of r25 ([runs/r25](runs/r25_reset_ports.rst); the copy is
-explained in [runs/r20](runs/r20_kit_antenna_deck.rst)). The frozen level
-keeps the plan's setup reserve of 0.3 ns for the kit update (+0.537 ns), and
-the ECO level keeps +0.316 ns.
+either level's GDS of r26 ([runs/r26](runs/r26_register_port_resets.rst);
+the copy is explained in [runs/r20](runs/r20_kit_antenna_deck.rst)). The
+frozen level keeps the plan's setup reserve of 0.3 ns for the kit update
+(+0.687 ns), and the ECO level keeps +0.526 ns.
 
 Open:
 
-- The cell count is twice the planned 33,000 (64,789 logic cells, inside the
+- The cell count is twice the planned 33,000 (64,671 logic cells, inside the
   ceiling of 66,000); the regenerator, the despreader and the combiner
   still take about 52,000 of them ([runs/r12](runs/r12_area_recovery.rst)).
-- The twelve bench runs took 12.9 s at each level in the sign-off's
-  simulator in r25, but 35.5 s and 34.0 s in r24 and 42.5 s and 37.5 s in
-  r17 on a machine shared with other runs; the sign-off notes that over 40 s
-  makes its gate-level and mutant runs slow.
-- The bench's `USER_COMMIT` reset sweep leaves out the `clk_reg` cycle after
-  the last edge at which `reg_req` and `reg_ack` are both high. The locked
-  port monitor starts its `rst_n` window one edge late and reports the
-  reset's own clearing of `reg_ack` there as a handshake fault
-  ([doc/verification.rst](doc/verification.rst)).
+- The twelve bench runs took 21.3 s and 21.1 s in the sign-off's simulator
+  in r26, on a machine shared with CI and other runs (12.9 s in r25 with a
+  shorter `reset_reg`). The sign-off notes that over 40 s makes its
+  gate-level and mutant runs slow.
+- A read cut by `rst_n` in the two `clk_reg` cycles before its acknowledge
+  loads `reg_rdata` while `reg_ack` stays low, and loads it again when it is
+  made after the reset. The handshake learns of the reset two edges late,
+  so it cannot hold the data back, and the interface states the exception.
+- Two pulses of `rst_n` count as one unless the `clk` domain is out of
+  reset at a `clk_reg` edge between them, so a request that waits out the
+  first is then made after the second.
 - A lost reset of the pending flag of the last two fingers is not reached
-  by any run, and two survivors of the mutant draw (`x_chip` without a
-  reset, the `rst_reg_n` synchronizer bypassed) rest on an argument, not a
-  proof.
+  by any run. Two survivors of the default mutant draw (`x_chip` without a
+  reset, the `rst_reg_n` synchronizer bypassed) and one of the `--seed 2`
+  draw (a stuck bit of the `clk` side's stale-request filter) rest on an
+  argument, not a proof.
 - The drop is judged with each supply fed only at both ends of its 29
   full-height TopMetal1 straps, so the chip must join every such strap at
   least there ([doc/integration.rst](doc/integration.rst)). The drop is
@@ -147,15 +158,18 @@ timing across a hierarchy does not apply.
 
 ## RTL freeze
 
-The release 1.3 RTL is frozen at commit `01ee45c`. It changes the release
-1.1 RTL (frozen at `a4e35e1`, which the layouts of r13 to r24 needed no
-change to) in the searcher port and the register port only, for three
-defects that failing tests show, named in the commit messages of `e52119d`
-and `01ee45c`. Release 1.2 changed the flow, not the RTL, and release 1.0
-was frozen at `1a3e92b`. The layouts of release 1.3 are a new frozen run
-with the kit update and the ECO level on it, so no ECO script or patch of
-an earlier release was left unused. An RTL change needs a reason from a
-report, a review or a failing test, named in its commit message.
+The release 1.4 RTL is frozen at commit `a3c0891`. It changes the release
+1.3 RTL (frozen at `01ee45c`) in the register port's `clk_reg` handshake
+only (`rtl/regport_host.sv`, and one connection in
+`rtl/register_port.sv`). The causes are in the messages of `07cb60d` and
+`3385dfe`, the bench trials that fail on the release 1.3 RTL in that of
+`1b61fe4`, and `a3c0891` changes two comments. Release 1.3 changed the release 1.1 RTL (frozen at
+`a4e35e1`) in the searcher port and the register port, release 1.2 changed
+the flow, not the RTL, and release 1.0 was frozen at `1a3e92b`. The layouts
+of releases 1.3 and 1.4 are new frozen runs with the kit update and the ECO
+level on them, so no ECO script or patch of an earlier release was left
+unused. An RTL change needs a reason from a report, a review or a failing
+test, named in its commit message.
 
 ## How to run
 
