@@ -152,11 +152,12 @@ domain's clock (``rst_n``: ``clk``, ``rst_reg_n``: ``clk_reg``). Either may be
 pulsed alone. ``rst_reg_n`` alone leaves the ``clk`` domain running and the
 master repeats the access that was cut. ``rst_n`` alone resets every
 register of the ``clk`` domain, and software writes the registers again
-after it. A write raised before the fall is never made after the reset, an
-acknowledge that the master has seen is not given again, and a request
-raised during the reset waits until the fifth ``clk_reg`` edge after
-``rst_n`` rises. A master may hold ``reg_req`` as long as it likes after
-``reg_ack``.
+after it. A write raised before the fall is never made after the reset (two
+pulses that no ``clk_reg`` edge separates count as one, and a pulse that no
+``clk_reg`` edge sees may not count), an acknowledge that the master has
+seen is not given again, and a request raised during the reset waits until
+the fifth ``clk_reg`` edge after ``rst_n`` rises. A master may hold
+``reg_req`` as long as it likes after ``reg_ack``.
 No port accepts a transfer while the logic behind it is in reset, and
 ``doc/interface.rst`` gives the outcome of an access that meets a reset.
 

@@ -253,9 +253,10 @@ A reset of one domain alone, during a register access:
   edge after ``rst_reg_n`` rises.
 * ``rst_n`` alone. All registers of the ``clk`` domain return to their reset
   values, and a write whose request was raised before ``rst_n`` fell is never
-  made after the reset. The port learns of the reset through synchronizers
-  on ``clk_reg`` and settles at the fifth ``clk_reg`` edge after ``rst_n``
-  rises (edge 5 below). ``reg_ack`` is low from the fall until then.
+  made after the reset (two pulses that no ``clk_reg`` edge separates count
+  as one, and a pulse that no ``clk_reg`` edge sees may not count). The port
+  learns of the reset through synchronizers on ``clk_reg`` and settles at
+  the fifth ``clk_reg`` edge after ``rst_n`` rises (edge 5 below). ``reg_ack`` is low from the fall until then.
 
   An acknowledge counts as seen when ``reg_ack`` is high at a ``clk_reg``
   edge before ``rst_n`` falls. An access whose acknowledge the master has seen
@@ -279,13 +280,14 @@ A reset of one domain alone, during a register access:
   made from edge 5 on, like any access after the reset. If ``rst_n`` falls
   again before it is made, the rule above applies to the new reset, so the
   waiting request is cut. The port sees that second fall by sampling the
-  ``clk`` domain's reset on ``clk_reg``. That reset lasts until the third
-  ``clk`` edge after ``rst_n`` rises, so two pulses count as one unless the
-  ``clk`` domain is out of reset at a ``clk_reg`` edge between them. A pulse
-  of the minimum length keeps it in reset across a ``clk_reg`` edge at the
-  rated clocks. Where ``rst_n`` falls or rises within the setup and hold
-  window of a ``clk_reg`` edge, the port can take the change at that edge or
-  at the next, and the edges above move by one.
+  ``clk`` domain's reset on ``clk_reg``. That reset rises at the second
+  ``clk`` edge after ``rst_n`` rises, so two pulses count as one unless a
+  ``clk_reg`` edge comes between that edge and the second fall. A pulse of
+  the minimum length keeps it low across a ``clk_reg`` edge at the rated
+  clocks (``clk_reg`` 50 MHz); a pulse that no ``clk_reg`` edge sees leaves a
+  waiting request to be made or cut. Where ``rst_n`` falls or rises within
+  the setup and hold window of a ``clk_reg`` edge, the port can take the
+  change at that edge or at the next, and the edges above move by one.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``reg_ack`` stays low while either domain is in reset, ``srch_fa`` words and

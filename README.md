@@ -133,9 +133,9 @@ Open:
   loads `reg_rdata` while `reg_ack` stays low, and loads it again when it is
   made after the reset. The handshake learns of the reset two edges late,
   so it cannot hold the data back, and the interface states the exception.
-- Two pulses of `rst_n` count as one unless the `clk` domain is out of
-  reset at a `clk_reg` edge between them, so a request that waits out the
-  first is then made after the second.
+- Two pulses of `rst_n` count as one unless a `clk_reg` edge comes between
+  the second `clk` edge after the first rises and the second fall, so a
+  request that waits out the first is then made after the second.
 - A lost reset of the pending flag of the last two fingers is not reached
   by any run. Two survivors of the default mutant draw (`x_chip` without a
   reset, the `rst_reg_n` synchronizer bypassed) and one of the `--seed 2`
